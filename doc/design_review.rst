@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, each time from the
+requirements and the plan alone. The reviews worked concrete cases through
+the plan. Each fault below was shown with a failing case. The fix is in the
+specification, and the last column names the testbench run or flow run that
+shows it holds. Runs are named as the testbench names them (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - All subcarriers at 2 bits with in_ready held high: the words arrive
+       faster than each lane can write one 4-symbol word per period, so
+       periods are lost. Worst at B = 16.
+     - serious
+     - The demux cuts at most one period per clk_div2 cycle, and in_ready
+       follows its free space within a frame. A frame arrives in at most about
+       151 cycles, inside its slot.
+     - ``loads``: full framer rate at B = 0, 1, 12, 16, 24 and 72, every
+       sample checked, frame period unchanged
+   * - R2
+     - The second radix-4 butterfly gives samples a, a + 4, a + 8 and a + 12 in
+       cycle a, so the first output cycle would carry samples 0, 4, 8 and 12.
+     - serious
+     - A 4x4 transpose after rounding restores time order before the egress
+       register.
+     - ``workload`` and ``loads``: every sample against the model
+   * - R3
+     - A lane at 6 bits reaches all 64 entries, so a constellation written
+       during traffic maps part of a frame with old points and part with new.
+     - serious
+     - A table write into a reachable entry gets ERROR and changes nothing. A
+       6-bit lane changes table through an interim profile.
+     - ``tables``
+   * - R4
+     - Frame f - 1 at 6 bits and frame f at 2 bits: the lead-in of frame f
+       repeats symbols that its own profile cannot carry.
+     - serious
+     - in_lead_profile names the lead-in profile with the first word, and the
+       word count uses both profiles. Gains and taps belong to the commit.
+     - ``workload``: lead and data profiles differ frame by frame
+   * - R5
+     - A slot-0 read followed by a slot-1 table access changes rd_out 220 ps
+       after the slot-1 edge, and a clk_div4 capture at the next period takes
+       the wrong point with good parity.
+     - serious
+     - The lane registers the read data on clk_div2 at the slot-1 edge. The
+       project's SRAM models change rd_out on every enabled edge and give X
+       with ce_in low.
+     - ``tables``: table accesses on one lane every period while frames flow;
+       gate-level simulation with the models
+   * - R6
+     - A commit changes the profile in use from B = 72 to B = 24, and an
+       ingress that counts with the old copy swallows the next frame's head.
+     - moderate
+     - The acceptance cycle copies the shadow into the committed copy, and
+       the ingress counts the frame with the new copy.
+     - ``commits``
+   * - R7
+     - The unit estimates did not add up to the stated total, so the rule for
+       TAPS picked a different value depending on the sum used.
+     - moderate
+     - The total is corrected, and TAPS is set from the first synthesis.
+     - First synthesis, cell table in ``runs/``
+   * - R8
+     - A core reset in mid-frame lets in_ready fall two cycles late; a slave
+       held by its own reset synchronizer loses the first AHB transfer; a
+       table access is sent into a core that has just entered reset.
+     - serious
+     - in_ready is gated by the asynchronously asserted core reset. hresetn
+       drives the AHB port directly. An outstanding core access ends with
+       ERROR.
+     - ``resets``
+   * - R9
+     - hresetn during a commit clears the shadow while later stages still
+       copy it, and a core release reloads from a half-written shadow.
+     - serious
+     - The shadow has no reset and is copied once, in the acceptance cycle. A
+       core reset returns the working configuration to reset values.
+     - ``resets``
+   * - R10
+     - With every input registered before any logic, the slave cannot give a
+       zero-wait OKAY to IDLE or the two-cycle ERROR.
+     - serious
+     - The address phase decodes straight into the data-phase response
+       registers. Every output still comes from a register.
+     - ``ahb``; port budgets in sign-off timing
+   * - R11
+     - in_sof arrives ten words before a frame ends and is taken off the
+       clk_div4 grid.
+     - moderate
+     - in_sof is honoured only between frames. Within a frame it is data and
+       sets FRAMING_ERROR.
+     - ``ingress``
+   * - R12
+     - Frame starts are aligned to clk_div4, so the word-to-sample count is the
+       same for any divider phase, and a restart test on it alone cannot see a
+       wrong phase.
+     - moderate
+     - The restart run releases reset at varied offsets, offers the first word
+       a fixed time after release, and requires three equal counts.
+     - ``restart``: restart_latency_spread_cycles = 0
+   * - R13
+     - Six lanes side by side take 121 um of a 176 um edge, so a lane band
+       pushes the IFFT into the filter's area and covers the clock entry.
+     - serious
+     - SRAM rows along the north and south edges, logic in the middle band,
+       vector and IFFT just east of the keep-out, clock root and register bank
+       at the east end of the north rows.
+     - First placement: layout picture, utilization by region, global route
+       overflow
+   * - R14
+     - Synthesis-inserted clock gates tie the test enable low, so gated
+       registers stop during shift.
+     - moderate
+     - Every clock gate is a wrapper instance in the RTL with its test enable
+       on test_mode.
+     - Scan shift simulation; sign-off timing in mode shift
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With the divider gates held open during a core reset, the 2 ns and 4 ns
+       logic and the SRAMs run at 1 GHz, so an SRAM write can take a wrong
+       address, and an asynchronously changing gate enable can cut a pulse.
+     - serious
+     - The divided clocks stop during reset. The gate enables are clk_core
+       registers that see the reset through a synchronizer. After release the
+       phase counter starts from zero and the core reset is held 16 more
+       cycles, so the divided logic is reset at its own period and no period
+       is shortened.
+     - ``resets`` and ``restart``
+   * - S2
+     - After a core reset the framer still holds a word of the old frame with
+       in_sof low, and the ingress waits for in_sof forever.
+     - serious
+     - Between frames a word with in_sof low is accepted at once, discarded
+       and flagged.
+     - ``ingress``
+   * - S3
+     - A commit moves every profile off entries 0 to 15 while the mappers
+       still read the last periods of a frame that uses them, so a table
+       write there passes the check.
+     - serious
+     - The check includes the profiles of the frame being mapped until its
+       last table read.
+     - ``tables``
+   * - S4
+     - hresetn during a commit clears the hclk side, the next commit is
+       acknowledged by the old one's acknowledge, and no frame takes it.
+     - serious
+     - After hresetn the port sends no new request until the core side has
+       ended the old one (CORE_BUSY and the acknowledge low).
+     - ``resets``
+   * - S5
+     - A shadow write right behind the COMMIT write decodes while the pending
+       flag is still low, so it gets OKAY and joins the commit.
+     - serious
+     - A COMMIT write in its data phase counts as pending for the transfer
+       behind it.
+     - ``ahb``
+   * - S6
+     - hresetn is used by synchronous logic but was listed as an asynchronous
+       reset with no budget, so its release was untimed.
+     - moderate
+     - hresetn is an hclk input with the north edge's 1.1 ns budget, timed to
+       every flop that it resets.
+     - Sign-off timing, mode func

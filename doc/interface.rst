@@ -1,0 +1,277 @@
+Restharrow-DSCTX interface
+==========================
+
+This is what you see at the ports and registers of ``dsctx``. It is written so
+that you can verify the block from it. The frame format, the arithmetic and
+the clocks are in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - clk_core
+     - in
+     - 1
+     -
+     - 1 GHz core clock
+   * - rst_core_n
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low
+   * - in_valid
+     - in
+     - 1
+     - clk_core
+     - word offered
+   * - in_ready
+     - out
+     - 1
+     - clk_core
+     - word taken in a cycle with in_valid high
+   * - in_sof
+     - in
+     - 1
+     - clk_core
+     - start of frame, honoured only between frames
+   * - in_profile
+     - in
+     - 2
+     - clk_core
+     - profile of the data periods, taken with the first word
+   * - in_lead_profile
+     - in
+     - 2
+     - clk_core
+     - profile of the lead-in periods, taken with the first word
+   * - in_data
+     - in
+     - 32
+     - clk_core
+     - payload word
+   * - out_valid
+     - out
+     - 1
+     - clk_core
+     - out_data holds four samples
+   * - out_sof
+     - out
+     - 1
+     - clk_core
+     - first cycle of a frame's samples
+   * - out_data
+     - out
+     - 64
+     - clk_core
+     - sample j at bits 16j+15:16j, I in the low byte, Q in the high byte
+   * - hclk
+     - in
+     - 1
+     -
+     - 400 MHz AHB clock, asynchronous to clk_core
+   * - hresetn
+     - in
+     - 1
+     - hclk
+     - AHB reset, active low, released in step with hclk
+   * - ahb_sel
+     - in
+     - 1
+     - hclk
+     - HSEL
+   * - ahb_addr
+     - in
+     - 12
+     - hclk
+     - HADDR, byte address
+   * - ahb_trans
+     - in
+     - 2
+     - hclk
+     - HTRANS
+   * - ahb_write
+     - in
+     - 1
+     - hclk
+     - HWRITE
+   * - ahb_size
+     - in
+     - 3
+     - hclk
+     - HSIZE
+   * - ahb_ready
+     - in
+     - 1
+     - hclk
+     - HREADY
+   * - ahb_wdata
+     - in
+     - 32
+     - hclk
+     - HWDATA
+   * - ahb_readyout
+     - out
+     - 1
+     - hclk
+     - HREADYOUT
+   * - ahb_resp
+     - out
+     - 1
+     - hclk
+     - HRESP, 1 for ERROR
+   * - ahb_rdata
+     - out
+     - 32
+     - hclk
+     - HRDATA
+   * - scan_clk
+     - in
+     - 1
+     -
+     - scan shift clock, 100 MHz
+   * - test_mode
+     - in
+     - 1
+     - static
+     - selects scan_clk at every clock entry, opens every clock gate
+   * - scan_en
+     - in
+     - 1
+     - scan_clk
+     - shift enable
+   * - scan_in
+     - in
+     - 8
+     - scan_clk
+     - chain inputs
+   * - scan_out
+     - out
+     - 8
+     - scan_clk
+     - chain outputs; 0 in the RTL, driven by the chains after scan insertion
+
+Every output except in_ready comes straight from a register. in_ready is a
+register ANDed with the asynchronously asserted core reset.
+
+AHB-Lite
+--------
+
+The port is an AHB-Lite slave with a 12-bit byte address. It takes a transfer
+when ahb_sel, ahb_ready and ahb_trans[1] are high. IDLE and BUSY transfers get
+a zero-wait OKAY. Only 32-bit transfers (ahb_size = 2) to word-aligned
+addresses are served. Any other size, an unaligned or unmapped address, and
+the cases in the register table below get ERROR, which is the usual two-cycle
+response (ahb_readyout low with ahb_resp high, then both high) and changes
+nothing. A shadow register access takes no wait state. A core access (a table
+entry or CORE_STATUS) holds ahb_readyout low until the core side has finished
+it.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ID
+     - read
+     - 31:16 0x4458, 15:8 TAPS, 7:0 0x01
+   * - 0x004
+     - CTRL
+     - shadow
+     - 0 SYMBOL_PARITY_INVERT: the demux writes every symbol with inverted
+       parity (a test of the parity check)
+   * - 0x008
+     - COMMIT
+     - write
+     - 0 writing 1 requests a commit; reads as 0
+   * - 0x00C
+     - STATUS
+     - read
+     - 0 COMMIT_PENDING, 1 CORE_RESET (the core is in reset), 2 CORE_BUSY
+       (a request is still in flight on the core side)
+   * - 0x010
+     - CORE_STATUS
+     - core access
+     - 0 FRAMING_ERROR, 1 UNDERRUN, 2 TABLE_PARITY_ERROR,
+       3 SYMBOL_PARITY_ERROR, 31:16 UNDERRUN_COUNT (saturates at 65,535).
+       Writing 1 to a flag clears it, and clearing UNDERRUN clears the count.
+   * - 0x100 + 4 x (12 p + k)
+     - PROFILE p, subcarrier k
+     - shadow
+     - 2:0 bit load (0 to 6; 7 gets ERROR), 13:8 table offset. p is 0 to 3,
+       k is 0 to 11.
+   * - 0x200 + 4 k
+     - GAIN k
+     - shadow
+     - 11:0 unsigned gain of subcarrier k (2,048 scales a point by 16)
+   * - 0x300 + 4 x (16 t + n)
+     - TAP t, branch n
+     - shadow
+     - 11:0 signed tap; t is 0 to TAPS-1, others are unmapped
+   * - 0x400 + 256 k + 4 e
+     - TABLE k, entry e
+     - core access
+     - write: 9:0 I, 19:10 Q, 31 store the parity inverted (a test of the
+       parity check). Read: 9:0 I, 19:10 Q, 20 the stored parity bit.
+
+Shadow registers read back what was written, in their defined bits. Every
+other bit reads as 0 and ignores writes.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Mapper read and a table access on one lane
+     - Never meet: the read is in slot 0 and the access in slot 1 of the same
+       period. The access waits for its slot.
+   * - Demux write and mapper read on one symbol buffer
+     - Never meet: slots 1 and 0.
+   * - Commit request and frame acceptance in one cycle
+     - A request that has reached the core side before the acceptance cycle
+       is taken by that frame. Otherwise the next frame takes it.
+   * - Shadow write while COMMIT_PENDING, or right behind the COMMIT write
+     - ERROR, the register keeps its value.
+   * - Second COMMIT while one is pending
+     - OKAY, with no effect: the pending commit stays one commit.
+   * - Table write into a reachable entry
+     - ERROR, the entry keeps its value.
+   * - Table write into an unreachable entry
+     - OKAY, written in the next slot 1 of that lane.
+   * - Core access while CORE_RESET
+     - ERROR.
+   * - Core reset while a core access is outstanding
+     - ERROR. A table write whose SRAM write was already launched completes.
+   * - Access in the first hclk cycle after hresetn is released
+     - Served as usual.
+   * - hresetn while a commit is in flight
+     - The commit is taken whole by the next frame. COMMIT_PENDING reads 0
+       after the reset, and a new COMMIT is sent to the core only after the
+       old one has ended there (CORE_BUSY low).
+   * - hresetn while a core access is in flight
+     - The access ends on the core side whole or is not made. Its response is
+       lost, and a new core access waits until CORE_BUSY is low.
+   * - Word with in_sof low between frames
+     - Accepted, discarded, FRAMING_ERROR set.
+   * - Word with in_sof high within a frame
+     - Taken as data, FRAMING_ERROR set, the frame ends by its word count.
+   * - Frame start offered before the slot opens
+     - in_ready stays low until the first q = 0 cycle of the open slot.
+   * - First word offered in the first cycle after a core reset ends
+     - Taken at the first q = 0 cycle with in_ready high; the count from
+       release to in_ready is fixed.

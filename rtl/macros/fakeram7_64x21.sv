@@ -1,0 +1,26 @@
+// Behavioural model of fakeram7_64x21
+
+module fakeram7_64x21 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [5:0]  addr_in,
+  input  logic [20:0] wd_in,
+  output logic [20:0] rd_out
+);
+
+  logic [20:0] mem [0:63];
+
+  // read the old word on every enabled edge, write replaces it
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
