@@ -169,9 +169,10 @@ a zero-wait OKAY. Only 32-bit transfers (ahb_size = 2) to word-aligned
 addresses are served. Any other size, an unaligned or unmapped address, and
 the cases in the register table below get ERROR, which is the usual two-cycle
 response (ahb_readyout low with ahb_resp high, then both high) and changes
-nothing. A shadow register access takes no wait state. A core access (a table
-entry or CORE_STATUS) holds ahb_readyout low until the core side has finished
-it.
+nothing. A shadow register access takes no wait state, except a PROFILE
+write, which takes one because its bit load is checked in the data phase. A
+write to ID or STATUS gets ERROR. A core access (a table entry or
+CORE_STATUS) holds ahb_readyout low until the core side has finished it.
 
 Registers
 ---------
@@ -249,6 +250,11 @@ Where requests meet
      - ERROR, the register keeps its value.
    * - Second COMMIT while one is pending
      - OKAY, with no effect: the pending commit stays one commit.
+   * - COMMIT written with bit 0 clear
+     - OKAY, with no effect, and the transfer behind it is not held as
+       pending.
+   * - Status event and write-1-to-clear of its flag in one cycle
+     - The event wins: the flag stays set (and the count is 1).
    * - Table write into a reachable entry
      - ERROR, the entry keeps its value.
    * - Table write into an unreachable entry
@@ -262,7 +268,11 @@ Where requests meet
    * - hresetn while a commit is in flight
      - The commit is taken whole by the next frame. COMMIT_PENDING reads 0
        after the reset, and a new COMMIT is sent to the core only after the
-       old one has ended there (CORE_BUSY low).
+       old one has ended there (CORE_BUSY low). Until then a shadow write gets
+       ERROR, so the core never copies a half-written shadow. For six hclk
+       cycles after release no new request is sent, so that a request cut
+       short by the reset shows in CORE_BUSY first. A core access in that time
+       is served with wait states.
    * - hresetn while a core access is in flight
      - The access ends on the core side whole or is not made. Its response is
        lost, and a new core access waits until CORE_BUSY is low.

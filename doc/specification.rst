@@ -40,6 +40,11 @@ Data flows from the ingress on the west edge to the egress on the east edge.
      - clk_div2
      - bit-loading unpacker, one period per clk_div2 cycle, 4 symbols per
        lane word
+   * - Sequencer
+     - ``dsctx_sequencer``
+     - clk_div4
+     - fixed read schedule of each frame's periods, working profiles, period
+       markers, underrun detection
    * - Lanes (12)
      - ``dsctx_lane``
      - clk_div2, clk_div4
@@ -330,6 +335,10 @@ A new constellation is therefore written into entries that nothing can reach,
 and taken into use by a commit that moves the offsets. A lane at 6 bits reaches
 every entry and changes its constellation through an interim profile at fewer
 bits. Every frame is mapped under one table state.
+
+Note that the reset values (bit load 0 at offset 0) reach entry 0 of every
+lane, so entry 0 cannot be written after a core reset until a commit has moved
+every committed profile away from it, and an all-zero shadow reaches it too.
 
 Clocks
 ------

@@ -1,0 +1,1538 @@
+// DSCTX top-level testbench
+
+`timescale 1ns / 1ps
+
+module dsctx_tb;
+
+  // frame and slot sizes at the delivered TAPS
+  localparam int TAPS = 3;
+  localparam int SLOT_CYCLES = 4 * (63 + TAPS);
+  localparam int OUTPUT_CYCLES = 256;
+
+  // case file sizes
+  localparam int STREAM_SIZE = 8192;
+  localparam int EXPECT_SIZE = 16384;
+  localparam int PROGRAM_SIZE = 4096;
+  localparam int RECORD_SIZE = 64;
+
+  // clocks and input timing
+  localparam real HCLK_PERIOD = 2.5;
+  localparam real HCLK_PHASE = 0.37;
+  localparam real CORE_DRIVE = 0.1;
+  localparam real AHB_DRIVE = 0.2;
+
+  // watchdog
+  localparam real PROGRESS_LIMIT_NS = 40000.0;
+  localparam real RUN_LIMIT_NS = 400000.0;
+  localparam int ACCESS_LIMIT = 2000;
+
+  // register map
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CTRL = 12'h004;
+  localparam logic [11:0] ADDRESS_COMMIT = 12'h008;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h00C;
+  localparam logic [11:0] ADDRESS_CORE_STATUS = 12'h010;
+  localparam logic [31:0] ID_VALUE = {16'h4458, 8'(TAPS), 8'h01};
+  localparam logic [31:0] STATUS_COMMIT_PENDING = 32'h1;
+  localparam logic [31:0] STATUS_CORE_RESET = 32'h2;
+  localparam logic [31:0] STATUS_CORE_BUSY = 32'h4;
+
+  // stream entries: kind, control bits and a data word
+  localparam logic [3:0] KIND_WORD = 4'd0;
+  localparam logic [3:0] KIND_IDLE = 4'd1;
+  localparam logic [3:0] KIND_END = 4'd2;
+  localparam int CONTROL_SOF = 0;
+  localparam int CONTROL_FIRST = 5;
+  localparam int CONTROL_GATE = 6;
+  localparam int CONTROL_COMPARE = 7;
+  localparam int CONTROL_ZERO = 8;
+  localparam int CONTROL_STRAY = 9;
+
+  // program operations
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_WRITE = 8'h01;
+  localparam logic [7:0] OP_READ = 8'h02;
+  localparam logic [7:0] OP_WAIT_COMMIT = 8'h03;
+  localparam logic [7:0] OP_WAIT_ACCEPT = 8'h04;
+  localparam logic [7:0] OP_RELEASE = 8'h05;
+  localparam logic [7:0] OP_MARK = 8'h06;
+  localparam logic [7:0] OP_WAIT_STEP = 8'h07;
+  localparam logic [7:0] OP_WAIT_OUTPUT = 8'h08;
+  localparam logic [7:0] OP_POLL = 8'h09;
+
+  // AHB transfer types
+  localparam logic [1:0] TRANS_IDLE = 2'b00;
+  localparam logic [1:0] TRANS_BUSY = 2'b01;
+  localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+
+  // ports
+  logic        clk_core;
+  logic        rst_core_n;
+  logic        in_valid;
+  logic        in_ready;
+  logic        in_sof;
+  logic [1:0]  in_profile;
+  logic [1:0]  in_lead_profile;
+  logic [31:0] in_data;
+  logic        out_valid;
+  logic        out_sof;
+  logic [63:0] out_data;
+  logic        hclk;
+  logic        hresetn;
+  logic        ahb_sel;
+  logic [11:0] ahb_addr;
+  logic [1:0]  ahb_trans;
+  logic        ahb_write;
+  logic [2:0]  ahb_size;
+  logic        ahb_ready;
+  logic [31:0] ahb_wdata;
+  logic        ahb_readyout;
+  logic        ahb_resp;
+  logic [31:0] ahb_rdata;
+  logic        scan_clk;
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  dsctx dut (
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .in_valid        (in_valid),
+    .in_ready        (in_ready),
+    .in_sof          (in_sof),
+    .in_profile      (in_profile),
+    .in_lead_profile (in_lead_profile),
+    .in_data         (in_data),
+    .out_valid       (out_valid),
+    .out_sof         (out_sof),
+    .out_data        (out_data),
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .ahb_sel         (ahb_sel),
+    .ahb_addr        (ahb_addr),
+    .ahb_trans       (ahb_trans),
+    .ahb_write       (ahb_write),
+    .ahb_size        (ahb_size),
+    .ahb_ready       (ahb_ready),
+    .ahb_wdata       (ahb_wdata),
+    .ahb_readyout    (ahb_readyout),
+    .ahb_resp        (ahb_resp),
+    .ahb_rdata       (ahb_rdata),
+    .scan_clk        (scan_clk),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // one slave on the bus, so HREADY is its own HREADYOUT
+  assign ahb_ready = ahb_readyout;
+
+  // run state
+  string  test_name;
+  real    core_period;
+  int     errors;
+  real    last_progress;
+  bit     bench_done;
+  bit     bench_started;
+
+  // case data
+  logic [47:0] stream_memory [STREAM_SIZE];
+  logic [63:0] expect_memory [EXPECT_SIZE];
+  logic [95:0] program_memory [PROGRAM_SIZE];
+  int          entry_record [STREAM_SIZE];
+  int          record_count;
+  int          record_first_entry [RECORD_SIZE];
+  int          record_words [RECORD_SIZE];
+  int          record_expect [RECORD_SIZE];
+  bit          record_compare [RECORD_SIZE];
+  bit          record_zero [RECORD_SIZE];
+  bit          record_immediate [RECORD_SIZE];
+
+  // frame progress
+  bit          record_released [RECORD_SIZE];
+  bit          record_accepted [RECORD_SIZE];
+  bit          record_dropped [RECORD_SIZE];
+  bit          record_output_done [RECORD_SIZE];
+  bit          record_full_rate [RECORD_SIZE];
+  longint      record_accept_cycle [RECORD_SIZE];
+  longint      record_last_word_cycle [RECORD_SIZE];
+  longint      record_sof_cycle [RECORD_SIZE];
+
+  // core side counters
+  longint core_cycle;
+  int     since_release;
+  bit     core_reset_event;
+  int     run_residue;
+  int     epoch_first_ready;
+  int     epoch_first_accept;
+  longint previous_start_cycle;
+  longint previous_last_word_cycle;
+
+  // framer
+  int     stream_index;
+  int     idle_left;
+  int     framer_record;
+  bit     framer_in_frame;
+  int     words_left;
+  bit     framer_end;
+  bit     offering;
+  longint offer_cycle;
+  bit     hold_on_reset;
+  bit     holding_word;
+  bit     held_accepted;
+
+  // output monitor
+  int     accepted_queue [$];
+  int     out_record;
+  int     out_count;
+  bit     monitor_armed;
+  bit     stray_valid_reported;
+  int     frame_mismatches;
+  int     reference_latency;
+  longint previous_sof_cycle;
+  int     previous_sof_record;
+  longint previous_valid_end;
+  int     frame_cycles_max;
+  int     frame_cycles_min;
+  int     lead_gap_max;
+  int     lead_gap_min;
+  int     sustained_pairs;
+
+  // program and scenario handshake
+  int          program_mark;
+  logic [31:0] mark_data;
+  int          scenario_step;
+  bit          program_done;
+  bit          scenario_done;
+
+  // AHB master
+  localparam int SEQUENCE_SIZE = 32;
+  bit          sequence_select [SEQUENCE_SIZE];
+  logic [1:0]  sequence_trans [SEQUENCE_SIZE];
+  logic [11:0] sequence_address [SEQUENCE_SIZE];
+  bit          sequence_write [SEQUENCE_SIZE];
+  logic [2:0]  sequence_size [SEQUENCE_SIZE];
+  logic [31:0] sequence_wdata [SEQUENCE_SIZE];
+  bit          sequence_resp [SEQUENCE_SIZE];
+  logic [31:0] sequence_rdata [SEQUENCE_SIZE];
+  int          sequence_waits [SEQUENCE_SIZE];
+  bit          sequence_lost [SEQUENCE_SIZE];
+  bit          ahb_in_data_phase;
+
+  // restart measurements
+  int     restart_count;
+  int     restart_ready [10];
+  int     restart_accept [10];
+  int     restart_latency [10];
+
+  // reporting
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("[%0.3f ns] ERROR %s", $realtime, message);
+    end
+  endfunction
+
+  function automatic void progress();
+    last_progress = $realtime;
+  endfunction
+
+  // register addresses
+
+  function automatic logic [11:0] profile_address(input int p, input int k);
+    return 12'(256 + 4 * (12 * p + k));
+  endfunction
+
+  function automatic logic [11:0] gain_address(input int k);
+    return 12'(512 + 4 * k);
+  endfunction
+
+  function automatic logic [11:0] tap_address(input int t, input int n);
+    return 12'(768 + 4 * (16 * t + n));
+  endfunction
+
+  function automatic logic [11:0] table_address(input int lane, input int entry);
+    return 12'(1024 + 256 * lane + 4 * entry);
+  endfunction
+
+  function automatic bit is_shadow(input logic [11:0] address);
+    if (address[1:0] != 2'b00) return 0;
+    if (address == ADDRESS_CTRL) return 1;
+    if (address >= 12'h100 && address < 12'h1C0) return 1;
+    if (address >= 12'h200 && address < 12'h230) return 1;
+    if (address >= 12'h300 && address < 12'(12'h300 + 64 * TAPS)) return 1;
+    return 0;
+  endfunction
+
+  // a PROFILE write waits one cycle for its bit load to be checked
+  function automatic int shadow_waits(input int index);
+    logic [11:0] address;
+    address = sequence_address[index];
+    return (sequence_write[index] && address >= 12'h100 && address < 12'h1C0) ? 1 : 0;
+  endfunction
+
+  function automatic logic [20:0] table_read_value(input logic [31:0] written);
+    logic [19:0] point;
+    point = written[19:0];
+    return {(^point) ^ written[31], point};
+  endfunction
+
+  // clocks
+
+  initial begin
+    clk_core = 1'b0;
+    #0;
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #(HCLK_PHASE);
+    forever begin
+      #(HCLK_PERIOD / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  // case files
+
+  task automatic load_case();
+    string folder;
+    int expect_offset;
+    int record;
+    bit previous_gap;
+    logic [11:0] control;
+
+    for (int i = 0; i < STREAM_SIZE; i++) begin
+      stream_memory[i] = {KIND_END, 44'h0};
+      entry_record[i] = -1;
+    end
+    for (int i = 0; i < EXPECT_SIZE; i++) expect_memory[i] = '0;
+    for (int i = 0; i < PROGRAM_SIZE; i++) program_memory[i] = '0;
+
+    folder = {"tests/cases/", test_name, "/"};
+    $display("loading %s", folder);
+    $readmemh({folder, "stream.hex"}, stream_memory);
+    $readmemh({folder, "expect.hex"}, expect_memory);
+    $readmemh({folder, "program.hex"}, program_memory);
+
+    // index the frame records
+    record_count = 0;
+    expect_offset = 0;
+    record = -1;
+    previous_gap = 1;
+    for (int i = 0; i < STREAM_SIZE; i++) begin
+      control = stream_memory[i][43:32];
+      if (stream_memory[i][47:44] == KIND_END) break;
+      if (stream_memory[i][47:44] == KIND_IDLE || control[CONTROL_STRAY]) begin
+        previous_gap = 1;
+        continue;
+      end
+      if (control[CONTROL_FIRST]) begin
+        record = record_count;
+        record_count++;
+        if (record >= RECORD_SIZE) begin
+          fail("too many frame records");
+          break;
+        end
+        record_first_entry[record] = i;
+        record_words[record] = 0;
+        record_compare[record] = control[CONTROL_COMPARE];
+        record_zero[record] = control[CONTROL_ZERO];
+        record_expect[record] = expect_offset;
+        record_immediate[record] = !previous_gap && !control[CONTROL_GATE];
+        if (control[CONTROL_COMPARE] && !control[CONTROL_ZERO]) begin
+          expect_offset += OUTPUT_CYCLES;
+        end
+      end
+      entry_record[i] = record;
+      if (record >= 0) record_words[record]++;
+      previous_gap = 0;
+    end
+    // tie each gated stray word to the frame behind it
+    record = record_count;
+    for (int i = STREAM_SIZE - 1; i >= 0; i--) begin
+      if (entry_record[i] >= 0 && stream_memory[i][32 + CONTROL_FIRST]) record = entry_record[i];
+      if (stream_memory[i][47:44] == KIND_WORD && stream_memory[i][32 + CONTROL_STRAY]) entry_record[i] = record;
+    end
+    if (record_count == 0) fail("no frames in the case files");
+    if (expect_offset > EXPECT_SIZE) fail("expected samples overflow the bench memory");
+    $display("%0d frame records, %0d expected sample words", record_count, expect_offset);
+  endtask
+
+  // core side: framer and output monitor
+
+  always @(negedge rst_core_n) begin
+    core_reset_event = 1;
+    #0.01;
+    if (monitor_armed && in_ready !== 1'b0) fail("in_ready did not fall at once with rst_core_n");
+  end
+
+  always @(posedge rst_core_n) begin
+    since_release = 0;
+    epoch_first_ready = -1;
+    epoch_first_accept = -1;
+    previous_start_cycle = -1;
+    previous_last_word_cycle = -1;
+    monitor_armed = 1;
+  end
+
+  function automatic int next_record_entry(input int record);
+    if (record + 1 < record_count) return record_first_entry[record + 1];
+    for (int i = record_first_entry[record]; i < STREAM_SIZE; i++) begin
+      if (stream_memory[i][47:44] == KIND_END) return i;
+    end
+    return STREAM_SIZE - 1;
+  endfunction
+
+  // end the frame in progress and every frame in flight at a core reset
+  function automatic void framer_reset();
+    while (accepted_queue.size() > 0) begin
+      record_dropped[accepted_queue.pop_front()] = 1;
+    end
+    if (out_record >= 0) begin
+      record_dropped[out_record] = 1;
+      $display("[%0.3f ns] frame %0d cut by the core reset after %0d cycles", $realtime, out_record,
+               out_count);
+    end
+    out_record = -1;
+    if (hold_on_reset && offering && framer_in_frame) begin
+      holding_word = 1;
+    end else if (framer_in_frame) begin
+      stream_index = next_record_entry(framer_record);
+      offering = 0;
+      idle_left = 0;
+    end
+    framer_in_frame = 0;
+  endfunction
+
+  function automatic void check_frame_start(input int record);
+    longint open_cycle;
+    longint latest;
+    int residue;
+
+    residue = since_release % 4;
+    if (run_residue < 0) begin
+      run_residue = residue;
+    end else if (residue != run_residue) begin
+      fail($sformatf("frame %0d started %0d cycles after release, off the q = 0 cycle (residue %0d, expected %0d)",
+                     record, since_release, residue, run_residue));
+    end
+    if (epoch_first_accept < 0) begin
+      epoch_first_accept = since_release;
+    end
+
+    if (previous_start_cycle >= 0) begin
+      open_cycle = previous_start_cycle + longint'(SLOT_CYCLES);
+      if (core_cycle < open_cycle) begin
+        fail($sformatf("frame %0d started %0d cycles after the previous one, slot is %0d",
+                       record, core_cycle - previous_start_cycle, SLOT_CYCLES));
+      end
+      if (offer_cycle + 4 <= open_cycle && previous_last_word_cycle >= 0
+          && previous_last_word_cycle + 4 <= open_cycle) begin
+        record_full_rate[record] = 1;
+        if (core_cycle != open_cycle) begin
+          fail($sformatf("frame %0d waiting since the slot opened was taken %0d cycles after the previous start, not %0d",
+                         record, core_cycle - previous_start_cycle, SLOT_CYCLES));
+        end
+      end else begin
+        latest = offer_cycle;
+        if (open_cycle > latest) latest = open_cycle;
+        if (previous_last_word_cycle + 1 > latest) latest = previous_last_word_cycle + 1;
+        if (core_cycle > latest + 8) begin
+          fail($sformatf("frame %0d held back %0d cycles after its slot opened and it was offered",
+                         record, core_cycle - latest));
+        end
+      end
+    end
+    previous_start_cycle = core_cycle;
+  endfunction
+
+  function automatic void word_accepted();
+    logic [11:0] control;
+    int record;
+
+    control = stream_memory[stream_index][43:32];
+
+    // take a word held through a core reset as a word between frames
+    if (holding_word) begin
+      holding_word = 0;
+      held_accepted = 1;
+      $display("[%0.3f ns] held word taken %0d cycles after the core reset ended", $realtime,
+               since_release);
+      if (since_release > 64) fail("held word taken more than 64 cycles after the core reset ended");
+      stream_index = next_record_entry(framer_record);
+      offering = 0;
+      progress();
+      return;
+    end
+
+    offering = 0;
+    if (control[CONTROL_STRAY]) begin
+      if (core_cycle > offer_cycle + 8) begin
+        fail($sformatf("word between frames waited %0d cycles", core_cycle - offer_cycle));
+      end
+      $display("[%0.3f ns] stray word taken", $realtime);
+      stream_index++;
+      return;
+    end
+
+    record = entry_record[stream_index];
+    if (control[CONTROL_FIRST]) begin
+      check_frame_start(record);
+      record_accepted[record] = 1;
+      record_accept_cycle[record] = core_cycle;
+      accepted_queue.push_back(record);
+      framer_in_frame = 1;
+      words_left = record_words[record];
+      $display("[%0.3f ns] frame %0d accepted, profile %0d lead %0d, %0d words", $realtime, record,
+               in_profile, in_lead_profile, record_words[record]);
+      progress();
+    end
+    words_left--;
+    if (words_left == 0) begin
+      record_last_word_cycle[record] = core_cycle;
+      previous_last_word_cycle = core_cycle;
+      framer_in_frame = 0;
+    end
+    stream_index++;
+  endfunction
+
+  task automatic sample_ingress();
+    if (!rst_core_n) begin
+      if (in_ready !== 1'b0) fail("in_ready high during the core reset");
+      if (core_reset_event) begin
+        core_reset_event = 0;
+        framer_reset();
+      end
+      return;
+    end
+    if (in_ready === 1'bx) fail("in_ready unknown");
+    if (in_ready === 1'b1 && epoch_first_ready < 0) epoch_first_ready = since_release;
+    if (in_valid && in_ready === 1'b1) word_accepted();
+  endtask
+
+  task automatic drive_ingress();
+    logic [3:0]  kind;
+    logic [11:0] control;
+    int          record;
+
+    if (holding_word) return;
+    in_valid = 1'b0;
+    if (framer_end) return;
+    kind = stream_memory[stream_index][47:44];
+    control = stream_memory[stream_index][43:32];
+    if (kind == KIND_END) begin
+      framer_end = 1;
+      $display("[%0.3f ns] framer done", $realtime);
+      return;
+    end
+    if (kind == KIND_IDLE) begin
+      if (idle_left == 0) idle_left = int'(stream_memory[stream_index][31:0]);
+      idle_left--;
+      if (idle_left == 0) stream_index++;
+      return;
+    end
+
+    // hold a gated frame until the program or the scenario releases it
+    record = entry_record[stream_index];
+    if (control[CONTROL_FIRST]) framer_record = record;
+    if (control[CONTROL_GATE] && !record_released[record]) return;
+    if (!offering) begin
+      offering = 1;
+      offer_cycle = core_cycle + 1;
+    end
+    in_valid = 1'b1;
+    in_data = stream_memory[stream_index][31:0];
+    in_sof = control[CONTROL_SOF];
+    in_profile = control[2:1];
+    in_lead_profile = control[4:3];
+  endtask
+
+  task automatic sample_egress();
+    logic [63:0] expected;
+    int record;
+    int spacing;
+    int gap;
+
+    if (!rst_core_n || !monitor_armed) return;
+    if (out_valid === 1'bx || out_sof === 1'bx) fail("out_valid or out_sof unknown");
+
+    if (out_sof === 1'b1) begin
+      if (out_valid !== 1'b1) fail("out_sof without out_valid");
+      if (out_record >= 0) fail($sformatf("out_sof in frame %0d after only %0d cycles", out_record, out_count));
+      if (accepted_queue.size() == 0) begin
+        fail("samples out with no frame accepted");
+        out_record = -2;
+        out_count = 0;
+      end else begin
+        record = accepted_queue.pop_front();
+        out_record = record;
+        out_count = 0;
+        frame_mismatches = 0;
+        stray_valid_reported = 0;
+        record_sof_cycle[record] = core_cycle;
+        if (reference_latency < 0) reference_latency = int'(core_cycle - record_accept_cycle[record]);
+        if (core_cycle - record_accept_cycle[record] != longint'(reference_latency)) begin
+          fail($sformatf("frame %0d first sample %0d cycles after its first word, earlier frames %0d",
+                         record, core_cycle - record_accept_cycle[record], reference_latency));
+        end
+
+        // spacing of frames that the framer sent back to back
+        if (previous_sof_record == record - 1 && record_full_rate[record]) begin
+          spacing = int'(core_cycle - previous_sof_cycle);
+          gap = int'(core_cycle - previous_valid_end - 1);
+          if (spacing != SLOT_CYCLES) begin
+            fail($sformatf("frame %0d out_sof %0d cycles after the previous one", record, spacing));
+          end
+          if (gap % 4 != 0) fail($sformatf("gap of %0d cycles before frame %0d is not whole periods", gap, record));
+          if (record_immediate[record]) begin
+            sustained_pairs++;
+            if (spacing > frame_cycles_max) frame_cycles_max = spacing;
+            if (spacing < frame_cycles_min) frame_cycles_min = spacing;
+            if (gap > lead_gap_max) lead_gap_max = gap;
+            if (gap < lead_gap_min) lead_gap_min = gap;
+          end
+        end
+        previous_sof_cycle = core_cycle;
+        previous_sof_record = record;
+      end
+    end
+
+    if (out_valid === 1'b1) begin
+      if (out_record == -1) begin
+        if (!stray_valid_reported) fail("out_valid high outside a frame");
+        stray_valid_reported = 1;
+      end else if (out_record == -2) begin
+        out_count++;
+        if (out_count == OUTPUT_CYCLES) out_record = -1;
+      end else begin
+        record = out_record;
+        if (record_compare[record]) begin
+          expected = record_zero[record] ? 64'h0 : expect_memory[record_expect[record] + out_count];
+          if (out_data !== expected) begin
+            frame_mismatches++;
+            if (frame_mismatches <= 3) begin
+              fail($sformatf("frame %0d cycle %0d: out_data %016h, model %016h", record, out_count, out_data,
+                             expected));
+            end else begin
+              errors++;
+            end
+          end
+        end
+        out_count++;
+        if (out_count == OUTPUT_CYCLES) begin
+          record_output_done[record] = 1;
+          previous_valid_end = core_cycle;
+          $display("[%0.3f ns] frame %0d out, %0s", $realtime, record,
+                   !record_compare[record] ? "not compared" :
+                   frame_mismatches == 0 ? "1024 samples match" : $sformatf("%0d cycles differ", frame_mismatches));
+          out_record = -1;
+          progress();
+        end
+      end
+    end else begin
+      if (out_data !== 64'h0 || out_sof !== 1'b0) fail("out_data or out_sof not 0 while out_valid is low");
+      if (out_record >= 0) begin
+        fail($sformatf("out_valid fell in frame %0d after %0d cycles", out_record, out_count));
+        record_output_done[out_record] = 1;
+      end
+      out_record = -1;
+    end
+  endtask
+
+  initial begin : core_side
+    wait (monitor_armed);
+    forever begin
+      @(posedge clk_core);
+      core_cycle++;
+      if (rst_core_n) since_release++;
+      sample_ingress();
+      sample_egress();
+      #(CORE_DRIVE);
+      drive_ingress();
+    end
+  end
+
+  // AHB master
+
+  task automatic drive_address(input int index, input int count);
+    if (index < count) begin
+      ahb_sel = sequence_select[index];
+      ahb_trans = sequence_trans[index];
+      ahb_addr = sequence_address[index];
+      ahb_write = sequence_write[index];
+      ahb_size = sequence_size[index];
+    end else begin
+      ahb_sel = 1'b0;
+      ahb_trans = TRANS_IDLE;
+      ahb_addr = 12'h0;
+      ahb_write = 1'b0;
+      ahb_size = 3'd2;
+    end
+  endtask
+
+  // Run count transfers back to back. With start_now set the first address
+  // phase goes out at once, for a transfer in the cycle after hresetn.
+  task automatic ahb_run(input int count, input bit start_now = 0);
+    int  address_index;
+    int  data_index;
+    int  waits;
+    int  guard;
+    bit  error_first;
+    bit  ready;
+    bit  resp;
+    logic [31:0] rdata;
+
+    for (int i = 0; i < count; i++) begin
+      sequence_lost[i] = 1;
+      sequence_waits[i] = 0;
+    end
+    if (!start_now) begin
+      @(posedge hclk);
+      #(AHB_DRIVE);
+    end
+    drive_address(0, count);
+    address_index = 0;
+    data_index = -1;
+    waits = 0;
+    guard = 0;
+    error_first = 0;
+
+    while (address_index < count || data_index >= 0) begin
+      @(posedge hclk);
+      guard++;
+      if (!hresetn) begin
+        ahb_in_data_phase = 0;
+        #(AHB_DRIVE);
+        drive_address(count, count);
+        return;
+      end
+      if (guard > ACCESS_LIMIT) begin
+        fail($sformatf("AHB transfer to 0x%03h never finished", sequence_address[data_index < 0 ? 0 : data_index]));
+        #(AHB_DRIVE);
+        drive_address(count, count);
+        return;
+      end
+      ready = ahb_readyout;
+      resp = ahb_resp;
+      rdata = ahb_rdata;
+      if (ahb_readyout === 1'bx || ahb_resp === 1'bx) fail("ahb_readyout or ahb_resp unknown");
+
+      // finish the data phase
+      if (data_index >= 0) begin
+        if (ready) begin
+          sequence_resp[data_index] = resp;
+          sequence_rdata[data_index] = rdata;
+          sequence_waits[data_index] = waits;
+          sequence_lost[data_index] = 0;
+          if (resp && !error_first) fail($sformatf("ERROR to 0x%03h without its first cycle", sequence_address[data_index]));
+          if (!resp && error_first) fail($sformatf("ERROR to 0x%03h ended with OKAY", sequence_address[data_index]));
+          if (!resp && waits != 0 && sequence_trans[data_index] != TRANS_NONSEQ) begin
+            fail("IDLE or BUSY transfer got a wait state");
+          end
+          if (!resp && is_shadow(sequence_address[data_index]) && waits != shadow_waits(data_index)) begin
+            fail($sformatf("shadow access to 0x%03h took %0d wait states", sequence_address[data_index], waits));
+          end
+          if (resp && !sequence_trans[data_index][1]) fail("IDLE or BUSY transfer got ERROR");
+          data_index = -1;
+          ahb_in_data_phase = 0;
+        end else begin
+          waits++;
+          if (resp) begin
+            if (error_first) fail("ERROR first cycle repeated");
+            error_first = 1;
+          end else if (error_first) begin
+            fail("ERROR first cycle not followed by the second");
+          end
+        end
+      end
+
+      // move the address phase on
+      if (ready && address_index < count) begin
+        data_index = address_index;
+        address_index++;
+        waits = 0;
+        error_first = 0;
+        ahb_in_data_phase = 1;
+        #(AHB_DRIVE);
+        ahb_wdata = sequence_write[data_index] ? sequence_wdata[data_index] : 32'h0;
+        drive_address(address_index, count);
+      end
+    end
+    progress();
+  endtask
+
+  function automatic void sequence_set(input int index, input bit write, input logic [11:0] address,
+                                       input logic [31:0] data, input logic [2:0] size = 3'd2,
+                                       input logic [1:0] trans = TRANS_NONSEQ, input bit select = 1);
+    sequence_select[index] = select;
+    sequence_trans[index] = trans;
+    sequence_address[index] = address;
+    sequence_write[index] = write;
+    sequence_size[index] = size;
+    sequence_wdata[index] = data;
+  endfunction
+
+  task automatic ahb_write_word(input logic [11:0] address, input logic [31:0] data, output bit response);
+    sequence_set(0, 1, address, data);
+    ahb_run(1);
+    response = sequence_resp[0];
+  endtask
+
+  task automatic ahb_read_word(input logic [11:0] address, output logic [31:0] data, output bit response);
+    sequence_set(0, 0, address, 32'h0);
+    ahb_run(1);
+    data = sequence_rdata[0];
+    response = sequence_resp[0];
+  endtask
+
+  task automatic expect_write(input logic [11:0] address, input logic [31:0] data, input bit error);
+    bit response;
+    ahb_write_word(address, data, response);
+    if (sequence_lost[0]) begin
+      fail($sformatf("write to 0x%03h lost", address));
+    end else if (response != error) begin
+      fail($sformatf("write %08h to 0x%03h got %0s, expected %0s", data, address, response ? "ERROR" : "OKAY",
+                     error ? "ERROR" : "OKAY"));
+    end
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask,
+                             input bit error);
+    bit response;
+    logic [31:0] data;
+    ahb_read_word(address, data, response);
+    if (sequence_lost[0]) begin
+      fail($sformatf("read of 0x%03h lost", address));
+    end else if (response != error) begin
+      fail($sformatf("read of 0x%03h got %0s, expected %0s", address, response ? "ERROR" : "OKAY",
+                     error ? "ERROR" : "OKAY"));
+    end else if (!error && (data & mask) !== (value & mask)) begin
+      fail($sformatf("read of 0x%03h gave %08h, expected %08h under mask %08h", address, data, value, mask));
+    end
+  endtask
+
+  task automatic poll_register(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask,
+                               input int limit);
+    bit response;
+    logic [31:0] data;
+    for (int i = 0; i < limit; i++) begin
+      ahb_read_word(address, data, response);
+      if (!response && (data & mask) === (value & mask)) return;
+      repeat (4) @(posedge hclk);
+    end
+    fail($sformatf("0x%03h never read %08h under mask %08h, last %08h", address, value, mask, data));
+  endtask
+
+  // program
+
+  task automatic run_program();
+    logic [7:0]  code;
+    logic [7:0]  flags;
+    int          argument;
+    logic [31:0] data;
+    logic [31:0] mask;
+    int guard;
+
+    for (int pc = 0; pc < PROGRAM_SIZE; pc++) begin
+      code = program_memory[pc][95:88];
+      flags = program_memory[pc][87:80];
+      argument = int'(program_memory[pc][79:64]);
+      data = program_memory[pc][63:32];
+      mask = program_memory[pc][31:0];
+      guard = 0;
+      case (code)
+        OP_END: begin
+          $display("[%0.3f ns] program done after %0d steps", $realtime, pc);
+          break;
+        end
+        OP_WRITE: expect_write(12'(argument), data, flags[0]);
+        OP_READ: expect_read(12'(argument), data, mask, flags[0]);
+        OP_POLL: poll_register(12'(argument), data, mask, 400);
+        OP_WAIT_COMMIT: begin
+          poll_register(ADDRESS_STATUS, 32'h0, STATUS_COMMIT_PENDING | STATUS_CORE_BUSY, 4000);
+          $display("[%0.3f ns] commit done", $realtime);
+        end
+        OP_WAIT_ACCEPT: begin
+          while (!record_accepted[argument] && guard < 100000) begin
+            @(posedge hclk);
+            guard++;
+          end
+          if (!record_accepted[argument]) fail($sformatf("frame %0d never accepted", argument));
+        end
+        OP_RELEASE: begin
+          // give the commit request time to reach the core side first
+          repeat (8) @(posedge hclk);
+          record_released[argument] = 1;
+        end
+        OP_MARK: begin
+          mark_data = data;
+          program_mark = argument;
+        end
+        OP_WAIT_STEP: wait (scenario_step >= argument);
+        OP_WAIT_OUTPUT: begin
+          while (!record_output_done[argument] && !record_dropped[argument] && guard < 100000) begin
+            @(posedge hclk);
+            guard++;
+          end
+          if (!record_output_done[argument]) fail($sformatf("frame %0d never sent", argument));
+        end
+        default: fail($sformatf("unknown program step %02h at %0d", code, pc));
+      endcase
+      progress();
+    end
+    program_done = 1;
+  endtask
+
+  // resets
+
+  task automatic core_reset_assert();
+    rst_core_n = 1'b0;
+    $display("[%0.3f ns] rst_core_n asserted", $realtime);
+  endtask
+
+  task automatic core_reset_release(input real offset);
+    #(offset);
+    rst_core_n = 1'b1;
+    $display("[%0.3f ns] rst_core_n released", $realtime);
+  endtask
+
+  task automatic hclk_reset_assert();
+    @(posedge hclk);
+    #(AHB_DRIVE);
+    hresetn = 1'b0;
+    $display("[%0.3f ns] hresetn asserted", $realtime);
+  endtask
+
+  // Release in step with hclk and leave the caller right after it, so that
+  // its next transfer starts in the first cycle out of reset.
+  task automatic hclk_reset_release(input int cycles);
+    repeat (cycles) @(posedge hclk);
+    #(AHB_DRIVE);
+    hresetn = 1'b1;
+    $display("[%0.3f ns] hresetn released", $realtime);
+  endtask
+
+  task automatic release_waiting_frame();
+    int record;
+    record = framer_record;
+    if (stream_memory[record_first_entry[record]][32 + CONTROL_GATE] !== 1'b1 || record_accepted[record]) begin
+      fail("framer is not waiting at a gated frame");
+    end
+    record_released[record] = 1;
+  endtask
+
+  // scenarios
+
+  task automatic scenario_ahb();
+    logic [31:0] gain0;
+    logic [31:0] gain1;
+    logic [31:0] gain2;
+    logic [31:0] tap0;
+    logic [31:0] profile0;
+    logic [31:0] ctrl;
+    logic [31:0] profile13;
+    int record;
+    bit response;
+
+    wait (program_mark >= 1);
+    $display("[%0.3f ns] AHB protocol checks", $realtime);
+
+    // read the identification and the shadow values to restore
+    expect_read(ADDRESS_ID, ID_VALUE, 32'hFFFFFFFF, 0);
+    ahb_read_word(gain_address(0), gain0, response);
+    ahb_read_word(gain_address(1), gain1, response);
+    ahb_read_word(gain_address(2), gain2, response);
+    ahb_read_word(tap_address(0, 0), tap0, response);
+    ahb_read_word(profile_address(0, 0), profile0, response);
+    ahb_read_word(ADDRESS_CTRL, ctrl, response);
+    ahb_read_word(profile_address(1, 3), profile13, response);
+
+    // check that IDLE and BUSY get a zero-wait OKAY between real transfers
+    sequence_set(0, 0, gain_address(0), 32'h0, 3'd2, TRANS_IDLE, 1);
+    sequence_set(1, 0, gain_address(1), 32'h0);
+    sequence_set(2, 1, gain_address(0), 32'h0, 3'd2, TRANS_BUSY, 1);
+    sequence_set(3, 0, ADDRESS_ID, 32'h0);
+    sequence_set(4, 1, gain_address(2), 32'h0, 3'd0, TRANS_IDLE, 1);
+    sequence_set(5, 1, gain_address(2), 32'h0, 3'd2, TRANS_NONSEQ, 0);
+    ahb_run(6);
+    for (int i = 0; i < 6; i++) begin
+      if (sequence_resp[i] || sequence_waits[i] != 0) fail($sformatf("transfer %0d of the IDLE sequence", i));
+    end
+    if (sequence_rdata[1] !== gain1) fail("read between IDLE transfers");
+    if (sequence_rdata[3] !== ID_VALUE) fail("ID read after BUSY");
+    expect_read(gain_address(2), gain2, 32'hFFFFFFFF, 0);
+
+    // write and read back to back
+    sequence_set(0, 1, gain_address(0), 32'h0000_0ABC);
+    sequence_set(1, 1, gain_address(1), 32'h0000_0123);
+    sequence_set(2, 0, gain_address(0), 32'h0);
+    sequence_set(3, 0, gain_address(1), 32'h0);
+    sequence_set(4, 1, tap_address(0, 0), 32'hFFFF_F801);
+    sequence_set(5, 0, tap_address(0, 0), 32'h0);
+    sequence_set(6, 1, tap_address(0, 0), 32'h0000_07FF);
+    sequence_set(7, 0, tap_address(0, 0), 32'h0);
+    sequence_set(8, 0, ADDRESS_ID, 32'h0);
+    sequence_set(9, 1, gain_address(2), 32'hFFFF_FFFF);
+    sequence_set(10, 0, gain_address(2), 32'h0);
+    sequence_set(11, 1, ADDRESS_CTRL, 32'hFFFF_FFFE);
+    sequence_set(12, 0, ADDRESS_CTRL, 32'h0);
+    sequence_set(13, 1, profile_address(1, 3), 32'hFFFF_FF06);
+    sequence_set(14, 0, profile_address(1, 3), 32'h0);
+    sequence_set(15, 0, ADDRESS_COMMIT, 32'h0);
+    ahb_run(16);
+    for (int i = 0; i < 16; i++) begin
+      if (sequence_resp[i]) fail($sformatf("transfer %0d of the back-to-back sequence got ERROR", i));
+    end
+    if (sequence_rdata[2] !== 32'h0000_0ABC) fail($sformatf("GAIN 0 read back %08h", sequence_rdata[2]));
+    if (sequence_rdata[3] !== 32'h0000_0123) fail($sformatf("GAIN 1 read back %08h", sequence_rdata[3]));
+    if (sequence_rdata[5] !== 32'h0000_0801) fail($sformatf("TAP 0 read back %08h", sequence_rdata[5]));
+    if (sequence_rdata[7] !== 32'h0000_07FF) fail($sformatf("TAP 0 read back %08h", sequence_rdata[7]));
+    if (sequence_rdata[8] !== ID_VALUE) fail($sformatf("ID read back %08h", sequence_rdata[8]));
+    if (sequence_rdata[10] !== 32'h0000_0FFF) fail($sformatf("GAIN 2 defined bits read %08h", sequence_rdata[10]));
+    if (sequence_rdata[12] !== 32'h0) fail($sformatf("CTRL defined bits read %08h", sequence_rdata[12]));
+    if (sequence_rdata[14] !== 32'h0000_3F06) fail($sformatf("PROFILE 1 3 defined bits read %08h", sequence_rdata[14]));
+    if (sequence_rdata[15] !== 32'h0) fail($sformatf("COMMIT read %08h", sequence_rdata[15]));
+    expect_write(profile_address(1, 3), profile13, 0);
+
+    // send transfers that get ERROR and change nothing
+    expect_write(profile_address(0, 0), (profile0 & ~32'h7) | 32'h7, 1);
+    expect_read(profile_address(0, 0), profile0, 32'hFFFFFFFF, 0);
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      sequence_set(0, 1, gain_address(2), 32'h0000_0555, 3'(size));
+      sequence_set(1, 0, gain_address(2), 32'h0, 3'(size));
+      ahb_run(2);
+      if (!sequence_resp[0] || !sequence_resp[1]) fail($sformatf("size %0d transfer not answered with ERROR", size));
+    end
+    expect_write(12'h202, 32'h0000_0555, 1);
+    expect_read(12'h201, 32'h0, 32'h0, 1);
+    expect_write(12'h014, 32'h0000_0001, 1);
+    expect_read(12'h0FC, 32'h0, 32'h0, 1);
+    expect_read(12'h1C0, 32'h0, 32'h0, 1);
+    expect_write(12'h230, 32'h0000_0555, 1);
+    expect_read(12'(12'h300 + 64 * TAPS), 32'h0, 32'h0, 1);
+    expect_write(12'h3FC, 32'h0000_0555, 1);
+    expect_write(ADDRESS_ID, 32'h0, 1);
+    expect_write(ADDRESS_STATUS, 32'h1, 1);
+    expect_read(ADDRESS_ID, ID_VALUE, 32'hFFFFFFFF, 0);
+    expect_read(gain_address(2), 32'h0000_0FFF, 32'hFFFFFFFF, 0);
+
+    // write COMMIT with bit 0 clear, which leaves the next write free
+    sequence_set(0, 1, ADDRESS_COMMIT, 32'hFFFF_FFFE);
+    sequence_set(1, 1, gain_address(2), 32'h0000_0FFE);
+    sequence_set(2, 0, ADDRESS_STATUS, 32'h0);
+    sequence_set(3, 0, gain_address(2), 32'h0);
+    ahb_run(4);
+    if (sequence_resp[0] || sequence_resp[1]) fail("COMMIT with bit 0 clear, or the write behind it, got ERROR");
+    if (sequence_rdata[2][0]) fail("COMMIT with bit 0 clear set COMMIT_PENDING");
+    if (sequence_rdata[3] !== 32'h0000_0FFE) fail("write behind COMMIT with bit 0 clear was not taken");
+
+    // follow an ERROR at once with good transfers
+    sequence_set(0, 1, 12'h0F0, 32'h1);
+    sequence_set(1, 0, ADDRESS_ID, 32'h0);
+    sequence_set(2, 1, 12'h203, 32'h1);
+    sequence_set(3, 1, gain_address(2), gain2);
+    ahb_run(4);
+    if (!sequence_resp[0] || sequence_resp[1] || !sequence_resp[2] || sequence_resp[3]) begin
+      fail("responses around back-to-back ERROR transfers");
+    end
+    if (sequence_rdata[1] !== ID_VALUE) fail("ID read behind an ERROR");
+
+    // restore the shadow
+    expect_write(gain_address(0), gain0, 0);
+    expect_write(gain_address(1), gain1, 0);
+    expect_write(tap_address(0, 0), tap0, 0);
+    expect_write(ADDRESS_CTRL, ctrl, 0);
+
+    // commit, then try shadow writes and a second COMMIT while it is pending
+    expect_write(ADDRESS_COMMIT, 32'h1, 0);
+    expect_read(ADDRESS_STATUS, STATUS_COMMIT_PENDING, STATUS_COMMIT_PENDING, 0);
+    expect_write(gain_address(0), gain0 ^ 32'h1, 1);
+    expect_write(ADDRESS_CTRL, 32'h1, 1);
+    expect_read(gain_address(0), gain0, 32'hFFFFFFFF, 0);
+    expect_write(ADDRESS_COMMIT, 32'h1, 0);
+    expect_read(ADDRESS_CORE_STATUS, 32'h0, 32'hF, 0);
+    expect_read(ADDRESS_STATUS, STATUS_COMMIT_PENDING, STATUS_COMMIT_PENDING, 0);
+    record = framer_record;
+    release_waiting_frame();
+    poll_register(ADDRESS_STATUS, 32'h0, STATUS_COMMIT_PENDING | STATUS_CORE_BUSY, 4000);
+    wait (record_accepted[record + 1]);
+    repeat (400) @(posedge hclk);
+    expect_read(ADDRESS_STATUS, 32'h0, STATUS_COMMIT_PENDING | STATUS_CORE_BUSY, 0);
+
+    // write a shadow register right behind COMMIT
+    wait (framer_record == record + 2);
+    sequence_set(0, 1, ADDRESS_COMMIT, 32'h1);
+    sequence_set(1, 1, gain_address(0), gain0 ^ 32'h2);
+    sequence_set(2, 0, ADDRESS_STATUS, 32'h0);
+    ahb_run(3);
+    if (sequence_resp[0]) fail("COMMIT got ERROR");
+    if (!sequence_resp[1]) fail("shadow write right behind COMMIT got OKAY");
+    if (sequence_resp[2] || !sequence_rdata[2][0]) fail("COMMIT_PENDING not set behind COMMIT");
+    expect_read(gain_address(0), gain0, 32'hFFFFFFFF, 0);
+    release_waiting_frame();
+    poll_register(ADDRESS_STATUS, 32'h0, STATUS_COMMIT_PENDING | STATUS_CORE_BUSY, 4000);
+    scenario_step = 1;
+  endtask
+
+  task automatic scenario_core_reset();
+    int lane;
+    int entry;
+    logic [31:0] value;
+    logic [31:0] later;
+    logic [31:0] written;
+    logic [20:0] new_value;
+    bit response;
+    bit first_error;
+
+    // reset the core in mid-frame
+    wait (program_mark >= 1);
+    lane = int'(mark_data[15:8]);
+    entry = int'(mark_data[7:0]);
+    repeat (40) @(posedge clk_core);
+    #0.43;
+    core_reset_assert();
+    poll_register(ADDRESS_STATUS, STATUS_CORE_RESET, STATUS_CORE_RESET, 20);
+    expect_read(ADDRESS_CORE_STATUS, 32'h0, 32'h0, 1);
+    expect_read(table_address(lane, entry), 32'h0, 32'h0, 1);
+    expect_write(table_address(lane, entry), 32'h0, 1);
+    ahb_read_word(gain_address(3), value, response);
+    expect_write(gain_address(3), value, 0);
+    repeat (30) @(posedge clk_core);
+    core_reset_release(0.61);
+
+    // offer a word and a core access in the first cycle after the release
+    fork
+      begin
+        @(posedge clk_core);
+        release_waiting_frame();
+      end
+      begin
+        ahb_read_word(table_address(lane, entry), value, response);
+        first_error = response;
+        $display("[%0.3f ns] table read in the first cycle after the core reset: %0s", $realtime,
+                 response ? "refused" : "served");
+      end
+    join
+    poll_register(ADDRESS_STATUS, 32'h0, STATUS_CORE_RESET, 200);
+    ahb_read_word(table_address(lane, entry), later, response);
+    if (response) fail("table read after the core reset ended got ERROR");
+    if (!first_error && value !== later) fail("table read in the first cycle after the core reset gave other data");
+    scenario_step = 1;
+
+    // reset the core during a table read and a table write, framer idle
+    wait (program_mark >= 2);
+    ahb_read_word(table_address(lane, entry), value, response);
+    fork
+      begin
+        sequence_set(0, 0, table_address(lane, entry), 32'h0);
+        ahb_run(1);
+      end
+      begin
+        wait (ahb_in_data_phase);
+        #0.3;
+        core_reset_assert();
+      end
+    join
+    if (!sequence_resp[0]) fail("table read cut by the core reset got OKAY");
+    repeat (25) @(posedge clk_core);
+    core_reset_release(0.27);
+    poll_register(ADDRESS_STATUS, 32'h0, STATUS_CORE_RESET, 200);
+
+    written = {12'h0, ~value[19:10], value[9:0] ^ 10'h155};
+    new_value = table_read_value(written);
+    fork
+      begin
+        sequence_set(0, 1, table_address(lane, entry), written);
+        ahb_run(1);
+      end
+      begin
+        wait (ahb_in_data_phase);
+        #0.3;
+        core_reset_assert();
+      end
+    join
+    if (!sequence_resp[0]) fail("table write cut by the core reset got OKAY");
+    repeat (19) @(posedge clk_core);
+    core_reset_release(0.83);
+    poll_register(ADDRESS_STATUS, 32'h0, STATUS_CORE_RESET, 200);
+    ahb_read_word(table_address(lane, entry), later, response);
+    if (response) fail("table read after the core reset got ERROR");
+    if (later[20:0] !== value[20:0] && later[20:0] !== new_value) begin
+      fail($sformatf("table entry after a cut write is %06h, neither %06h nor %06h", later[20:0], value[20:0],
+                     new_value));
+    end
+    @(posedge clk_core);
+    release_waiting_frame();
+    scenario_step = 2;
+  endtask
+
+  task automatic scenario_hclk_reset();
+    int lane;
+    int entry;
+    logic [31:0] gain;
+    logic [31:0] value;
+    logic [31:0] later;
+    logic [31:0] written;
+    logic [20:0] new_value;
+    bit response;
+
+    // reset the port while it is idle and frames flow
+    wait (program_mark >= 1);
+    ahb_read_word(gain_address(5), gain, response);
+    hclk_reset_assert();
+    hclk_reset_release(3);
+    sequence_set(0, 0, ADDRESS_ID, 32'h0);
+    sequence_set(1, 1, gain_address(5), gain);
+    sequence_set(2, 0, gain_address(5), 32'h0);
+    sequence_set(3, 0, ADDRESS_STATUS, 32'h0);
+    ahb_run(4, 1);
+    if (sequence_lost[0] || sequence_resp[0] || sequence_rdata[0] !== ID_VALUE) begin
+      fail("ID read in the first cycle after hresetn");
+    end
+    if (sequence_resp[1] || sequence_resp[2] || sequence_rdata[2] !== gain) fail("GAIN 5 after hresetn");
+    if (sequence_waits[0] != 0) fail("first transfer after hresetn waited");
+    scenario_step = 1;
+
+    // reset while the commit waits for its frame
+    wait (program_mark >= 2);
+    repeat (8) @(posedge hclk);
+    expect_read(ADDRESS_STATUS, STATUS_COMMIT_PENDING, STATUS_COMMIT_PENDING, 0);
+    ahb_read_word(gain_address(5), gain, response);
+    hclk_reset_assert();
+    hclk_reset_release(2);
+    sequence_set(0, 0, ADDRESS_STATUS, 32'h0);
+    sequence_set(1, 1, gain_address(5), gain);
+    ahb_run(2, 1);
+    if (sequence_resp[0] || sequence_rdata[0][0]) fail("COMMIT_PENDING not 0 in the first cycle after hresetn");
+    if (!sequence_resp[0] && !sequence_rdata[0][2]) fail("CORE_BUSY low while the commit waits for its frame");
+    if (!sequence_resp[1]) fail("shadow write before the commit in flight ended got OKAY");
+    scenario_step = 2;
+
+    // reset between shadow writes
+    wait (program_mark >= 3);
+    hclk_reset_assert();
+    hclk_reset_release(4);
+    sequence_set(0, 0, ADDRESS_STATUS, 32'h0);
+    ahb_run(1, 1);
+    if (sequence_resp[0] || sequence_rdata[0][0]) fail("STATUS after hresetn");
+    scenario_step = 3;
+
+    // reset during a table write, then a table read in the first cycle
+    wait (program_mark >= 4);
+    lane = int'(mark_data[15:8]);
+    entry = int'(mark_data[7:0]);
+    ahb_read_word(table_address(lane, entry), value, response);
+    if (response) fail("table read got ERROR");
+    written = {12'h0, value[9:0] ^ 10'h2AA, ~value[19:10]};
+    new_value = table_read_value(written);
+    fork
+      begin
+        sequence_set(0, 1, table_address(lane, entry), written);
+        ahb_run(1);
+      end
+      begin
+        wait (ahb_in_data_phase);
+        #0.2;
+        hclk_reset_assert();
+      end
+    join
+    if (!sequence_lost[0]) fail("table write cut by hresetn was answered");
+    hclk_reset_release(2);
+    sequence_set(0, 0, table_address(lane, entry), 32'h0);
+    ahb_run(1, 1);
+    later = sequence_rdata[0];
+    if (sequence_lost[0] || sequence_resp[0]) fail("table read in the first cycle after hresetn");
+    if (later[20:0] !== value[20:0] && later[20:0] !== new_value) begin
+      fail($sformatf("table entry after a cut write is %06h, neither %06h nor %06h", later[20:0], value[20:0],
+                     new_value));
+    end
+
+    // reset during a table read
+    fork
+      begin
+        sequence_set(0, 0, table_address(lane, entry), 32'h0);
+        ahb_run(1);
+      end
+      begin
+        wait (ahb_in_data_phase);
+        #0.2;
+        hclk_reset_assert();
+      end
+    join
+    hclk_reset_release(3);
+    sequence_set(0, 0, table_address(lane, entry), 32'h0);
+    ahb_run(1, 1);
+    if (sequence_lost[0] || sequence_resp[0] || sequence_rdata[0] !== later) begin
+      fail("table read after a read cut by hresetn");
+    end
+    poll_register(ADDRESS_STATUS, 32'h0, STATUS_CORE_BUSY | STATUS_COMMIT_PENDING, 200);
+    scenario_step = 4;
+  endtask
+
+  task automatic scenario_ingress();
+    wait (program_mark >= 1);
+    repeat (40) @(posedge clk_core);
+    #0.29;
+    hold_on_reset = 1;
+    core_reset_assert();
+    repeat (25) @(posedge clk_core);
+    core_reset_release(0.53);
+    for (int i = 0; i < 200 && !held_accepted; i++) @(posedge clk_core);
+    if (!held_accepted) fail("word held through the core reset never taken");
+    hold_on_reset = 0;
+    @(posedge clk_core);
+    release_waiting_frame();
+    scenario_step = 1;
+  endtask
+
+  // Release rst_core_n at varied cycle and sub-cycle offsets; the framer
+  // offers the next frame after the first edge out of reset each time.
+  task automatic scenario_restart();
+    int assert_cycles [10] = '{5, 23, 41, 12, 30, 7, 58, 19, 36, 49};
+    int hold_cycles [10] = '{20, 27, 33, 21, 45, 24, 38, 29, 22, 51};
+    real assert_offsets [10] = '{0.13, 0.71, 0.42, 0.88, 0.27, 0.55, 0.09, 0.64, 0.36, 0.93};
+    real release_offsets [10] = '{0.31, 0.07, 0.58, 0.77, 0.19, 0.46, 0.92, 0.24, 0.69, 0.51};
+    int record;
+
+    for (int i = 0; i < 10; i++) begin
+      wait (program_mark >= i + 1);
+      repeat (assert_cycles[i]) @(posedge clk_core);
+      #(assert_offsets[i]);
+      core_reset_assert();
+      repeat (hold_cycles[i]) @(posedge clk_core);
+      core_reset_release(release_offsets[i]);
+      @(posedge clk_core);
+      record = framer_record;
+      release_waiting_frame();
+      for (int guard = 0; guard < 2000 && !record_output_done[record]; guard++) @(posedge clk_core);
+      if (!record_output_done[record]) begin
+        fail($sformatf("restart %0d: frame %0d never sent", i, record));
+      end else begin
+        restart_ready[i] = epoch_first_ready;
+        restart_accept[i] = epoch_first_accept;
+        restart_latency[i] = int'(record_sof_cycle[record] - record_accept_cycle[record]);
+        restart_count++;
+        $display("restart %0d: in_ready after %0d cycles, first word taken after %0d, first sample %0d cycles later",
+                 i, restart_ready[i], restart_accept[i], restart_latency[i]);
+      end
+      scenario_step = i + 1;
+    end
+  endtask
+
+  initial begin : program_side
+    wait (bench_started);
+    run_program();
+  end
+
+  initial begin : scenario_side
+    wait (bench_started);
+    run_scenario();
+  end
+
+  task automatic run_scenario();
+    case (test_name)
+      "ahb": scenario_ahb();
+      "core_reset": scenario_core_reset();
+      "hclk_reset": scenario_hclk_reset();
+      "ingress": scenario_ingress();
+      "restart": scenario_restart();
+      default: ;
+    endcase
+    scenario_done = 1;
+  endtask
+
+  // watchdog
+
+  initial begin
+    last_progress = 0.0;
+    forever begin
+      #1000;
+      if (bench_done) break;
+      if ($realtime - last_progress > PROGRESS_LIMIT_NS || $realtime > RUN_LIMIT_NS) begin
+        fail($sformatf("watchdog: no progress since %0.3f ns", last_progress));
+        $display("BENCH FAIL %0d errors", errors);
+        $finish;
+      end
+    end
+  end
+
+  // report
+
+  function automatic int spread(input int values [10], input int count);
+    int low;
+    int high;
+    low = values[0];
+    high = values[0];
+    for (int i = 1; i < count; i++) begin
+      if (values[i] < low) low = values[i];
+      if (values[i] > high) high = values[i];
+    end
+    return high - low;
+  endfunction
+
+  task automatic report();
+    int worst;
+    int sent;
+    int full_rate;
+
+    // check that every frame not cut by a core reset came out
+    sent = 0;
+    full_rate = 0;
+    for (int r = 0; r < record_count; r++) begin
+      if (record_full_rate[r]) full_rate++;
+      if (record_output_done[r]) begin
+        sent++;
+      end else if (!record_dropped[r]) begin
+        fail($sformatf("frame %0d was %0s", r, record_accepted[r] ? "accepted but never sent" : "never accepted"));
+      end
+    end
+    $display("%0d of %0d frames sent and checked, %0d of them taken as their slot opened", sent, record_count,
+             full_rate);
+    $display("first sample %0d cycles after the first word of every frame", reference_latency);
+
+    if (test_name == "workload") begin
+      if (sustained_pairs == 0) begin
+        fail("no back-to-back frames measured");
+      end else begin
+        if (frame_cycles_min != frame_cycles_max) begin
+          fail($sformatf("frame spacing varied from %0d to %0d cycles", frame_cycles_min, frame_cycles_max));
+        end
+        if (lead_gap_min != lead_gap_max) fail("lead-in gap varied between frames");
+        $display("FIGURE frame_cycles %0d", frame_cycles_max);
+        $display("FIGURE lead_in_periods %0d", lead_gap_max / 4);
+      end
+    end
+
+    if (test_name == "restart") begin
+      if (restart_count != 10) begin
+        fail($sformatf("only %0d of 10 restarts measured", restart_count));
+      end else begin
+        worst = spread(restart_ready, 10);
+        if (spread(restart_accept, 10) > worst) worst = spread(restart_accept, 10);
+        if (spread(restart_latency, 10) > worst) worst = spread(restart_latency, 10);
+        if (worst != 0) fail($sformatf("restart counts spread over %0d cycles", worst));
+        $display("FIGURE restart_latency_spread_cycles %0d", worst);
+        $display("FIGURE first_sample_latency_cycles %0d", restart_latency[0]);
+      end
+    end
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+  endtask
+
+  // main sequence
+
+  initial begin
+    errors = 0;
+    bench_done = 0;
+    bench_started = 0;
+    core_cycle = 0;
+    since_release = 0;
+    core_reset_event = 0;
+    run_residue = -1;
+    reference_latency = -1;
+    previous_start_cycle = -1;
+    previous_last_word_cycle = -1;
+    previous_sof_cycle = -1;
+    previous_sof_record = -2;
+    previous_valid_end = -1;
+    frame_cycles_max = 0;
+    frame_cycles_min = 1 << 30;
+    lead_gap_max = 0;
+    lead_gap_min = 1 << 30;
+    sustained_pairs = 0;
+    stream_index = 0;
+    idle_left = 0;
+    framer_record = -1;
+    framer_in_frame = 0;
+    words_left = 0;
+    framer_end = 0;
+    offering = 0;
+    offer_cycle = 0;
+    hold_on_reset = 0;
+    holding_word = 0;
+    held_accepted = 0;
+    out_record = -1;
+    out_count = 0;
+    monitor_armed = 0;
+    stray_valid_reported = 0;
+    frame_mismatches = 0;
+    program_mark = 0;
+    mark_data = 0;
+    scenario_step = 0;
+    program_done = 0;
+    scenario_done = 0;
+    ahb_in_data_phase = 0;
+    restart_count = 0;
+    for (int r = 0; r < RECORD_SIZE; r++) begin
+      record_released[r] = 0;
+      record_accepted[r] = 0;
+      record_dropped[r] = 0;
+      record_output_done[r] = 0;
+      record_full_rate[r] = 0;
+      record_accept_cycle[r] = 0;
+      record_last_word_cycle[r] = -1;
+      record_sof_cycle[r] = 0;
+    end
+
+    // hold the inputs quiet in functional mode
+    rst_core_n = 1'b0;
+    hresetn = 1'b0;
+    in_valid = 1'b0;
+    in_sof = 1'b0;
+    in_profile = 2'd0;
+    in_lead_profile = 2'd0;
+    in_data = 32'h0;
+    ahb_sel = 1'b0;
+    ahb_addr = 12'h0;
+    ahb_trans = TRANS_IDLE;
+    ahb_write = 1'b0;
+    ahb_size = 3'd2;
+    ahb_wdata = 32'h0;
+    scan_clk = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'h0;
+
+    core_period = 1.0;
+    void'($value$plusargs("period_ns=%f", core_period));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    $display("run %s, clk_core period %0.3f ns", test_name, core_period);
+    load_case();
+
+    // release both resets from power-on, apart
+    repeat (24) @(posedge clk_core);
+    #0.45;
+    rst_core_n = 1'b1;
+    $display("[%0.3f ns] rst_core_n released", $realtime);
+    repeat (3) @(posedge hclk);
+    #(AHB_DRIVE);
+    hresetn = 1'b1;
+    $display("[%0.3f ns] hresetn released", $realtime);
+
+    bench_started = 1;
+    wait (program_done && scenario_done);
+
+    // let the last frames drain and watch for stray output
+    for (int guard = 0; guard < 4000 && !(framer_end && accepted_queue.size() == 0 && out_record < 0); guard++) begin
+      @(posedge clk_core);
+    end
+    repeat (300) @(posedge clk_core);
+    bench_done = 1;
+    report();
+    $finish;
+  end
+
+endmodule
