@@ -11,8 +11,11 @@ polarization, and each slice synthesizes every 22nd frame. The block is built
 flat in ASAP7 from SystemVerilog to GDS.
 
 The block is sized by one parameter, ``TAPS``, the number of filter taps per
-branch. It can be 2, 3 or 4. The delivered value is 3, which was set from the
-first synthesis (see ``runs/``), so a frame leaves every 264 clk_core cycles.
+branch. It can be 2, 3 or 4. The delivered value is 2, so a frame leaves every
+260 clk_core cycles. TAPS was set from the first synthesis, which gave 80,957
+logic cells at TAPS = 3 and 68,529 at TAPS = 2 as the sign-off command counts
+them (buffers and ties aside). TAPS = 2 lands nearest the planned 50,000
+cells, and ``runs/`` keeps the table by unit.
 
 Units and data flow
 -------------------
@@ -89,7 +92,7 @@ Periods and frames
 
 A symbol period is one clk_div4 cycle, which is four clk_core cycles. A frame,
 as received, has ``TAPS - 1`` lead-in periods followed by 64 data periods, so
-66 periods at ``TAPS = 3``. The lead-in periods repeat the last periods of the
+65 periods at ``TAPS = 2``. The lead-in periods repeat the last periods of the
 previous frame, as that frame carried them, so that a slice never needs data
 from its neighbour. They fill the filter history and are not sent: out_valid
 is low for them. A frame therefore leaves every ``4 x (63 + TAPS)`` clk_core
@@ -261,8 +264,12 @@ First sample latency
 
 The first valid sample of a frame leaves a fixed number of clk_core cycles
 after the cycle in which its first word was accepted, whatever the bit loads,
-the framer's wait before the first word and the reset timing. The number is
-given by the restart test and recorded here once measured.
+the framer's wait before the first word and the reset timing. At TAPS = 2 it is 53 cycles. After rst_core_n is released,
+in_ready first rises 25 clk_core cycles later, counted in rising edges of
+clk_core, and a first word that is offered at once is taken in that cycle.
+The restart run of the testbench measures these three counts over ten
+releases at different cycle and sub-cycle offsets, and they are equal every
+time.
 
 Underrun
 ^^^^^^^^

@@ -293,19 +293,20 @@ def test_frame_against_float():
 
 
 def test_word_counts():
+    # counts worked by hand at the delivered TAPS = 2
     cases = [
-        (72, 72, 149), (0, 0, 1), (1, 0, 2), (0, 1, 1), (16, 16, 33), (72, 0, 144),
-        (0, 72, 5), (12, 12, 25), (24, 0, 48), (24, 24, 50),
+        (72, 72, 147), (0, 0, 1), (1, 0, 2), (0, 1, 1), (16, 16, 33), (72, 0, 144),
+        (0, 72, 3), (12, 12, 25), (24, 0, 48), (24, 24, 49),
     ]
     rng = random.Random(RNG_SEED + 3)
     for data_sum, lead_sum, wanted in cases:
         cfg = random_config(rng, [data_sum, lead_sum, 0, 0])
         expect_equal(model.word_count(cfg, 0, 1), wanted, "B %d B_lead %d" % (data_sum, lead_sum))
-    expect_equal(model.FRAME_CYCLES, 264, "frame cycles")
-    expect_equal(model.PERIODS, 66, "periods")
+    expect_equal(model.FRAME_CYCLES, 260, "frame cycles")
+    expect_equal(model.PERIODS, 65, "periods")
 
     # check the other tap counts
-    for taps, wanted in ((2, 147), (4, 151)):
+    for taps, wanted in ((3, 149), (4, 151)):
         cfg = model.Config.zero(taps)
         cfg.bits[0] = [6] * 12
         expect_equal(model.word_count(cfg, 0, 0), wanted, "B 72 at TAPS %d" % taps)
@@ -325,14 +326,14 @@ def test_pack_layout():
     symbols[0][11] = 0xA
     symbols[1][11] = 0x3
     symbols[2][11] = 0xF
-    expect_equal(model.pack_frame(cfg, 3, 2, symbols), [0x3A], "lead-in fields first")
+    expect_equal(model.pack_frame(cfg, 3, 2, symbols), [0x0A], "lead-in fields first")
 
     # symbols wider than their field are masked
     cfg = model.Config.zero()
     cfg.bits[0] = [1] * 12
     symbols = [[0x3F] * 12 for _ in range(model.PERIODS)]
     words = model.pack_frame(cfg, 0, 0, symbols)
-    expect_equal(words, [0xFFFFFFFF] * 24 + [0x00FFFFFF], "one bit fields")
+    expect_equal(words, [0xFFFFFFFF] * 24 + [0x00000FFF], "one bit fields")
 
 
 def test_pack_round_trip():
@@ -453,7 +454,7 @@ def test_register_writes():
     cfg.ctrl = 1
     cfg.bits[3][11] = 6
     cfg.offsets[3][11] = 63
-    cfg.taps[2][15] = -1
+    cfg.taps[1][15] = -1
     cfg.taps[0][0] = -2048
     cfg.gains[11] = 4095
     writes = model.register_writes(cfg)
@@ -465,10 +466,10 @@ def test_register_writes():
     expect_equal(table[0x004], 1, "CTRL")
     expect_equal(table[0x1BC], 0x3F06, "PROFILE 3 subcarrier 11")
     expect_equal(table[0x22C], 0xFFF, "GAIN 11")
-    expect_equal(table[0x3BC], 0xFFF, "TAP 2 branch 15")
+    expect_equal(table[0x37C], 0xFFF, "TAP 1 branch 15")
     expect_equal(table[0x300], 0x800, "TAP 0 branch 0")
     expect_equal(model.commit_write(), (0x008, 1), "COMMIT")
-    expect_equal(model.id_value(), 0x44580301, "ID")
+    expect_equal(model.id_value(), 0x44580201, "ID")
 
 
 def test_out_data_words():

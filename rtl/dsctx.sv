@@ -1,7 +1,7 @@
 // Restharrow-DSCTX slice
 
 module dsctx #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

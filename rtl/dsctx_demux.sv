@@ -53,6 +53,8 @@ module dsctx_demux #(
   logic [8:0]         read_bit_sum;
   logic [7:0]         fill;
   logic [6:0]         period_size;
+  logic               word_end;
+  logic               word_blocked;
   logic               cut;
   logic [7:0]         kept_fill;
   logic [WINDOW-1:0]  window;
@@ -120,8 +122,14 @@ module dsctx_demux #(
   // cut one period when its bits are in
   assign lead        = (period < 7'(LEAD));
   assign period_size = lead ? lead_size : data_size;
-  assign cut         = in_frame & primed & (fill >= {1'b0, period_size});
-  assign kept_fill   = cut ? fill - {1'b0, period_size} : fill;
+  assign word_end    = (period[1:0] == 2'd3) | (period == 7'(PERIODS - 1));
+
+  // A period that ends a lane word waits one edge while the word before it
+  // still waits for its write slot, because there is one write register.
+  // Only a last word of one period (TAPS = 2) can end that soon.
+  assign word_blocked = word_end & buffer_write & ~write_slot;
+  assign cut          = in_frame & primed & (fill >= {1'b0, period_size}) & ~word_blocked;
+  assign kept_fill    = cut ? fill - {1'b0, period_size} : fill;
 
   // A first pair waits until the last frame is cut, then drops whatever
   // bits that frame left over.
@@ -295,7 +303,7 @@ module dsctx_demux #(
   // Gather four periods per lane word. The first place of a word alternates
   // between two registers, because the next word can start before this one
   // reaches its write slot.
-  assign word_done  = cut & ((period[1:0] == 2'd3) | (period == 7'(PERIODS - 1)));
+  assign word_done  = cut & word_end;
   assign write_done = write_slot & buffer_write;
 
   always_ff @(posedge clk) begin

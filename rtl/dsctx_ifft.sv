@@ -21,15 +21,19 @@ module dsctx_ifft #(
 
   logic               reset_q;
   logic [1:0]         select_phase;
+  logic               first_quarter;
   logic               load_gains;
   logic               gains_clk;
   logic [143:0]       working_gains;
 
-  logic [19:0]        quarter_points [3];
-  logic [1:0]         quarter_index;
   logic [19:0]        selected_points [3];
-  logic [11:0]        gain [3];
+  logic [11:0]        selected_gains [3];
+  logic [19:0]        quarter_points [3];
+  logic [11:0]        quarter_gains [3];
+  logic [1:0]         quarter_index;
 
+  // Scaled points fit 15 bits (|X| <= 16,380). A quarter holds at most three
+  // bins, so the first butterfly fits 17 bits.
   logic signed [14:0] scaled_re [3];
   logic signed [14:0] scaled_im [3];
   logic [1:0]         scaled_index;
@@ -40,43 +44,33 @@ module dsctx_ifft #(
 
   logic signed [16:0] pass_re;
   logic signed [16:0] pass_im;
-  logic signed [27:0] product_re [1:3];
-  logic signed [27:0] product_im [1:3];
+  logic [27:0]        term_re [1:3][2];
+  logic [27:0]        term_im [1:3][2];
+  logic [1:0]         carry_re [1:3];
+  logic [1:0]         carry_im [1:3];
   logic [1:0]         product_index;
 
   logic [143:0]       turned;
+  logic [143:0]       column_read;
   logic [143:0]       column;
+  logic [1:0]         column_index;
   logic [127:0]       samples;
 
   logic [7:1]         start_pipe;
-  logic [8:1]         data_pipe;
-  logic [8:1]         sof_pipe;
+  logic [9:1]         data_pipe;
+  logic [9:1]         sof_pipe;
 
-  // Multiply (re, im) by j to the given power
-  function automatic logic signed [19:0] rotate_re(
-    input logic signed [19:0] re,
-    input logic signed [19:0] im,
-    input logic [1:0]         power
+  // Scale a point component by an unsigned gain, (value x gain) >>> 7
+  function automatic logic signed [14:0] scale(
+    input logic signed [9:0] value,
+    input logic [11:0]       factor
   );
-    case (power)
-      2'd0:    rotate_re = re;
-      2'd1:    rotate_re = -im;
-      2'd2:    rotate_re = -re;
-      default: rotate_re = im;
-    endcase
-  endfunction
+    logic signed [22:0] product;
 
-  function automatic logic signed [19:0] rotate_im(
-    input logic signed [19:0] re,
-    input logic signed [19:0] im,
-    input logic [1:0]         power
-  );
-    case (power)
-      2'd0:    rotate_im = im;
-      2'd1:    rotate_im = re;
-      2'd2:    rotate_im = -im;
-      default: rotate_im = -re;
-    endcase
+    // Yosys Booth-codes the second operand, and the 10-bit point gives
+    // fewer partial products than the gain.
+    product = $signed({1'b0, factor}) * value;
+    scale = product[21:7];
   endfunction
 
   // Constant multiples for the twiddles, in signed digits
@@ -93,26 +87,6 @@ module dsctx_ifft #(
     times_392 = (28'(value) <<< 9) - (28'(value) <<< 7) + (28'(value) <<< 3);
   endfunction
 
-  // Round off 10 bits of a twiddle product, negated if asked
-  function automatic logic signed [17:0] round_twiddle(
-    input logic signed [27:0] product,
-    input logic               negate
-  );
-    logic signed [27:0] sum;
-    sum = (product ^ {28{negate}}) + 28'sd512 + 28'(negate);
-    round_twiddle = sum[27:10];
-  endfunction
-
-  // Scale a point component by an unsigned gain, (value x gain) >>> 7
-  function automatic logic signed [14:0] scale(
-    input logic signed [9:0] value,
-    input logic [11:0]       factor
-  );
-    logic signed [22:0] product;
-    product = value * $signed({1'b0, factor});
-    scale = product[21:7];
-  endfunction
-
   // take the core reset on this clock
   always_ff @(posedge clk) begin
     reset_q <= rst;
@@ -125,7 +99,8 @@ module dsctx_ifft #(
   end
 
   // load the working gains when a frame's first period enters
-  assign load_gains = reset_q || (vector_first && (select_phase == 2'd0));
+  assign first_quarter = vector_first && (select_phase == 2'd0);
+  assign load_gains    = reset_q || first_quarter;
 
   dsctx_clock_gate u_gains_gate (
     .clk         (clk),
@@ -145,6 +120,8 @@ module dsctx_ifft #(
   // Slot 0 carries bin q (subcarriers 6 to 9), slot 1 bin q + 4 or q + 8
   // (10, 11, 0, 1) and slot 2 bin q + 12 (2 to 5). Bins q + 4 for q >= 2
   // and q + 8 for q < 2 are guard bins, so three slots cover the quarter.
+  // The first quarter of a frame takes its gain from the committed copy,
+  // because the working copy loads at the same edge.
   for (genvar slot = 0; slot < 3; slot++) begin : quarters
     localparam int BASE = (slot == 0) ? 6 : ((slot == 1) ? 10 : 2);
     localparam int K0   = BASE;
@@ -161,14 +138,15 @@ module dsctx_ifft #(
 
     assign gain_choices = {working_gains[12*K3 +: 12], working_gains[12*K2 +: 12],
                            working_gains[12*K1 +: 12], working_gains[12*K0 +: 12]};
-    assign gain[slot] = gain_choices[quarter_index];
+    assign selected_gains[slot] = first_quarter ? committed_gains[12*K0 +: 12] : gain_choices[select_phase];
   end
 
-  // capture one quarter of the vector
+  // capture one quarter of the vector with its gains
   always_ff @(posedge clk) begin
     quarter_index <= select_phase;
     for (int slot = 0; slot < 3; slot++) begin
       quarter_points[slot] <= selected_points[slot];
+      quarter_gains[slot]  <= selected_gains[slot];
     end
   end
 
@@ -176,55 +154,90 @@ module dsctx_ifft #(
   always_ff @(posedge clk) begin
     scaled_index <= quarter_index;
     for (int slot = 0; slot < 3; slot++) begin
-      scaled_re[slot] <= scale(quarter_points[slot][9:0], gain[slot]);
-      scaled_im[slot] <= scale(quarter_points[slot][19:10], gain[slot]);
+      scaled_re[slot] <= scale(quarter_points[slot][9:0], quarter_gains[slot]);
+      scaled_im[slot] <= scale(quarter_points[slot][19:10], quarter_gains[slot]);
     end
   end
 
-  // First butterfly: slot 1 is r = 1 for q < 2 and r = 2 for q >= 2
+  // Form the first butterfly. Slot 1 is r = 1 for q < 2 (times j^a) and
+  // r = 2 for q >= 2 (times j^2a). Its sign changes with q, so it is applied
+  // as an inversion and a carry into the sum, to avoid a separate negation.
   always_ff @(posedge clk) begin
     spread_index <= scaled_index;
     for (int a = 0; a < 4; a++) begin
-      logic [1:0]         middle_power;
-      logic [1:0]         high_power;
+      logic [1:0]         power;
+      logic               swap;
+      logic               negate_re;
+      logic               negate_im;
+      logic signed [19:0] middle_re;
+      logic signed [19:0] middle_im;
+      logic signed [19:0] high_re;
+      logic signed [19:0] high_im;
       logic signed [19:0] sum_re;
       logic signed [19:0] sum_im;
 
-      middle_power = scaled_index[1] ? 2'(2 * a) : 2'(a);
-      high_power   = 2'(3 * a);
-      sum_re = 20'(scaled_re[0])
-             + rotate_re(20'(scaled_re[1]), 20'(scaled_im[1]), middle_power)
-             + rotate_re(20'(scaled_re[2]), 20'(scaled_im[2]), high_power);
-      sum_im = 20'(scaled_im[0])
-             + rotate_im(20'(scaled_re[1]), 20'(scaled_im[1]), middle_power)
-             + rotate_im(20'(scaled_re[2]), 20'(scaled_im[2]), high_power);
+      power     = scaled_index[1] ? 2'(2 * a) : 2'(a);
+      swap      = power[0];
+      negate_re = (power == 2'd1) || (power == 2'd2);
+      negate_im = power[1];
+      middle_re = swap ? 20'(scaled_im[1]) : 20'(scaled_re[1]);
+      middle_im = swap ? 20'(scaled_re[1]) : 20'(scaled_im[1]);
+
+      // slot 2 is r = 3, times j^3a
+      case (2'(3 * a))
+        2'd0: begin
+          high_re = 20'(scaled_re[2]);
+          high_im = 20'(scaled_im[2]);
+        end
+        2'd1: begin
+          high_re = -20'(scaled_im[2]);
+          high_im = 20'(scaled_re[2]);
+        end
+        2'd2: begin
+          high_re = -20'(scaled_re[2]);
+          high_im = -20'(scaled_im[2]);
+        end
+        default: begin
+          high_re = 20'(scaled_im[2]);
+          high_im = -20'(scaled_re[2]);
+        end
+      endcase
+
+      sum_re = 20'(scaled_re[0]) + (middle_re ^ {20{negate_re}}) + high_re + 20'(negate_re);
+      sum_im = 20'(scaled_im[0]) + (middle_im ^ {20{negate_im}}) + high_im + 20'(negate_im);
       spread_re[a] <= sum_re[16:0];
       spread_im[a] <= sum_im[16:0];
     end
   end
 
-  // Multiply by the twiddles. Every w(q a) is w(0) to w(3) times 1, j or
-  // -1 (w(4) = j w(0), w(6) = j w(2), w(9) = -w(1)). This stage forms the
-  // exact product with w(0) to w(3) scaled by 1024, the next one applies the
-  // factor before rounding, which keeps the rounding of the specification.
+  // Multiply by the twiddles. Each w(q a) is w(0) to w(3) times 1, j or -1,
+  // since w(4) = j w(0), w(6) = j w(2) and w(9) = -w(1). The factor is
+  // applied to the exact product before the next stage rounds it, so the
+  // result matches the specification bit for bit.
   always_ff @(posedge clk) begin
     product_index <= spread_index;
     pass_re       <= spread_re[0];
     pass_im       <= spread_im[0];
     for (int a = 1; a < 4; a++) begin
       logic [1:0]         base;
+      logic [1:0]         factor;
       logic signed [27:0] re_cos;
       logic signed [27:0] im_sin;
       logic signed [27:0] re_sin;
       logic signed [27:0] im_cos;
 
       if (a == 1) begin
-        base = spread_index;
+        base   = spread_index;
+        factor = 2'd0;
       end else if (a == 2) begin
-        base = spread_index[0] ? 2'd2 : 2'd0;
+        base   = spread_index[0] ? 2'd2 : 2'd0;
+        factor = spread_index[1] ? 2'd1 : 2'd0;
       end else begin
-        base = 2'(-spread_index);
+        base   = 2'(-spread_index);
+        factor = (spread_index == 2'd3) ? 2'd2 : ((spread_index == 2'd2) ? 2'd1 : 2'd0);
       end
+
+      // select the multiples of w(base)
       case (base)
         2'd0: begin
           re_cos = 28'(spread_re[a]) <<< 10;
@@ -251,55 +264,53 @@ module dsctx_ifft #(
           im_cos = times_392(spread_im[a]);
         end
       endcase
-      product_re[a] <= re_cos - im_sin;
-      product_im[a] <= re_sin + im_cos;
+
+      // apply the factor as inverted terms and carries
+      case (factor)
+        2'd0: begin
+          term_re[a][0] <= re_cos;
+          term_re[a][1] <= ~im_sin;
+          carry_re[a]   <= 2'd1;
+          term_im[a][0] <= re_sin;
+          term_im[a][1] <= im_cos;
+          carry_im[a]   <= 2'd0;
+        end
+        2'd1: begin
+          term_re[a][0] <= ~re_sin;
+          term_re[a][1] <= ~im_cos;
+          carry_re[a]   <= 2'd2;
+          term_im[a][0] <= re_cos;
+          term_im[a][1] <= ~im_sin;
+          carry_im[a]   <= 2'd1;
+        end
+        default: begin
+          term_re[a][0] <= ~re_cos;
+          term_re[a][1] <= im_sin;
+          carry_re[a]   <= 2'd1;
+          term_im[a][0] <= ~re_sin;
+          term_im[a][1] <= ~im_cos;
+          carry_im[a]   <= 2'd2;
+        end
+      endcase
     end
   end
 
-  // apply the factor j or -1 and round
+  // add the terms and round off 10 bits
   always_comb begin
     turned[17:0]  = 18'(pass_re);
     turned[35:18] = 18'(pass_im);
     for (int a = 1; a < 4; a++) begin
-      logic [1:0]         factor;
-      logic signed [27:0] source_re;
-      logic signed [27:0] source_im;
-      logic               negate_re;
-      logic               negate_im;
+      logic [27:0] sum_re;
+      logic [27:0] sum_im;
 
-      if (a == 1) begin
-        factor = 2'd0;
-      end else if (a == 2) begin
-        factor = product_index[1] ? 2'd1 : 2'd0;
-      end else begin
-        factor = (product_index == 2'd3) ? 2'd2 : ((product_index == 2'd2) ? 2'd1 : 2'd0);
-      end
-      case (factor)
-        2'd0: begin
-          source_re = product_re[a];
-          source_im = product_im[a];
-          negate_re = 1'b0;
-          negate_im = 1'b0;
-        end
-        2'd1: begin
-          source_re = product_im[a];
-          source_im = product_re[a];
-          negate_re = 1'b1;
-          negate_im = 1'b0;
-        end
-        default: begin
-          source_re = product_re[a];
-          source_im = product_im[a];
-          negate_re = 1'b1;
-          negate_im = 1'b1;
-        end
-      endcase
-      turned[36*a +: 18]      = round_twiddle(source_re, negate_re);
-      turned[36*a + 18 +: 18] = round_twiddle(source_im, negate_im);
+      sum_re = term_re[a][0] + term_re[a][1] + 28'(carry_re[a]) + 28'd512;
+      sum_im = term_im[a][0] + term_im[a][1] + 28'(carry_im[a]) + 28'd512;
+      turned[36*a +: 18]      = sum_re[27:10];
+      turned[36*a + 18 +: 18] = sum_im[27:10];
     end
   end
 
-  // Store row q, read column a of the period before
+  // store row q, read column a of the period before
   dsctx_transpose #(
     .WIDTH (36)
   ) u_transpose (
@@ -308,10 +319,16 @@ module dsctx_ifft #(
     .test_mode  (test_mode),
     .index      (product_index),
     .write_data (turned),
-    .read_data  (column)
+    .read_data  (column_read)
   );
 
-  // second butterfly and rounding, samples a + 4b
+  // register the column
+  always_ff @(posedge clk) begin
+    column       <= column_read;
+    column_index <= product_index;
+  end
+
+  // form the second butterfly and round, samples a + 4b
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       logic signed [19:0] sum_re;
@@ -323,23 +340,41 @@ module dsctx_ifft #(
         logic signed [19:0] z_re;
         logic signed [19:0] z_im;
 
-        z_re   = 20'($signed(column[36*q +: 18]));
-        z_im   = 20'($signed(column[36*q + 18 +: 18]));
-        sum_re = sum_re + rotate_re(z_re, z_im, 2'(q * b));
-        sum_im = sum_im + rotate_im(z_re, z_im, 2'(q * b));
+        z_re = 20'($signed(column[36*q +: 18]));
+        z_im = 20'($signed(column[36*q + 18 +: 18]));
+        case (2'(q * b))
+          2'd0: begin
+            sum_re = sum_re + z_re;
+            sum_im = sum_im + z_im;
+          end
+          2'd1: begin
+            sum_re = sum_re - z_im;
+            sum_im = sum_im + z_re;
+          end
+          2'd2: begin
+            sum_re = sum_re - z_re;
+            sum_im = sum_im - z_im;
+          end
+          default: begin
+            sum_re = sum_re + z_im;
+            sum_im = sum_im - z_re;
+          end
+        endcase
       end
       samples[32*b +: 16]      = sum_re[19:4];
       samples[32*b + 16 +: 16] = sum_im[19:4];
     end
   end
 
+  // register the samples for the filter
   always_ff @(posedge clk) begin
     ifft_samples <= samples;
-    ifft_index   <= product_index;
+    ifft_index   <= column_index;
   end
 
   // Carry the period markers with the data. ifft_load leads the samples by
-  // one cycle so that the filter has its new taps for the first of them.
+  // two cycles, so that the filter has its new taps selected for the first
+  // of them.
   always_ff @(posedge clk) begin
     if (reset_q) begin
       start_pipe <= '0;
@@ -349,12 +384,12 @@ module dsctx_ifft #(
       ifft_data  <= 1'b0;
       ifft_sof   <= 1'b0;
     end else begin
-      start_pipe <= {start_pipe[6:1], vector_first && (select_phase == 2'd0)};
-      data_pipe  <= {data_pipe[7:1], vector_data};
-      sof_pipe   <= {sof_pipe[7:1], vector_sof && (select_phase == 2'd0)};
+      start_pipe <= {start_pipe[6:1], first_quarter};
+      data_pipe  <= {data_pipe[8:1], vector_data};
+      sof_pipe   <= {sof_pipe[8:1], vector_sof && (select_phase == 2'd0)};
       ifft_load  <= start_pipe[7];
-      ifft_data  <= data_pipe[8];
-      ifft_sof   <= sof_pipe[8];
+      ifft_data  <= data_pipe[9];
+      ifft_sof   <= sof_pipe[9];
     end
   end
 

@@ -5,7 +5,7 @@
 module dsctx_tb;
 
   // frame and slot sizes at the delivered TAPS
-  localparam int TAPS = 3;
+  localparam int TAPS = 2;
   localparam int SLOT_CYCLES = 4 * (63 + TAPS);
   localparam int OUTPUT_CYCLES = 256;
 
