@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/dsctx/results/1_synth.v"
+synth = "build/dsctx/results/1_2_yosys.v"
 odb = "build/dsctx/results/6_final.odb"
 gds = "build/dsctx/results/6_final.gds"
 
@@ -35,3 +35,22 @@ reason = "scan flops are swapped in and stitched into eight chains after placeme
 # power
 [power]
 workload = "test=workload"
+
+# drivers and loads at every port, clocks included
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# hresetn is timed as an AHB-Lite input
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.1]
+
+# in shift the tester drives and strobes every pin on scan_clk
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]

@@ -1,0 +1,13 @@
+# Layer parasitics
+
+# start from the platform's layer values
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed
+# on M5 and above at about 19, so clock nets take M5's values.
+set_wire_rc -clock -layer M5
+
+# The platform leaves M8 and M9 without resistance, which stops the grid
+# analysis. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
