@@ -105,3 +105,5 @@ place-report: place
 
 clean-flow:
 	rm -rf $(WORK)
+
+include test.mk

@@ -1,0 +1,38 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Figures are
+at the slow corner (SS, 0.63 V, 100 C) in mode func unless a record says
+otherwise. A dash means the stage was not reached or the figure was not
+measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit of the RTL and flow
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - r01-first-synthesis
+     - 81e6d29 (TAPS = 3), TAPS = 2 copy
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 10,699 (TAPS = 3), 9,051 (TAPS = 2), standard cells
+   * - r02-first-placement
+     - c045c2e
+     - detailed placement
+     - -52.9 (clk_core, ideal clocks)
+     - -465.2
+     - -
+     - -
+     - -
+     - 9,051 at synthesis, 52.0% of the free core
