@@ -74,6 +74,9 @@ the filter with the area script, which maps for delay, met 1 ns with +127 ps,
 so the next run synthesizes with it. Global placement reported that it did
 not reach its congestion target, which global routing has to show.
 
-The early sign-off run on this database (``signoff run --early``) passed lock
-and placement (taps). Not run here: clock tree, routing and every check after
-them.
+The early sign-off run on this database (``signoff run --early``) passed
+lock, placement (taps), constrained, exceptions and sdc in both modes, with
+35,038 timed endpoints and 16 exceptions. The floorplan check
+(``make check-floorplan``) passed its 16 items, and it failed 4 of them on a
+copy of this database with the keep-out moved 10 um east. Not run here: clock
+tree, routing and every check after them.
