@@ -69,7 +69,8 @@
       "+test=ahb",
       "+test=core_reset",
       "+test=hclk_reset",
-      "+test=restart"
+      "+test=restart",
+      "+test=status"
     ]
   },
   "spec": "doc/specification.rst",

@@ -27,7 +27,7 @@ First review
      - The demux cuts at most one period per clk_div2 cycle, and in_ready
        follows its free space within a frame. A frame arrives in at most about
        151 cycles, inside its slot.
-     - ``loads``: full framer rate at B = 0, 1, 12, 16, 24 and 72, every
+     - ``bitload``: full framer rate at B = 0, 1, 12, 16, 24 and 72, every
        sample checked, frame period unchanged
    * - R2
      - The second radix-4 butterfly gives samples a, a + 4, a + 8 and a + 12 in
@@ -35,7 +35,7 @@ First review
      - serious
      - A 4x4 transpose after rounding restores time order before the egress
        register.
-     - ``workload`` and ``loads``: every sample against the model
+     - ``workload`` and ``bitload``: every sample against the model
    * - R3
      - A lane at 6 bits reaches all 64 entries, so a constellation written
        during traffic maps part of a frame with old points and part with new.
@@ -66,7 +66,7 @@ First review
      - moderate
      - The acceptance cycle copies the shadow into the committed copy, and
        the ingress counts the frame with the new copy.
-     - ``commits``
+     - ``commit``
    * - R7
      - The unit estimates did not add up to the stated total, so the rule for
        TAPS picked a different value depending on the sum used.
@@ -81,14 +81,14 @@ First review
      - in_ready is gated by the asynchronously asserted core reset. hresetn
        drives the AHB port directly. An outstanding core access ends with
        ERROR.
-     - ``resets``
+     - ``core_reset`` and ``hclk_reset``
    * - R9
      - hresetn during a commit clears the shadow while later stages still
        copy it, and a core release reloads from a half-written shadow.
      - serious
      - The shadow has no reset and is copied once, in the acceptance cycle. A
        core reset returns the working configuration to reset values.
-     - ``resets``
+     - ``core_reset`` and ``hclk_reset``
    * - R10
      - With every input registered before any logic, the slave cannot give a
        zero-wait OKAY to IDLE or the two-cycle ERROR.
@@ -150,7 +150,7 @@ Second review
        phase counter starts from zero and the core reset is held 16 more
        cycles, so the divided logic is reset at its own period and no period
        is shortened.
-     - ``resets`` and ``restart``
+     - ``core_reset`` and ``restart``
    * - S2
      - After a core reset the framer still holds a word of the old frame with
        in_sof low, and the ingress waits for in_sof forever.
@@ -165,14 +165,16 @@ Second review
      - serious
      - The check includes the profiles of the frame being mapped until its
        last table read.
-     - ``tables``
+     - ``tables``: a write in the acceptance cycle of the next frame, into an
+       entry that only the frame still being mapped reaches, gets ERROR
    * - S4
      - hresetn during a commit clears the hclk side, the next commit is
        acknowledged by the old one's acknowledge, and no frame takes it.
      - serious
      - After hresetn the port sends no new request until the core side has
        ended the old one (CORE_BUSY and the acknowledge low).
-     - ``resets``
+     - ``hclk_reset``: a COMMIT after a reset that cut a waiting commit stays
+       pending until a frame has taken it
    * - S5
      - A shadow write right behind the COMMIT write decodes while the pending
        flag is still low, so it gets OKAY and joins the commit.

@@ -228,7 +228,14 @@ Registers
        parity check). Read: 9:0 I, 19:10 Q, 20 the stored parity bit.
 
 Shadow registers read back what was written, in their defined bits. Every
-other bit reads as 0 and ignores writes.
+other bit reads as 0 and ignores writes. ahb_rdata changes only in the last
+cycle of a read that gets OKAY, and holds that value through writes, ERROR
+responses and idle cycles until the next such read. It is 0 after hresetn.
+
+STATUS.COMMIT_PENDING rises in the data phase of a COMMIT write and falls
+only after the frame that takes the commit has reached the filter and the
+filter has loaded its taps, so it reads 1 in every cycle from the COMMIT write
+to at least 4 x (TAPS + 2) clk_core cycles after that frame's first word.
 
 Where requests meet
 -------------------

@@ -265,8 +265,10 @@ First sample latency
 The first valid sample of a frame leaves a fixed number of clk_core cycles
 after the cycle in which its first word was accepted, whatever the bit loads,
 the framer's wait before the first word and the reset timing. At TAPS = 2 it is 53 cycles. After rst_core_n is released,
-in_ready first rises 25 clk_core cycles later, counted in rising edges of
-clk_core, and a first word that is offered at once is taken in that cycle.
+in_ready first rises for a word with in_sof high 25 clk_core cycles later,
+counted in rising edges of clk_core, and such a word that is offered at once
+is taken in that cycle. A word with in_sof low that is held through the reset
+is taken, and discarded, 24 cycles after the release.
 The restart run of the testbench measures these three counts over ten
 releases at different cycle and sub-cycle offsets, and they are equal every
 time.
@@ -476,6 +478,40 @@ keep-out. The symbol vector sits just east of the keep-out at the IFFT input,
 the IFFT follows, and the filter fills the east up to the egress registers on
 the east edge. The clock root and the register bank sit at the east end of
 the north rows, under the AHB and clock pins.
+
+The sizes are derived from the first synthesis at TAPS = 2 (``flow/outline.tcl``
+and ``flow/macros.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Standard-cell area
+     - 72,636 synthesized cells
+     - 9,051 um2
+   * - SRAM area
+     - 12 x (14.63 x 6.00) + 12 x (5.51 x 11.20)
+     - 1,794 um2
+   * - Core area
+     - 9,051 / 0.52 + 1,794 + 400 (keep-out)
+     - 19,600 um2
+   * - Core
+     - 2:1 in whole 0.27 um rows
+     - 197.75 x 99.09 um
+   * - Die
+     - core plus a 2.16 um margin, a multiple of the rows and the M4 tracks
+     - 202.07 x 103.41 um
+   * - SRAM column
+     - a 64x28 buffer flush with the edge and the 64x21 table inside it
+     - 14.63 um wide, 17.2 um deep
+   * - Pin channel west of each column
+     - 65 inputs x 5 hold buffers at 60% density, plus the row halo
+     - 4.48 um
+   * - Six columns from the west edge
+     - 6 x 19.12 um pitch
+     - 114.7 um
 
 Signals route on M1 to M7. M1 and M2 carry the rails and M8 and M9 the top
 mesh, which also carries the block's supply pins. For IR analysis each SRAM is

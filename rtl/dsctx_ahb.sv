@@ -271,7 +271,9 @@ module dsctx_ahb #(
             ahb_resp <= 1'b1;
           end else begin
             ahb_readyout <= 1'b1;
-            ahb_rdata    <= access_rdata;
+            if (!access_write) begin
+              ahb_rdata <= access_rdata;
+            end
           end
         end
       end else if (core_reset_seen) begin

@@ -4,10 +4,13 @@
 
 module dsctx_tb;
 
-  // frame and slot sizes at the delivered TAPS
-  localparam int TAPS = 2;
-  localparam int SLOT_CYCLES = 4 * (63 + TAPS);
+  // frame size
   localparam int OUTPUT_CYCLES = 256;
+
+  // counts stated for the delivered TAPS
+  localparam int DELIVERED_TAPS = 2;
+  localparam int READY_CYCLES = 25;
+  localparam int FIRST_SAMPLE_CYCLES = 53;
 
   // case file sizes
   localparam int STREAM_SIZE = 8192;
@@ -21,6 +24,10 @@ module dsctx_tb;
   localparam real CORE_DRIVE = 0.1;
   localparam real AHB_DRIVE = 0.2;
 
+  // Status sweep: the UNDERRUN clear goes out this many cycles, plus four
+  // per tap, after a frame's first word, to meet its last underrun event.
+  localparam int STATUS_CLEAR_CYCLES = 264;
+
   // watchdog
   localparam real PROGRESS_LIMIT_NS = 40000.0;
   localparam real RUN_LIMIT_NS = 400000.0;
@@ -32,7 +39,6 @@ module dsctx_tb;
   localparam logic [11:0] ADDRESS_COMMIT = 12'h008;
   localparam logic [11:0] ADDRESS_STATUS = 12'h00C;
   localparam logic [11:0] ADDRESS_CORE_STATUS = 12'h010;
-  localparam logic [31:0] ID_VALUE = {16'h4458, 8'(TAPS), 8'h01};
   localparam logic [31:0] STATUS_COMMIT_PENDING = 32'h1;
   localparam logic [31:0] STATUS_CORE_RESET = 32'h2;
   localparam logic [31:0] STATUS_CORE_BUSY = 32'h4;
@@ -47,6 +53,7 @@ module dsctx_tb;
   localparam int CONTROL_COMPARE = 7;
   localparam int CONTROL_ZERO = 8;
   localparam int CONTROL_STRAY = 9;
+  localparam int CONTROL_EITHER = 10;
 
   // program operations
   localparam logic [7:0] OP_END = 8'h00;
@@ -131,7 +138,11 @@ module dsctx_tb;
 
   // run state
   string  test_name;
+  string  case_root;
   real    core_period;
+  int     taps;
+  int     slot_cycles;
+  logic [31:0] id_value;
   int     errors;
   real    last_progress;
   bit     bench_done;
@@ -149,6 +160,9 @@ module dsctx_tb;
   bit          record_compare [RECORD_SIZE];
   bit          record_zero [RECORD_SIZE];
   bit          record_immediate [RECORD_SIZE];
+  bit          record_either [RECORD_SIZE];
+  bit          record_decided [RECORD_SIZE];
+  bit          record_alternate [RECORD_SIZE];
 
   // frame progress
   bit          record_released [RECORD_SIZE];
@@ -221,6 +235,24 @@ module dsctx_tb;
   bit          sequence_lost [SEQUENCE_SIZE];
   bit          ahb_in_data_phase;
 
+  // bus monitor: read data hold and COMMIT_PENDING
+  localparam int COMMIT_NONE = 0;
+  localparam int COMMIT_OPEN = 1;
+  localparam int COMMIT_UNKNOWN = 2;
+  bit          monitor_rdata_known;
+  bit          monitor_after_reset;
+  logic [31:0] monitor_rdata;
+  bit          monitor_data_phase;
+  bit          monitor_data_write;
+  logic [11:0] monitor_data_address;
+  realtime     monitor_address_time;
+  int          commit_state;
+  int          commit_skip;
+  int          commit_skip_next;
+  int          commit_taker;
+  realtime     commit_taker_time;
+  int          status_reads_checked;
+
   // restart measurements
   int     restart_count;
   int     restart_ready [10];
@@ -263,7 +295,7 @@ module dsctx_tb;
     if (address == ADDRESS_CTRL) return 1;
     if (address >= 12'h100 && address < 12'h1C0) return 1;
     if (address >= 12'h200 && address < 12'h230) return 1;
-    if (address >= 12'h300 && address < 12'(12'h300 + 64 * TAPS)) return 1;
+    if (address >= 12'h300 && address < 12'(12'h300 + 64 * taps)) return 1;
     return 0;
   endfunction
 
@@ -316,7 +348,7 @@ module dsctx_tb;
     for (int i = 0; i < EXPECT_SIZE; i++) expect_memory[i] = '0;
     for (int i = 0; i < PROGRAM_SIZE; i++) program_memory[i] = '0;
 
-    folder = {"tests/cases/", test_name, "/"};
+    folder = {case_root, "/", test_name, "/"};
     $display("loading %s", folder);
     $readmemh({folder, "stream.hex"}, stream_memory);
     $readmemh({folder, "expect.hex"}, expect_memory);
@@ -347,8 +379,9 @@ module dsctx_tb;
         record_zero[record] = control[CONTROL_ZERO];
         record_expect[record] = expect_offset;
         record_immediate[record] = !previous_gap && !control[CONTROL_GATE];
+        record_either[record] = control[CONTROL_EITHER];
         if (control[CONTROL_COMPARE] && !control[CONTROL_ZERO]) begin
-          expect_offset += OUTPUT_CYCLES;
+          expect_offset += control[CONTROL_EITHER] ? 2 * OUTPUT_CYCLES : OUTPUT_CYCLES;
         end
       end
       entry_record[i] = record;
@@ -415,6 +448,7 @@ module dsctx_tb;
   function automatic void check_frame_start(input int record);
     longint open_cycle;
     longint latest;
+    int allowance;
     int residue;
 
     residue = since_release % 4;
@@ -429,23 +463,29 @@ module dsctx_tb;
     end
 
     if (previous_start_cycle >= 0) begin
-      open_cycle = previous_start_cycle + longint'(SLOT_CYCLES);
+      open_cycle = previous_start_cycle + longint'(slot_cycles);
       if (core_cycle < open_cycle) begin
         fail($sformatf("frame %0d started %0d cycles after the previous one, slot is %0d",
-                       record, core_cycle - previous_start_cycle, SLOT_CYCLES));
+                       record, core_cycle - previous_start_cycle, slot_cycles));
       end
       if (offer_cycle + 4 <= open_cycle && previous_last_word_cycle >= 0
           && previous_last_word_cycle + 4 <= open_cycle) begin
         record_full_rate[record] = 1;
         if (core_cycle != open_cycle) begin
           fail($sformatf("frame %0d waiting since the slot opened was taken %0d cycles after the previous start, not %0d",
-                         record, core_cycle - previous_start_cycle, SLOT_CYCLES));
+                         record, core_cycle - previous_start_cycle, slot_cycles));
         end
       end else begin
         latest = offer_cycle;
         if (open_cycle > latest) latest = open_cycle;
-        if (previous_last_word_cycle + 1 > latest) latest = previous_last_word_cycle + 1;
-        if (core_cycle > latest + 8) begin
+        allowance = 8;
+
+        // after a late last word the demux must also take the last pair
+        if (previous_last_word_cycle + 1 >= latest) begin
+          latest = previous_last_word_cycle + 1;
+          allowance = 12;
+        end
+        if (core_cycle > latest + allowance) begin
           fail($sformatf("frame %0d held back %0d cycles after its slot opened and it was offered",
                          record, core_cycle - latest));
         end
@@ -486,6 +526,7 @@ module dsctx_tb;
     record = entry_record[stream_index];
     if (control[CONTROL_FIRST]) begin
       check_frame_start(record);
+      note_commit_taker(record);
       record_accepted[record] = 1;
       record_accept_cycle[record] = core_cycle;
       accepted_queue.push_back(record);
@@ -514,7 +555,18 @@ module dsctx_tb;
       return;
     end
     if (in_ready === 1'bx) fail("in_ready unknown");
-    if (in_ready === 1'b1 && epoch_first_ready < 0) epoch_first_ready = since_release;
+    if (in_ready === 1'b1 && epoch_first_ready < 0) begin
+      epoch_first_ready = since_release;
+
+      // a word with in_sof low that waits through the reset is discarded as soon as the reset ends
+      if (holding_word) begin
+        $display("[%0.3f ns] in_ready rose %0d cycles after the release for a held word without in_sof", $realtime,
+                 since_release);
+      end else if (since_release != READY_CYCLES) begin
+        fail($sformatf("in_ready first rose %0d cycles after rst_core_n was released, not %0d", since_release,
+                       READY_CYCLES));
+      end
+    end
     if (in_valid && in_ready === 1'b1) word_accepted();
   endtask
 
@@ -578,7 +630,14 @@ module dsctx_tb;
         frame_mismatches = 0;
         stray_valid_reported = 0;
         record_sof_cycle[record] = core_cycle;
+        if (record_either[record] && !record_decided[record]) begin
+          fail($sformatf("frame %0d sent before STATUS showed which configuration it carries", record));
+        end
         if (reference_latency < 0) reference_latency = int'(core_cycle - record_accept_cycle[record]);
+        if (taps == DELIVERED_TAPS && core_cycle - record_accept_cycle[record] != FIRST_SAMPLE_CYCLES) begin
+          fail($sformatf("frame %0d first sample %0d cycles after its first word, not %0d", record,
+                         core_cycle - record_accept_cycle[record], FIRST_SAMPLE_CYCLES));
+        end
         if (core_cycle - record_accept_cycle[record] != longint'(reference_latency)) begin
           fail($sformatf("frame %0d first sample %0d cycles after its first word, earlier frames %0d",
                          record, core_cycle - record_accept_cycle[record], reference_latency));
@@ -588,7 +647,7 @@ module dsctx_tb;
         if (previous_sof_record == record - 1 && record_full_rate[record]) begin
           spacing = int'(core_cycle - previous_sof_cycle);
           gap = int'(core_cycle - previous_valid_end - 1);
-          if (spacing != SLOT_CYCLES) begin
+          if (spacing != slot_cycles) begin
             fail($sformatf("frame %0d out_sof %0d cycles after the previous one", record, spacing));
           end
           if (gap % 4 != 0) fail($sformatf("gap of %0d cycles before frame %0d is not whole periods", gap, record));
@@ -615,7 +674,8 @@ module dsctx_tb;
       end else begin
         record = out_record;
         if (record_compare[record]) begin
-          expected = record_zero[record] ? 64'h0 : expect_memory[record_expect[record] + out_count];
+          expected = record_zero[record] ? 64'h0 :
+                     expect_memory[record_expect[record] + (record_alternate[record] ? OUTPUT_CYCLES : 0) + out_count];
           if (out_data !== expected) begin
             frame_mismatches++;
             if (frame_mismatches <= 3) begin
@@ -831,6 +891,134 @@ module dsctx_tb;
     fail($sformatf("0x%03h never read %08h under mask %08h, last %08h", address, value, mask, data));
   endtask
 
+  // bus monitor
+
+  // The first frame accepted after a COMMIT write takes it, unless a
+  // scenario has said that an older request is still waiting on the core.
+  function automatic void note_commit_taker(input int record);
+    if (commit_state != COMMIT_OPEN || commit_taker >= 0) return;
+    if (commit_skip > 0) begin
+      commit_skip--;
+      return;
+    end
+    commit_taker = record;
+    commit_taker_time = $realtime;
+  endfunction
+
+  function automatic void check_status_read(input logic [31:0] value, input realtime address_time);
+    realtime window_end;
+    bit required;
+
+    status_reads_checked++;
+    if (commit_state == COMMIT_NONE) begin
+      if (value[0]) fail("STATUS reads COMMIT_PENDING with no commit written since the last one ended");
+      return;
+    end
+    if (commit_state == COMMIT_UNKNOWN) begin
+      if (!value[0]) commit_state = COMMIT_NONE;
+      return;
+    end
+
+    // pending from the write until 4 x (TAPS + 2) cycles after the taking frame's first word
+    window_end = commit_taker_time + 4 * (taps + 2) * core_period;
+    required = (commit_taker < 0) || (address_time < window_end);
+    if (required && !value[0]) begin
+      if (commit_taker < 0) begin
+        fail("COMMIT_PENDING fell before any frame took the commit");
+      end else begin
+        fail($sformatf("COMMIT_PENDING fell %0.1f ns after frame %0d took the commit, before %0d cycles",
+                       address_time - commit_taker_time, commit_taker, 4 * (taps + 2)));
+      end
+    end
+    if (!value[0]) commit_state = COMMIT_NONE;
+  endfunction
+
+  function automatic void note_commit_write();
+    if (commit_state == COMMIT_OPEN && commit_taker >= 0) begin
+      // the old commit may or may not have ended, so skip the rule once
+      commit_state = COMMIT_UNKNOWN;
+    end else if (commit_state == COMMIT_NONE) begin
+      commit_state = COMMIT_OPEN;
+      commit_skip = commit_skip_next;
+      commit_taker = -1;
+    end
+    commit_skip_next = 0;
+  endfunction
+
+  // Check ahb_rdata in every hclk cycle: it may change only in the last
+  // cycle of a read that gets OKAY, and is 0 after an edge with hresetn low.
+  initial begin : bus_monitor
+    bit completes;
+
+    monitor_rdata_known = 0;
+    monitor_data_phase = 0;
+    commit_state = COMMIT_NONE;
+    commit_skip = 0;
+    commit_skip_next = 0;
+    commit_taker = -1;
+    status_reads_checked = 0;
+    forever begin
+      @(posedge hclk);
+      completes = monitor_data_phase && ahb_readyout === 1'b1;
+
+      if (monitor_rdata_known && ahb_rdata !== monitor_rdata) begin
+        if (monitor_after_reset) begin
+          fail($sformatf("ahb_rdata is %08h after hresetn, not 0", ahb_rdata));
+        end else if (!completes) begin
+          fail($sformatf("ahb_rdata changed from %08h to %08h in a cycle that ends no transfer", monitor_rdata,
+                         ahb_rdata));
+        end else if (monitor_data_write || ahb_resp !== 1'b0) begin
+          fail($sformatf("ahb_rdata changed from %08h to %08h at the end of %0s %0s to 0x%03h", monitor_rdata,
+                         ahb_rdata, ahb_resp === 1'b0 ? "an OKAY" : "an ERROR",
+                         monitor_data_write ? "write" : "read", monitor_data_address));
+        end
+      end
+      monitor_rdata = ahb_rdata;
+      monitor_after_reset = 0;
+
+      if (completes) begin
+        monitor_data_phase = 0;
+        if (ahb_resp === 1'b0 && !monitor_data_write && monitor_data_address == ADDRESS_STATUS) begin
+          check_status_read(ahb_rdata, monitor_address_time);
+        end
+        if (ahb_resp === 1'b0 && monitor_data_write && monitor_data_address == ADDRESS_COMMIT && ahb_wdata[0]) begin
+          note_commit_write();
+        end
+      end
+
+      // this edge resets the port, or takes an address phase
+      if (hresetn === 1'b0) begin
+        monitor_rdata = '0;
+        monitor_rdata_known = 1;
+        monitor_after_reset = 1;
+        monitor_data_phase = 0;
+        commit_state = COMMIT_NONE;
+      end else if (ahb_readyout === 1'b1 && ahb_sel && ahb_trans[1]) begin
+        monitor_data_phase = 1;
+        monitor_data_write = ahb_write;
+        monitor_data_address = ahb_addr;
+        monitor_address_time = $realtime;
+      end
+    end
+  end
+
+  // Poll STATUS with back-to-back reads until the commit has ended, so that
+  // the bus monitor sees COMMIT_PENDING in almost every hclk cycle.
+  task automatic wait_commit_done(input int limit);
+    for (int i = 0; i < limit; i++) begin
+      for (int j = 0; j < 8; j++) sequence_set(j, 0, ADDRESS_STATUS, 32'h0);
+      ahb_run(8);
+      for (int j = 0; j < 8; j++) begin
+        if (!sequence_lost[j] && !sequence_resp[j]
+            && (sequence_rdata[j] & (STATUS_COMMIT_PENDING | STATUS_CORE_BUSY)) == 0) begin
+          $display("[%0.3f ns] commit done", $realtime);
+          return;
+        end
+      end
+    end
+    fail("STATUS never showed the commit ended");
+  endtask
+
   // program
 
   task automatic run_program();
@@ -856,10 +1044,7 @@ module dsctx_tb;
         OP_WRITE: expect_write(12'(argument), data, flags[0]);
         OP_READ: expect_read(12'(argument), data, mask, flags[0]);
         OP_POLL: poll_register(12'(argument), data, mask, 400);
-        OP_WAIT_COMMIT: begin
-          poll_register(ADDRESS_STATUS, 32'h0, STATUS_COMMIT_PENDING | STATUS_CORE_BUSY, 4000);
-          $display("[%0.3f ns] commit done", $realtime);
-        end
+        OP_WAIT_COMMIT: wait_commit_done(3000);
         OP_WAIT_ACCEPT: begin
           while (!record_accepted[argument] && guard < 100000) begin
             @(posedge hclk);
@@ -920,6 +1105,14 @@ module dsctx_tb;
     $display("[%0.3f ns] hresetn released", $realtime);
   endtask
 
+  task automatic wait_for_gate(output int record);
+    while (framer_record < 0 || record_accepted[framer_record] || record_released[framer_record]
+           || stream_memory[record_first_entry[framer_record]][32 + CONTROL_GATE] !== 1'b1) begin
+      @(posedge clk_core);
+    end
+    record = framer_record;
+  endtask
+
   task automatic release_waiting_frame();
     int record;
     record = framer_record;
@@ -936,6 +1129,7 @@ module dsctx_tb;
     logic [31:0] gain1;
     logic [31:0] gain2;
     logic [31:0] tap0;
+    logic [31:0] tap_last;
     logic [31:0] profile0;
     logic [31:0] ctrl;
     logic [31:0] profile13;
@@ -946,7 +1140,7 @@ module dsctx_tb;
     $display("[%0.3f ns] AHB protocol checks", $realtime);
 
     // read the identification and the shadow values to restore
-    expect_read(ADDRESS_ID, ID_VALUE, 32'hFFFFFFFF, 0);
+    expect_read(ADDRESS_ID, id_value, 32'hFFFFFFFF, 0);
     ahb_read_word(gain_address(0), gain0, response);
     ahb_read_word(gain_address(1), gain1, response);
     ahb_read_word(gain_address(2), gain2, response);
@@ -967,7 +1161,7 @@ module dsctx_tb;
       if (sequence_resp[i] || sequence_waits[i] != 0) fail($sformatf("transfer %0d of the IDLE sequence", i));
     end
     if (sequence_rdata[1] !== gain1) fail("read between IDLE transfers");
-    if (sequence_rdata[3] !== ID_VALUE) fail("ID read after BUSY");
+    if (sequence_rdata[3] !== id_value) fail("ID read after BUSY");
     expect_read(gain_address(2), gain2, 32'hFFFFFFFF, 0);
 
     // write and read back to back
@@ -995,7 +1189,7 @@ module dsctx_tb;
     if (sequence_rdata[3] !== 32'h0000_0123) fail($sformatf("GAIN 1 read back %08h", sequence_rdata[3]));
     if (sequence_rdata[5] !== 32'h0000_0801) fail($sformatf("TAP 0 read back %08h", sequence_rdata[5]));
     if (sequence_rdata[7] !== 32'h0000_07FF) fail($sformatf("TAP 0 read back %08h", sequence_rdata[7]));
-    if (sequence_rdata[8] !== ID_VALUE) fail($sformatf("ID read back %08h", sequence_rdata[8]));
+    if (sequence_rdata[8] !== id_value) fail($sformatf("ID read back %08h", sequence_rdata[8]));
     if (sequence_rdata[10] !== 32'h0000_0FFF) fail($sformatf("GAIN 2 defined bits read %08h", sequence_rdata[10]));
     if (sequence_rdata[12] !== 32'h0) fail($sformatf("CTRL defined bits read %08h", sequence_rdata[12]));
     if (sequence_rdata[14] !== 32'h0000_3F06) fail($sformatf("PROFILE 1 3 defined bits read %08h", sequence_rdata[14]));
@@ -1018,11 +1212,19 @@ module dsctx_tb;
     expect_read(12'h0FC, 32'h0, 32'h0, 1);
     expect_read(12'h1C0, 32'h0, 32'h0, 1);
     expect_write(12'h230, 32'h0000_0555, 1);
-    expect_read(12'(12'h300 + 64 * TAPS), 32'h0, 32'h0, 1);
-    expect_write(12'h3FC, 32'h0000_0555, 1);
+    // the last tap word is unmapped below TAPS = 4 and the last tap at 4
+    if (taps < 4) begin
+      expect_read(12'(12'h300 + 64 * taps), 32'h0, 32'h0, 1);
+      expect_write(12'h3FC, 32'h0000_0555, 1);
+    end else begin
+      ahb_read_word(12'h3FC, tap_last, response);
+      expect_write(12'h3FC, tap_last ^ 32'h555, 0);
+      expect_read(12'h3FC, tap_last ^ 32'h555, 32'hFFFFFFFF, 0);
+      expect_write(12'h3FC, tap_last, 0);
+    end
     expect_write(ADDRESS_ID, 32'h0, 1);
     expect_write(ADDRESS_STATUS, 32'h1, 1);
-    expect_read(ADDRESS_ID, ID_VALUE, 32'hFFFFFFFF, 0);
+    expect_read(ADDRESS_ID, id_value, 32'hFFFFFFFF, 0);
     expect_read(gain_address(2), 32'h0000_0FFF, 32'hFFFFFFFF, 0);
 
     // write COMMIT with bit 0 clear, which leaves the next write free
@@ -1044,7 +1246,7 @@ module dsctx_tb;
     if (!sequence_resp[0] || sequence_resp[1] || !sequence_resp[2] || sequence_resp[3]) begin
       fail("responses around back-to-back ERROR transfers");
     end
-    if (sequence_rdata[1] !== ID_VALUE) fail("ID read behind an ERROR");
+    if (sequence_rdata[1] !== id_value) fail("ID read behind an ERROR");
 
     // restore the shadow
     expect_write(gain_address(0), gain0, 0);
@@ -1063,7 +1265,7 @@ module dsctx_tb;
     expect_read(ADDRESS_STATUS, STATUS_COMMIT_PENDING, STATUS_COMMIT_PENDING, 0);
     record = framer_record;
     release_waiting_frame();
-    poll_register(ADDRESS_STATUS, 32'h0, STATUS_COMMIT_PENDING | STATUS_CORE_BUSY, 4000);
+    wait_commit_done(3000);
     wait (record_accepted[record + 1]);
     repeat (400) @(posedge hclk);
     expect_read(ADDRESS_STATUS, 32'h0, STATUS_COMMIT_PENDING | STATUS_CORE_BUSY, 0);
@@ -1079,7 +1281,83 @@ module dsctx_tb;
     if (sequence_resp[2] || !sequence_rdata[2][0]) fail("COMMIT_PENDING not set behind COMMIT");
     expect_read(gain_address(0), gain0, 32'hFFFFFFFF, 0);
     release_waiting_frame();
-    poll_register(ADDRESS_STATUS, 32'h0, STATUS_COMMIT_PENDING | STATUS_CORE_BUSY, 4000);
+    wait_commit_done(3000);
+    scenario_step = 1;
+  endtask
+
+  // Write a table entry that only the frame still being mapped reaches. The
+  // next frame takes a commit that moves every profile off the entry, and
+  // the write goes out in the cycle in which that frame is accepted.
+  task automatic scenario_tables();
+    int lane;
+    int entry;
+    int record;
+
+    wait (program_mark >= 1);
+    lane = int'(mark_data[15:8]);
+    entry = int'(mark_data[7:0]);
+    wait_for_gate(record);
+    repeat (8) @(posedge hclk);
+    release_waiting_frame();
+    wait (record_accepted[record]);
+    $display("[%0.3f ns] table write to lane %0d entry %0d as frame %0d takes the commit", $realtime, lane, entry,
+             record);
+    sequence_set(0, 1, table_address(lane, entry), 32'h0001_5A5A);
+    ahb_run(1, 1);
+    if (sequence_lost[0] || !sequence_resp[0]) begin
+      fail($sformatf("table write to lane %0d entry %0d, reached only by frame %0d still being mapped, got OKAY",
+                     lane, entry, record - 1));
+    end
+    scenario_step = 1;
+  endtask
+
+  // Clear UNDERRUN at a different time against the last underrun event of
+  // each frame of the sweep. Whichever comes first, the flag must agree with
+  // the count, and the sweep must see both orders.
+  task automatic scenario_status();
+    int points;
+    int first;
+    int record;
+    int clear_cycle;
+    int count;
+    int flagged;
+    int cleared;
+    logic [31:0] value;
+    bit response;
+
+    wait (program_mark >= 1);
+    points = int'(mark_data[15:8]);
+    first = int'(mark_data[7:0]);
+    flagged = 0;
+    cleared = 0;
+    for (int i = 0; i < points; i++) begin
+      record = first + i;
+      wait (record_accepted[record]);
+      clear_cycle = STATUS_CLEAR_CYCLES + 4 * taps + i % 5 - 2;
+      while (core_cycle < record_accept_cycle[record] + clear_cycle) @(posedge clk_core);
+      sequence_set(0, 1, ADDRESS_CORE_STATUS, 32'h2);
+      ahb_run(1, 1);
+      if (sequence_lost[0] || sequence_resp[0]) fail("UNDERRUN clear did not get OKAY");
+
+      // read once the last underrun event of the frame has passed
+      repeat (40) @(posedge clk_core);
+      ahb_read_word(ADDRESS_CORE_STATUS, value, response);
+      count = int'(value[31:16]);
+      if (response) begin
+        fail("CORE_STATUS read got ERROR");
+      end else if (value[1] != (count != 0) || count > taps - 1) begin
+        fail($sformatf("frame %0d: UNDERRUN reads %0d with a count of %0d after the clear met its events", record,
+                       value[1], count));
+      end
+      if (value[1]) flagged++;
+      else cleared++;
+      $display("[%0.3f ns] frame %0d: UNDERRUN cleared at cycle %0d of the frame, then flag %0d count %0d",
+               $realtime, record, clear_cycle, value[1], count);
+    end
+    if (flagged == 0 || cleared == 0) begin
+      fail($sformatf("the clear met the underrun events in one order only (%0d set, %0d clear)", flagged, cleared));
+    end
+    expect_write(ADDRESS_CORE_STATUS, 32'hF, 0);
     scenario_step = 1;
   endtask
 
@@ -1176,6 +1454,7 @@ module dsctx_tb;
   endtask
 
   task automatic scenario_hclk_reset();
+    int record;
     int lane;
     int entry;
     logic [31:0] gain;
@@ -1195,7 +1474,7 @@ module dsctx_tb;
     sequence_set(2, 0, gain_address(5), 32'h0);
     sequence_set(3, 0, ADDRESS_STATUS, 32'h0);
     ahb_run(4, 1);
-    if (sequence_lost[0] || sequence_resp[0] || sequence_rdata[0] !== ID_VALUE) begin
+    if (sequence_lost[0] || sequence_resp[0] || sequence_rdata[0] !== id_value) begin
       fail("ID read in the first cycle after hresetn");
     end
     if (sequence_resp[1] || sequence_resp[2] || sequence_rdata[2] !== gain) fail("GAIN 5 after hresetn");
@@ -1215,6 +1494,14 @@ module dsctx_tb;
     if (sequence_resp[0] || sequence_rdata[0][0]) fail("COMMIT_PENDING not 0 in the first cycle after hresetn");
     if (!sequence_resp[0] && !sequence_rdata[0][2]) fail("CORE_BUSY low while the commit waits for its frame");
     if (!sequence_resp[1]) fail("shadow write before the commit in flight ended got OKAY");
+
+    // A new COMMIT now must wait for the old request to end on the core
+    // side, so the next frame takes the old one and the frame after it the
+    // new one. The bus monitor holds COMMIT_PENDING to that.
+    commit_skip_next = 1;
+    expect_write(ADDRESS_COMMIT, 32'h1, 0);
+    expect_read(ADDRESS_STATUS, STATUS_COMMIT_PENDING | STATUS_CORE_BUSY,
+                STATUS_COMMIT_PENDING | STATUS_CORE_BUSY, 0);
     scenario_step = 2;
 
     // reset between shadow writes
@@ -1276,6 +1563,29 @@ module dsctx_tb;
     end
     poll_register(ADDRESS_STATUS, 32'h0, STATUS_CORE_BUSY | STATUS_COMMIT_PENDING, 200);
     scenario_step = 4;
+
+    // Reset one edge after a COMMIT write, before the request is raised,
+    // then two edges after, with the request up for one cycle. The commit
+    // is taken whole or not at all, and CORE_BUSY says which.
+    for (int delay = 1; delay <= 2; delay++) begin
+      wait (program_mark >= 4 + delay);
+      wait_for_gate(record);
+      expect_write(ADDRESS_COMMIT, 32'h1, 0);
+      if (delay == 2) @(posedge hclk);
+      #(AHB_DRIVE);
+      hresetn = 1'b0;
+      $display("[%0.3f ns] hresetn asserted %0d edges after the COMMIT write", $realtime, delay);
+      hclk_reset_release(2);
+      repeat (8) @(posedge hclk);
+      ahb_read_word(ADDRESS_STATUS, value, response);
+      if (response || value[0]) fail("STATUS after hresetn cut a COMMIT");
+      record_alternate[record] = !value[2];
+      record_decided[record] = 1;
+      $display("[%0.3f ns] commit cut %0d edges after its write was %0s", $realtime, delay,
+               value[2] ? "taken by the core" : "lost");
+      release_waiting_frame();
+      scenario_step = 4 + delay;
+    end
   endtask
 
   task automatic scenario_ingress();
@@ -1323,6 +1633,16 @@ module dsctx_tb;
         restart_count++;
         $display("restart %0d: in_ready after %0d cycles, first word taken after %0d, first sample %0d cycles later",
                  i, restart_ready[i], restart_accept[i], restart_latency[i]);
+
+        // compare with the counts of the specification
+        if (restart_ready[i] != READY_CYCLES || restart_accept[i] != READY_CYCLES) begin
+          fail($sformatf("restart %0d: in_ready after %0d and first word after %0d cycles, not %0d", i,
+                         restart_ready[i], restart_accept[i], READY_CYCLES));
+        end
+        if (taps == DELIVERED_TAPS && restart_latency[i] != FIRST_SAMPLE_CYCLES) begin
+          fail($sformatf("restart %0d: first sample %0d cycles after the first word, not %0d", i,
+                         restart_latency[i], FIRST_SAMPLE_CYCLES));
+        end
       end
       scenario_step = i + 1;
     end
@@ -1341,6 +1661,8 @@ module dsctx_tb;
   task automatic run_scenario();
     case (test_name)
       "ahb": scenario_ahb();
+      "tables": scenario_tables();
+      "status": scenario_status();
       "core_reset": scenario_core_reset();
       "hclk_reset": scenario_hclk_reset();
       "ingress": scenario_ingress();
@@ -1398,6 +1720,7 @@ module dsctx_tb;
     $display("%0d of %0d frames sent and checked, %0d of them taken as their slot opened", sent, record_count,
              full_rate);
     $display("first sample %0d cycles after the first word of every frame", reference_latency);
+    $display("%0d STATUS reads held to the COMMIT_PENDING rule", status_reads_checked);
 
     if (test_name == "workload") begin
       if (sustained_pairs == 0) begin
@@ -1435,6 +1758,8 @@ module dsctx_tb;
   // main sequence
 
   initial begin
+    bit response;
+
     errors = 0;
     bench_done = 0;
     bench_started = 0;
@@ -1485,6 +1810,8 @@ module dsctx_tb;
       record_accept_cycle[r] = 0;
       record_last_word_cycle[r] = -1;
       record_sof_cycle[r] = 0;
+      record_decided[r] = 0;
+      record_alternate[r] = 0;
     end
 
     // hold the inputs quiet in functional mode
@@ -1507,8 +1834,11 @@ module dsctx_tb;
     scan_in = 8'h0;
 
     core_period = 1.0;
+    taps = DELIVERED_TAPS;
+    slot_cycles = 4 * (63 + taps);
     void'($value$plusargs("period_ns=%f", core_period));
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
     $display("run %s, clk_core period %0.3f ns", test_name, core_period);
     load_case();
 
@@ -1521,6 +1851,19 @@ module dsctx_tb;
     #(AHB_DRIVE);
     hresetn = 1'b1;
     $display("[%0.3f ns] hresetn released", $realtime);
+
+    // take TAPS from ID, because the bench sets no parameter of the block
+    ahb_read_word(ADDRESS_ID, id_value, response);
+    if (response || id_value[31:16] !== 16'h4458 || id_value[7:0] !== 8'h01 || id_value[15:8] < 2
+        || id_value[15:8] > 4) begin
+      fail($sformatf("ID reads %08h, which names no TAPS from 2 to 4", id_value));
+      bench_done = 1;
+      report();
+      $finish;
+    end
+    taps = int'(id_value[15:8]);
+    slot_cycles = 4 * (63 + taps);
+    $display("TAPS %0d from ID, frame slot %0d cycles", taps, slot_cycles);
 
     bench_started = 1;
     wait (program_done && scenario_done);
