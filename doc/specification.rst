@@ -479,8 +479,8 @@ the IFFT follows, and the filter fills the east up to the egress registers on
 the east edge. The clock root and the register bank sit at the east end of
 the north rows, under the AHB and clock pins.
 
-The sizes are derived from the first synthesis at TAPS = 2 (``flow/outline.tcl``
-and ``flow/macros.tcl``):
+The sizes are derived from the synthesis at TAPS = 2 with the delay-mapping
+ABC script (``flow/outline.tcl`` and ``flow/macros.tcl``, run r03):
 
 .. list-table::
    :header-rows: 1
@@ -489,20 +489,20 @@ and ``flow/macros.tcl``):
      - Derivation
      - Value
    * - Standard-cell area
-     - 72,636 synthesized cells
-     - 9,051 um2
+     - 94,676 synthesized cells
+     - 11,035 um2
    * - SRAM area
      - 12 x (14.63 x 6.00) + 12 x (5.51 x 11.20)
      - 1,794 um2
    * - Core area
-     - 9,051 / 0.52 + 1,794 + 400 (keep-out)
-     - 19,600 um2
+     - 11,035 / 0.52 + 1,794 + 400 (keep-out)
+     - 23,414 um2
    * - Core
      - 2:1 in whole 0.27 um rows
-     - 197.75 x 99.09 um
+     - 216.22 x 108.27 um
    * - Die
      - core plus a 2.16 um margin, a multiple of the rows and the M4 tracks
-     - 202.07 x 103.41 um
+     - 220.54 x 112.59 um
    * - SRAM column
      - a 64x28 buffer flush with the edge and the 64x21 table inside it
      - 14.63 um wide, 17.2 um deep

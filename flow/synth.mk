@@ -20,6 +20,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib \
 export CORNER                  = WC
 export ASAP7_USE_VT            = LVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS  = 1000
+# The area script maps for delay in this kit and gave the filter multiplies
+# 0.25 ns more slack than the speed script.
+export ABC_AREA                = 1
 export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
 export SYNTH_HIERARCHICAL      = 1

@@ -36,3 +36,12 @@ measured.
      - -
      - -
      - 9,051 at synthesis, 52.0% of the free core
+   * - r03-delay-mapping
+     - 3230989 with ABC_AREA = 1
+     - detailed placement
+     - +99.4 (clk_core, ideal clocks)
+     - 0
+     - -
+     - -
+     - -
+     - 11,035 at synthesis, 52.0% of the free core
