@@ -45,3 +45,12 @@ measured.
      - -
      - -
      - 11,035 at synthesis, 52.0% of the free core
+   * - r04-clock-tree
+     - 3230989 with ABC_AREA = 1
+     - clock tree
+     - +11.1 (setup, after repair)
+     - 0
+     - -146.3 (scan inputs)
+     - 0 at global route
+     - -
+     - 12,170, 99,714 cells

@@ -1,0 +1,128 @@
+r04: first clock tree
+=====================
+
+The clock tree was built on the r03 placement of commit 3230989 (the same
+netlist with the ahb_rdata fix) at 8 threads, with both corners loaded, the
+SRAM clock pins off the macro tree and hung on the nearest leaf of their
+register tree after it was built, and the two divider gates moved onto the
+root net at the entry mux (``flow/cts_prepare.tcl``, ``flow/cts.tcl``). The
+constraints were read again with the tree in place, and timing was repaired
+after it.
+
+Setup met after repair at the slow corner: WNS went from -5.9 ps (one clock
+gate enable in the configuration) to +11.1 ps with one cell swapped to SLVT.
+Hold did not: 5,698 endpoints missed hold, nearly all at scan inputs (SI),
+with the worst at -167.9 ps. The repair stopped at its 5% buffer budget with
+-146.3 ps left. After the tree the design holds 99,714 cells of 12,170 um2,
+21.8% of them SLVT.
+
+Two reports of the tree disagree. The tree step's own ``report_clock_skew``,
+read in the step right after the tree was built, gave these figures (slow
+corner, estimated wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion, min to max (ps)
+     - Skew (ps)
+   * - clk_core
+     - 186 to 442
+     - 256
+   * - clk_div2
+     - 276 to 630
+     - 355
+   * - clk_div4
+     - 275 to 621
+     - 347
+   * - hclk
+     - 126 to 277
+     - 152
+
+The project's clock report (``make clock-report`` on the saved
+``4_cts.odb``, slow corner, mode func, late arrival at every register clock
+pin, placement-estimated parasitics) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Insertion, earliest to latest (ps)
+     - Skew (ps)
+     - Limits (ps)
+   * - clk_core
+     - 5,016
+     - 384.5 to 441.8
+     - 57.3
+     - 350 insertion, 80 skew: insertion missed
+   * - clk_div2
+     - 1,711 and 24 SRAMs
+     - 362.5 to 414.5
+     - 52.1
+     - 420, 80: met
+   * - clk_div4
+     - 490
+     - 351.2 to 403.8
+     - 52.6
+     - 420, 80: met
+   * - hclk
+     - 1,059
+     - 256.3 to 277.1
+     - 20.8
+     - 80: met
+
+Across the 5,482 flop pairs that exchange data among the three core-derived
+clocks, launch and capture arrivals lie within 75.3 ps (limit 80 ps), the
+worst being the symbol vector into the IFFT's quarter registers. The cause of
+the difference between the two reports is not found yet, and neither report
+explains hold misses of 150 ps at scan inputs, which need a skew in mode shift
+well above either figure. The tree step's report also showed scan_clk reaching
+one configuration register 4.5 ns late, which points at a path in mode shift
+that carries scan_clk somewhere other than through the clock tree. That is the
+first thing to read in the next run, with the shift constraints loaded alone.
+
+Worst setup and hold slack between the core-derived clocks on the same
+database (``make transfer-table``, estimated parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launch
+     - Capture
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+   * - clk_core
+     - clk_div2
+     - 47.4
+     - 50.5
+     - -73.8
+   * - clk_core
+     - clk_div4
+     - 155.5
+     - 55.6
+     - -69.6
+   * - clk_div2
+     - clk_core
+     - 365.2
+     - -58.8
+     - 4.1
+   * - clk_div2
+     - clk_div4
+     - 1,545.4
+     - -37.9
+     - -76.7
+   * - clk_div4
+     - clk_core
+     - 456.9
+     - -76.2
+     - -9.0
+   * - clk_div4
+     - clk_div2
+     - 871.8
+     - -12.4
+     - -88.5
+
+These are before routing and before hold repair at the fast corner converged,
+so the hold column is the work left, not a result.
