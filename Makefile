@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 ROOT      := $(CURDIR)
 BUILD     := $(ROOT)/build
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 export TMPDIR := /tmp
 
 # physical flow
@@ -20,8 +20,7 @@ STAMPS  := $(WORK)/stamps
 # line. DFFHQx4 has no scan twin, and SDF* stay out until scan replacement.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+ORFS_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DSCTX_ROOT=$(ROOT) \
   WORK_HOME=$(WORK) \
   RESULTS_DIR=$(RESULTS) \
@@ -31,6 +30,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   VERILOG_FILES="$(abspath $(RTL))" \
   DONT_USE_CELLS="$(DONT_USE)"
+ORFS    = $(ORFS_RUN) DESIGN_CONFIG=$(ROOT)/flow/config.mk
+BACKEND = $(ORFS_RUN) DESIGN_CONFIG=$(ROOT)/flow/backend.mk
 
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
@@ -40,15 +41,24 @@ floorplan_inputs := $(STAMPS)/synth.done flow/config.mk constraints/flow.sdc flo
                     flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/setup.tcl
 place_inputs     := $(STAMPS)/floorplan.done flow/config.mk flow/scan_stitch.tcl \
                     flow/place.tcl flow/setup.tcl
+cts_inputs       := $(STAMPS)/place.done flow/backend.mk constraints/flow.sdc \
+                    flow/cts_prepare.tcl flow/cts.tcl
+route_inputs     := $(STAMPS)/cts.done flow/backend.mk
+final_inputs     := $(STAMPS)/route.done flow/backend.mk flow/final.tcl
+gds_inputs       := $(STAMPS)/final.done
 
 STAGE_SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE=$(DONT_USE) FLOW_HOME=$(FLOW_HOME)
 export STAGE_SETTINGS
 
-.PHONY: synth floorplan place synth-report check-floorplan place-report place-picture clean-flow FORCE
+.PHONY: synth floorplan place cts route final gds route-report route-picture synth-report check-floorplan place-report place-picture clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+gds: $(STAMPS)/gds.done
 
 # Stage keys, rewritten only when their inputs' contents change. A key is
 # made after the stage before it, whose record it hashes.
@@ -57,6 +67,10 @@ $(STAMPS)/%.key: FORCE
 
 $(STAMPS)/floorplan.key: $(STAMPS)/synth.done
 $(STAMPS)/place.key: $(STAMPS)/floorplan.done
+$(STAMPS)/cts.key: $(STAMPS)/place.done
+$(STAMPS)/route.key: $(STAMPS)/cts.done
+$(STAMPS)/final.key: $(STAMPS)/route.done
+$(STAMPS)/gds.key: $(STAMPS)/final.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.key
 	@echo "== synthesis"
@@ -82,8 +96,35 @@ $(STAMPS)/place.done: $(STAMPS)/place.key $(STAMPS)/floorplan.done
 	$(ORFS) do-place
 	cp $< $@
 
+# The tree, routing and final stages read flow/backend.mk, which adds the
+# corners and hooks to the settings above. Each stage starts from the
+# database that the one before it wrote.
+$(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
+	@echo "== clock tree"
+	rm -f $(RESULTS)/4_*.odb
+	$(BACKEND) do-cts
+	cp $< $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
+	@echo "== routing"
+	rm -f $(RESULTS)/5_*.odb
+	$(BACKEND) do-route
+	cp $< $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
+	@echo "== fill and final report"
+	rm -f $(RESULTS)/6_*.odb
+	$(BACKEND) do-finish
+	cp $< $@
+
+$(STAMPS)/gds.done: $(STAMPS)/gds.key $(STAMPS)/final.done
+	@echo "== GDS"
+	$(BACKEND) do-gds
+	cp $< $@
+
 # flow settings that the checks and reports need
 orfs_setting = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+backend_setting = $$($(BACKEND) print-$(1) | sed -n 's/^$(1): //p')
 
 synth-report: floorplan
 	SYNTH_ODB=$(RESULTS)/1_synth.odb $(OPENROAD) flow/report_synth.tcl | tee $(WORK)/synth_report.log
@@ -103,7 +144,24 @@ place-report: place
 	LIB_FILES="$(call orfs_setting,LIB_FILES)" PLATFORM_DIR=$(call orfs_setting,PLATFORM_DIR) \
 	  $(OPENROAD) flow/report_place.tcl | tee $(REPORTS)/place.log
 
+route-report: final
+	for mode in func shift; do for corner in slow fast; do \
+	  LAYOUT_ODB=$(RESULTS)/6_final.odb LAYOUT_SPEF=$(RESULTS)/6_final.spef \
+	  REPORTS=$(REPORTS) DSCTX_ROOT=$(ROOT) STAGE=route MODE=$$mode CORNER=$$corner \
+	  SLOW_LIB_FILES="$(call backend_setting,SLOW_LIB_FILES)" \
+	  FAST_LIB_FILES="$(call backend_setting,FAST_LIB_FILES)" \
+	  PLATFORM_DIR=$(call orfs_setting,PLATFORM_DIR) \
+	    $(OPENROAD) flow/report_route.tcl | tee $(REPORTS)/route_$${mode}_$$corner.log; \
+	done; done
+	grep -A12 -i "final congestion report" $(WORK)/logs/5_1_grt.log | head -40 \
+	  > $(REPORTS)/route_congestion.rpt
+
+route-picture: final
+	LAYOUT_ODB=$(RESULTS)/6_final.odb PICTURE=$(REPORTS)/route.png SHOW_NETS=1 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl
+
 clean-flow:
 	rm -rf $(WORK)
 
 include test.mk
+include scripts/checks.mk

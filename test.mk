@@ -17,3 +17,10 @@ bench-signoff:
 # constraints and taps on the placed database
 early-signoff: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(NUM_CORES) --out $(BUILD)/signoff/early
+
+# rebuild to GDS, run the whole sign-off and the project's own checks
+.PHONY: signoff
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(BUILD)/signoff/dsctx || status=$$?; \
+	$(MAKE) --no-print-directory checks CHECK_ODB=$(RESULTS)/6_final.odb || status=$$?; \
+	exit $${status:-0}

@@ -14,6 +14,13 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Blockages/*" visible true
 
+# show the signal wiring of a routed layout
+if {[info exists ::env(SHOW_NETS)]} {
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+}
+
 # colour the main units, one highlight group each
 set group 0
 foreach unit {u_filter u_ifft u_demux lanes* u_ahb u_config u_ingress u_vector} {

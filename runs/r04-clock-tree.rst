@@ -73,14 +73,27 @@ pin, placement-estimated parasitics) gave:
      - 80: met
 
 Across the 5,482 flop pairs that exchange data among the three core-derived
-clocks, launch and capture arrivals lie within 75.3 ps (limit 80 ps), the
-worst being the symbol vector into the IFFT's quarter registers. The cause of
-the difference between the two reports is not found yet, and neither report
-explains hold misses of 150 ps at scan inputs, which need a skew in mode shift
-well above either figure. The tree step's report also showed scan_clk reaching
-one configuration register 4.5 ns late, which points at a path in mode shift
-that carries scan_clk somewhere other than through the clock tree. That is the
-first thing to read in the next run, with the shift constraints loaded alone.
+clocks, launch and capture arrivals lie within 75.3 ps (limit 80 ps). The worst
+pairs are the symbol vector into the IFFT's quarter registers, where the
+clk_div4 launch comes 75 ps before the clk_core capture. That breaks the
+plan's rule for the vector's hold, which wants the launch no earlier than the
+capture.
+
+The two reports measure different things. ``report_clock_skew`` works on
+register pairs that have a path, with OCV and uncertainty added, and its worst
+pairs were clock-gate enables whose capture pin is the gate's own clock pin
+near the root (``u_clocks/div4_enable`` into ``u_div4_gate``, 434 ps against
+140 ps). The project's report is the spread of the late arrivals over the
+registers of each clock. Of the 441.8 ps on clk_core, 48.4 ps is the port's
+driving cell and wire up to the entry mux. Neither figure explains hold misses
+of 150 ps at scan inputs with both corners loaded. With the func constraints
+alone at the slow corner the hold misses fall to -48.0 ps (756 endpoints),
+mostly scan links from the filter into the IFFT and the ingress pairing
+register, so part of the figure comes from loading both corners in one
+session, which gives the divided clocks the slow latency at the fast corner.
+The tree step's report also showed scan_clk reaching one configuration
+register 4.5 ns late, which is the first thing to read in the next run, with
+the shift constraints loaded alone.
 
 Worst setup and hold slack between the core-derived clocks on the same
 database (``make transfer-table``, estimated parasitics):

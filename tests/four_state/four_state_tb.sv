@@ -12,6 +12,7 @@ module four_state_tb;
   localparam int RESET_CYCLES = 20;
   localparam int SETTLE_CYCLES = 30;
   localparam int RUN_CYCLES = 6000;
+  localparam real RUN_LIMIT_NS = 20000.0;
   localparam int ACCESS_LIMIT = 2000;
   localparam int BITS_PER_SUBCARRIER = 2;
 
@@ -218,6 +219,41 @@ module four_state_tb;
     frames_sent++;
   endtask
 
+  // print one line per control output and the verdict
+  task automatic report(input bit stalled);
+    int failures;
+
+    checking = 0;
+    failures = 0;
+    $display("four-state: %0d frames, %0d words, %0d sample cycles, %0d ERROR responses, %0d checks over %0d core cycles",
+             frames_sent, words_sent, samples_seen, errors_seen, checks, core_cycle);
+    for (int index = 0; index < 5; index++) begin
+      if (unknown_count[index] == 0 && checks > 0) begin
+        $display("four-state: PASS %s never unknown", control_name[index]);
+      end else begin
+        $display("four-state: FAIL %s unknown at %0d checked edges, first at %0.3f ns",
+                 control_name[index], unknown_count[index], first_unknown[index]);
+        failures++;
+      end
+    end
+    if (stalled) begin
+      $display("four-state: FAIL traffic stalled, run stopped at %0.1f ns", $realtime);
+      failures++;
+    end
+    if (samples_seen == 0) begin
+      $display("four-state: FAIL no samples left the block, the traffic did not run");
+      failures++;
+    end
+    $display("four-state: simulation %s", failures ? "FAIL" : "PASS");
+  endtask
+
+  // stop a run whose traffic hangs on an unknown handshake
+  initial begin
+    #(RUN_LIMIT_NS);
+    report(1);
+    $finish;
+  end
+
   // resets, then register traffic and frames
   initial begin
     logic [31:0] value;
@@ -292,27 +328,7 @@ module four_state_tb;
       end
     join
 
-    checking = 0;
-    $display("four-state: %0d frames, %0d words, %0d sample cycles, %0d ERROR responses, %0d checks over %0d core cycles",
-             frames_sent, words_sent, samples_seen, errors_seen, checks, core_cycle);
-    begin
-      int failures;
-      failures = 0;
-      for (int index = 0; index < 5; index++) begin
-        if (unknown_count[index] == 0 && checks > 0) begin
-          $display("four-state: PASS %s never unknown", control_name[index]);
-        end else begin
-          $display("four-state: FAIL %s unknown at %0d checked edges, first at %0.3f ns",
-                   control_name[index], unknown_count[index], first_unknown[index]);
-          failures++;
-        end
-      end
-      if (samples_seen == 0) begin
-        $display("four-state: FAIL no samples left the block, the traffic did not run");
-        failures++;
-      end
-      $display("four-state: simulation %s", failures ? "FAIL" : "PASS");
-    end
+    report(0);
     $finish;
   end
 

@@ -1,0 +1,6 @@
+# Final report setup
+
+# The platform gives M8 and M9 no resistance, so set them again from the
+# extraction rules before the grid analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

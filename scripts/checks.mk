@@ -1,0 +1,35 @@
+# Own checks
+
+CHECK_RESULTS ?= $(or $(RESULTS),build/dsctx/results)
+
+# the furthest database of the flow, unless CHECK_ODB names one
+CHECK_ODB ?= $(lastword $(wildcard $(addprefix $(CHECK_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+
+# optional parasitics, for example from a sign-off run
+SLOW_SPEF ?=
+FAST_SPEF ?=
+
+CHECK_RTL ?= rtl
+
+.PHONY: clock-report transfer-table scan-shift four-state checks
+
+clock-report:
+	scripts/clock_report.tcl $(CHECK_ODB) $(SLOW_SPEF)
+
+transfer-table:
+	scripts/transfer_table.tcl $(CHECK_ODB) $(SLOW_SPEF) $(FAST_SPEF)
+
+scan-shift:
+	scripts/scan_shift $(CHECK_ODB)
+
+four-state:
+	scripts/four_state $(CHECK_RTL)
+
+# every own check, carrying on past a failure
+checks:
+	@failed=0; \
+	for target in four-state scan-shift clock-report transfer-table; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed=$$((failed + 1)); \
+	done; \
+	echo "checks: $$failed failed"; \
+	[ $$failed -eq 0 ]
