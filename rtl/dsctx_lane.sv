@@ -48,6 +48,8 @@ module dsctx_lane #(
   logic        access_write;
   logic [5:0]  access_entry;
   logic [20:0] access_data;
+  logic        access_read_done;
+  logic [20:0] access_result;
 
   logic        table_enable;
   logic        table_write_pin;
@@ -101,15 +103,26 @@ module dsctx_lane #(
   end
 
   // take a table access at a slot-0 edge, perform it at the slot-1 edge
-  assign access_take = read_slot & table_request & (table_lane == 4'(LANE));
+  assign access_take = read_slot & table_request & (table_lane == 4'(LANE)) & ~access_read_done;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      access_pending <= 1'b0;
-      table_done     <= 1'b0;
+      access_pending   <= 1'b0;
+      access_read_done <= 1'b0;
+      table_done       <= 1'b0;
     end else begin
-      access_pending <= access_take;
-      table_done     <= ~read_slot & access_pending;
+      access_pending   <= access_take;
+      access_read_done <= ~read_slot & access_pending;
+      table_done       <= access_read_done;
+    end
+  end
+
+  // Register the accessed word at the next slot-0 edge and only then report
+  // it done, so that the configuration reads a register near the lane and not
+  // the SRAM output across the block.
+  always_ff @(posedge clk) begin
+    if (access_read_done) begin
+      access_result <= table_read;
     end
   end
 
@@ -135,7 +148,7 @@ module dsctx_lane #(
     .read_data  (table_read)
   );
 
-  assign table_rdata = table_done ? table_read : 21'd0;
+  assign table_rdata = table_done ? access_result : 21'd0;
 
   // check the point and hold it for the symbol vector
   assign point_good = ~(^table_read);
