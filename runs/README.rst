@@ -47,7 +47,7 @@ measured.
      - 11,035 at synthesis, 52.0% of the free core
    * - r04-clock-tree
      - 3230989 with ABC_AREA = 1
-     - clock tree
+     - clock tree, global route, detailed route stopped at 10%
      - +11.1 (setup, after repair)
      - 0
      - -146.3 (scan inputs)

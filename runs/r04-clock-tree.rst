@@ -139,3 +139,16 @@ database (``make transfer-table``, estimated parasitics):
 
 These are before routing and before hold repair at the fast corner converged,
 so the hold column is the work left, not a result.
+
+Global routing on this tree had no overflow after three extra rounds, with
+19.5% of the resources used (46.5% on M2) and 517,056 um of wire. Detailed
+routing was started on it and stopped at 10% of its first iteration, with no
+violation so far, because the pass had to end. The router had logged three
+paths it could not find (DRT-0255) at lane 9's SRAM pins, one of them the
+clock leaf ``clknet_leaf_57_div2_clk_regs``. Fill, the final database, the
+GDS and the whole sign-off run were not reached.
+
+After this run the lane registers its table read data before the
+configuration takes it (commit after 28fe884), because the first attempt at
+this tree, on the netlist before the ahb_rdata fix, had missed setup by 107 ps
+on that path. The next run starts from synthesis.
