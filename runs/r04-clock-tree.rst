@@ -16,6 +16,39 @@ with the worst at -167.9 ps. The repair stopped at its 5% buffer budget with
 -146.3 ps left. After the tree the design holds 99,714 cells of 12,170 um2,
 21.8% of them SLVT.
 
+.. image:: r04-cts.png
+   :width: 100%
+
+The worst hold miss in mode func at the slow corner is a scan link from a
+gated register into a free one, with no logic between them:
+
+.. code-block:: text
+
+   Startpoint: u_filter/working_taps[318]$_SDFF_PP0_ (clk_core)
+   Endpoint: u_ifft/ifft_samples[41]$_DFF_P_ (clk_core)
+     329.41  clock network delay (propagated), launch
+     384.32  data arrival time at SI
+     437.28  clock network delay (propagated), capture
+     432.35  data required time
+     -48.03  slack (VIOLATED)
+
+The launch branch sits behind the filter's tap clock gate and arrives 108 ps
+before the free capture register, so the gated branches are the ones to bring
+into balance.
+
+Global route congestion on this tree:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Overflow
+   M2        576742   268099     46.49%    0
+   M3        779920   213950     27.43%    0
+   M4        600982   123486     20.55%    0
+   M5        594479    18451      3.10%    0
+   M6        399898    29653      7.42%    0
+   M7        403869      217      0.05%    0
+   Total    3355890   653856     19.48%    0
+
 Two reports of the tree disagree. The tree step's own ``report_clock_skew``,
 read in the step right after the tree was built, gave these figures (slow
 corner, estimated wires):
