@@ -18,7 +18,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(DSCTX_ROOT)/flow/cts_prepare.tcl
 export POST_CTS_TCL           = $(DSCTX_ROOT)/flow/cts.tcl
 export DSCTX_SDC              = $(DSCTX_ROOT)/constraints/flow.sdc
-export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL
 
 # routing
 # Signals stay on M2 to M7, below the M8 and M9 mesh. Timing is repaired

@@ -12,28 +12,116 @@ proc pin_centre {iterm} {
 # delays them to match the core registers, which made the divided clocks
 # about 500 ps later than clk_core. Move their clock pins to the root net at
 # the entry mux, beside which they are placed, so the divided trees start
-# where the core tree starts.
-set root_net [[[$block findInst {u_clocks/u_core_mux/u_cell}] getFirstOutput] getNet]
+# where the core tree starts, at the root buffer beside the entry mux.
+set root_net [[[$block findInst clk_core_root_buffer] getFirstOutput] getNet]
+set ::dsctx_moved_from {}
 foreach name {u_clocks/u_div2_gate/u_cell u_clocks/u_div4_gate/u_cell} {
   set pin [[$block findInst $name] findITerm CLK]
   set old_net [$pin getNet]
   $pin disconnect
   $pin connect $root_net
+  if {[lsearch -exact $::dsctx_moved_from [$old_net getName]] < 0} {
+    lappend ::dsctx_moved_from [$old_net getName]
+  }
   puts "cts: $name moved from [$old_net getName] to [$root_net getName]"
 }
 
-# Hang each SRAM clock pin on the nearest leaf of its clock's register
-# tree. The tree builder names that tree after the root net with _regs, and
-# gives the clock gates a tree of their own under the root net's name.
+# Moving the gates leaves the tree builder's delay chain for them driving
+# nothing: take it out, net by net, back to a net that still has loads.
+proc remove_dead_chain {block net} {
+  set removed 0
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB|CKINV|INV)} [[$inst getMaster] getName]]} {
+      break
+    }
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+  return $removed
+}
+foreach name $::dsctx_moved_from {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    puts "cts: removed [remove_dead_chain $block $net] buffers left driving nothing from $name"
+  }
+}
+
+# read the constraints again with the tree built
+set ::clock_tree_built 1
+source $::env(DSCTX_SDC)
+estimate_parasitics -placement
+
+# Mean late arrival over the register clock pins of one clock. scan_clk
+# reaches the same pins through the entry muxes, and a pin's arrival is the
+# latest over its clocks, so test_mode is held at 0 while it is measured.
+proc mean_arrival {clock} {
+  set_case_analysis 0 [get_ports test_mode]
+  set result [mean_arrival_functional $clock]
+  unset_case_analysis [get_ports test_mode]
+  return $result
+}
+proc mean_arrival_functional {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    # scan_clk reaches every register through the same tree
+    set names {}
+    foreach found [get_property $pin clocks] {
+      lappend names [get_name $found]
+    }
+    if {[lsearch -exact $names $clock] < 0} {
+      continue
+    }
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "cts: no register on $clock"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Hang each SRAM clock pin on the register tree of its clock, on a tree net
+# that the clock reaches about SRAM_LEAD ps before the registers. The SRAMs'
+# inputs need 50 ps of hold at every corner and their clock-to-output is
+# 218 ps, so an early SRAM clock takes the hold buffers off their inputs and
+# gives their read paths the time; their writes come from clk_div2 registers
+# with a 2 ns period. The tree builder names the register tree after the root
+# net with _regs.
+set sram_lead 70.0
+set_case_analysis 0 [get_ports test_mode]
 foreach entry $::sram_clocks {
   lassign $entry inst_name net_name
   set inst [$block findInst $inst_name]
   set pin [$inst findITerm clk]
   lassign [pin_centre $pin] pin_x pin_y
-  set best NULL
-  set best_distance 0
+  set candidates {}
   foreach net [$block getNets] {
-    if {![string match "clknet_leaf_*_${net_name}_regs" [$net getName]]} {
+    if {![string match "clknet_*_${net_name}_regs" [$net getName]]} {
       continue
     }
     set driver [$net getFirstOutput]
@@ -41,23 +129,101 @@ foreach entry $::sram_clocks {
       continue
     }
     lassign [pin_centre $driver] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    set arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
+    lappend candidates [list $net [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $arrival]
+  }
+  if {[llength $candidates] == 0} {
+    error "cts: no register tree net of $net_name for $inst_name"
+  }
+  set nearest ""
+  foreach candidate [lsort -integer -index 1 $candidates] {
+    if {[string match clknet_leaf_* [[lindex $candidate 0] getName]]} {
+      set nearest $candidate
+      break
     }
   }
-  if {$best eq "NULL"} {
-    puts "cts: no leaf of $net_name found, $inst_name goes back on its root net"
-    set best [$block findNet $net_name]
+  if {$nearest eq ""} {
+    error "cts: no leaf of $net_name for $inst_name"
   }
-  $pin connect $best
-  puts [format "cts: %s on %s, driver %.1f um away" $inst_name [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
+  # The nearest leaf tells the registers' time around the SRAM. Of the tree
+  # nets whose driver lies within 30 um, take the one nearest in time to the
+  # lead; a far driver would add its own wire to the branch it feeds.
+  set reach [ord::microns_to_dbu 30.0]
+  set target [expr {[lindex $nearest 2] - $sram_lead}]
+  set best $nearest
+  foreach candidate $candidates {
+    lassign $candidate net distance arrival
+    if {$distance > $reach || $arrival > [lindex $nearest 2] - 30.0} {
+      continue
+    }
+    if {abs($arrival - $target) < abs([lindex $best 2] - $target)} {
+      set best $candidate
+    }
+  }
+  lassign $best net distance arrival
+  $pin connect $net
+  puts [format "cts: %s on %s, driver %.1f um away, %.1f ps against %.1f ps at the nearest leaf" \
+    $inst_name [$net getName] [ord::dbu_to_microns $distance] $arrival [lindex $nearest 2]]
+}
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+
+# Balance the divided trees against clk_core. Their gates sit at the root,
+# and each divided tree is shallower than the core's, so on the first tree
+# their registers were clocked 25 to 35 ps before the core's on average,
+# which is where the hold misses between the clocks were. Add clock buffers
+# after each divider gate until its mean arrival reaches the core's.
+proc insert_clock_buffer {block driver name master} {
+  set net [$driver getNet]
+  set inst [odb::dbInst_create $block $master $name]
+  set new_net [odb::dbNet_create $block "${name}_net"]
+  $new_net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $new_net
+  lassign [[$driver getInst] getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+#
+# The hclk tree is balanced against clk_core in the same way. In mode func
+# the two are asynchronous, but in mode shift scan_clk drives both trees,
+# and the functional inputs of the scan flops keep a hold check that the
+# scan enable does not switch off (the flops' unconditional D hold arc).
+# The first try of this tree had the hclk tree 100 to 120 ps ahead of the
+# core's, and hold repair spent 8,000 buffers on the configuration's
+# crossings under scan_clk and still missed by 82 ps.
+set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set core_mean [mean_arrival clk_core]
+foreach {clock gate pin limit} {
+  clk_div2 u_clocks/u_div2_gate/u_cell GCLK 8
+  clk_div4 u_clocks/u_div4_gate/u_cell GCLK 8
+  hclk u_clocks/u_ahb_mux/u_cell Y 16
+} {
+  set added 0
+  set driver [[$block findInst $gate] findITerm $pin]
+  while {1} {
+    set mean [mean_arrival $clock]
+    puts [format "cts: %s mean arrival %.1f ps, clk_core %.1f ps, %d buffers added" \
+      $clock $mean $core_mean $added]
+    if {$mean >= $core_mean - 5.0 || $added >= $limit} {
+      break
+    }
+    set inst [insert_clock_buffer $block $driver "${clock}_balance_$added" $clock_buffer]
+    set driver [$inst findITerm Y]
+    incr added
+    estimate_parasitics -placement
+  }
 }
 
-# read the constraints again with the tree built
-set ::clock_tree_built 1
+# read the constraints again, since the port budgets follow the mean
+# arrivals that the balance changed
 source $::env(DSCTX_SDC)
 
 # tree as built
@@ -77,7 +243,7 @@ repair_timing_helper -setup
 # repair chases scan shift links between the core and divided trees that
 # sign-off, one corner at a time, sees far smaller. Unbounded, it had placed
 # 12,000 buffers and was still running after 14 minutes.
-if {[catch {repair_timing_helper -hold -max_buffer_percent 5} message]} {
+if {[catch {repair_timing_helper -hold -max_buffer_percent 8} message]} {
   puts "cts: hold repair stopped at its bound: $message"
 }
 detailed_placement

@@ -2,6 +2,44 @@
 
 set block [ord::get_db_block]
 
+# Put each entry mux at its clock port. Global placement draws the muxes
+# toward the middle of their registers, so the port's driver drove some
+# 100 um of wire and the mux the root of the tree: 150 ps of clk_core's
+# insertion delay on the first tree (run r04) lay before its first buffer.
+foreach {port mux} {clk_core u_clocks/u_core_mux hclk u_clocks/u_ahb_mux} {
+  set box [[$block findBTerm $port] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [ord::microns_to_dbu 2.0], [$box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [ord::microns_to_dbu 2.0], [$box yMin]))}]
+  foreach name [list $mux/u_cell $mux/u_select_inv] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "cts_prepare: no $name"
+    }
+    $inst setLocation $x $y
+  }
+  puts "cts_prepare: $mux placed at its port $port, [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+}
+
+# Drive the clk_core root from a clock buffer beside the mux, so that the
+# mux sees one short load.
+set mux_output [[$block findInst {u_clocks/u_core_mux/u_cell}] getFirstOutput]
+set root_net [$mux_output getNet]
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clk_core_root_buffer]
+set buffered_net [odb::dbNet_create $block clk_core_root]
+$buffered_net setSigType CLOCK
+foreach iterm [$root_net getITerms] {
+  if {$iterm ne $mux_output} {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+}
+[$root_buffer findITerm A] connect $root_net
+[$root_buffer findITerm Y] connect $buffered_net
+lassign [[$mux_output getInst] getLocation] x y
+$root_buffer setLocation $x $y
+$root_buffer setPlacementStatus PLACED
+
 # find the divider cluster and the entry mux
 set entry [$block findInst {u_clocks/u_core_mux/u_cell}]
 set divider [$block findInst {u_clocks/u_div2_gate/u_cell}]
@@ -17,7 +55,9 @@ lassign [$divider getLocation] divider_x divider_y
 # three trees start at one point.
 set reach [ord::microns_to_dbu 15.0]
 set target_x [expr {$entry_x - [ord::microns_to_dbu 8.0]}]
-set target_y [expr {$entry_y - [ord::microns_to_dbu 3.0]}]
+# The mux sits at the north edge, so the cluster, up to 15 um either side
+# of its gate, goes below it.
+set target_y [expr {$entry_y - [ord::microns_to_dbu 16.0]}]
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -56,3 +96,26 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 puts "cts_prepare: took [llength $::sram_clocks] SRAM clock pins off their nets"
+
+# Clock cells in SLVT. The clock gates and the entry muxes are instantiated
+# in LVT; their SLVT twins have the same pins and a shorter delay, which the
+# clk_core insertion delay of the first tree (run r04) calls for. The tree's buffers
+# are SLVT through CTS_BUF_LIST.
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(ICGx2|AO22x2|INVx1)_ASAP7_75t_L$} $name]} {
+    continue
+  }
+  if {[string match ICG* $name] || [regexp {u_(core|ahb)_mux/} [$inst getName]]} {
+    set twin [[ord::get_db] findMaster [string map {_75t_L _75t_SL} $name]]
+    if {$twin eq "NULL"} {
+      error "cts_prepare: no SLVT twin of $name"
+    }
+    if {![$inst swapMaster $twin]} {
+      error "cts_prepare: [$inst getName] did not take $twin"
+    }
+    incr swapped
+  }
+}
+puts "cts_prepare: $swapped clock gates and entry mux cells now SLVT"

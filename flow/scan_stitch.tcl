@@ -97,7 +97,35 @@ foreach inst [$block getInsts] {
     error "scan: [$inst getName] is clocked from '$root', outside both trees"
   }
   lassign [$inst getLocation] x y
-  dict lappend trees $tree [list $inst $x $y]
+  set clock_net [[$inst findITerm CLK] getNet]
+  dict lappend trees $tree [list $inst $x $y [$clock_net getName]]
+}
+
+# Order a stripe by clock group: the flops on one clock net (the
+# free tree of a clock, or one clock gate's output) follow each other, each
+# group as its own loop, groups from west to east. Neighbours on one chain
+# then sit on one branch of the tree, and only the links between groups
+# cross from a gated branch to another, which keeps the hold repair on the
+# scan inputs small. The first clock tree, stitched by location alone, had
+# its worst hold miss on such a link.
+proc order_by_group {flops band} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set keyed {}
+  dict for {name members} $groups {
+    set sum 0
+    foreach flop $members {
+      incr sum [lindex $flop 1]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $members]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend ordered {*}[order_stripe [lindex $entry 1] $band]
+  }
+  return $ordered
 }
 set total [expr {[llength [dict get $trees hclk]] + [llength [dict get $trees core]]}]
 
@@ -114,7 +142,7 @@ dict for {tree flops} $trees {
   for {set index 0} {$index < $count} {incr index} {
     set first [expr {$index * [llength $by_x] / $count}]
     set last [expr {($index + 1) * [llength $by_x] / $count - 1}]
-    set chain [order_stripe [lrange $by_x $first $last] $band]
+    set chain [order_by_group [lrange $by_x $first $last] $band]
 
     # A synchronizer's first stage must not drive a port, so such a flop
     # never ends a chain.
