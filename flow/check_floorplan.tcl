@@ -274,15 +274,7 @@ check scan_replaced [expr {[llength $plain] == 0 && [dict size $scan_flops] > 0}
   "[dict size $scan_flops] scan flops, [llength $plain] plain flops"
 
 # walk each chain from scan_in to scan_out
-proc next_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
+source [file join [file dirname [info script]] scan_stages.tcl]
 
 proc clock_tree {inst} {
   set iterm [$inst findITerm CLK]
@@ -324,29 +316,15 @@ for {set index 0} {$index < 8} {incr index} {
   set last ""
   set ended 0
   while {$net ne "NULL" && $length <= [dict size $scan_flops]} {
-    set flop ""
-    foreach load [next_loads $net] {
-      if {[[$load getMTerm] getName] eq "SI"} {
-        set flop [$load getInst]
-      }
+    # the next stage, through any buffers that placement put on the chain
+    set next [scan_stages $net 0]
+    if {[llength $next] != 1} {
+      lappend wrong "chain $index: net [$net getName] feeds [llength $next] chain stages"
+      break
     }
-    if {$flop eq ""} {
-      # the chain leaves through the output port, perhaps behind its buffer
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq "scan_out\[$index\]"} {
-          set ended 1
-        }
-      }
-      foreach load [next_loads $net] {
-        set buffer [$load getInst]
-        if {[regexp {^BUF} [[$buffer getMaster] getName]]} {
-          foreach bterm [[[$buffer findITerm Y] getNet] getBTerms] {
-            if {[$bterm getName] eq "scan_out\[$index\]"} {
-              set ended 1
-            }
-          }
-        }
-      }
+    lassign [lindex $next 0] kind flop
+    if {$kind eq "port"} {
+      set ended [expr {$flop eq "scan_out\[$index\]"}]
       break
     }
     if {[dict get $scan_flops [$flop getName]]} {

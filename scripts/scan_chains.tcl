@@ -23,37 +23,7 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $out/dsctx.v
 puts "scan-shift: netlist [file tail $odb] written to $out/dsctx.v"
 
-# Stages that a net feeds: scan inputs of flops and the chain's output
-# port, found through any buffers and inverters, with the inversions met.
-proc stages {net inversions} {
-  set found {}
-  foreach bterm [$net getBTerms] {
-    if {[string match {scan_out*} [$bterm getName]]} {
-      lappend found [list port [$bterm getName] $inversions]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
-      lappend found [list flop $inst $inversions]
-    } elseif {[regexp {^(BUF|HB)} $master]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend found {*}[stages $output $inversions]
-      }
-    } elseif {[regexp {^(INV|CKINV)} $master]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend found {*}[stages $output [expr {$inversions + 1}]]
-      }
-    }
-  }
-  return $found
-}
+source [file join [file dirname [info script]] .. flow scan_stages.tcl]
 
 # walk each chain from its input port to its output port
 set flops 0
@@ -75,7 +45,7 @@ for {set index 0} {$index < 8} {incr index} {
       set problem "open after $length flops"
       break
     }
-    set next [stages $net 0]
+    set next [scan_stages $net 0]
     if {[llength $next] != 1} {
       set problem "net [$net getName] feeds [llength $next] chain stages"
       break
