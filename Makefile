@@ -32,6 +32,7 @@ ORFS_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(DONT_USE)"
 ORFS    = $(ORFS_RUN) DESIGN_CONFIG=$(ROOT)/flow/config.mk
 BACKEND = $(ORFS_RUN) DESIGN_CONFIG=$(ROOT)/flow/backend.mk
+ROUTING = $(ORFS_RUN) DESIGN_CONFIG=$(ROOT)/flow/route.mk
 
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
@@ -43,20 +44,26 @@ place_inputs     := $(STAMPS)/floorplan.done flow/config.mk flow/scan_stitch.tcl
                     flow/place.tcl flow/setup.tcl
 cts_inputs       := $(STAMPS)/place.done flow/backend.mk constraints/flow.sdc \
                     flow/cts_prepare.tcl flow/cts.tcl
-route_inputs     := $(STAMPS)/cts.done flow/backend.mk
-final_inputs     := $(STAMPS)/route.done flow/backend.mk flow/final.tcl
+route_inputs     := $(STAMPS)/cts.done flow/backend.mk flow/route.mk
+eco_inputs       := $(STAMPS)/route.done flow/backend.mk flow/eco_hold.tcl constraints/flow.sdc \
+                    flow/setup.tcl
+# The hold ECO stands between routing and the final stage when HOLD_ECO is 1.
+HOLD_ECO         ?= 0
+routed_stage     := $(if $(filter 1,$(HOLD_ECO)),eco,route)
+final_inputs     := $(STAMPS)/$(routed_stage).done flow/backend.mk flow/final.tcl
 gds_inputs       := $(STAMPS)/final.done
 
 STAGE_SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE=$(DONT_USE) FLOW_HOME=$(FLOW_HOME)
 export STAGE_SETTINGS
 
-.PHONY: synth floorplan place cts route final gds route-report route-picture synth-report check-floorplan place-report place-picture clean-flow FORCE
+.PHONY: synth floorplan place cts route eco final gds route-report route-picture synth-report check-floorplan place-report place-picture clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
 gds: $(STAMPS)/gds.done
 
@@ -69,7 +76,8 @@ $(STAMPS)/floorplan.key: $(STAMPS)/synth.done
 $(STAMPS)/place.key: $(STAMPS)/floorplan.done
 $(STAMPS)/cts.key: $(STAMPS)/place.done
 $(STAMPS)/route.key: $(STAMPS)/cts.done
-$(STAMPS)/final.key: $(STAMPS)/route.done
+$(STAMPS)/eco.key: $(STAMPS)/route.done
+$(STAMPS)/final.key: $(STAMPS)/$(routed_stage).done
 $(STAMPS)/gds.key: $(STAMPS)/final.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.key
@@ -108,12 +116,29 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
 $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 	@echo "== routing"
 	rm -f $(RESULTS)/5_*.odb
-	$(BACKEND) do-route
+	$(ROUTING) do-route
 	cp $< $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
+# Hold ECO on the routed database: it starts from the filled database that
+# routing wrote and writes the one that the final stage reads.
+$(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
+	@echo "== hold ECO"
+	mkdir -p $(WORK)/logs
+	ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(RESULTS)/5_route.odb \
+	ECO_REPORTS=$(REPORTS)/eco ECO_HOLD_MARGIN=5 \
+	SLOW_LIB_FILES="$(call backend_setting,SLOW_LIB_FILES)" \
+	FAST_LIB_FILES="$(call backend_setting,FAST_LIB_FILES)" \
+	RCX_RULES=$(call backend_setting,RCX_RULES) \
+	FILL_CELLS="$(call backend_setting,FILL_CELLS)" \
+	MIN_ROUTING_LAYER=$(call backend_setting,MIN_ROUTING_LAYER) \
+	MAX_ROUTING_LAYER=$(call backend_setting,MAX_ROUTING_LAYER) \
+	  $(OPENROAD) flow/eco_hold.tcl | tee $(WORK)/logs/5_4_eco.log
+	cp $< $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/$(routed_stage).done
 	@echo "== fill and final report"
 	rm -f $(RESULTS)/6_*.odb
+	$(if $(filter 1,$(HOLD_ECO)),,cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb)
 	$(BACKEND) do-finish
 	cp $< $@
 

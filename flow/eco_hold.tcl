@@ -1,0 +1,105 @@
+# Hold ECO on the routed database
+#
+# The tree step repairs hold on placement-estimated wires, with both corners
+# loaded and a bound on the buffers. This stage takes the routed and filled
+# database, extracts it, repairs the hold misses that remain with the
+# extracted wires, and routes only the nets that the repair touched.
+#
+# Environment: ECO_IN and ECO_OUT (databases), SLOW_LIB_FILES and
+# FAST_LIB_FILES, RCX_RULES, FILL_CELLS, MIN_ROUTING_LAYER and
+# MAX_ROUTING_LAYER, ECO_REPORTS (folder), ECO_HOLD_MARGIN (ps).
+
+set repo [file normalize [file join [file dirname [info script]] ..]]
+foreach name {ECO_IN ECO_OUT SLOW_LIB_FILES FAST_LIB_FILES RCX_RULES FILL_CELLS
+              MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_REPORTS ECO_HOLD_MARGIN} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "eco: $name is not set"
+  }
+}
+file mkdir $::env(ECO_REPORTS)
+
+# both corners, as in the flow
+define_corners slow fast
+foreach file $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $file
+}
+foreach file $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $file
+}
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $repo/constraints/flow.sdc
+source $repo/flow/setup.tcl
+set layers "$::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
+set_routing_layers -signal $layers -clock $layers
+
+# extract the routed wires, the same for both corners
+proc extract {tag} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(ECO_REPORTS) $tag.spef]
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  puts "eco: $tag"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+extract "routed, before the repair"
+
+# note where every cell stands before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+
+# The repair reads the extracted wires; the nets it adds have none yet.
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 3
+detailed_placement
+check_placement -verbose
+
+# Nets whose pins were added or moved lose their wires, so that the router
+# draws them again; every other net keeps its routing.
+set touched [dict create]
+set added 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    if {[dict get $before $name] eq [$inst getLocation]} {
+      continue
+    }
+    incr moved
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set cleared 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "eco: $added cells added, $moved moved, wires of $cleared nets cleared"
+
+global_route -end_incremental
+detailed_route -output_drc [file join $::env(ECO_REPORTS) eco_drc.rpt] \
+  -droute_end_iter 20 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract "after the repair and routing"
+write_db $::env(ECO_OUT)
+puts "eco: wrote $::env(ECO_OUT)"
