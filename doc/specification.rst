@@ -562,3 +562,12 @@ most 25% of cells; skew at most 80 ps within each clock; insertion delay at
 most 350 ps on clk_core and 420 ps on the divided clocks; at flops that
 exchange data among the three core-derived clocks, launch and capture arrivals
 within 80 ps; static IR drop at most 3% per rail.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7935992, the last change that a run called
+for (the lane registers its table read data, after the first clock tree in
+run r04 missed setup on that path). The first full pass (run r06) was made
+on this RTL. A later RTL change needs a reason from a report, a review or a
+failing test, and is recorded with it in ``runs/``.

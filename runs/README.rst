@@ -54,3 +54,21 @@ measured.
      - 0 at global route
      - -
      - 12,170, 99,714 cells
+   * - r05-clock-balance
+     - 7b0e7ec (RTL of 7935992)
+     - clock tree, global route; detailed route stopped on DRT-0255 at lane 9
+     - 0.0 (setup, after repair, both corners)
+     - 0
+     - -30.6 (both corners loaded); -14.8 in mode func at FF alone
+     - 0 at global route
+     - -
+     - 103,524 cells after the tree
+   * - r06-router-boxes
+     - f203cec (RTL of 7935992)
+     - clock tree, global route; detailed route stopped on DRT-0255 at lane 7
+     - 0.0 (setup, after repair, both corners)
+     - 0
+     - -58.5 (both corners loaded); -38.8 in mode func at FF alone
+     - 0 at global route
+     - -
+     - 103,501 cells after the tree
