@@ -57,6 +57,33 @@ The clk_div2 skew counts the SRAM clock pins, which the tree step clocks
 early on purpose (r05); the report judges every clock pin of the clock, and
 the spread over the flops alone was not measured.
 
+The latest clk_core pin is a transpose cell of the IFFT. Its clock path
+(slow corner, placement-estimated wires) shows where the 379.8 ps go: 41 ps
+to the root buffer at the port, then the tree builder's own chain of eight
+delay buffers (105 ps) on the branch that feeds the transpose clock gates,
+put there to match the deepest gated branch, and two levels below the gate:
+
+.. code-block:: text
+
+      2.0    2.0 ^ clk_core (in)
+     20.5   22.5 ^ u_clocks/u_core_mux/u_cell/Y (AO22x2_ASAP7_75t_SL)
+     18.6   41.1 ^ clk_core_root_buffer/Y (BUFx12f_ASAP7_75t_SL)
+     66.7  107.8 ^ clkbuf_0_clk_core_root/Y (BUFx12f_ASAP7_75t_SL)
+     21.4  129.1 ^ clkbuf_1_1_0_clk_core_root/Y (BUFx12f_ASAP7_75t_SL)
+     ...   248.7 ^ delaybuf_25_clk_core/Y   (eight delay buffers from 129.1 ps)
+     16.7  265.4 ^ clkbuf_leaf_7_clk_core_root/Y (BUFx12f_ASAP7_75t_SL)
+     19.1  284.5 ^ u_ifft/u_transpose/rows[3].columns[3].u_gate/u_cell/GCLK (ICGx2_ASAP7_75t_SL)
+     19.5  304.0 ^ clkbuf_0_u_ifft/u_transpose/rows[3].columns[3].gated_clk/Y
+     20.1  324.0 ^ clkbuf_2_1__f_u_ifft/u_transpose/rows[3].columns[3].gated_clk/Y
+      1.5  325.5 ^ u_ifft/u_transpose/rows[3].columns[3].value[33]$_DFF_P_/CLK
+
+(This hold-path report gives 325.5 ps at the early launch; the late arrival
+at the same pin is the 379.8 ps of the clock report.) The insertion delay is
+set by the deepest gated branch, not by the wire: the configuration's copy
+gate alone clocks 961 registers. Splitting the large gated banks, or
+building the gated branches so that the free tree needs no delay chain, is
+what the 350 ps limit needs.
+
 Worst slack between the core-derived clocks on the tree database
 (``make transfer-table``, each corner alone, placement-estimated
 parasitics), in ps:
