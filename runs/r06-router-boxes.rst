@@ -139,6 +139,11 @@ tree database was -38.8 ps in mode func (total -2,483.6 ps; the worst at
 lane 5's table SRAM inputs, whose clock stayed on a leaf) and -40.2 ps in
 mode shift (total -84.5 ps; scan_in into its first flop).
 
+The scan shift simulation (``make scan-shift`` on the tree database, the
+chains as stitched by clock group) passed: all 8,514 scan flops lie on the
+eight chains (1,065 flops on each core chain, 1,059 on the hclk chain), and
+a pattern flushed through every chain came out right at its scan_out.
+
 Global routing
 --------------
 
