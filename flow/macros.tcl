@@ -45,16 +45,6 @@ set column_height [expr {[$symbol_master getHeight] + [$table_master getHeight]}
 set channel [expr {$inputs * $buffers_per_input * $buffer_area / $channel_density / $column_height + 2 * $halo}]
 set channel [expr {int(ceil($channel / $site)) * $site}]
 set pitch [expr {$channel + int(ceil(double([$symbol_master getWidth]) / $site)) * $site}]
-
-# The detailed router's first pass works in boxes of 7 routing cells of
-# 0.57 um, 3.99 um wide, from the die's west edge. A column whose pins lay
-# 0.15 um east of a box edge (lane 9, x = 63.99 um) could not be reached
-# from the box edge (DRT-0255 in r04 and r05), while columns whose pins lay
-# 1 to 2.7 um inside a box routed. So the column pitch is a whole number of
-# boxes, to the site, and every column keeps the first column's place in
-# its box.
-set worker [ord::microns_to_dbu 3.99]
-set pitch [expr {int(round(ceil(double($pitch) / $worker) * $worker / $site)) * $site}]
 puts [format "macros: %d inputs a column, channels %.3f um, column pitch %.3f um" \
   $inputs [ord::dbu_to_microns $channel] [ord::dbu_to_microns $pitch]]
 if {[$core xMin] + $lanes_per_edge * $pitch > [$core xMax]} {
@@ -62,9 +52,8 @@ if {[$core xMin] + $lanes_per_edge * $pitch > [$core xMax]} {
 }
 
 # Place each lane's column from the west, lanes 0 to 5 on the north edge
-# and 6 to 11 on the south edge. The symbol buffer (64x28) is flush with the
-# edge and the table (64x21) stands against it on the inside.
-set die_x [[$block getDieArea] xMin]
+# and 6 to 11 on the south edge. The symbol buffer (64x28) stands at the
+# edge and the table (64x21) beside it on the inside.
 dict for {lane pair} $found {
   set symbol [dict get $pair fakeram7_64x28]
   set table [dict get $pair fakeram7_64x21]
@@ -78,9 +67,13 @@ dict for {lane pair} $found {
     set table_y [expr {(($symbol_y - [$table_master getHeight]) / $track) * $track}]
     set orient R0
   } else {
-    set symbol_y [expr {int(ceil(double([$core yMin]) / $track)) * $track}]
-    set table_y [expr {int(ceil(double($symbol_y + [$symbol_master getHeight]) / $track)) * $track}]
-    set orient MX
+    # The south columns copy the north's: one track clear of the core's
+    # edge and of each other, unflipped. Flush and abutting, flipped, the
+    # router could not reach a few of their pins (DRT-0255 at lanes 9 and 7
+    # in r05 and r06), and never at a north column.
+    set symbol_y [expr {int(ceil(double([$core yMin] + $track) / $track)) * $track}]
+    set table_y [expr {int(ceil(double($symbol_y + [$symbol_master getHeight] + $track) / $track)) * $track}]
+    set orient R0
   }
 
   foreach inst [list $symbol $table] y [list $symbol_y $table_y] {
@@ -88,8 +81,7 @@ dict for {lane pair} $found {
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
-    puts [format "macros: lane %2d %-14s %s at %.3f %.3f, pins %.3f um into a router box" \
-      $lane [[$inst getMaster] getName] $orient [ord::dbu_to_microns [$box xMin]] \
-      [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [expr {([$box xMin] - $die_x) % $worker}]]]
+    puts [format "macros: lane %2d %-14s %s at %.3f %.3f" $lane [[$inst getMaster] getName] \
+      $orient [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
   }
 }
