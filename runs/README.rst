@@ -72,3 +72,12 @@ measured.
      - 0 at global route
      - -
      - 103,501 cells after the tree
+   * - r07-south-columns
+     - a924677 (RTL of 7935992)
+     - clock tree, global route, detailed route running
+     - 0.0 (setup, after repair, both corners)
+     - 0
+     - -34.1 (both corners loaded)
+     - 0 at global route
+     - -
+     - 103,479 cells after the tree

@@ -1,0 +1,116 @@
+r07: south SRAM columns placed as the north ones
+================================================
+
+Commit a924677's flow (the RTL of 7935992), at 8 threads, from synthesis.
+The south SRAM columns now stand unflipped, one M4 track (0.048 um) clear of
+the core's edge and of each other, as the north ones do, and the column
+pitch is r05's 19.116 um again (``flow/macros.tcl``). The floorplan check
+passes 16 of 16 on the placed database.
+
+.. code-block:: text
+
+   macros: lane 10 fakeram7_64x28 R0 at 83.106 2.208
+   macros: lane 10 fakeram7_64x21 R0 at 83.106 8.256
+
+Clock tree
+----------
+
+The balance added 2 buffers at the clk_div2 gate, 5 at clk_div4 and 7 at the
+hclk mux (mean arrivals 324.1, 331.6 and 331.5 ps against clk_core's 322.7
+ps). Nine SRAM clocks stayed on their nearest leaf and fifteen took an
+earlier tree net. Setup met after repair; hold repair placed 7,955 buffers,
+its bound, with -34.1 ps left with both corners loaded (a scan input of the
+sequencer).
+
+.. image:: r07-cts.png
+   :width: 100%
+
+``make clock-report`` on the tree database (SS, mode func,
+placement-estimated parasitics):
+
+.. code-block:: text
+
+   clock      registers  SRAMs  earliest (ps)  latest (ps)  skew (ps)
+   clk_core        5016      0          301.1        352.4       51.3
+   FAIL clk_core insertion delay 352.4 ps (limit 350 ps)
+   PASS clk_core skew 51.3 ps (limit 80 ps)
+   clk_div2        1975     24          256.3        360.8      104.5
+   PASS clk_div2 insertion delay 360.8 ps (limit 420 ps)
+   FAIL clk_div2 skew 104.5 ps (limit 80 ps)
+   clk_div4         490      0          325.3        347.8       22.5
+   PASS clk_div4 insertion delay 347.8 ps (limit 420 ps)
+   PASS clk_div4 skew 22.5 ps (limit 80 ps)
+   hclk            1059      0          324.3        341.9       17.6
+   PASS hclk skew 17.6 ps (limit 80 ps)
+   PASS launch and capture arrivals within 59.0 ps over 5482 pairs (limit 80 ps)
+   PASS SLVT 21530 of 103479 cells, taps aside, 20.8% (limit 25%)
+   utilization 58.9% of the core less SRAMs and keep-out (no limit after placement)
+
+``make transfer-table`` on the same database (each corner alone,
+placement-estimated parasitics), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launch
+     - Capture
+     - Endpoints
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+   * - clk_core
+     - clk_div2
+     - 531
+     - 254.4
+     - 69.0
+     - -6.0
+   * - clk_core
+     - clk_div4
+     - 224
+     - 139.6
+     - 66.9
+     - -9.9
+   * - clk_div2
+     - clk_core
+     - 42
+     - 325.4
+     - 39.3
+     - 30.6
+   * - clk_div2
+     - clk_div4
+     - 241
+     - 1,563.5
+     - 49.1
+     - -9.5
+   * - clk_div4
+     - clk_core
+     - 120
+     - 437.6
+     - 26.2
+     - 26.3
+   * - clk_div4
+     - clk_div2
+     - 516
+     - 984.2
+     - 69.0
+     - -5.4
+
+Routing
+-------
+
+Global routing ended with no overflow, 546,982 um of wire and no antenna
+violation:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Overflow
+   M2        582641   277958     47.71%    0
+   M3        787492   224385     28.49%    0
+   M4        607332   133178     21.93%    0
+   M5        600032    26450      4.41%    0
+   M6        402817    33899      8.42%    0
+   M7        407240      662      0.16%    0
+   Total    3387554   696532     20.56%    0
+
+The detailed router's first pass ran past its first tenth with no
+violation and no DRT-0255, where r04 to r06 had stopped at once.
