@@ -74,7 +74,7 @@ measured.
      - 103,501 cells after the tree
    * - r07-south-columns
      - a924677 (RTL of 7935992)
-     - clock tree, global route, detailed route running
+     - clock tree, global route, detailed route past its first pass
      - 0.0 (setup, after repair, both corners)
      - 0
      - -34.1 (both corners loaded)

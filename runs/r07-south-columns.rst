@@ -112,5 +112,6 @@ violation:
    M7        407240      662      0.16%    0
    Total    3387554   696532     20.56%    0
 
-The detailed router's first pass ran past its first tenth with no
-violation and no DRT-0255, where r04 to r06 had stopped at once.
+The detailed router's first pass (42 minutes) finished with no DRT-0255,
+where r04 to r06 had stopped at once, and left 20,362 violations for the
+later passes. The second pass was running when this record was written.
