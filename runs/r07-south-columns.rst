@@ -112,6 +112,26 @@ violation:
    M7        407240      662      0.16%    0
    Total    3387554   696532     20.56%    0
 
-The detailed router's first pass (42 minutes) finished with no DRT-0255,
-where r04 to r06 had stopped at once, and left 20,362 violations for the
-later passes. The second pass was running when this record was written.
+The detailed router's first pass (52 minutes, 25 GB) finished with no
+DRT-0255, where r04 to r06 had stopped at once, and left 20,362 violations
+for the later passes, most of them on M2 and M3:
+
+.. code-block:: text
+
+   Viol/Layer     M1   V1    M2   V2    M3   V3   M4   V4   M5   V5   M6   V6
+   CutSpcTbl       0    0     0    0     0  193    0  100    0   14    0    5
+   EOL             0    0   795    0   160    0  117    0    6    0    2    0
+   Metal Spacing 112    0   543    0  1246    0  405    0   36    0   36    0
+   Recheck        25    0  4799    0  2797    0  462    0   47    0   12    0
+   Short           0    3  2087   61   408   15  282    7   21    7   32    0
+   eolKeepOut      0    0  4356    0   648    0  483    0   28    0   12    0
+   Total wire length = 401734 um (M2 127662, M3 139578, M4 100709, M5 14293,
+   M6 19095, M7 395); 966,124 vias, 536,893 of them from M2 up.
+
+The second pass was a third of the way through after 20 minutes, slower
+than the first, so detailed routing would have needed well over two hours
+in all. Global routing had put 47.7% of M2's capacity to use and left M5 to
+M7 nearly empty (4.4%, 8.4%, 0.2%), under the platform's flat 25% layer
+adjustment; the router's violations follow that M2 crowding. The next run
+should move wiring up before global routing (larger adjustments on M2 and
+M3 than above) and judge it there.
