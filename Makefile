@@ -44,7 +44,7 @@ place_inputs     := $(STAMPS)/floorplan.done flow/config.mk flow/scan_stitch.tcl
                     flow/place.tcl flow/setup.tcl
 cts_inputs       := $(STAMPS)/place.done flow/backend.mk constraints/flow.sdc \
                     flow/cts_prepare.tcl flow/cts.tcl
-route_inputs     := $(STAMPS)/cts.done flow/backend.mk flow/route.mk
+route_inputs     := $(STAMPS)/cts.done flow/backend.mk flow/route.mk flow/route_layers.tcl
 eco_inputs       := $(STAMPS)/route.done flow/backend.mk flow/eco_hold.tcl constraints/flow.sdc \
                     flow/setup.tcl
 # The hold ECO stands between routing and the final stage when HOLD_ECO is 1.

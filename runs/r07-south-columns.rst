@@ -135,3 +135,25 @@ M7 nearly empty (4.4%, 8.4%, 0.2%), under the platform's flat 25% layer
 adjustment; the router's violations follow that M2 crowding. The next run
 should move wiring up before global routing (larger adjustments on M2 and
 M3 than above) and judge it there.
+
+Global route with more of M2 and M3 reserved
+--------------------------------------------
+
+To judge that at global route, the same tree database was routed globally
+again (4 threads, in a folder of its own) with layer adjustments of 0.5 on
+M2, 0.35 on M3 and 0.15 on M4 to M7 in place of the flat 0.25. Demand on M2
+fell by a quarter and moved to M4 and M5, with no overflow, 547,971 um of
+wire (+0.2%) and no antenna violation:
+
+.. code-block:: text
+
+   Layer   Demand, flat 0.25   Demand, 0.5 / 0.35 / 0.15   Usage of derated resource
+   M2            277958               211639                  54.79%
+   M3            224385               213291                  32.50%
+   M4            133178               192524                  28.42%
+   M5             26450                38724                   5.77%
+   M6             33899                39077                   8.49%
+   M7               662                 1323                   0.28%
+
+These adjustments are in ``flow/route_layers.tcl`` for the next run; their
+effect on detailed routing is not measured yet.
