@@ -156,7 +156,7 @@ bit-exact, and the reference model in ``model/`` implements them.
    * - Gain
      - ``X = (point x g) >>> 7``, g the subcarrier's unsigned 12-bit gain;
        guard bins are 0
-     - signed 16 bits, |X| <= 16,380
+     - signed 16 bits, ``|X| <= 16,380``
    * - Butterfly 1
      - ``Y[q][a] = sum over r of X[q + 4r] x j^(r a)``, q, a, r in 0..3
      - signed 18 bits
