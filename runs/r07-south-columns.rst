@@ -128,9 +128,20 @@ for the later passes, most of them on M2 and M3:
    Total wire length = 401734 um (M2 127662, M3 139578, M4 100709, M5 14293,
    M6 19095, M7 395); 966,124 vias, 536,893 of them from M2 up.
 
-The second pass was a third of the way through after 20 minutes, slower
-than the first, so detailed routing would have needed well over two hours
-in all. Global routing had put 47.7% of M2's capacity to use and left M5 to
+The second pass took 73 minutes (30 GB) and left 2,236 violations, now
+mostly metal spacing on M3:
+
+.. code-block:: text
+
+   Viol/Layer     M1    M2   V2    M3   V3   M4   V4   M5   V5   M6
+   CutSpcTbl       0     0    0     0   44    0   12    0    5    0
+   EOL             0   109    0    14    0   31    0    3    0    1
+   Metal Spacing  43    50    0   414    0   83    0    7    0    3
+   Recheck        12   252    0   184    0   22    0    0    0    0
+   Short           0    84    4    78    1   41    0    1    0    0
+
+The third pass had started when the session ended, two hours and a quarter
+into detailed routing, so the run has no routed database. Global routing had put 47.7% of M2's capacity to use and left M5 to
 M7 nearly empty (4.4%, 8.4%, 0.2%), under the platform's flat 25% layer
 adjustment; the router's violations follow that M2 crowding. The next run
 should move wiring up before global routing (larger adjustments on M2 and
