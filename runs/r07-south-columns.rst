@@ -129,7 +129,7 @@ for the later passes, most of them on M2 and M3:
    M6 19095, M7 395); 966,124 vias, 536,893 of them from M2 up.
 
 The second pass took 73 minutes (30 GB) and left 2,236 violations, now
-mostly metal spacing on M3:
+mostly end-of-line keep-out on M2 and metal spacing on M3:
 
 .. code-block:: text
 
@@ -139,9 +139,10 @@ mostly metal spacing on M3:
    Metal Spacing  43    50    0   414    0   83    0    7    0    3
    Recheck        12   252    0   184    0   22    0    0    0    0
    Short           0    84    4    78    1   41    0    1    0    0
+   eolKeepOut      0   507    0    71    0  148    0    9    0    3
 
-The third pass had started when the session ended, two hours and a quarter
-into detailed routing, so the run has no routed database. Global routing had put 47.7% of M2's capacity to use and left M5 to
+The third pass had just started when this record was written, two hours
+and a quarter into detailed routing; the run has no routed database. Global routing had put 47.7% of M2's capacity to use and left M5 to
 M7 nearly empty (4.4%, 8.4%, 0.2%), under the platform's flat 25% layer
 adjustment; the router's violations follow that M2 crowding. The next run
 should move wiring up before global routing (larger adjustments on M2 and
