@@ -84,3 +84,15 @@ max = 0
 [[goal]]
 figure = "bench_restart_latency_spread_cycles"
 max = 0
+
+# outline at RTL freeze: 52% starting utilization gave a 221.83 x 113.13 um die
+[[goal]]
+figure = "die_area_um2"
+max = 25100
+
+# 2:1 outline, long side east-west
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.95
+max = 2.05
