@@ -20,6 +20,10 @@ export POST_CTS_TCL           = $(DSCTX_ROOT)/flow/cts.tcl
 export DSCTX_SDC              = $(DSCTX_ROOT)/constraints/flow.sdc
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL
 
+# Setup is repaired after the tree with a margin for the routed wires,
+# since the routed database is repaired by ECO only.
+export SETUP_SLACK_MARGIN     = 20
+
 # routing
 # Signals stay on M2 to M7, below the M8 and M9 mesh. Timing is repaired
 # after the tree only, to keep the global-route stage short at this size.

@@ -13,10 +13,17 @@ proc pin_centre {iterm} {
 # about 500 ps later than clk_core. Move their clock pins to the root net at
 # the entry mux, beside which they are placed, so the divided trees start
 # where the core tree starts, at the root buffer beside the entry mux.
-set root_net [[[$block findInst clk_core_root_buffer] getFirstOutput] getNet]
+set root_buffer [$block findInst clk_core_root_buffer]
+set root_net [[$root_buffer getFirstOutput] getNet]
+lassign [$root_buffer getLocation] root_x root_y
 set ::dsctx_moved_from {}
 foreach name {u_clocks/u_div2_gate/u_cell u_clocks/u_div4_gate/u_cell} {
-  set pin [[$block findInst $name] findITerm CLK]
+  # The tree builder moves each clock gate to the middle of its registers,
+  # which left the root net 170 um long, with 170 ps of slew at the
+  # divider gates (run r07). Bring the gates back beside the root buffer.
+  set gate [$block findInst $name]
+  $gate setLocation [expr {$root_x - [ord::microns_to_dbu 3.0]}] $root_y
+  set pin [$gate findITerm CLK]
   set old_net [$pin getNet]
   $pin disconnect
   $pin connect $root_net
@@ -82,8 +89,15 @@ proc mean_arrival {clock} {
   return $result
 }
 proc mean_arrival_functional {clock} {
+  return [lindex [arrival_range $clock] 0]
+}
+
+# mean, earliest and latest late arrival over the register clock pins
+proc arrival_range {clock} {
   set sum 0.0
   set count 0
+  set earliest Inf
+  set latest -Inf
   foreach pin [all_registers -clock_pins] {
     # scan_clk reaches every register through the same tree
     set names {}
@@ -96,24 +110,35 @@ proc mean_arrival_functional {clock} {
     if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
     }
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set arrival [get_property $pin arrival_max_rise]
+    set sum [expr {$sum + $arrival}]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
     incr count
   }
   if {$count == 0} {
     error "cts: no register on $clock"
   }
-  return [expr {$sum / $count}]
+  return [list [expr {$sum / $count}] $earliest $latest]
 }
 
 # Hang each SRAM clock pin on the register tree of its clock, on a tree net
-# that the clock reaches about SRAM_LEAD ps before the registers. The SRAMs'
-# inputs need 50 ps of hold at every corner and their clock-to-output is
-# 218 ps, so an early SRAM clock takes the hold buffers off their inputs and
-# gives their read paths the time; their writes come from clk_div2 registers
-# with a 2 ns period. The tree builder names the register tree after the root
-# net with _regs.
-set sram_lead 70.0
+# that the clock reaches up to sram_lead ps before the registers around it.
+# The SRAMs' clock-to-output is 218 ps, so an early clock gives their read
+# paths the time, but the skew limit counts the SRAM clock pins as well:
+# no SRAM is clocked more than skew_window ps before the latest register of
+# its clock, which leaves room for the routed wires. Hold at the SRAM inputs
+# (50 ps at every corner) is met by delay cells in the pin channels. The
+# tree builder names the register tree after the root net with _regs.
+set sram_lead 40.0
+set skew_window 60.0
 set_case_analysis 0 [get_ports test_mode]
+set window_start {}
+foreach clock {clk_core clk_div2 clk_div4} {
+  lassign [arrival_range $clock] mean earliest latest
+  dict set window_start $clock [expr {$latest - $skew_window}]
+  puts [format "cts: %s registers from %.1f to %.1f ps, SRAM clocks from %.1f ps" $clock $earliest $latest [dict get $window_start $clock]]
+}
 foreach entry $::sram_clocks {
   lassign $entry inst_name net_name
   set inst [$block findInst $inst_name]
@@ -150,10 +175,18 @@ foreach entry $::sram_clocks {
   # lead; a far driver would add its own wire to the branch it feeds.
   set reach [ord::microns_to_dbu 30.0]
   set target [expr {[lindex $nearest 2] - $sram_lead}]
+  set leaf_driver [get_pins [[[lindex $nearest 0] getFirstOutput] getName]]
+  set earliest -Inf
+  foreach clock [get_property $leaf_driver clocks] {
+    if {[dict exists $window_start [get_name $clock]]} {
+      set earliest [expr {max($earliest, [dict get $window_start [get_name $clock]])}]
+    }
+  }
+  set target [expr {max($target, $earliest)}]
   set best $nearest
   foreach candidate $candidates {
     lassign $candidate net distance arrival
-    if {$distance > $reach || $arrival > [lindex $nearest 2] - 30.0} {
+    if {$distance > $reach || $arrival < $earliest} {
       continue
     }
     if {abs($arrival - $target) < abs([lindex $best 2] - $target)} {
@@ -207,7 +240,9 @@ foreach {clock gate pin limit} {
   hclk u_clocks/u_ahb_mux/u_cell Y 16
 } {
   set added 0
+  set chain {}
   set driver [[$block findInst $gate] findITerm $pin]
+  lassign [[$driver getInst] getLocation] start_x start_y
   while {1} {
     set mean [mean_arrival $clock]
     puts [format "cts: %s mean arrival %.1f ps, clk_core %.1f ps, %d buffers added" \
@@ -217,7 +252,25 @@ foreach {clock gate pin limit} {
     }
     set inst [insert_clock_buffer $block $driver "${clock}_balance_$added" $clock_buffer]
     set driver [$inst findITerm Y]
+    lappend chain $inst
     incr added
+
+    # spread the chain along the trunk to the tree's first buffer
+    set end_x $start_x
+    set end_y $start_y
+    foreach iterm [[$driver getNet] getITerms] {
+      if {$iterm ne $driver} {
+        lassign [[$iterm getInst] getLocation] end_x end_y
+        break
+      }
+    }
+    set step 0
+    foreach buffer $chain {
+      incr step
+      set fraction [expr {double($step) / ($added + 1)}]
+      $buffer setLocation [expr {int($start_x + ($end_x - $start_x) * $fraction)}] \
+        [expr {int($start_y + ($end_y - $start_y) * $fraction)}]
+    }
     estimate_parasitics -placement
   }
 }

@@ -76,6 +76,95 @@ foreach inst [$block getInsts] {
 }
 puts "cts_prepare: moved $moved divider cells to [ord::dbu_to_microns $target_x] [ord::dbu_to_microns $target_y]"
 
+# Split each large clock gate into clones, one for each group of its
+# registers by location. The tree builder pads every other branch of
+# clk_core to the latency of its deepest gated branch, and the one gate of
+# the configuration copy, with 961 registers across 100 um, was that branch
+# (run r07). The clones share the gate's clock and enable nets.
+set gate_limit 160
+set cloned 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match {u_clocks/*} $name]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set count [expr {int(ceil([llength $sinks] / double($gate_limit)))}]
+  if {$count < 2} {
+    continue
+  }
+
+  # group the registers by k-means on their locations
+  set sorted [lsort -integer -index 1 $sinks]
+  set centres {}
+  for {set group 0} {$group < $count} {incr group} {
+    set pick [lindex $sorted [expr {int(($group + 0.5) * [llength $sorted] / $count)}]]
+    lappend centres [lrange $pick 1 2]
+  }
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set members [lrepeat $count {}]
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      set best 0
+      set best_distance Inf
+      for {set group 0} {$group < $count} {incr group} {
+        lassign [lindex $centres $group] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best_distance} {
+          set best $group
+          set best_distance $distance
+        }
+      }
+      lset members $best [concat [lindex $members $best] [list $sink]]
+    }
+    set centres {}
+    foreach group_members $members {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $group_members {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+      }
+      set size [expr {max(1, [llength $group_members])}]
+      lappend centres [list [expr {int($sum_x / $size)}] [expr {int($sum_y / $size)}]]
+    }
+  }
+
+  # keep the first group on the gate, give each other group a clone
+  set master [$inst getMaster]
+  for {set group 0} {$group < $count} {incr group} {
+    lassign [lindex $centres $group] cx cy
+    if {$group == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block $master "${name}_clone$group"]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_clone$group"]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach sink [lindex $members $group] {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    $gate setLocation $cx $cy
+    $gate setPlacementStatus PLACED
+  }
+  puts "cts_prepare: $name split into $count gates of [lmap group $members {llength $group}] registers"
+  incr cloned
+}
+puts "cts_prepare: $cloned clock gates split"
+
 # legalize the moved cells
 detailed_placement
 
