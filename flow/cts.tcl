@@ -132,6 +132,9 @@ proc arrival_range {clock} {
 # tree builder names the register tree after the root net with _regs.
 set sram_lead 40.0
 set skew_window 60.0
+set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set sram_buffer_delay 20.0
+set sram_index 0
 set_case_analysis 0 [get_ports test_mode]
 set window_start {}
 foreach clock {clk_core clk_div2 clk_div4} {
@@ -171,8 +174,8 @@ foreach entry $::sram_clocks {
     error "cts: no leaf of $net_name for $inst_name"
   }
   # The nearest leaf tells the registers' time around the SRAM. Of the tree
-  # nets whose driver lies within 30 um, take the one nearest in time to the
-  # lead; a far driver would add its own wire to the branch it feeds.
+  # nets whose driver lies within 30 um, take the one whose time, with the
+  # SRAM's own buffer, comes nearest to the lead inside the skew window.
   set reach [ord::microns_to_dbu 30.0]
   set target [expr {[lindex $nearest 2] - $sram_lead}]
   set leaf_driver [get_pins [[[lindex $nearest 0] getFirstOutput] getName]]
@@ -186,26 +189,41 @@ foreach entry $::sram_clocks {
   set best $nearest
   foreach candidate $candidates {
     lassign $candidate net distance arrival
+    set arrival [expr {$arrival + $sram_buffer_delay}]
     if {$distance > $reach || $arrival < $earliest} {
       continue
     }
-    if {abs($arrival - $target) < abs([lindex $best 2] - $target)} {
+    if {abs($arrival - $target) < abs([lindex $best 2] + $sram_buffer_delay - $target)} {
       set best $candidate
     }
   }
   lassign $best net distance arrival
-  $pin connect $net
-  puts [format "cts: %s on %s, driver %.1f um away, %.1f ps against %.1f ps at the nearest leaf" \
-    $inst_name [$net getName] [ord::dbu_to_microns $distance] $arrival [lindex $nearest 2]]
+
+  # Drive the SRAM clock pin from a buffer beside the tree net's driver.
+  # Hung on the net itself, pin and wire slowed every leaf below that net
+  # by up to 60 ps (run r09).
+  set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_$sram_index"]
+  set buffer_net [odb::dbNet_create $block "sram_clock_$sram_index"]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  $pin connect $buffer_net
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr sram_index
+  puts [format "cts: %s on %s through its own buffer, %.1f um away, %.1f ps against %.1f ps at the nearest leaf" \
+    $inst_name [$net getName] [ord::dbu_to_microns $distance] [expr {$arrival + $sram_buffer_delay}] [lindex $nearest 2]]
 }
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 
-# Balance the divided trees against clk_core. Their gates sit at the root,
-# and each divided tree is shallower than the core's, so on the first tree
-# their registers were clocked 25 to 35 ps before the core's on average,
-# which is where the hold misses between the clocks were. Add clock buffers
-# after each divider gate until its mean arrival reaches the core's.
+# Trunks of the divided trees. Their gates sit at the root, at the north
+# edge, and the tree builder started each tree in the middle of its
+# registers, up to 170 um away. Driven by the gate alone that wire took
+# 100 ps (run r09). Repeat it every 70 um, then add clock buffers
+# until the divided clock's mean arrival reaches clk_core's, so that the
+# transfers between them see arrivals close together.
 proc insert_clock_buffer {block driver name master} {
   set net [$driver getNet]
   set inst [odb::dbInst_create $block $master $name]
@@ -224,53 +242,57 @@ proc insert_clock_buffer {block driver name master} {
   $inst setPlacementStatus PLACED
   return $inst
 }
-#
-# The hclk tree is balanced against clk_core in the same way. In mode func
-# the two are asynchronous, but in mode shift scan_clk drives both trees,
-# and the functional inputs of the scan flops keep a hold check that the
-# scan enable does not switch off (the flops' unconditional D hold arc).
-# The first try of this tree had the hclk tree 100 to 120 ps ahead of the
-# core's, and hold repair spent 8,000 buffers on the configuration's
-# crossings under scan_clk and still missed by 82 ps.
-set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set core_mean [mean_arrival clk_core]
-foreach {clock gate pin limit} {
-  clk_div2 u_clocks/u_div2_gate/u_cell GCLK 8
-  clk_div4 u_clocks/u_div4_gate/u_cell GCLK 8
-  hclk u_clocks/u_ahb_mux/u_cell Y 16
-} {
-  set added 0
-  set chain {}
-  set driver [[$block findInst $gate] findITerm $pin]
-  lassign [[$driver getInst] getLocation] start_x start_y
-  while {1} {
-    set mean [mean_arrival $clock]
-    puts [format "cts: %s mean arrival %.1f ps, clk_core %.1f ps, %d buffers added" \
-      $clock $mean $core_mean $added]
-    if {$mean >= $core_mean - 5.0 || $added >= $limit} {
+
+# spread a chain of buffers evenly from a point to the chain's first load
+proc spread_chain {chain start_x start_y} {
+  set last [[lindex $chain end] findITerm Y]
+  set end_x $start_x
+  set end_y $start_y
+  foreach iterm [[$last getNet] getITerms] {
+    if {$iterm ne $last} {
+      lassign [[$iterm getInst] getLocation] end_x end_y
       break
     }
-    set inst [insert_clock_buffer $block $driver "${clock}_balance_$added" $clock_buffer]
-    set driver [$inst findITerm Y]
-    lappend chain $inst
-    incr added
+  }
+  set step 0
+  foreach buffer $chain {
+    incr step
+    set fraction [expr {double($step) / ([llength $chain] + 1)}]
+    $buffer setLocation [expr {int($start_x + ($end_x - $start_x) * $fraction)}] \
+      [expr {int($start_y + ($end_y - $start_y) * $fraction)}]
+  }
+}
 
-    # spread the chain along the trunk to the tree's first buffer
-    set end_x $start_x
-    set end_y $start_y
-    foreach iterm [[$driver getNet] getITerms] {
-      if {$iterm ne $driver} {
-        lassign [[$iterm getInst] getLocation] end_x end_y
+set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set repeat_length [ord::microns_to_dbu 70.0]
+set core_mean [mean_arrival clk_core]
+foreach {clock gate} {
+  clk_div2 u_clocks/u_div2_gate/u_cell
+  clk_div4 u_clocks/u_div4_gate/u_cell
+} {
+  set chain {}
+  set driver [[$block findInst $gate] findITerm GCLK]
+  lassign [[$driver getInst] getLocation] start_x start_y
+  foreach iterm [[$driver getNet] getITerms] {
+    if {$iterm ne $driver} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      break
+    }
+  }
+  set repeaters [expr {(abs($load_x - $start_x) + abs($load_y - $start_y)) / $repeat_length}]
+  while {1} {
+    if {[llength $chain] >= $repeaters} {
+      set mean [mean_arrival $clock]
+      puts [format "cts: %s mean arrival %.1f ps, clk_core %.1f ps, %d buffers on the trunk" \
+        $clock $mean $core_mean [llength $chain]]
+      if {$mean >= $core_mean - 5.0 || [llength $chain] >= $repeaters + 8} {
         break
       }
     }
-    set step 0
-    foreach buffer $chain {
-      incr step
-      set fraction [expr {double($step) / ($added + 1)}]
-      $buffer setLocation [expr {int($start_x + ($end_x - $start_x) * $fraction)}] \
-        [expr {int($start_y + ($end_y - $start_y) * $fraction)}]
-    }
+    set inst [insert_clock_buffer $block $driver "${clock}_trunk_[llength $chain]" $clock_buffer]
+    set driver [$inst findITerm Y]
+    lappend chain $inst
+    spread_chain $chain $start_x $start_y
     estimate_parasitics -placement
   }
 }
