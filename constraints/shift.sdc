@@ -72,6 +72,8 @@ set_false_path -hold -from [get_ports rst_core_n]
 # trees is never captured there. The two trees meet only at the AHB
 # interface, whose registers take their D inputs in func alone, where hclk
 # and the core clocks are asynchronous and the crossing schemes hold.
+# scripts/shift_hold_proof checks each scan flop's Liberty function for this,
+# and the scan shift simulation flushes every chain with the D inputs live.
 set ahb_registers {}
 set core_registers {}
 foreach register [all_registers -edge_triggered -cells] {

@@ -11,7 +11,7 @@ FAST_SPEF ?=
 
 CHECK_RTL ?= rtl
 
-.PHONY: clock-report transfer-table scan-shift four-state checks
+.PHONY: clock-report transfer-table scan-shift four-state shift-hold-proof checks
 
 clock-report:
 	scripts/clock_report.tcl $(CHECK_ODB) $(SLOW_SPEF)
@@ -25,10 +25,13 @@ scan-shift:
 four-state:
 	scripts/four_state $(CHECK_RTL)
 
+shift-hold-proof:
+	scripts/shift_hold_proof
+
 # every own check, carrying on past a failure
 checks:
 	@failed=0; \
-	for target in four-state scan-shift clock-report transfer-table; do \
+	for target in shift-hold-proof four-state scan-shift clock-report transfer-table; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed=$$((failed + 1)); \
 	done; \
 	echo "checks: $$failed failed"; \
