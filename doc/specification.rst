@@ -563,6 +563,47 @@ most 350 ps on clk_core and 420 ps on the divided clocks; at flops that
 exchange data among the three core-derived clocks, launch and capture arrivals
 within 80 ps; static IR drop at most 3% per rail.
 
+Timing exceptions
+-----------------
+
+The constraints set no multicycle path. Every exception is listed here, and
+each line of the SDC carries its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Modes
+     - Exception
+     - Why it holds
+   * - from rst_core_n
+     - func, shift
+     - 1 ns bound on the wire, no hold check
+     - asserted asynchronously, released through the two-flop reset
+       synchronizer (crossing scheme ``reset``)
+   * - between hclk and clk_core, clk_div2, clk_div4
+     - func
+     - 1 ns bound, no hold check
+     - single bits through two-flop synchronizers, buses held under the
+       four-phase handshake (the crossing schemes in the sign-off
+       configuration)
+   * - from scan_in, to scan_out
+     - func
+     - 1 ns bound, no hold check
+     - the chain ends carry no functional data while scan_en is 0
+   * - from the AHB registers to D inputs of the core registers, and back
+     - shift
+     - no hold check
+     - scan_en is 1 in shift, so every scan flop takes SI and ignores D.
+       Both directions lie inside scan_clk, so the claim is proved:
+       ``make shift-hold-proof`` evaluates the Liberty function of every
+       scan flop of the kit with SE at 1, and the scan shift simulation
+       flushes every chain
+
+The last exception keeps hold repair off the configuration registers whose
+D inputs come from the hclk tree. In run r07, 2,097 of the 7,955 hold
+buffers led to those registers alone and 896 more to them and other flops.
+
 RTL freeze
 ----------
 
