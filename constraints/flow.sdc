@@ -118,16 +118,20 @@ set_false_path -hold -from [get_clocks {clk_core clk_div2 clk_div4}] -to [get_cl
 # trees is never captured there. The two trees meet only at the AHB
 # interface, whose registers take their D inputs in func alone, where hclk
 # and the core clocks are asynchronous and the crossing schemes hold.
-set ahb_registers {}
-set core_registers {}
-foreach register [all_registers -edge_triggered -cells] {
-  if {[string match u_ahb/* [get_full_name $register]]} {
-    lappend ahb_registers $register
-  } else {
-    lappend core_registers $register
+# Hold is repaired only once the tree is built, so the exceptions are set
+# from then on, on the scan netlist.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set ahb_registers {}
+  set core_registers {}
+  foreach register [all_registers -edge_triggered -cells] {
+    if {[string match u_ahb/* [get_full_name $register]]} {
+      lappend ahb_registers $register
+    } else {
+      lappend core_registers $register
+    }
   }
+  # no hold check from the AHB registers to the core registers' D inputs, as above
+  set_false_path -hold -from $ahb_registers -to [get_pins -of_objects $core_registers -filter "lib_pin_name == D"]
+  # the other direction, as above
+  set_false_path -hold -from $core_registers -to [get_pins -of_objects $ahb_registers -filter "lib_pin_name == D"]
 }
-# no hold check from the AHB registers to the core registers' D inputs, as above
-set_false_path -hold -from $ahb_registers -to [get_pins -of_objects $core_registers -filter "lib_pin_name == D"]
-# the other direction, as above
-set_false_path -hold -from $core_registers -to [get_pins -of_objects $ahb_registers -filter "lib_pin_name == D"]
