@@ -25,6 +25,58 @@ sequencer).
 .. image:: r07-cts.png
    :width: 100%
 
+The picture is drawn from the tree database by ``flow/picture.tcl``, which
+colours each unit with an OpenROAD highlight group and writes the key below
+the layout. The instance counts are those the script selected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Colour
+     - Unit
+     - Instances
+   * - green
+     - filter (``u_filter``), its output transpose included
+     - 42,147
+   * - yellow
+     - IFFT (``u_ifft``), its transpose included
+     - 23,044
+   * - cyan
+     - demux (``u_demux``)
+     - 7,990
+   * - magenta, SRAMs pink
+     - lanes (``lanes[0]`` to ``lanes[11]``), the 24 SRAMs included
+     - 6,956
+   * - red
+     - register bank (``u_ahb``)
+     - 5,041
+   * - dark green
+     - working config (``u_config``)
+     - 7,003
+   * - dark magenta
+     - ingress (``u_ingress``)
+     - 2,712
+   * - blue
+     - symbol vector (``u_vector``)
+     - 1,482
+   * - orange
+     - sequencer (``u_sequencer``)
+     - 2,356
+   * - brown
+     - clocking (``u_clocks``)
+     - 57
+   * - grey
+     - top level: clock tree, hold, I/O and repair buffers, taps, glue
+     - 8,601
+   * - mauve square
+     - keep-out
+     -
+
+The 57 clocking cells are too small to see at this scale. The symbol vector
+is not where the floorplan plans it, just east of the keep-out (x = 64.6 to
+84.6 um). Of its 1,482 cells, 888 lie wholly west of the keep-out and 227
+wholly east of it, around a centroid at (55.1, 57.5) um.
+
 ``make clock-report`` on the tree database (SS, mode func,
 placement-estimated parasitics):
 
