@@ -14,8 +14,41 @@ The block is sized by one parameter, ``TAPS``, the number of filter taps per
 branch. It can be 2, 3 or 4. The delivered value is 2, so a frame leaves every
 260 clk_core cycles. TAPS was set from the first synthesis, which gave 80,957
 logic cells at TAPS = 3 and 68,529 at TAPS = 2 as the sign-off command counts
-them (buffers and ties aside). TAPS = 2 lands nearest the planned 50,000
-cells, and ``runs/`` keeps the table by unit.
+them (buffers and ties aside), so TAPS = 2 came nearest the 50,000 cells
+first planned.
+
+The planned size is 100,000 cells (the sign-off setting ``cells``), twice
+that first figure, because a multiply that meets 1 GHz costs about three
+times what the first plan allowed. The plan gave
+each filter tap 7,000 cells, which leaves about 800 for each of its eight
+16 x 12 multiplies with their product registers. One such multiply,
+registered and synthesized alone with the flow's settings at 1 ns, maps to
+1,315 cells with the speed script of the first synthesis and to 2,462 with
+the delay-mapping script that the flow has used since run r03 to meet
+clk_core. The delivered netlist (run r07, RTL of 7935992) has 92,213 logic
+cells and 95,563 cells in all at TAPS = 2, and the filter and the IFFT,
+which hold every multiplier, take 70% of the logic cells. The planned
+figures below are the plan's estimates by unit at TAPS = 3 less one tap
+(7,000 filter cells and 400 register bits in the configuration copies).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Units
+     - Planned at TAPS = 2
+     - Logic cells, run r07
+   * - filter
+     - 15,500
+     - 41,681
+   * - IFFT
+     - 15,000
+     - 22,714
+   * - all others
+     - 16,000
+     - 27,818
+   * - total
+     - 46,500
+     - 92,213
 
 Units and data flow
 -------------------

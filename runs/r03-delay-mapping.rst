@@ -53,3 +53,34 @@ regions of 36 x 36 um):
    44.9   55.9   54.7   58.2   52.9   39.9
    61.1   63.5   65.4   68.0   63.5   53.4
    38.9   53.8   50.5   58.2   57.2   39.9
+
+One multiply alone
+------------------
+
+To size a filter multiply apart from its unit, a registered 16 x 12 signed
+multiply (both operands and the 27-bit product in flops, as in the filter)
+was synthesized alone with the synthesis settings of ``flow/synth.mk`` and
+the flow's don't-use list at 1 ns, once with each script (flow of commit
+043d1bc, 2 threads). The test module is not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Cells
+     - Flops
+     - Buffers
+     - Area (um2)
+   * - speed (r01, r02)
+     - 1,315
+     - 55
+     - 55
+     - 164.1
+   * - area, which maps for delay (r03 on)
+     - 2,462
+     - 55
+     - 43
+     - 271.1
+
+The filter has eight such multiplies a tap, and the plan's 7,000 cells a tap
+left about 800 for each.

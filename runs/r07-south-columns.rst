@@ -12,6 +12,29 @@ passes 16 of 16 on the placed database.
    macros: lane 10 fakeram7_64x28 R0 at 83.106 2.208
    macros: lane 10 fakeram7_64x21 R0 at 83.106 8.256
 
+Synthesis by unit
+-----------------
+
+Synthesis gave 95,563 cells, as in r05 and r06. ``flow/report_synth.tcl``
+on the synthesized database counts, by unit:
+
+.. code-block:: text
+
+   unit            logic  buffers   ties  srams   SLVT %
+   lanes            5713      360      0     24     19.5
+   top               266        8      1      0     81.2
+   u_ahb            3881      190      0      0      5.6
+   u_clocks           53        1      1      0     47.2
+   u_config         5594      374      0      0      7.4
+   u_demux          7410      477      1      0     10.3
+   u_filter        41681      873      0      0     28.7
+   u_ifft          22714      815      0      0     19.8
+   u_ingress        2322       95      0      0     24.6
+   u_sequencer      1605      128      0      0     16.0
+   u_vector          974       26      0      0     10.6
+   total           92213     3347      3     24     21.9
+   report: 92213 logic cells, 95563 standard cells in all, SLVT 21.1% of all
+
 Clock tree
 ----------
 
