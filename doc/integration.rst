@@ -1,0 +1,415 @@
+Restharrow-DSCTX integration notes
+==================================
+
+``dsctx`` is a flat hard block in ASAP7 with 24 SRAMs inside. The chip places
+44 copies, 22 per polarization, and in each copy a process and thermal monitor
+of its own in the block's keep-out. The ports and registers are specified in
+the interface document, and the frame format, clocks and resets in the
+specification.
+
+The block is not signed off, and no run has reached a final database yet.
+Outline, pins, keep-out, grid and chains below are as built in run r07 (tree
+database ``4_cts.odb``, flow of commit a924677, RTL of 7935992), all of them
+fixed before routing. Timing figures from that run are placement estimates,
+and the routed figures replace them.
+
+Outline
+-------
+
+The outline is a rectangle with its origin at the lower left corner. All
+coordinates in these notes are in um from that origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Die
+     - 221.832 x 113.130 um (25,096 um2, aspect ratio 1.96)
+   * - Core
+     - 2.160 to 219.672 in x, 2.160 to 110.970 in y (217.512 x 108.810 um)
+   * - Signal layers
+     - M1 to M7
+   * - Supply layers
+     - M8 and M9, pins on M9
+   * - SRAMs
+     - 12 columns of two, six along the north core edge (from y = 93.696)
+       and six along the south one (up to y = 19.456), from x = 6.642 to
+       116.852
+
+The specification's limits hold the die at most 25,100 um2 with an aspect
+ratio of 1.95 to 2.05.
+
+Pins
+----
+
+Signal pins sit on the die edge, 0.192 um apart (four tracks). West and east
+pins are 0.192 x 0.024 um on M4, north and south pins 0.024 x 0.192 um on M5.
+The table lists each edge's ports from south to north or from west to east,
+each bus in one piece with its highest bit first. The spans give the pin
+centres.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, in order
+     - Span (um)
+   * - west
+     - M4
+     - in_data[31:0], in_lead_profile[1:0], in_profile[1:0], in_ready,
+       in_sof, in_valid
+     - y = 52.908 to 60.204
+   * - east
+     - M4
+     - out_data[63:0], out_sof, out_valid
+     - y = 50.316 to 62.796
+   * - north
+     - M5
+     - ahb_addr[11:0], ahb_ready, ahb_sel, ahb_size[2:0], ahb_trans[1:0],
+       ahb_wdata[31:0], ahb_write, clk_core, hclk, hresetn, rst_core_n,
+       scan_clk, ahb_rdata[31:0], ahb_readyout, ahb_resp
+     - x = 159.612 to 176.892
+   * - south
+     - M5
+     - scan_en, scan_in[7:0], scan_out[7:0], test_mode
+     - x = 166.620 to 169.884
+
+The west and east pins are centred on the core's horizontal midline. The
+north and south pins are centred on the gap between the east end of the SRAM
+rows and the core's east edge, above the clock root and the register bank.
+The ingress abuts the framer on the west, and the egress faces the DAC
+interface across a channel on the east.
+
+Keep-out
+--------
+
+The keep-out is 20 x 20 um at x = 64.638 to 84.638 and y = 46.440 to 66.440,
+centred on the core's horizontal midline (to the row grid) a third of the way
+in from the core's west edge. You place the monitor in it. The block holds no
+cell, tap or endcap there (a hard placement blockage, with the rows cut around
+it) and no wiring on M1 to M7 (obstructions on each layer). Its M8 and M9
+supply mesh crosses the keep-out, two VDD and two VSS straps on each layer.
+The block makes no connection to the monitor.
+
+Clocks
+------
+
+Every clock enters on the north edge. clk_core and hclk each pass a clock mux
+placed at their pin, which test_mode switches to scan_clk. The clock root
+stands at the pins: the clk_core mux drives a root buffer beside it, and the
+two divider gates that make clk_div2 and clk_div4 sit about 16 um below it, so
+the three core-derived trees start at one point. clk_div2 and clk_div4 never
+leave the block. hclk is asynchronous to clk_core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin x (um)
+     - Period
+     - Uncertainty, setup / hold
+     - Insertion delay, limit
+     - Arrival at registers, r07 estimate
+   * - clk_core
+     - 169.596
+     - 1.000 ns
+     - 30 / 8 ps
+     - 350 ps
+     - 301.1 to 352.4 ps
+   * - clk_div2
+     - (clk_core)
+     - 2.000 ns
+     - 30 / 8 ps
+     - 420 ps
+     - 256.3 to 360.8 ps
+   * - clk_div4
+     - (clk_core)
+     - 4.000 ns
+     - 30 / 8 ps
+     - 420 ps
+     - 325.3 to 347.8 ps
+   * - hclk
+     - 169.788
+     - 2.500 ns
+     - 75 / 8 ps
+     - none
+     - 324.3 to 341.9 ps
+   * - scan_clk
+     - 170.364
+     - 10.000 ns
+     - 30 / 8 ps
+     - none
+     - not reported
+
+The arrivals are from the port to the register clock pins at SS in mode func.
+The earliest clk_div2 arrivals are SRAM clock pins, which the tree clocks up
+to 80 ps early for their input hold. r07 missed the clk_core limit by 2.4 ps
+and the 80 ps skew limit on clk_div2 (104.5 ps with those SRAM pins).
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's port registers, not
+from the clock pin. Your launch and capture flops should therefore see the
+clock edge when the block's registers do, which is the insertion delay above
+after the edge at the clock pin. Every input is driven in the constraints by
+a BUFx4_ASAP7_75t_L, and every output drives 4 fF. Every output except
+in_ready comes straight from a register. in_ready is a register ANDed with
+the asynchronously asserted core reset.
+
+.. list-table:: Mode func
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max / min
+     - Output delay, max / min
+   * - in_valid, in_sof, in_profile, in_lead_profile, in_data
+     - clk_core
+     - 400 / 0 ps
+     -
+   * - in_ready
+     - clk_core
+     -
+     - 400 / 0 ps
+   * - out_valid, out_sof, out_data
+     - clk_core
+     -
+     - 500 / 0 ps
+   * - hresetn, ahb_sel, ahb_addr, ahb_trans, ahb_write, ahb_size,
+       ahb_ready, ahb_wdata
+     - hclk
+     - 1,100 / 0 ps
+     -
+   * - ahb_readyout, ahb_resp, ahb_rdata
+     - hclk
+     -
+     - 1,100 / 0 ps
+   * - rst_core_n
+     - asynchronous
+     - at most 1,000 ps from the pin, no hold check
+     -
+   * - scan_in, scan_out
+     - static in this mode
+     - at most 1,000 ps, no hold check
+     - at most 1,000 ps, no hold check
+   * - test_mode, scan_en
+     - held at 0
+     -
+     -
+
+.. list-table:: Mode shift
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max / min
+     - Output delay, max / min
+   * - test_mode, scan_en, scan_in and every functional input
+     - scan_clk
+     - 3,300 / 0 ps
+     -
+   * - scan_out and every functional output
+     - scan_clk
+     -
+     - 3,300 / 0 ps
+   * - rst_core_n
+     - asynchronous
+     - at most 1,000 ps, no hold check
+     -
+
+In mode shift the tester and the package take a third of the 10 ns period on
+each side, and the chain ends have the middle third to cross the die.
+
+Resets
+------
+
+Each reset can be asserted alone at any time, and the block keeps the other
+side running. No port accepts a transfer while the logic behind it is in
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted
+     - While asserted
+     - After release
+   * - rst_core_n (clk_core side and both divided clocks)
+     - asynchronously, and released through a synchronizer on clk_core
+     - in_ready is low at once and the frame in progress ends. The divided
+       clocks stop after a whole period. Frame state, flags, the committed
+       copy and every working copy return to reset values. An outstanding
+       core access from the AHB side ends with ERROR. SRAM contents are
+       kept.
+     - The internal reset holds 16 more core cycles while the dividers start
+       from phase zero. in_ready rises 25 core cycles after release, the
+       same at every release offset (testbench, restart run). The slice
+       sends zero samples until software commits again.
+   * - hresetn (hclk side)
+     - synchronously, released in step with hclk as AHB-Lite requires
+     - The AHB port, status and handshake flops are reset. Shadow registers
+       and the core-access holding registers are not, so a commit or table
+       write in flight is taken whole or not at all. Transmission goes on.
+     - The port answers in the first cycle. It sends no new commit or core
+       access until the core side has ended the one in flight.
+
+After power-on, software must write every shadow register before its first
+commit.
+
+Scan and test mode
+------------------
+
+The block is fully scanned with eight chains, stitched by location after
+global placement. In mode shift, test_mode and scan_en are 1, both entry muxes
+select scan_clk (100 MHz), and every clock gate is held open by its test
+enable, so every register shifts on scan_clk. In mode func, tie or drive
+test_mode and scan_en to 0. No chain crosses between the hclk tree and the
+core trees, so no lockup latch is needed, and the reset synchronizer flops
+are not on any chain.
+
+Each chain runs from scan_in[k] to scan_out[k]. Every flop on a chain passes
+its inverted output (QN) to the next flop, and every chain has an odd length,
+so a bit comes out at scan_out[k] inverted. The lengths below are from
+``scripts/scan_chains.tcl`` on r07's tree database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock tree
+     - Flops each
+   * - 0 to 5, 7
+     - clk_core and its divided clocks
+     - 1,065
+   * - 6
+     - hclk
+     - 1,059
+
+The eight chains hold all 8,514 scan flops, so a full load takes 1,065
+scan_clk cycles.
+
+Power
+-----
+
+VDD and VSS are pins on M9, 20 vertical straps each, 1.6 um wide at a
+10.8 um pitch, from y = 2.15 to 110.98. Their west edges are at
+x = 3.36 + 10.8k for VSS and x = 6.56 + 10.8k for VDD (k = 0 to 19). They
+are the top of the block's mesh on M8 and M9, which reaches the M1 and M2
+rails through straps on M5, M6 and M7 and the SRAMs' M4 supply pins through
+M5 straps over each macro.
+
+The block takes 3% of the supply as static IR drop on each rail, the
+specification's limit, from its M9 pins to the cell rails with each SRAM
+taken at 0.3 mW. The drop in your grid up to those pins adds to it, so the
+chip's limit less 3% is what is left for your grid. The block's drop has not
+been measured, because there is no routed database yet.
+
+Transfers among the core-derived clocks
+---------------------------------------
+
+The table gives the worst slack in mode func for each of the six transfer
+directions among clk_core, clk_div2 and clk_div4. Each is a plain
+synchronous path of one or two clk_core periods with no multicycle path,
+and the block's constraints set no exception among these clocks.
+
+The figures below are placement estimates from run r07 (``make
+transfer-table`` on ``4_cts.odb``, each corner alone, placement-estimated
+parasitics), in ps. The script reports setup at SS only. The routed figures
+from the final database replace them. Hold at FF is not met yet on four of
+the six directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launch
+     - Capture
+     - Endpoints
+     - Setup, SS
+     - Setup, FF
+     - Hold, SS
+     - Hold, FF
+   * - clk_core
+     - clk_div2
+     - 531
+     - 254.4
+     - not reported
+     - 69.0
+     - -6.0
+   * - clk_core
+     - clk_div4
+     - 224
+     - 139.6
+     - not reported
+     - 66.9
+     - -9.9
+   * - clk_div2
+     - clk_core
+     - 42
+     - 325.4
+     - not reported
+     - 39.3
+     - 30.6
+   * - clk_div2
+     - clk_div4
+     - 241
+     - 1,563.5
+     - not reported
+     - 49.1
+     - -9.5
+   * - clk_div4
+     - clk_core
+     - 120
+     - 437.6
+     - not reported
+     - 26.2
+     - 26.3
+   * - clk_div4
+     - clk_div2
+     - 516
+     - 984.2
+     - not reported
+     - 69.0
+     - -5.4
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the final database. Each corner's view
+is written in its own session, because with both corners loaded every view
+would take the slow clock-to-output. No view has been built yet, since no run
+has reached a final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Made from
+     - Rests on
+   * - GDS
+     - the final database with the kit's cell layouts
+     - The kit ships no layout for the fakeram7 SRAMs, so the GDS holds each
+       as an empty cell of its name.
+   * - LEF abstract
+     - the final database
+     - the kit's SRAM LEF
+   * - Netlist
+     - the final database, scan chains inserted
+     - the kit's cell and SRAM names
+   * - SPEF at SS and at FF
+     - extraction of the final database
+     - the kit's one set of extraction rules
+   * - SDC for func and for shift
+     - the block's mode constraints
+     - the budgets in these notes
+   * - Liberty timing abstract at SS and at FF
+     - the final database and that corner's SPEF
+     - the kit's SS and FF cell Liberty, and the SRAMs' typical Liberty
+
+The SRAMs have typical-only timing views, which the constraints derate by
+10% at every corner. Every figure that rests on them is an estimate: the
+timing of every path that starts or ends at an SRAM, the clk_div2 tree
+figures, the power and the IR drop (0.3 mW taken for each SRAM), and any
+check of the GDS inside an SRAM.
