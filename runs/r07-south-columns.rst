@@ -12,6 +12,29 @@ passes 16 of 16 on the placed database.
    macros: lane 10 fakeram7_64x28 R0 at 83.106 2.208
    macros: lane 10 fakeram7_64x21 R0 at 83.106 8.256
 
+Synthesis by unit
+-----------------
+
+Synthesis gave 95,563 cells, as in r05 and r06. ``flow/report_synth.tcl``
+on the synthesized database counts, by unit:
+
+.. code-block:: text
+
+   unit            logic  buffers   ties  srams   SLVT %
+   lanes            5713      360      0     24     19.5
+   top               266        8      1      0     81.2
+   u_ahb            3881      190      0      0      5.6
+   u_clocks           53        1      1      0     47.2
+   u_config         5594      374      0      0      7.4
+   u_demux          7410      477      1      0     10.3
+   u_filter        41681      873      0      0     28.7
+   u_ifft          22714      815      0      0     19.8
+   u_ingress        2322       95      0      0     24.6
+   u_sequencer      1605      128      0      0     16.0
+   u_vector          974       26      0      0     10.6
+   total           92213     3347      3     24     21.9
+   report: 92213 logic cells, 95563 standard cells in all, SLVT 21.1% of all
+
 Clock tree
 ----------
 
@@ -24,6 +47,58 @@ sequencer).
 
 .. image:: r07-cts.png
    :width: 100%
+
+The picture is drawn from the tree database by ``flow/picture.tcl``, which
+colours each unit with an OpenROAD highlight group and writes the key below
+the layout. The instance counts are those the script selected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Colour
+     - Unit
+     - Instances
+   * - green
+     - filter (``u_filter``), its output transpose included
+     - 42,147
+   * - yellow
+     - IFFT (``u_ifft``), its transpose included
+     - 23,044
+   * - cyan
+     - demux (``u_demux``)
+     - 7,990
+   * - magenta, SRAMs pink
+     - lanes (``lanes[0]`` to ``lanes[11]``), the 24 SRAMs included
+     - 6,956
+   * - red
+     - register bank (``u_ahb``)
+     - 5,041
+   * - dark green
+     - working config (``u_config``)
+     - 7,003
+   * - dark magenta
+     - ingress (``u_ingress``)
+     - 2,712
+   * - blue
+     - symbol vector (``u_vector``)
+     - 1,482
+   * - orange
+     - sequencer (``u_sequencer``)
+     - 2,356
+   * - brown
+     - clocking (``u_clocks``)
+     - 57
+   * - grey
+     - top level: clock tree, hold, I/O and repair buffers, taps, glue
+     - 8,601
+   * - mauve square
+     - keep-out
+     -
+
+The 57 clocking cells are too small to see at this scale. The symbol vector
+is not where the floorplan plans it, just east of the keep-out (x = 64.6 to
+84.6 um). Of its 1,482 cells, 888 lie wholly west of the keep-out and 227
+wholly east of it, around a centroid at (55.1, 57.5) um.
 
 ``make clock-report`` on the tree database (SS, mode func,
 placement-estimated parasitics):
