@@ -45,11 +45,11 @@ place_inputs     := $(STAMPS)/floorplan.done flow/config.mk flow/scan_stitch.tcl
 cts_inputs       := $(STAMPS)/place.done flow/backend.mk constraints/flow.sdc \
                     flow/cts_prepare.tcl flow/cts.tcl
 route_inputs     := $(STAMPS)/cts.done flow/backend.mk flow/route.mk flow/route_layers.tcl
-eco_inputs       := $(STAMPS)/route.done flow/backend.mk flow/eco_hold.tcl constraints/flow.sdc \
+eco_inputs       := $(STAMPS)/route.done flow/backend.mk flow/eco.tcl constraints/flow.sdc \
                     flow/setup.tcl
-# The hold ECO stands between routing and the final stage when HOLD_ECO is 1.
-HOLD_ECO         ?= 0
-routed_stage     := $(if $(filter 1,$(HOLD_ECO)),eco,route)
+# The timing ECO stands between routing and the final stage when TIMING_ECO is 1.
+TIMING_ECO         ?= 0
+routed_stage     := $(if $(filter 1,$(TIMING_ECO)),eco,route)
 final_inputs     := $(STAMPS)/$(routed_stage).done flow/backend.mk flow/final.tcl
 gds_inputs       := $(STAMPS)/final.done
 
@@ -119,10 +119,10 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 	$(ROUTING) do-route
 	cp $< $@
 
-# Hold ECO on the routed database: it starts from the filled database that
+# Timing ECO on the routed database: it starts from the filled database that
 # routing wrote and writes the one that the final stage reads.
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
-	@echo "== hold ECO"
+	@echo "== timing ECO"
 	mkdir -p $(WORK)/logs
 	ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(RESULTS)/5_route.odb \
 	ECO_REPORTS=$(REPORTS)/eco ECO_HOLD_MARGIN=5 \
@@ -132,13 +132,13 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
 	FILL_CELLS="$(call backend_setting,FILL_CELLS)" \
 	MIN_ROUTING_LAYER=$(call backend_setting,MIN_ROUTING_LAYER) \
 	MAX_ROUTING_LAYER=$(call backend_setting,MAX_ROUTING_LAYER) \
-	  $(OPENROAD) flow/eco_hold.tcl | tee $(WORK)/logs/5_4_eco.log
+	  $(OPENROAD) flow/eco.tcl | tee $(WORK)/logs/5_4_eco.log
 	cp $< $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/$(routed_stage).done
 	@echo "== fill and final report"
 	rm -f $(RESULTS)/6_*.odb
-	$(if $(filter 1,$(HOLD_ECO)),,cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb)
+	$(if $(filter 1,$(TIMING_ECO)),,cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb)
 	$(BACKEND) do-finish
 	cp $< $@
 

@@ -1,13 +1,4 @@
-# Hold ECO on the routed database
-#
-# The tree step repairs hold on placement-estimated wires, with both corners
-# loaded and a bound on the buffers. This stage takes the routed and filled
-# database, extracts it, repairs the hold misses that remain with the
-# extracted wires, and routes only the nets that the repair touched.
-#
-# Environment: ECO_IN and ECO_OUT (databases), SLOW_LIB_FILES and
-# FAST_LIB_FILES, RCX_RULES, FILL_CELLS, MIN_ROUTING_LAYER and
-# MAX_ROUTING_LAYER, ECO_REPORTS (folder), ECO_HOLD_MARGIN (ps).
+# Timing ECO on the routed database
 
 set repo [file normalize [file join [file dirname [info script]] ..]]
 foreach name {ECO_IN ECO_OUT SLOW_LIB_FILES FAST_LIB_FILES RCX_RULES FILL_CELLS
@@ -48,17 +39,35 @@ proc extract {tag} {
 }
 extract "routed, before the repair"
 
-# note where every cell stands before the repair
+# note where every cell stands before the repair, and its size
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# The repair reads the extracted wires; the nets it adds have none yet.
+# Repair setup by sizing, threshold swaps and buffers only, then hold. The
+# repair reads the extracted wires; the nets it adds have none yet.
 remove_fillers
 global_route -start_incremental
+repair_timing -setup -setup_margin 0 -sequence "unbuffer,vt_swap,sizeup,swap,buffer" \
+  -skip_gate_cloning -max_buffer_percent 1
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 3
+
+# Legalize with every untouched cell locked, so that only new and resized
+# cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets whose pins were added or moved lose their wires, so that the router
@@ -69,7 +78,7 @@ set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
-    if {[dict get $before $name] eq [$inst getLocation]} {
+    if {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
       continue
     }
     incr moved
@@ -91,7 +100,7 @@ dict for {name net} $touched {
     incr cleared
   }
 }
-puts "eco: $added cells added, $moved moved, wires of $cleared nets cleared"
+puts "eco: $added cells added, $moved moved or resized, wires of $cleared nets cleared"
 
 global_route -end_incremental
 detailed_route -output_drc [file join $::env(ECO_REPORTS) eco_drc.rpt] \
