@@ -56,7 +56,7 @@ gds_inputs       := $(STAMPS)/final.done
 STAGE_SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE=$(DONT_USE) FLOW_HOME=$(FLOW_HOME)
 export STAGE_SETTINGS
 
-.PHONY: synth floorplan place cts route eco final gds route-report route-picture synth-report check-floorplan place-report place-picture clean-flow FORCE
+.PHONY: synth floorplan place cts global-route route eco final gds route-report route-picture synth-report check-floorplan place-report place-picture clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -118,6 +118,13 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 	rm -f $(RESULTS)/5_*.odb
 	$(ROUTING) do-route
 	cp $< $@
+
+# Global routing alone, to judge a tree or a setting before the detailed
+# route. It leaves the routing stage's record alone.
+global-route: $(STAMPS)/cts.done
+	@echo "== global routing"
+	rm -f $(RESULTS)/5_*.odb
+	$(ROUTING) do-5_1_grt
 
 # Timing ECO on the routed database: it starts from the filled database that
 # routing wrote and writes the one that the final stage reads.
