@@ -122,6 +122,85 @@ proc arrival_range {clock} {
   return [list [expr {$sum / $count}] $earliest $latest]
 }
 
+# Trunks of the divided trees. Their gates sit at the root, at the north
+# edge, and the tree builder started each tree in the middle of its
+# registers, up to 170 um away. Driven by the gate alone that wire took
+# 100 ps (run r09). Repeat it every 70 um, then add clock buffers
+# until the divided clock's mean arrival reaches clk_core's, so that the
+# transfers between them see arrivals close together.
+proc insert_clock_buffer {block driver name master} {
+  set net [$driver getNet]
+  set inst [odb::dbInst_create $block $master $name]
+  set new_net [odb::dbNet_create $block "${name}_net"]
+  $new_net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $new_net
+  lassign [[$driver getInst] getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# spread a chain of buffers evenly from a point to the chain's first load
+proc spread_chain {chain start_x start_y} {
+  set last [[lindex $chain end] findITerm Y]
+  set end_x $start_x
+  set end_y $start_y
+  foreach iterm [[$last getNet] getITerms] {
+    if {$iterm ne $last} {
+      lassign [[$iterm getInst] getLocation] end_x end_y
+      break
+    }
+  }
+  set step 0
+  foreach buffer $chain {
+    incr step
+    set fraction [expr {double($step) / ([llength $chain] + 1)}]
+    $buffer setLocation [expr {int($start_x + ($end_x - $start_x) * $fraction)}] \
+      [expr {int($start_y + ($end_y - $start_y) * $fraction)}]
+  }
+}
+
+set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set repeat_length [ord::microns_to_dbu 70.0]
+set core_mean [mean_arrival clk_core]
+foreach {clock gate} {
+  clk_div2 u_clocks/u_div2_gate/u_cell
+  clk_div4 u_clocks/u_div4_gate/u_cell
+} {
+  set chain {}
+  set driver [[$block findInst $gate] findITerm GCLK]
+  lassign [[$driver getInst] getLocation] start_x start_y
+  foreach iterm [[$driver getNet] getITerms] {
+    if {$iterm ne $driver} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      break
+    }
+  }
+  set repeaters [expr {(abs($load_x - $start_x) + abs($load_y - $start_y)) / $repeat_length}]
+  while {1} {
+    if {[llength $chain] >= $repeaters} {
+      set mean [mean_arrival $clock]
+      puts [format "cts: %s mean arrival %.1f ps, clk_core %.1f ps, %d buffers on the trunk" \
+        $clock $mean $core_mean [llength $chain]]
+      if {$mean >= $core_mean - 5.0 || [llength $chain] >= $repeaters + 8} {
+        break
+      }
+    }
+    set inst [insert_clock_buffer $block $driver "${clock}_trunk_[llength $chain]" $clock_buffer]
+    set driver [$inst findITerm Y]
+    lappend chain $inst
+    spread_chain $chain $start_x $start_y
+    estimate_parasitics -placement
+  }
+}
+
 # Hang each SRAM clock pin on the register tree of its clock, on a tree net
 # that the clock reaches up to sram_lead ps before the registers around it.
 # The SRAMs' clock-to-output is 218 ps, so an early clock gives their read
@@ -218,85 +297,6 @@ foreach entry $::sram_clocks {
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 
-# Trunks of the divided trees. Their gates sit at the root, at the north
-# edge, and the tree builder started each tree in the middle of its
-# registers, up to 170 um away. Driven by the gate alone that wire took
-# 100 ps (run r09). Repeat it every 70 um, then add clock buffers
-# until the divided clock's mean arrival reaches clk_core's, so that the
-# transfers between them see arrivals close together.
-proc insert_clock_buffer {block driver name master} {
-  set net [$driver getNet]
-  set inst [odb::dbInst_create $block $master $name]
-  set new_net [odb::dbNet_create $block "${name}_net"]
-  $new_net setSigType CLOCK
-  foreach iterm [$net getITerms] {
-    if {$iterm ne $driver} {
-      $iterm disconnect
-      $iterm connect $new_net
-    }
-  }
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $new_net
-  lassign [[$driver getInst] getLocation] x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-# spread a chain of buffers evenly from a point to the chain's first load
-proc spread_chain {chain start_x start_y} {
-  set last [[lindex $chain end] findITerm Y]
-  set end_x $start_x
-  set end_y $start_y
-  foreach iterm [[$last getNet] getITerms] {
-    if {$iterm ne $last} {
-      lassign [[$iterm getInst] getLocation] end_x end_y
-      break
-    }
-  }
-  set step 0
-  foreach buffer $chain {
-    incr step
-    set fraction [expr {double($step) / ([llength $chain] + 1)}]
-    $buffer setLocation [expr {int($start_x + ($end_x - $start_x) * $fraction)}] \
-      [expr {int($start_y + ($end_y - $start_y) * $fraction)}]
-  }
-}
-
-set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set repeat_length [ord::microns_to_dbu 70.0]
-set core_mean [mean_arrival clk_core]
-foreach {clock gate} {
-  clk_div2 u_clocks/u_div2_gate/u_cell
-  clk_div4 u_clocks/u_div4_gate/u_cell
-} {
-  set chain {}
-  set driver [[$block findInst $gate] findITerm GCLK]
-  lassign [[$driver getInst] getLocation] start_x start_y
-  foreach iterm [[$driver getNet] getITerms] {
-    if {$iterm ne $driver} {
-      lassign [[$iterm getInst] getLocation] load_x load_y
-      break
-    }
-  }
-  set repeaters [expr {(abs($load_x - $start_x) + abs($load_y - $start_y)) / $repeat_length}]
-  while {1} {
-    if {[llength $chain] >= $repeaters} {
-      set mean [mean_arrival $clock]
-      puts [format "cts: %s mean arrival %.1f ps, clk_core %.1f ps, %d buffers on the trunk" \
-        $clock $mean $core_mean [llength $chain]]
-      if {$mean >= $core_mean - 5.0 || [llength $chain] >= $repeaters + 8} {
-        break
-      }
-    }
-    set inst [insert_clock_buffer $block $driver "${clock}_trunk_[llength $chain]" $clock_buffer]
-    set driver [$inst findITerm Y]
-    lappend chain $inst
-    spread_chain $chain $start_x $start_y
-    estimate_parasitics -placement
-  }
-}
-
 # read the constraints again, since the port budgets follow the mean
 # arrivals that the balance changed
 source $::env(DSCTX_SDC)
@@ -318,6 +318,11 @@ repair_timing_helper -setup
 # repair chases scan shift links between the core and divided trees that
 # sign-off, one corner at a time, sees far smaller. Unbounded, it had placed
 # 12,000 buffers and was still running after 14 minutes.
+#
+# The kit's delay cells are freed for it. The platform bars every xp cell,
+# the delay cells among them, and with buffers alone the SRAM inputs took
+# 3,000 of 7,539 hold buffers (run r10).
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 if {[catch {repair_timing_helper -hold -max_buffer_percent 8} message]} {
   puts "cts: hold repair stopped at its bound: $message"
 }
