@@ -189,3 +189,56 @@ Second review
      - hresetn is an hclk input with the north edge's 1.1 ns budget, timed to
        every flop that it resets.
      - Sign-off timing, mode func
+
+Findings from the back-end runs
+-------------------------------
+
+These faults in the plan came out of the clock tree and routing runs. Each
+run named in the last column has a record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The plan clocks the SRAMs up to 80 ps early to meet their 50 ps input
+       hold, but the skew limit counts the SRAM clock pins, so clk_div2's
+       skew reached 104.5 ps (r07).
+     - serious
+     - No SRAM is clocked more than 60 ps before its clock's latest register,
+       each SRAM clock has its own buffer, and hold at the SRAM inputs is
+       met by delay cells in the pin channels.
+     - r10, r11: ``make clock-report``
+   * - B2
+     - One clock gate for the 961 configuration copy registers makes the
+       deepest gated branch, and the tree builder pads every other branch of
+       clk_core to it: insertion 352.4 ps against 350 (r07).
+     - serious
+     - Gates with more than 160 registers are split by location before the
+       tree. The divider gates stay at the root, and their trunks to their
+       trees are repeated.
+     - r09, r10: ``make clock-report``
+   * - B3
+     - In shift, scan_clk drives the hclk and the core trees, and the flops'
+       unconditional D hold arcs ask for hold repair on every path from the
+       AHB registers to the configuration registers (about 3,000 of 7,955
+       hold buffers in r07).
+     - moderate
+     - The hold checks on D inputs across the two trees are removed in mode
+       shift, where every scan flop takes SI; ``make shift-hold-proof``
+       proves it from the cells' functions.
+     - r10; sign-off timing, mode shift
+   * - B4
+     - Timing is repaired to exactly 0 ps on placement estimates, and the
+       flow repairs nothing after global routing, so routed wires can open
+       setup misses that a hold-only ECO cannot close.
+     - moderate
+     - Setup is repaired after the tree with a 20 ps margin, and the ECO on
+       the routed database repairs setup by sizing and buffering before
+       hold.
+     - r10; ``make eco``
