@@ -81,3 +81,21 @@ measured.
      - 0 at global route
      - -
      - 103,479 cells after the tree
+   * - r09-gate-split
+     - 767850b (RTL of 7935992)
+     - clock tree
+     - 0.0 (setup, after repair with a 20 ps margin, both corners)
+     - 0
+     - -86.6 (scan input, both corners loaded, repair at its bound)
+     - -
+     - -
+     - 103,653 cells after the tree
+   * - r10-trunks
+     - 1bd4c7c (RTL of 7935992)
+     - clock tree, global route
+     - 0.0 (setup, after repair with a 20 ps margin, both corners)
+     - 0
+     - +6.8 (both corners loaded, 7,539 hold buffers)
+     - 0 at global route (549,641 um)
+     - -
+     - 103,247 cells after the tree
