@@ -201,30 +201,66 @@ foreach {clock gate} {
   }
 }
 
-# Hang each SRAM clock pin on the register tree of its clock, on a tree net
-# that the clock reaches up to sram_lead ps before the registers around it.
-# The SRAMs' clock-to-output is 218 ps, so an early clock gives their read
-# paths the time, but the skew limit counts the SRAM clock pins as well:
-# no SRAM is clocked more than skew_window ps before the latest register of
-# its clock, which leaves room for the routed wires. Hold at the SRAM inputs
-# (50 ps at every corner) is met by delay cells in the pin channels. The
-# tree builder names the register tree after the root net with _regs.
-set sram_lead 40.0
+# Hang each SRAM clock pin on the register tree of its clock, through a
+# buffer of its own beside a tree net's driver. Hung on the net itself, pin
+# and wire slowed every leaf below that net by up to 60 ps (run r09). The
+# skew limit counts the SRAM clock pins, so each SRAM is clocked inside its
+# clock's register window, less skew_window ps and never after the latest
+# register, and sram_lead ps before the registers around it where it can.
+# Hold at the SRAM inputs (50 ps at every corner) is met by delay cells.
+# The tree builder names the register tree after the root net with _regs.
+set sram_lead 20.0
 set skew_window 60.0
+set ::sram_reach [ord::microns_to_dbu 30.0]
 set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set sram_buffer_delay 20.0
-set sram_index 0
 set_case_analysis 0 [get_ports test_mode]
-set window_start {}
+set windows {}
 foreach clock {clk_core clk_div2 clk_div4} {
   lassign [arrival_range $clock] mean earliest latest
-  dict set window_start $clock [expr {$latest - $skew_window}]
-  puts [format "cts: %s registers from %.1f to %.1f ps, SRAM clocks from %.1f ps" $clock $earliest $latest [dict get $window_start $clock]]
+  dict set windows $clock [list [expr {$latest - $skew_window}] $latest]
+  puts [format "cts: %s registers from %.1f to %.1f ps, SRAM clocks from %.1f ps" \
+    $clock $earliest $latest [expr {$latest - $skew_window}]]
 }
+
+# tree net whose time plus the buffer's delay comes nearest to the target
+# inside the window, else the nearest leaf
+proc pick_tree_net {sram delay} {
+  lassign [dict get $sram window] low high
+  set best [dict get $sram nearest]
+  set best_error Inf
+  foreach candidate [dict get $sram candidates] {
+    lassign $candidate net distance arrival
+    set arrival [expr {$arrival + $delay}]
+    if {$distance > $::sram_reach || $arrival < $low || $arrival > $high} {
+      continue
+    }
+    set error [expr {abs($arrival - [dict get $sram target])}]
+    if {$error < $best_error} {
+      set best $candidate
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+# hang a buffer's input on a tree net, beside the net's driver
+proc hang_buffer {buffer net} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# first pass, with 20 ps taken for each buffer
+set srams {}
+set sram_index 0
 foreach entry $::sram_clocks {
   lassign $entry inst_name net_name
-  set inst [$block findInst $inst_name]
-  set pin [$inst findITerm clk]
+  set pin [[$block findInst $inst_name] findITerm clk]
   lassign [pin_centre $pin] pin_x pin_y
   set candidates {}
   foreach net [$block getNets] {
@@ -239,9 +275,6 @@ foreach entry $::sram_clocks {
     set arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
     lappend candidates [list $net [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $arrival]
   }
-  if {[llength $candidates] == 0} {
-    error "cts: no register tree net of $net_name for $inst_name"
-  }
   set nearest ""
   foreach candidate [lsort -integer -index 1 $candidates] {
     if {[string match clknet_leaf_* [[lindex $candidate 0] getName]]} {
@@ -252,47 +285,47 @@ foreach entry $::sram_clocks {
   if {$nearest eq ""} {
     error "cts: no leaf of $net_name for $inst_name"
   }
-  # The nearest leaf tells the registers' time around the SRAM. Of the tree
-  # nets whose driver lies within 30 um, take the one whose time, with the
-  # SRAM's own buffer, comes nearest to the lead inside the skew window.
-  set reach [ord::microns_to_dbu 30.0]
-  set target [expr {[lindex $nearest 2] - $sram_lead}]
-  set leaf_driver [get_pins [[[lindex $nearest 0] getFirstOutput] getName]]
-  set earliest -Inf
-  foreach clock [get_property $leaf_driver clocks] {
-    if {[dict exists $window_start [get_name $clock]]} {
-      set earliest [expr {max($earliest, [dict get $window_start [get_name $clock]])}]
+  set window {}
+  foreach clock [get_property [get_pins [[[lindex $nearest 0] getFirstOutput] getName]] clocks] {
+    if {[dict exists $windows [get_name $clock]]} {
+      set window [dict get $windows [get_name $clock]]
     }
   }
-  set target [expr {max($target, $earliest)}]
-  set best $nearest
-  foreach candidate $candidates {
-    lassign $candidate net distance arrival
-    set arrival [expr {$arrival + $sram_buffer_delay}]
-    if {$distance > $reach || $arrival < $earliest} {
-      continue
-    }
-    if {abs($arrival - $target) < abs([lindex $best 2] + $sram_buffer_delay - $target)} {
-      set best $candidate
-    }
+  if {$window eq ""} {
+    error "cts: no functional clock on the tree of $inst_name"
   }
-  lassign $best net distance arrival
-
-  # Drive the SRAM clock pin from a buffer beside the tree net's driver.
-  # Hung on the net itself, pin and wire slowed every leaf below that net
-  # by up to 60 ps (run r09).
+  set target [expr {max([lindex $window 0], min([lindex $window 1], [lindex $nearest 2] - $sram_lead))}]
   set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_$sram_index"]
   set buffer_net [odb::dbNet_create $block "sram_clock_$sram_index"]
   $buffer_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffer_net
   $pin connect $buffer_net
-  lassign [[[$net getFirstOutput] getInst] getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
   incr sram_index
-  puts [format "cts: %s on %s through its own buffer, %.1f um away, %.1f ps against %.1f ps at the nearest leaf" \
-    $inst_name [$net getName] [ord::dbu_to_microns $distance] [expr {$arrival + $sram_buffer_delay}] [lindex $nearest 2]]
+  set sram [dict create name $inst_name pin $pin buffer $buffer candidates $candidates \
+    nearest $nearest window $window target $target]
+  set picked [pick_tree_net $sram 20.0]
+  hang_buffer $buffer [lindex $picked 0]
+  dict set sram picked $picked
+  lappend srams $sram
+}
+
+# second pass, with each buffer's delay as estimated
+estimate_parasitics -placement
+foreach sram $srams {
+  set pin_name [[dict get $sram pin] getName]
+  set picked [dict get $sram picked]
+  set delay [expr {[get_property [get_pins $pin_name] arrival_max_rise] - [lindex $picked 2]}]
+  set again [pick_tree_net $sram $delay]
+  if {[lindex $again 0] ne [lindex $picked 0]} {
+    hang_buffer [dict get $sram buffer] [lindex $again 0]
+  }
+}
+estimate_parasitics -placement
+foreach sram $srams {
+  set pin_name [[dict get $sram pin] getName]
+  lassign [dict get $sram window] low high
+  puts [format "cts: %s clocked at %.1f ps, window %.1f to %.1f ps, target %.1f ps" [dict get $sram name] \
+    [get_property [get_pins $pin_name] arrival_max_rise] $low $high [dict get $sram target]]
 }
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
