@@ -99,3 +99,12 @@ measured.
      - 0 at global route (549,641 um)
      - -
      - 103,247 cells after the tree
+   * - r11-delay-cells
+     - c32a328 (RTL of 7935992)
+     - clock tree
+     - 0.0 (setup, after repair with a 20 ps margin, both corners)
+     - 0
+     - +9.1 (both corners loaded, 286 hold cells)
+     - -
+     - -
+     - 98,536 cells after the tree
