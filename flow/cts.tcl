@@ -211,7 +211,7 @@ foreach {clock gate} {
 # The tree builder names the register tree after the root net with _regs.
 set sram_lead 20.0
 set skew_window 60.0
-set ::sram_reach [ord::microns_to_dbu 30.0]
+set ::sram_reach [ord::microns_to_dbu 60.0]
 set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set_case_analysis 0 [get_ports test_mode]
 set windows {}
@@ -222,8 +222,11 @@ foreach clock {clk_core clk_div2 clk_div4} {
     $clock $earliest $latest [expr {$latest - $skew_window}]]
 }
 
-# tree net whose time plus the buffer's delay comes nearest to the target
-# inside the window, else the nearest leaf
+# Tree net within reach whose time plus the buffer's delay comes nearest
+# to the target, inside the window where one can. The leaves near an SRAM
+# come too late for the window once the buffer's 30 to 45 ps are added
+# (run r12), so the upper tree nets, fewer and further apart, must be
+# within reach.
 proc pick_tree_net {sram delay} {
   lassign [dict get $sram window] low high
   set best [dict get $sram nearest]
@@ -231,10 +234,13 @@ proc pick_tree_net {sram delay} {
   foreach candidate [dict get $sram candidates] {
     lassign $candidate net distance arrival
     set arrival [expr {$arrival + $delay}]
-    if {$distance > $::sram_reach || $arrival < $low || $arrival > $high} {
+    if {$distance > $::sram_reach} {
       continue
     }
     set error [expr {abs($arrival - [dict get $sram target])}]
+    if {$arrival < $low || $arrival > $high} {
+      set error [expr {$error + 1000.0}]
+    }
     if {$error < $best_error} {
       set best $candidate
       set best_error $error
@@ -255,7 +261,7 @@ proc hang_buffer {buffer net} {
   $buffer setPlacementStatus PLACED
 }
 
-# first pass, with 20 ps taken for each buffer
+# first pass, with 35 ps taken for each buffer and its wire
 set srams {}
 set sram_index 0
 foreach entry $::sram_clocks {
@@ -303,7 +309,7 @@ foreach entry $::sram_clocks {
   incr sram_index
   set sram [dict create name $inst_name pin $pin buffer $buffer candidates $candidates \
     nearest $nearest window $window target $target]
-  set picked [pick_tree_net $sram 20.0]
+  set picked [pick_tree_net $sram 35.0]
   hang_buffer $buffer [lindex $picked 0]
   dict set sram picked $picked
   lappend srams $sram
