@@ -108,3 +108,12 @@ measured.
      - -
      - -
      - 98,536 cells after the tree
+   * - r12-sram-pick
+     - 284faa7 (RTL of 7935992)
+     - clock tree
+     - 0.0 (setup, after repair with a 20 ps margin, both corners)
+     - 0
+     - +9.4 (both corners loaded, 230 hold cells)
+     - -
+     - -
+     - SRAM clocks 20 to 30 ps after clk_div2's latest register
