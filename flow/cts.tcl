@@ -223,20 +223,21 @@ foreach clock {clk_core clk_div2 clk_div4} {
 }
 
 # Tree net within reach whose time plus the buffer's delay comes nearest
-# to the target, inside the window where one can. The leaves near an SRAM
-# come too late for the window once the buffer's 30 to 45 ps are added
-# (run r12), so the upper tree nets, fewer and further apart, must be
-# within reach.
-proc pick_tree_net {sram delay} {
+# to the target, inside the window where one can. The buffer stands at the
+# net's driver and drives the wire to the SRAM: it adds about 25 ps and
+# 0.55 ps a micron (run r12), and offset corrects that for one SRAM. The
+# leaves near an SRAM come too late for the window with the buffer, so the
+# upper tree nets, fewer and further apart, must be within reach.
+proc pick_tree_net {sram offset} {
   lassign [dict get $sram window] low high
   set best [dict get $sram nearest]
   set best_error Inf
   foreach candidate [dict get $sram candidates] {
     lassign $candidate net distance arrival
-    set arrival [expr {$arrival + $delay}]
     if {$distance > $::sram_reach} {
       continue
     }
+    set arrival [expr {$arrival + [buffer_delay $distance] + $offset}]
     set error [expr {abs($arrival - [dict get $sram target])}]
     if {$arrival < $low || $arrival > $high} {
       set error [expr {$error + 1000.0}]
@@ -247,6 +248,10 @@ proc pick_tree_net {sram delay} {
     }
   }
   return $best
+}
+
+proc buffer_delay {distance} {
+  return [expr {25.0 + 0.55 * [ord::dbu_to_microns $distance]}]
 }
 
 # hang a buffer's input on a tree net, beside the net's driver
@@ -261,7 +266,7 @@ proc hang_buffer {buffer net} {
   $buffer setPlacementStatus PLACED
 }
 
-# first pass, with 35 ps taken for each buffer and its wire
+# first pass, with the buffer's delay by distance
 set srams {}
 set sram_index 0
 foreach entry $::sram_clocks {
@@ -309,7 +314,7 @@ foreach entry $::sram_clocks {
   incr sram_index
   set sram [dict create name $inst_name pin $pin buffer $buffer candidates $candidates \
     nearest $nearest window $window target $target]
-  set picked [pick_tree_net $sram 35.0]
+  set picked [pick_tree_net $sram 0.0]
   hang_buffer $buffer [lindex $picked 0]
   dict set sram picked $picked
   lappend srams $sram
@@ -319,9 +324,9 @@ foreach entry $::sram_clocks {
 estimate_parasitics -placement
 foreach sram $srams {
   set pin_name [[dict get $sram pin] getName]
-  set picked [dict get $sram picked]
-  set delay [expr {[get_property [get_pins $pin_name] arrival_max_rise] - [lindex $picked 2]}]
-  set again [pick_tree_net $sram $delay]
+  lassign [dict get $sram picked] net distance arrival
+  set delay [expr {[get_property [get_pins $pin_name] arrival_max_rise] - $arrival}]
+  set again [pick_tree_net $sram [expr {$delay - [buffer_delay $distance]}]]
   if {[lindex $again 0] ne [lindex $picked 0]} {
     hang_buffer [dict get $sram buffer] [lindex $again 0]
   }
