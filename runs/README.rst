@@ -117,3 +117,12 @@ measured.
      - -
      - -
      - SRAM clocks 20 to 30 ps after clk_div2's latest register
+   * - r13-sram-reach
+     - 5835fc7 (RTL of 7935992)
+     - clock tree
+     - 0.0 (setup, after repair with a 20 ps margin, both corners)
+     - 0
+     - +7.2 (both corners loaded, 268 hold cells)
+     - -
+     - -
+     - eight SRAM clocks after clk_div2's latest register
