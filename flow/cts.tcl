@@ -202,32 +202,33 @@ foreach {clock gate} {
 }
 
 # Hang each SRAM clock pin on the register tree of its clock, through a
-# buffer of its own beside a tree net's driver. Hung on the net itself, pin
-# and wire slowed every leaf below that net by up to 60 ps (run r09). The
-# skew limit counts the SRAM clock pins, so each SRAM is clocked inside its
-# clock's register window, less skew_window ps and never after the latest
-# register, and sram_lead ps before the registers around it where it can.
-# Hold at the SRAM inputs (50 ps at every corner) is met by delay cells.
-# The tree builder names the register tree after the root net with _regs.
-set sram_lead 20.0
-set skew_window 60.0
+# buffer of its own. Hung on a tree net itself, pin and wire slowed every
+# leaf below that net by up to 60 ps (run r09). The buffer taps a tree net
+# at its driver or at the input of one of its clock buffers, next to which
+# it stands, and drives the wire to the SRAM. The skew limit counts the
+# SRAM clock pins, so each SRAM is clocked within window_margin ps of its
+# clock's register span, at sram_lead ps before the registers' mean where a
+# tap allows. Hold at the SRAM inputs (50 ps at every corner) is met by
+# delay cells. The tree builder names the register tree after the root net
+# with _regs.
+set sram_lead 10.0
+set window_margin 15.0
 set ::sram_reach [ord::microns_to_dbu 60.0]
 set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set_case_analysis 0 [get_ports test_mode]
 set windows {}
 foreach clock {clk_core clk_div2 clk_div4} {
   lassign [arrival_range $clock] mean earliest latest
-  dict set windows $clock [list [expr {$latest - $skew_window}] $latest]
-  puts [format "cts: %s registers from %.1f to %.1f ps, SRAM clocks from %.1f ps" \
-    $clock $earliest $latest [expr {$latest - $skew_window}]]
+  dict set windows $clock [list [expr {$earliest - $window_margin}] [expr {$latest + $window_margin}] \
+    [expr {$mean - $sram_lead}]]
+  puts [format "cts: %s registers from %.1f to %.1f ps, mean %.1f ps" $clock $earliest $latest $mean]
 }
 
-# Tree net within reach whose time plus the buffer's delay comes nearest
-# to the target, inside the window where one can. The buffer stands at the
-# net's driver and drives the wire to the SRAM: it adds about 25 ps and
-# 0.55 ps a micron (run r12), and offset corrects that for one SRAM. The
-# leaves near an SRAM come too late for the window with the buffer, so the
-# upper tree nets, fewer and further apart, must be within reach.
+# Tap within reach whose time plus the buffer's delay comes nearest to the
+# target, inside the window where one can. The buffer adds about 25 ps and
+# 0.55 ps a micron of wire to the SRAM (run r12), and offset corrects that
+# for one SRAM. The leaves near an SRAM come too late with the buffer, so
+# the inputs of the leaf buffers are taps too (run r14).
 proc pick_tree_net {sram offset} {
   lassign [dict get $sram window] low high
   set best [dict get $sram nearest]
@@ -254,14 +255,14 @@ proc buffer_delay {distance} {
   return [expr {25.0 + 0.55 * [ord::dbu_to_microns $distance]}]
 }
 
-# hang a buffer's input on a tree net, beside the net's driver
-proc hang_buffer {buffer net} {
+# hang a buffer's input on a tree net, beside the tap
+proc hang_buffer {buffer candidate} {
+  lassign $candidate net distance arrival x y
   set input [$buffer findITerm A]
   if {[$input getNet] ne "NULL"} {
     $input disconnect
   }
   $input connect $net
-  lassign [[[$net getFirstOutput] getInst] getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
@@ -278,13 +279,16 @@ foreach entry $::sram_clocks {
     if {![string match "clknet_*_${net_name}_regs" [$net getName]]} {
       continue
     }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]
+          && !([string match BUF* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal])} {
+        continue
+      }
+      lassign [pin_centre $iterm] x y
+      set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+      lappend candidates [list $net [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $arrival \
+        {*}[[$iterm getInst] getLocation]]
     }
-    lassign [pin_centre $driver] x y
-    set arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
-    lappend candidates [list $net [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $arrival]
   }
   set nearest ""
   foreach candidate [lsort -integer -index 1 $candidates] {
@@ -305,7 +309,8 @@ foreach entry $::sram_clocks {
   if {$window eq ""} {
     error "cts: no functional clock on the tree of $inst_name"
   }
-  set target [expr {max([lindex $window 0], min([lindex $window 1], [lindex $nearest 2] - $sram_lead))}]
+  set target [lindex $window 2]
+  set window [lrange $window 0 1]
   set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_$sram_index"]
   set buffer_net [odb::dbNet_create $block "sram_clock_$sram_index"]
   $buffer_net setSigType CLOCK
@@ -315,7 +320,7 @@ foreach entry $::sram_clocks {
   set sram [dict create name $inst_name pin $pin buffer $buffer candidates $candidates \
     nearest $nearest window $window target $target]
   set picked [pick_tree_net $sram 0.0]
-  hang_buffer $buffer [lindex $picked 0]
+  hang_buffer $buffer $picked
   dict set sram picked $picked
   lappend srams $sram
 }
@@ -327,8 +332,8 @@ foreach sram $srams {
   lassign [dict get $sram picked] net distance arrival
   set delay [expr {[get_property [get_pins $pin_name] arrival_max_rise] - $arrival}]
   set again [pick_tree_net $sram [expr {$delay - [buffer_delay $distance]}]]
-  if {[lindex $again 0] ne [lindex $picked 0]} {
-    hang_buffer [dict get $sram buffer] [lindex $again 0]
+  if {$again ne $picked} {
+    hang_buffer [dict get $sram buffer] $again
   }
 }
 estimate_parasitics -placement
