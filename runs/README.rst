@@ -126,3 +126,12 @@ measured.
      - -
      - -
      - eight SRAM clocks after clk_div2's latest register
+   * - r15-sram-taps (r14 within)
+     - 5bf50c1 (RTL of 7935992)
+     - clock tree, global route
+     - 0.0 (setup, after repair with a 20 ps margin, both corners)
+     - 0
+     - +8.9 (both corners loaded, 264 hold cells)
+     - see the record
+     - -
+     - 98,163 cells after the tree
