@@ -210,10 +210,12 @@ run named in the last column has a record in ``runs/``.
        hold, but the skew limit counts the SRAM clock pins, so clk_div2's
        skew reached 104.5 ps (r07).
      - serious
-     - No SRAM is clocked more than 60 ps before its clock's latest register,
-       each SRAM clock has its own buffer, and hold at the SRAM inputs is
-       met by delay cells in the pin channels.
-     - r10, r11: ``make clock-report``
+     - Each SRAM clock has its own buffer, tapped on the register tree so
+       that the SRAM is clocked within its clock's register span widened by
+       15 ps, and hold at the SRAM inputs is met by the kit's delay cells,
+       which the tree step frees for hold repair.
+     - r11 to r15: ``make clock-report`` (clk_div2 skew 37.9 ps with the
+       SRAMs in r15)
    * - B2
      - One clock gate for the 961 configuration copy registers makes the
        deepest gated branch, and the tree builder pads every other branch of
