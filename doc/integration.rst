@@ -315,11 +315,10 @@ directions among clk_core, clk_div2 and clk_div4. Each is a plain
 synchronous path of one or two clk_core periods with no multicycle path,
 and the block's constraints set no exception among these clocks.
 
-The figures below are placement estimates from run r07 (``make
-transfer-table`` on ``4_cts.odb``, each corner alone, placement-estimated
+The figures below are placement estimates from run r15 (``make
+transfer-table`` on its ``4_cts.odb``, each corner alone, placement-estimated
 parasitics), in ps. The script reports setup at SS only. The routed figures
-from the final database replace them. Hold at FF is not met yet on four of
-the six directions.
+from the final database replace them.
 
 .. list-table::
    :header-rows: 1
@@ -328,59 +327,55 @@ the six directions.
      - Capture
      - Endpoints
      - Setup, SS
-     - Setup, FF
      - Hold, SS
      - Hold, FF
    * - clk_core
      - clk_div2
      - 531
-     - 254.4
-     - not reported
-     - 69.0
-     - -6.0
+     - 221.2
+     - 101.9
+     - 11.0
    * - clk_core
      - clk_div4
      - 224
-     - 139.6
-     - not reported
-     - 66.9
-     - -9.9
+     - 123.3
+     - 96.8
+     - 10.1
    * - clk_div2
      - clk_core
      - 42
-     - 325.4
-     - not reported
-     - 39.3
-     - 30.6
+     - 323.6
+     - 72.6
+     - 45.9
    * - clk_div2
      - clk_div4
      - 241
-     - 1,563.5
-     - not reported
-     - 49.1
-     - -9.5
+     - 1,556.1
+     - 72.4
+     - 13.0
    * - clk_div4
      - clk_core
      - 120
-     - 437.6
-     - not reported
-     - 26.2
-     - 26.3
+     - 476.0
+     - 14.7
+     - 10.4
    * - clk_div4
      - clk_div2
      - 516
-     - 984.2
-     - not reported
-     - 69.0
-     - -5.4
+     - 581.7
+     - 109.7
+     - 10.9
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the final database. Each corner's view
+``make views`` builds the views from the final database and the sign-off
+run's parasitics, and ``doc/views.rst`` describes them. Each corner's view
 is written in its own session, because with both corners loaded every view
-would take the slow clock-to-output. No view has been built yet, since no run
-has reached a final database.
+would take the slow clock-to-output. No view has been built from a final
+database yet. The Liberty abstracts carry only the latest clock-to-output
+of each output, so time hold at the outputs' loads flat, or keep margin
+for it (up to 123 ps at SS on r07's tree database, ``make views-compare``).
 
 .. list-table::
    :header-rows: 1
