@@ -190,3 +190,4 @@ clean-flow:
 
 include test.mk
 include scripts/checks.mk
+include flow/views.mk
