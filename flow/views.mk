@@ -70,9 +70,9 @@ views:
 	done
 
 	@echo "== views: timing abstracts, one corner a session"
-	$(views_libraries); \
+	@$(views_libraries); \
 	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
-	  $(views_corner); \
+	  echo "views: $$mode $$corner"; $(views_corner); \
 	  $(VIEWS_SETTINGS) VIEWS_SDC=$(VIEWS_WORK)/$${mode}_views.sdc VIEWS_PARASITICS=$(call views_spef,$$corner) \
 	  VIEWS_LIBERTY=$(VIEWS)/dsctx_$${mode}_$$corner.lib \
 	    $(OPENROAD) flow/views_timing.tcl | tee $(VIEWS_WORK)/timing_$${mode}_$$corner.log || exit 1; \
@@ -89,5 +89,5 @@ views-compare:
 	  COMPARE_DIR=$(VIEWS_WORK)/compare COMPARE_TOLERANCE=$(COMPARE_TOLERANCE) COMPARE_LOAD=$(COMPARE_LOAD) \
 	    tclsh scripts/compare_views.tcl 2>&1 | tee $(VIEWS_WORK)/compare_$${mode}_$$corner.log || failed=$$((failed + 1)); \
 	done; done; \
-	echo "views-compare: $$failed of $(words $(VIEWS_MODES)) modes x $(words $(VIEWS_CORNERS)) corners failed"; \
+	echo "views-compare: $$failed of $(words $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS))) mode and corner runs failed"; \
 	[ $$failed -eq 0 ]

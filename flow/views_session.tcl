@@ -46,7 +46,7 @@ source $repo/flow/setup.tcl
 # Read parasitics, or estimate them in test mode. A load set after the
 # timer has reduced the nets is missed until they are read again.
 proc read_parasitics {} {
-  global tag parasitics
+  global tag parasitics block
   if {$parasitics eq "placement-estimate"} {
     puts "$tag: TEST MODE, parasitics estimated from placement"
     estimate_parasitics -placement
@@ -60,17 +60,35 @@ proc read_parasitics {} {
   read_spef $parasitics
   sta::set_path_divider /
 
-  # every driver must be annotated
+  # Check that every net with a load is annotated. Drivers without a load
+  # (clock tree dummy loads, unused inputs) have no wires to extract.
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} {
-    error "$tag: cannot read the annotation report: $annotation"
+  if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+    error "$tag: cannot read the annotation report"
   }
-  if {$missing > 0} {
-    error "$tag: $missing drivers have no parasitics in $parasitics"
+  set unannotated {}
+  foreach line [split $annotation \n] {
+    dict set unannotated [string map {\\ {}} [string trim $line]] 1
   }
-  puts "$tag: every driver annotated"
+  set missing {}
+  foreach net [$block getNets] {
+    set pins [concat [$net getITerms] [$net getBTerms]]
+    if {[llength $pins] < 2 || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pin $pins {
+      if {[dict exists $unannotated [string map {\\ {}} [$pin getName]]]} {
+        lappend missing [$net getName]
+        break
+      }
+    }
+  }
+  if {[llength $missing]} {
+    error "$tag: [llength $missing] loaded nets have no parasitics in $parasitics, such as [lrange $missing 0 4]"
+  }
+  puts "$tag: every loaded net annotated"
 }
 read_parasitics
 

@@ -254,11 +254,11 @@ foreach key [lsort -unique [concat [dict keys $flat] [dict keys $model]]] {
     continue
   }
   if {![dict exists $model $key]} {
-    lappend failures "$kind $port $clock: flat [dict get $flat $key] ps, none in the view"
+    lappend failures [list $kind 1e9 "$kind $port $clock: flat [dict get $flat $key] ps, none in the view"]
     continue
   }
   if {![dict exists $flat $key]} {
-    lappend failures "$kind $port $clock: view [dict get $model $key] ps, none in the flat block"
+    lappend failures [list $kind 1e9 "$kind $port $clock: view [dict get $model $key] ps, none in the flat block"]
     continue
   }
   set difference [expr {[dict get $model $key] - [dict get $flat $key]}]
@@ -266,8 +266,8 @@ foreach key [lsort -unique [concat [dict keys $flat] [dict keys $model]]] {
     dict set worst $kind [list $difference $port $clock]
   }
   if {abs($difference) > $tolerance} {
-    lappend failures [format "%s %s %s: view %.2f ps, flat %.2f ps, %+.2f ps" $kind $port $clock \
-                        [dict get $model $key] [dict get $flat $key] $difference]
+    lappend failures [list $kind [expr {abs($difference)}] [format "%s %s %s: view %.2f ps, flat %.2f ps, %+.2f ps" \
+                        $kind $port $clock [dict get $model $key] [dict get $flat $key] $difference]]
   }
 }
 
@@ -281,11 +281,15 @@ foreach kind {setup hold latest earliest} {
 foreach note $notes {
   puts "$tag: note: $note"
 }
-foreach failure [lrange $failures 0 29] {
-  puts "$tag: $failure"
-}
-if {[llength $failures] > 30} {
-  puts "$tag: and [expr {[llength $failures] - 30}] more"
+# the largest ten of each kind
+foreach kind {setup hold latest earliest} {
+  set found [lsort -real -decreasing -index 1 [lsearch -all -inline -index 0 $failures $kind]]
+  foreach failure [lrange $found 0 9] {
+    puts "$tag: [lindex $failure 2]"
+  }
+  if {[llength $found] > 10} {
+    puts "$tag: and [expr {[llength $found] - 10}] more $kind figures"
+  }
 }
 set count [dict size $flat]
 if {[llength $failures]} {
