@@ -198,6 +198,12 @@ if {$side eq "model"} {
 }
 
 # driver: both sides, then the verdict
+foreach file [list $::env(VIEWS_ODB) $::env(VIEWS_LIBERTY) $::env(VIEWS_NETLIST) $::env(VIEWS_SDC)] {
+  if {![file exists $file]} {
+    puts "$tag: FAIL $mode $corner, no $file; run make views first"
+    exit 1
+  }
+}
 file mkdir $::env(COMPARE_DIR)
 file delete -force $flat_table $model_table
 set threads [expr {[info exists ::env(VIEWS_THREADS)] ? $::env(VIEWS_THREADS) : 2}]
