@@ -56,7 +56,9 @@ The views need the routed database, its GDS and a sign-off run on them:
    make views-compare NUM_CORES=8
 
 ``make views`` stops with a message when the database, the GDS or either
-SPEF is missing, or when a SPEF is older than the database. It never
+SPEF is missing, or when a SPEF is older than the database. Every sign-off
+run empties its folder first, so build the views before another run writes
+into ``build/signoff/dsctx``. It never
 extracts parasitics of its own, so the abstracts always time the block as
 sign-off did. ``VIEWS_ODB``, ``VIEWS_GDS`` and ``SIGNOFF_RUN`` name other
 inputs, and ``VIEWS_MODES`` and ``VIEWS_CORNERS`` narrow the set.
