@@ -2,10 +2,23 @@
 
 SIGNOFF_CONFIG := signoff/dsctx.toml
 
-.PHONY: test model-test bench-signoff early-signoff signoff-run
+.PHONY: test model-test bench-signoff early-signoff signoff-run \
+        ci-bench ci-place ci-check-floorplan ci-early-signoff
+
+# CI builds its own flow folder, so that its placement never stands in for
+# the full flow's.
+CI_WORK    := $(BUILD)/ci
+CI_RESULTS := $(CI_WORK)/results
+CI_PLACED  := $(CI_RESULTS)/3_gp_legal.odb
+
+# Split the cores: half to the RTL sign-off and half to the flow while both
+# run, then all but one to the early sign-off beside the floorplan check.
+CI_HALF := $(shell echo $$(( $(NUM_CORES) > 1 ? $(NUM_CORES) / 2 : 1 )))
+CI_LATE := $(shell echo $$(( $(NUM_CORES) > 1 ? $(NUM_CORES) - 1 : 1 )))
 
 # run what CI runs
-test: model-test bench-signoff check-floorplan early-signoff
+test: model-test
+	$(MAKE) --no-print-directory -k -j 2 ci-check-floorplan ci-early-signoff
 
 model-test:
 	python3 model/test_model.py
@@ -24,3 +37,38 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(BUILD)/signoff/dsctx || status=$$?; \
 	$(MAKE) --no-print-directory checks CHECK_ODB=$(RESULTS)/6_final.odb || status=$$?; \
 	exit $${status:-0}
+
+# CI stages
+ci-bench:
+	$(MAKE) --no-print-directory bench-signoff NUM_CORES=$(CI_HALF)
+
+# The flow's sub-makes must run their steps in order, hence -j 1.
+ci-place:
+	$(MAKE) --no-print-directory -j 1 WORK=$(CI_WORK) NUM_CORES=$(CI_HALF) $(CI_WORK)/stamps/global_place.done
+
+# Both wait for the RTL sign-off too, so that CI never uses more than
+# NUM_CORES threads.
+ci-check-floorplan: ci-place ci-bench
+	SYNTH_ODB=$(CI_RESULTS)/1_synth.odb PLACED_ODB=$(CI_PLACED) \
+	MIN_ROUTING_LAYER=$(call orfs_setting,MIN_ROUTING_LAYER) \
+	MAX_ROUTING_LAYER=$(call orfs_setting,MAX_ROUTING_LAYER) \
+	  openroad -no_init -threads 1 -exit flow/check_floorplan.tcl
+
+ci-early-signoff: ci-place ci-bench
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED) -j $(CI_LATE) --out $(BUILD)/signoff/early
+
+# Global placement with the scan chains stitched, then a bare legalization
+# in place of resizing and detailed placement. Its key follows the
+# Makefile's stage keys.
+global_place_inputs := $(STAMPS)/floorplan.done flow/config.mk flow/scan_stitch.tcl \
+                       flow/setup.tcl flow/place.tcl flow/legalize.tcl
+
+$(STAMPS)/global_place.key: $(STAMPS)/floorplan.done
+
+$(STAMPS)/global_place.done: $(STAMPS)/global_place.key $(STAMPS)/floorplan.done
+	@echo "== global placement"
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@echo "== legalization"
+	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb LEGAL_ODB=$(RESULTS)/3_gp_legal.odb \
+	  $(OPENROAD) flow/legalize.tcl | tee $(WORK)/logs/3_gp_legal.log
+	cp $< $@
