@@ -182,6 +182,7 @@ module dsctx_tb;
   int     epoch_first_ready;
   int     epoch_first_accept;
   longint previous_start_cycle;
+  longint period_start_cycle;
   longint previous_last_word_cycle;
 
   // framer
@@ -258,6 +259,9 @@ module dsctx_tb;
   int     restart_ready [10];
   int     restart_accept [10];
   int     restart_latency [10];
+  int     restart_assert_phase [10];
+  int     restart_release_phase [10];
+  bit     restart_mid_frame [10];
 
   // reporting
 
@@ -492,6 +496,7 @@ module dsctx_tb;
       end
     end
     previous_start_cycle = core_cycle;
+    period_start_cycle = core_cycle;
   endfunction
 
   function automatic void word_accepted();
@@ -612,6 +617,7 @@ module dsctx_tb;
     int record;
     int spacing;
     int gap;
+    string verdict;
 
     if (!rst_core_n || !monitor_armed) return;
     if (out_valid === 1'bx || out_sof === 1'bx) fail("out_valid or out_sof unknown");
@@ -690,9 +696,14 @@ module dsctx_tb;
         if (out_count == OUTPUT_CYCLES) begin
           record_output_done[record] = 1;
           previous_valid_end = core_cycle;
-          $display("[%0.3f ns] frame %0d out, %0s", $realtime, record,
-                   !record_compare[record] ? "not compared" :
-                   frame_mismatches == 0 ? "1024 samples match" : $sformatf("%0d cycles differ", frame_mismatches));
+          if (!record_compare[record]) begin
+            verdict = "not compared";
+          end else if (frame_mismatches == 0) begin
+            verdict = "1024 samples match";
+          end else begin
+            verdict = $sformatf("%0d cycles differ", frame_mismatches);
+          end
+          $display("[%0.3f ns] frame %0d out, %0s", $realtime, record, verdict);
           out_record = -1;
           progress();
         end
@@ -1604,22 +1615,62 @@ module dsctx_tb;
     scenario_step = 1;
   endtask
 
-  // Release rst_core_n at varied cycle and sub-cycle offsets; the framer
-  // offers the next frame after the first edge out of reset each time.
+  // q of the core cycle in progress, on the period grid of the last frame
+  // start, which the dividers keep until they stop for a reset
+  function automatic int cycle_phase();
+    return int'((core_cycle + 1 - period_start_cycle) % 4);
+  endfunction
+
+  // wait until offset into the next core cycle with the given q
+  task automatic wait_in_phase(input int phase, input real offset);
+    @(posedge clk_core);
+    #(offset);
+    while (cycle_phase() != phase) begin
+      @(posedge clk_core);
+      #(offset);
+    end
+  endtask
+
+  // Assert and release rst_core_n at varied cycle and sub-cycle offsets,
+  // each in a set q of the period, and offer the next frame after the first
+  // edge out of reset each time. Every q is met at the release, which the
+  // dividers see as a stopped period grid.
   task automatic scenario_restart();
     int assert_cycles [10] = '{5, 23, 41, 12, 30, 7, 58, 19, 36, 49};
     int hold_cycles [10] = '{20, 27, 33, 21, 45, 24, 38, 29, 22, 51};
+    int assert_phases [10] = '{0, 1, 2, 3, 1, 2, 3, 0, 2, 3};
+    int release_phases [10] = '{0, 1, 2, 3, 3, 0, 1, 2, 1, 0};
     real assert_offsets [10] = '{0.13, 0.71, 0.42, 0.88, 0.27, 0.55, 0.09, 0.64, 0.36, 0.93};
     real release_offsets [10] = '{0.31, 0.07, 0.58, 0.77, 0.19, 0.46, 0.92, 0.24, 0.69, 0.51};
     int record;
+    string state;
 
     for (int i = 0; i < 10; i++) begin
       wait (program_mark >= i + 1);
-      repeat (assert_cycles[i]) @(posedge clk_core);
-      #(assert_offsets[i]);
+
+      // assert, and note what the reset cuts
+      repeat (assert_cycles[i] - 1) @(posedge clk_core);
+      wait_in_phase(assert_phases[i], assert_offsets[i]);
+      restart_assert_phase[i] = cycle_phase();
+      restart_mid_frame[i] = framer_in_frame;
+      if (framer_in_frame) begin
+        state = $sformatf("frame %0d in progress with %0d of %0d words taken", framer_record,
+                          record_words[framer_record] - words_left, record_words[framer_record]);
+      end else begin
+        state = "between frames";
+      end
+      if (out_record >= 0) state = {state, $sformatf(", frame %0d out for %0d cycles", out_record, out_count)};
       core_reset_assert();
-      repeat (hold_cycles[i]) @(posedge clk_core);
-      core_reset_release(release_offsets[i]);
+      $display("restart %0d: asserted in cycle q = %0d, %0s", i, restart_assert_phase[i], state);
+
+      // release
+      repeat (hold_cycles[i] - 1) @(posedge clk_core);
+      wait_in_phase(release_phases[i], release_offsets[i]);
+      restart_release_phase[i] = cycle_phase();
+      core_reset_release(0.0);
+      $display("restart %0d: released in cycle q = %0d, %0.2f ns after its clk_core edge", i,
+               restart_release_phase[i], release_offsets[i]);
+
       @(posedge clk_core);
       record = framer_record;
       release_waiting_frame();
@@ -1631,8 +1682,8 @@ module dsctx_tb;
         restart_accept[i] = epoch_first_accept;
         restart_latency[i] = int'(record_sof_cycle[record] - record_accept_cycle[record]);
         restart_count++;
-        $display("restart %0d: in_ready after %0d cycles, first word taken after %0d, first sample %0d cycles later",
-                 i, restart_ready[i], restart_accept[i], restart_latency[i]);
+        $display("restart %0d: released in q = %0d, in_ready after %0d cycles, first word taken after %0d, first sample %0d cycles later",
+                 i, restart_release_phase[i], restart_ready[i], restart_accept[i], restart_latency[i]);
 
         // compare with the counts of the specification
         if (restart_ready[i] != READY_CYCLES || restart_accept[i] != READY_CYCLES) begin
@@ -1659,16 +1710,13 @@ module dsctx_tb;
   end
 
   task automatic run_scenario();
-    case (test_name)
-      "ahb": scenario_ahb();
-      "tables": scenario_tables();
-      "status": scenario_status();
-      "core_reset": scenario_core_reset();
-      "hclk_reset": scenario_hclk_reset();
-      "ingress": scenario_ingress();
-      "restart": scenario_restart();
-      default: ;
-    endcase
+    if (test_name == "ahb") scenario_ahb();
+    else if (test_name == "tables") scenario_tables();
+    else if (test_name == "status") scenario_status();
+    else if (test_name == "core_reset") scenario_core_reset();
+    else if (test_name == "hclk_reset") scenario_hclk_reset();
+    else if (test_name == "ingress") scenario_ingress();
+    else if (test_name == "restart") scenario_restart();
     scenario_done = 1;
   endtask
 
@@ -1689,20 +1737,29 @@ module dsctx_tb;
 
   // report
 
-  function automatic int spread(input int values [10], input int count);
+  // spread of one restart count over the ten restarts
+  function automatic int restart_spread(input int kind);
+    int value;
     int low;
     int high;
-    low = values[0];
-    high = values[0];
-    for (int i = 1; i < count; i++) begin
-      if (values[i] < low) low = values[i];
-      if (values[i] > high) high = values[i];
+    low = 1 << 30;
+    high = -(1 << 30);
+    for (int i = 0; i < 10; i++) begin
+      case (kind)
+        0: value = restart_ready[i];
+        1: value = restart_accept[i];
+        default: value = restart_latency[i];
+      endcase
+      if (value < low) low = value;
+      if (value > high) high = value;
     end
     return high - low;
   endfunction
 
   task automatic report();
     int worst;
+    int released;
+    int mid_frame;
     int sent;
     int full_rate;
 
@@ -1739,10 +1796,27 @@ module dsctx_tb;
       if (restart_count != 10) begin
         fail($sformatf("only %0d of 10 restarts measured", restart_count));
       end else begin
-        worst = spread(restart_ready, 10);
-        if (spread(restart_accept, 10) > worst) worst = spread(restart_accept, 10);
-        if (spread(restart_latency, 10) > worst) worst = spread(restart_latency, 10);
+        worst = 0;
+        for (int kind = 0; kind < 3; kind++) begin
+          if (restart_spread(kind) > worst) worst = restart_spread(kind);
+        end
         if (worst != 0) fail($sformatf("restart counts spread over %0d cycles", worst));
+
+        // every q at a release, and a reset inside a frame
+        for (int phase = 0; phase < 4; phase++) begin
+          released = 0;
+          for (int i = 0; i < 10; i++) begin
+            if (restart_release_phase[i] == phase) released++;
+          end
+          $display("%0d restarts released in cycle q = %0d", released, phase);
+          if (released == 0) fail($sformatf("no restart released in cycle q = %0d", phase));
+        end
+        mid_frame = 0;
+        for (int i = 0; i < 10; i++) begin
+          if (restart_mid_frame[i]) mid_frame++;
+        end
+        $display("%0d restarts asserted while a frame's words were taken", mid_frame);
+        if (mid_frame == 0) fail("no restart asserted inside a frame");
         $display("FIGURE restart_latency_spread_cycles %0d", worst);
         $display("FIGURE first_sample_latency_cycles %0d", restart_latency[0]);
       end
@@ -1769,6 +1843,7 @@ module dsctx_tb;
     run_residue = -1;
     reference_latency = -1;
     previous_start_cycle = -1;
+    period_start_cycle = -1;
     previous_last_word_cycle = -1;
     previous_sof_cycle = -1;
     previous_sof_record = -2;
