@@ -11,7 +11,10 @@ FAST_SPEF ?=
 
 CHECK_RTL ?= rtl
 
-.PHONY: clock-report transfer-table scan-shift four-state checks
+# the restart count runs on the netlist of CHECK_ODB, or on RESTART_DESIGN=rtl
+RESTART_DESIGN ?= $(CHECK_ODB)
+
+.PHONY: clock-report transfer-table scan-shift four-state restart-count checks
 
 clock-report:
 	scripts/clock_report.tcl $(CHECK_ODB) $(SLOW_SPEF)
@@ -24,6 +27,9 @@ scan-shift:
 
 four-state:
 	scripts/four_state $(CHECK_RTL)
+
+restart-count:
+	scripts/restart_count $(RESTART_DESIGN)
 
 # every own check, carrying on past a failure
 checks:
