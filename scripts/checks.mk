@@ -34,7 +34,7 @@ restart-count:
 # every own check, carrying on past a failure
 checks:
 	@failed=0; \
-	for target in four-state scan-shift clock-report transfer-table; do \
+	for target in four-state scan-shift restart-count clock-report transfer-table; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed=$$((failed + 1)); \
 	done; \
 	echo "checks: $$failed failed"; \
