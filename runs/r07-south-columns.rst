@@ -169,3 +169,105 @@ wire (+0.2%) and no antenna violation:
 
 These adjustments are in ``flow/route_layers.tcl`` for the next run; their
 effect on detailed routing is not measured yet.
+
+Restart count on the tree database
+----------------------------------
+
+``make restart-count`` on the tree database (the check and bench of commit
+893bfc5) passed. The netlist written from ``4_cts.odb`` (103,479 cells, the
+scan chains and the clock tree in place) ran the testbench's ``restart``
+run under Icarus Verilog 13.0, with the kit's RVT Verilog models, the SRAM
+models, 1 ps on every flop output, and test_mode and scan_en at 0. Each of
+the ten core resets was asserted while the words of a frame were taken, and
+every q of clk_div4 was met at a release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Restart
+     - q at assertion
+     - q at release
+     - in_ready (cycles)
+     - First sample (cycles)
+     - First clk_div2 / clk_div4 edge
+   * - 0
+     - 0
+     - 0
+     - 25
+     - 53
+     - 6 / 8
+   * - 1
+     - 1
+     - 1
+     - 25
+     - 53
+     - 6 / 8
+   * - 2
+     - 2
+     - 2
+     - 25
+     - 53
+     - 6 / 8
+   * - 3
+     - 3
+     - 3
+     - 25
+     - 53
+     - 6 / 8
+   * - 4
+     - 1
+     - 3
+     - 25
+     - 53
+     - 6 / 8
+   * - 5
+     - 2
+     - 0
+     - 25
+     - 53
+     - 6 / 8
+   * - 6
+     - 3
+     - 1
+     - 25
+     - 53
+     - 6 / 8
+   * - 7
+     - 0
+     - 2
+     - 25
+     - 53
+     - 6 / 8
+   * - 8
+     - 2
+     - 1
+     - 25
+     - 53
+     - 6 / 8
+   * - 9
+     - 3
+     - 0
+     - 25
+     - 53
+     - 6 / 8
+
+The first sample came 53 cycles after the first word every time, as the
+specification states. The divided clocks started 6 and 8 core edges after
+every release, as after power-on, and the RTL gives the same table. All 25
+frames that were sent matched the model in every sample. The simulation
+took 2,864 s.
+
+.. code-block:: text
+
+   restart 6: asserted in cycle q = 3, frame 27 in progress with 56 of 145 words taken, frame 27 out for 6 cycles
+   probe restart 6: released in cycle q = 1 of the stopped clk_div4
+   probe restart 6: first clk_div2 edge 6 and first clk_div4 edge 8 core edges after the release
+   restart 6: released in q = 1, in_ready after 25 cycles, first word taken after 25, first sample 53 cycles later
+   restart-count: PASS 10 restarts, every q of clk_div4 at a release, first sample 53 cycles after the first word each time
+
+A first attempt with 20 ps on the flop outputs, as in the scan shift
+simulation, was stopped after four restarts. Their counts were the same, but
+in_ready fell 20 ps after rst_core_n at every reset, later than the bench's
+10 ps. The
+netlist has no delays, so neither figure says anything about the timing of
+the reset path, which this check does not cover.
