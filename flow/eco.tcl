@@ -51,6 +51,8 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,vt_swap,sizeup,swap,buffer" \
   -skip_gate_cloning -max_buffer_percent 1
+# the kit's delay cells serve hold, as in the tree step
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 3
 
 # Legalize with every untouched cell locked, so that only new and resized
