@@ -306,6 +306,29 @@ The restart run of the testbench measures these three counts over ten
 releases at different cycle and sub-cycle offsets, and they are equal every
 time.
 
+``make restart-count`` runs the restart run with its ten core resets
+released in set divider phases (each clk_div4 phase at least twice, every
+reset asserted while a frame's words are being taken), and checks the
+counts and the first divided clock edges after each release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Release to in_ready
+     - First word to first sample
+     - First clk_div2 and clk_div4 edge
+   * - RTL of 7935992
+     - 25 cycles, all ten
+     - 53 cycles, all ten
+     - 6 and 8 core edges, all ten
+   * - scan-inserted netlist of run r07's tree database
+     - 25 cycles, all ten
+     - 53 cycles, all ten
+     - 6 and 8 core edges, all ten
+
+The final netlist has not been run yet.
+
 Underrun
 ^^^^^^^^
 
