@@ -6,21 +6,8 @@ read_db $odb
 set block [ord::get_db_block]
 
 # write the netlist without cells that have no signal pins
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set signals 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} {
-        incr signals
-      }
-    }
-    if {$signals == 0} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $out/dsctx.v
+source [file join [file dirname [info script]] physical_cells.tcl]
+write_verilog -remove_cells [physical_masters] $out/dsctx.v
 puts "scan-shift: netlist [file tail $odb] written to $out/dsctx.v"
 
 source [file join [file dirname [info script]] .. flow scan_stages.tcl]
