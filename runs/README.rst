@@ -132,6 +132,6 @@ measured.
      - 0.0 (setup, after repair with a 20 ps margin, both corners)
      - 0
      - +8.9 (both corners loaded, 264 hold cells)
-     - see the record
+     - 0 at global route (542,370 um)
      - -
      - 98,163 cells after the tree

@@ -116,5 +116,28 @@ next routing run takes.
 .. image:: r15-cts.png
    :width: 100%
 
-Not run here: global route is judged in the same run (below, when it
-ends), detailed routing, sign-off.
+Global route
+------------
+
+``make global-route`` on this tree, with the layer adjustments of
+``flow/route_layers.tcl`` (0.65 on M2, 0.5 on M3, 0.3 on M4, 0.1 above),
+26 minutes at 4 threads, most of it in pin access:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              252555        153737           60.87%             0 /  0 /  0
+   M3              523090        190990           36.51%             0 /  0 /  0
+   M4              543224        213372           39.28%             0 /  0 /  0
+   M5              677527         58896            8.69%             0 /  0 /  0
+   M6              521725         71172           13.64%             0 /  0 /  0
+   M7              530965          3674            0.69%             0 /  0 /  0
+   Total          3049086        691841           22.69%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 542370 um
+   [INFO ANT-0002] Found 0 net violations.
+
+No overflow and no antenna violation, with 1% less wire than r07's tree
+(547,971 um in r08), since the hold cells are gone.
+
+Not run: detailed routing and sign-off. This is the tree and the routing
+setting that the next detailed route takes.
