@@ -81,6 +81,15 @@ measured.
      - 0 at global route
      - -
      - 103,479 cells after the tree
+   * - r08-first-detailed-route
+     - f8f6967 on r07's tree (RTL of 7935992)
+     - detailed route, third pass (not finished)
+     - -
+     - -
+     - -
+     - 0 at global route (547,971 um)
+     - 895 routing violations after pass 2
+     - 103,479 cells
    * - r09-gate-split
      - 767850b (RTL of 7935992)
      - clock tree
