@@ -111,7 +111,9 @@ placement-estimated parasitics):
      - 98,163
 
 Every clock target passes on placement estimates. This is the tree that the
-next routing run takes.
+next routing run takes. The scan chains are not reordered after the tree:
+in r10 the scan hops took 224 of 7,539 hold buffers, and with the delay
+cells the whole hold repair is 264 cells.
 
 .. image:: r15-cts.png
    :width: 100%
