@@ -244,3 +244,11 @@ run named in the last column has a record in ``runs/``.
        the routed database repairs setup by sizing and buffering before
        hold.
      - r10; ``make eco``
+   * - B5
+     - With the platform's flat 25% layer adjustment, the detailed router's
+       first pass leaves some 20,000 violations, most of them on M2 and M3
+       at pin access, while M5 to M7 carry almost no wire (r07, r08).
+     - moderate
+     - Global routing reserves 0.65 of M2, 0.5 of M3 and 0.3 of M4, which
+       moves a quarter of M2's demand up with no overflow.
+     - r15 at global route; the detailed route is still to run
