@@ -118,6 +118,10 @@ cells the whole hold repair is 264 cells.
 .. image:: r15-cts.png
    :width: 100%
 
+``make scan-shift`` on the tree database passes: all 8,514 scan flops lie on
+the eight chains (1,065 flops each, 1,059 on the hclk chain), and the
+simulation flushes every chain.
+
 Global route
 ------------
 
