@@ -173,6 +173,9 @@ nothing. A shadow register access takes no wait state, except a PROFILE
 write, which takes one because its bit load is checked in the data phase. A
 write to ID or STATUS gets ERROR. A core access (a table entry or
 CORE_STATUS) holds ahb_readyout low until the core side has finished it.
+Write data bits outside a register's fields are ignored, so no register
+reads ahb_wdata[30:20], and the port treats sequential and non-sequential
+transfers alike, so ahb_trans[0] is not read either.
 
 Registers
 ---------

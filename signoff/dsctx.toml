@@ -28,6 +28,12 @@ model = ["rtl/macros/fakeram7_64x28.sv"]
 name = "fakeram7_64x21"
 model = ["rtl/macros/fakeram7_64x21.sv"]
 
+# inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]", "ahb_wdata[20]", "ahb_wdata[21]", "ahb_wdata[22]", "ahb_wdata[23]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]"]
+reason = "write data bits outside every register's fields, and the AHB transfer type's sequential bit, which the port does not distinguish (interface, AHB-Lite)"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
