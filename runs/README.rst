@@ -83,12 +83,12 @@ measured.
      - 103,479 cells after the tree
    * - r08-first-detailed-route
      - f8f6967 on r07's tree (RTL of 7935992)
-     - detailed route, third pass (not finished)
+     - detailed route, sixth pass (not finished)
      - -
      - -
      - -
      - 0 at global route (547,971 um)
-     - 895 routing violations after pass 2
+     - 1 routing violation after pass 4 (17,769 after pass 0)
      - 103,479 cells
    * - r09-gate-split
      - 767850b (RTL of 7935992)

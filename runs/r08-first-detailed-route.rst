@@ -28,6 +28,18 @@ Global route took 11.6 minutes (most of it pin access), with no overflow,
      - 59
      - 895
      - 29.9
+   * - 3
+     - 31
+     - 10
+     - 29.9
+   * - 4
+     - 4
+     - 1
+     - 29.9
+   * - 5 (guide tiles)
+     - 0
+     - 1
+     - 29.9
 
 After pass 0 (r07's first pass left 20,362):
 
@@ -59,5 +71,19 @@ adjustments cut the first pass's violations by 13% against r07 but did not
 shorten it, on a machine that was also running the tree experiments. The
 next routing setting reserves more of M2 to M4 (r15's global route).
 
-The run was still routing when the session's work was landed; whatever it
-reached is not a result of the current flow, whose tree is r15's.
+From pass 4 on, one violation is left, on M3 between a signal net and a
+VSS shape of the power grid:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:u_config/_0831_ net:VSS
+           bbox = (24.1050, 79.9030) - (24.1200, 79.9370) on Layer M3
+
+The router works on it in every later pass (pass 6 took about 8 minutes
+with that one violation), and the stage runs up to 20 passes, so the run
+could not reach its routed database before the session's work was landed.
+The floorplan routes: about 4.3 hours of detailed routing at 8 threads took
+17,769 violations to one. The single spacing to the grid is the next
+routing run's to watch; if it stays, the ECO stage can reroute that net.
+This database is not a result of the current flow, whose tree is r15's.
