@@ -326,6 +326,10 @@ counts and the first divided clock edges after each release:
      - 25 cycles, all ten
      - 53 cycles, all ten
      - 6 and 8 core edges, all ten
+   * - scan-inserted netlist of run r15's tree database
+     - 25 cycles, all ten
+     - 53 cycles, all ten
+     - 6 and 8 core edges, all ten
 
 The final netlist has not been run yet.
 
