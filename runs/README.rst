@@ -83,12 +83,12 @@ measured.
      - 103,479 cells after the tree
    * - r08-first-detailed-route
      - f8f6967 on r07's tree (RTL of 7935992)
-     - detailed route, sixth pass (not finished)
+     - GDS; sign-off in parts
+     - setup met (sign-off, both modes, SS to FF)
      - -
-     - -
-     - -
+     - -14.2 func FF, -40.7 shift SS (sign-off)
      - 0 at global route (547,971 um)
-     - 1 routing violation after pass 4 (17,769 after pass 0)
+     - 0 after detailed route pass 6
      - 103,479 cells
    * - r09-gate-split
      - 767850b (RTL of 7935992)

@@ -71,8 +71,8 @@ adjustments cut the first pass's violations by 13% against r07 but did not
 shorten it, on a machine that was also running the tree experiments. The
 next routing setting reserves more of M2 to M4 (r15's global route).
 
-From pass 4 on, one violation is left, on M3 between a signal net and a
-VSS shape of the power grid:
+Passes 4 and 5 left one violation, on M3 between a signal net and a VSS
+shape of the power grid:
 
 .. code-block:: text
 
@@ -80,10 +80,65 @@ VSS shape of the power grid:
            srcs: net:u_config/_0831_ net:VSS
            bbox = (24.1050, 79.9030) - (24.1200, 79.9370) on Layer M3
 
-The router works on it in every later pass (pass 6 took about 8 minutes
-with that one violation), and the stage runs up to 20 passes, so the run
-could not reach its routed database before the session's work was landed.
-The floorplan routes: about 4.3 hours of detailed routing at 8 threads took
-17,769 violations to one. The single spacing to the grid is the next
-routing run's to watch; if it stays, the ECO stage can reroute that net.
+Pass 6 (9 minutes) cleared it, and the router stopped with no violation,
+after 4 h 11 min of detailed routing (4 h 26 min for the stage, 30.7 GB
+peak): the floorplan routes.
+
+Final database and sign-off checks
+----------------------------------
+
+The final and GDS steps of the same flow (commit 043d1bc's, run outside
+make because the flow on main had moved on) wrote ``6_final.odb`` and
+``6_final.gds``. The picture is the routed layout:
+
+.. image:: r08-route.png
+   :width: 100%
+
+``signoff run`` was started in five parts with ``--only`` (each with its own
+``--out``), since a whole run did not fit in the session; no part was run
+with ``--record``. What each part gave (the failures on stale pending rows
+aside):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks
+     - Result
+   * - size, structure, equiv, crossings
+     - pass
+   * - rtl
+     - open: the demux and IFFT registers of ``signoff/pending``
+   * - placement, grid, antenna (the kit has no antenna rules), lvs (no
+       device extraction in the kit; metal and vias traced to the cells'
+       pins, SRAMs as their LEF pins)
+     - pass
+   * - corners, parasitics
+     - pass
+   * - slack
+     - setup met in both modes at SS, TT and FF; hold missed by 14.2 ps in
+       func at FF (64 endpoints, demux registers into SRAM write data) and
+       by 40.7 ps in shift at SS (3 endpoints, scan_in[3] into a scan
+       input; 68 endpoints at FF)
+   * - electrical
+     - 61 pins over the 320 ps slew limit at SS (worst 465.6 ps in the
+       ingress), and 9 scan ports that meet logic with no buffer between
+   * - power, ir
+     - 62.0 mW on the workload run (42.6 mW of it the SRAMs' Liberty
+       figures), static drop 1.64% (11.5 mV), both estimates because the
+       SRAM views are typical only
+   * - drc, routing, macros, clocks, sdc, constrained, exceptions
+     - see below
+
+``make clock-report`` with the flow's extracted parasitics
+(``6_final.spef``) gives clk_core 335.8 ps insertion and 49.1 ps skew, so
+the extracted tree is about 17 ps faster than its placement estimate
+(352.4 ps). clk_div2 skew is 113.1 ps with the early SRAM clocks (r07's
+tree), arrivals across the core-derived clocks are within 56.6 ps, and SLVT
+is 20.8%. ``make transfer-table`` with the same parasitics misses FF hold
+on three directions (clk_core to clk_div2 -11.6 ps, clk_core to clk_div4
+-4.4 ps, clk_div2 to clk_div4 -6.1 ps), and the worst setup is 64.3 ps
+(clk_core to clk_div4). The hold misses are of the kind the timing ECO
+repairs. It was not run, because the session ended first, and r15's tree
+shows all six directions with hold met before routing.
+
 This database is not a result of the current flow, whose tree is r15's.
