@@ -115,7 +115,8 @@ aside):
    * - corners, parasitics
      - pass
    * - slack
-     - setup met in both modes at SS, TT and FF; hold missed by 14.2 ps in
+     - setup met in both modes at SS, TT and FF (worst +49.7 ps, func SS;
+       +197.9 at TT, +274.2 at FF); hold +20.4 ps in func at SS, missed by 14.2 ps in
        func at FF (64 endpoints, demux registers into SRAM write data) and
        by 40.7 ps in shift at SS (3 endpoints, scan_in[3] into a scan
        input; 68 endpoints at FF)
@@ -126,7 +127,11 @@ aside):
      - 62.0 mW on the workload run (42.6 mW of it the SRAMs' Liberty
        figures), static drop 1.64% (11.5 mV), both estimates because the
        SRAM views are typical only
-   * - drc, routing, macros, clocks, sdc, constrained, exceptions
+   * - clocks, sdc, constrained, exceptions
+     - pass (clock slew 59.2 ps at most; the exceptions check notes the two
+       shift-mode false paths inside scan_clk, which ``make
+       shift-hold-proof`` covers)
+   * - drc, routing, macros
      - see below
 
 ``make clock-report`` with the flow's extracted parasitics
