@@ -131,7 +131,9 @@ aside):
      - pass (clock slew 59.2 ps at most; the exceptions check notes the two
        shift-mode false paths inside scan_clk, which ``make
        shift-hold-proof`` covers)
-   * - drc, routing, macros
+   * - routing, macros
+     - pass (die 25,096 um2, cells 12,534 um2, 396,150 um of wire)
+   * - drc
      - see below
 
 ``make clock-report`` with the flow's extracted parasitics
