@@ -134,7 +134,9 @@ aside):
    * - routing, macros
      - pass (die 25,096 um2, cells 12,534 um2, 396,150 um of wire)
    * - drc
-     - see below
+     - pass on the 56 of 276 windows that the deck ran (the SRAMs as their
+       LEF pins; 35,354 markers in 16 rules that stock blocks break too,
+       not judged)
 
 ``make clock-report`` with the flow's extracted parasitics
 (``6_final.spef``) gives clk_core 335.8 ps insertion and 49.1 ps skew, so
