@@ -372,10 +372,12 @@ Hand-off views
 ``make views`` builds the views from the final database and the sign-off
 run's parasitics, and ``doc/views.rst`` describes them. Each corner's view
 is written in its own session, because with both corners loaded every view
-would take the slow clock-to-output. No view has been built from a final
-database yet. The Liberty abstracts carry only the latest clock-to-output
-of each output, so time hold at the outputs' loads flat, or keep margin
-for it (up to 123 ps at SS on r07's tree database, ``make views-compare``).
+would take the slow clock-to-output. The views were first built from the
+final database of run r08, which routed the previous clock tree. The
+Liberty abstracts carry only the latest clock-to-output of each output, so
+time hold at the outputs' loads flat, or keep margin for it (``make
+views-compare`` on r08: the earliest clock-to-output of in_ready reads
+85.8 ps late in mode func at SS).
 
 .. list-table::
    :header-rows: 1
