@@ -73,16 +73,20 @@ module dsctx_demux #(
   logic               buffer_half;
   logic [35:0]        lead_bits;
   logic [35:0]        data_bits;
-  logic [6:0]         lead_prefix [1:11];
-  logic [6:0]         data_prefix [1:11];
+  // The registered arrays here are packed, so that their bits are numbered
+  // by the language alone: the unpacked two-dimensional and one-based forms
+  // were flattened differently by synthesis and by the comparison of the
+  // netlist with this RTL, which then could not pair their registers.
+  logic [1:11][6:0]   lead_prefix;
+  logic [1:11][6:0]   data_prefix;
   logic [6:0]         lead_size;
   logic [6:0]         data_size;
   logic [6:0]         lead_prefix_next [12];
   logic [6:0]         data_prefix_next [12];
 
   logic [6:0]         symbol     [12];
-  logic [6:0]         head       [2][12];
-  logic [6:0]         assembly   [12][1:3];
+  logic [0:1][0:11][6:0] head;
+  logic [0:11][1:3][6:0] assembly;
 
   // register the core reset
   always_ff @(posedge clk) begin

@@ -44,10 +44,11 @@ module dsctx_ifft #(
 
   logic signed [16:0] pass_re;
   logic signed [16:0] pass_im;
-  logic [27:0]        term_re [1:3][2];
-  logic [27:0]        term_im [1:3][2];
-  logic [1:0]         carry_re [1:3];
-  logic [1:0]         carry_im [1:3];
+  // packed, so that every tool numbers the registers' bits alike
+  logic [1:3][0:1][27:0] term_re;
+  logic [1:3][0:1][27:0] term_im;
+  logic [1:3][1:0]    carry_re;
+  logic [1:3][1:0]    carry_im;
   logic [1:0]         product_index;
 
   logic [143:0]       turned;
