@@ -7,6 +7,8 @@ SHELL := /bin/bash
 ROOT      := $(CURDIR)
 BUILD     := $(ROOT)/build
 NUM_CORES ?= 8
+# The detailed router runs alone, so its stage has a thread count of its own.
+ROUTE_CORES ?= 14
 export TMPDIR := /tmp
 
 # physical flow
@@ -53,8 +55,10 @@ routed_stage     := $(if $(filter 1,$(TIMING_ECO)),eco,route)
 final_inputs     := $(STAMPS)/$(routed_stage).done flow/backend.mk flow/final.tcl
 gds_inputs       := $(STAMPS)/final.done
 
-STAGE_SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE=$(DONT_USE) FLOW_HOME=$(FLOW_HOME)
-export STAGE_SETTINGS
+# A stage's key holds the thread count that it runs at, since results can
+# differ between counts: ROUTE_CORES for routing, NUM_CORES for the rest.
+STAGE_SETTINGS = DONT_USE=$(DONT_USE) FLOW_HOME=$(FLOW_HOME)
+stage_cores = $(if $(filter route,$(1)),$(ROUTE_CORES),$(NUM_CORES))
 
 .PHONY: synth floorplan place cts global-route route eco final gds route-report route-picture synth-report check-floorplan place-report place-picture clean-flow FORCE
 
@@ -70,7 +74,7 @@ gds: $(STAMPS)/gds.done
 # Stage keys, rewritten only when their inputs' contents change. A key is
 # made after the stage before it, whose record it hashes.
 $(STAMPS)/%.key: FORCE
-	@flow/stamp.sh $@ $($*_inputs)
+	@STAGE_SETTINGS="NUM_CORES=$(call stage_cores,$*) $(STAGE_SETTINGS)" flow/stamp.sh $@ $($*_inputs)
 
 $(STAMPS)/floorplan.key: $(STAMPS)/synth.done
 $(STAMPS)/place.key: $(STAMPS)/floorplan.done
@@ -116,7 +120,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
 $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 	@echo "== routing"
 	rm -f $(RESULTS)/5_*.odb
-	$(ROUTING) do-route
+	$(ROUTING) NUM_CORES=$(ROUTE_CORES) do-route
 	cp $< $@
 
 # Global routing alone, to judge a tree or a setting before the detailed
@@ -124,7 +128,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 global-route: $(STAMPS)/cts.done
 	@echo "== global routing"
 	rm -f $(RESULTS)/5_*.odb
-	$(ROUTING) do-5_1_grt
+	$(ROUTING) NUM_CORES=$(ROUTE_CORES) do-5_1_grt
 
 # Timing ECO on the routed database: it starts from the filled database that
 # routing wrote and writes the one that the final stage reads.
