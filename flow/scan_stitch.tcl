@@ -222,3 +222,73 @@ foreach start $starts port $ports {
   puts [format "scan: chain %d, %s tree, %d flops, %s to %s" $index $tree [llength $chain] \
     [[lindex $chain 0] getName] [$last getName]]
 }
+
+# Port buffers. buffer_ports ran before the chains existed, when the scan
+# inputs were unread and the scan outputs tied, so it left those ports bare,
+# and r08's sign-off found 9 scan ports that met logic with no buffer. Each
+# test port that meets a cell other than a buffer gets one now, placed at
+# the port inside the core. It is not marked dont_touch, since placement's
+# repair must still buffer the long net behind a scan output's buffer
+# (RSZ-3006 otherwise). The shift hold repair at a scan input then has a net of its own,
+# behind the buffer, to put its delay cells on.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set core [$block getCoreArea]
+proc clamp {value low high} {
+  return [expr {max($low, min($high, $value))}]
+}
+proc port_buffer_at {block master core bterm name} {
+  set box [$bterm getBBox]
+  set x [clamp [expr {([$box xMin] + [$box xMax]) / 2}] [$core xMin] [expr {[$core xMax] - [$master getWidth]}]]
+  set y [clamp [expr {([$box yMin] + [$box yMax]) / 2}] [$core yMin] [expr {[$core yMax] - [$master getHeight]}]]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^(scan_in|scan_out)\[([0-9]+)\]$|^(scan_en|test_mode)$} $name]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set tag [regsub -all {[\[\]]} $name _]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads [$net getITerms]
+    set bare 0
+    foreach iterm $loads {
+      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare || [llength $loads] == 0} {
+      continue
+    }
+    set inst [port_buffer_at $block $port_buffer $core $bterm port_buffer_$tag]
+    set inner [odb::dbNet_create $block ${tag}port_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+  } else {
+    set driver [driver_of $net]
+    if {$driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]
+        && [llength [$net getITerms]] == 1} {
+      continue
+    }
+    set inst [port_buffer_at $block $port_buffer $core $bterm port_buffer_$tag]
+    set outer [odb::dbNet_create $block ${tag}port_net]
+    $bterm disconnect
+    $bterm connect $outer
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $outer
+  }
+  incr buffered
+  puts "scan: port buffer on $name"
+}
+puts "scan: $buffered port buffers"
