@@ -17,10 +17,18 @@ export MACRO_ROWS_HALO_Y = 0.54
 # floorplan only drops synthesis buffers and placement repairs instead.
 export REMOVE_ABC_BUFFERS = 1
 
+# Slew and capacitance are repaired to 80% of their limits, since routed
+# wires are longer than the placement's estimate: r08's routed database had
+# 61 pins over the 320 ps slew limit at SS, in the ingress.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # placement
-# Aim a fifth of the way from the cells' own density to full. A fixed 0.62
-# lay within 1% of the cells' own density at the first placement.
-export PLACE_DENSITY_LB_ADDON = 0.2
+# Aim just above the cells' own density. At a fifth of the way to full
+# (0.2), the placer packed the filter and the IFFT into clumps with empty
+# gaps between them (r15's picture), and r08's first detailed-route pass
+# left 17,769 violations, mostly pin access on M2 and M3.
+export PLACE_DENSITY_LB_ADDON = 0.05
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(DSCTX_ROOT)/flow/scan_stitch.tcl
