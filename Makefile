@@ -8,7 +8,7 @@ ROOT      := $(CURDIR)
 BUILD     := $(ROOT)/build
 NUM_CORES ?= 8
 # The detailed router runs alone, so its stage has a thread count of its own.
-ROUTE_CORES ?= 14
+ROUTE_CORES ?= 12
 export TMPDIR := /tmp
 
 # physical flow
@@ -51,6 +51,9 @@ eco_inputs       := $(STAMPS)/route.done flow/backend.mk flow/eco.tcl constraint
                     flow/setup.tcl
 # The timing ECO stands between routing and the final stage when TIMING_ECO is 1.
 TIMING_ECO         ?= 0
+# A sign-off run's parasitics folder (SS.spef, FF.spef) for the ECO to start
+# from; empty, the ECO extracts its own.
+ECO_SPEF_DIR       ?=
 routed_stage     := $(if $(filter 1,$(TIMING_ECO)),eco,route)
 final_inputs     := $(STAMPS)/$(routed_stage).done flow/backend.mk flow/final.tcl
 gds_inputs       := $(STAMPS)/final.done
@@ -74,7 +77,8 @@ gds: $(STAMPS)/gds.done
 # Stage keys, rewritten only when their inputs' contents change. A key is
 # made after the stage before it, whose record it hashes.
 $(STAMPS)/%.key: FORCE
-	@STAGE_SETTINGS="NUM_CORES=$(call stage_cores,$*) $(STAGE_SETTINGS)" flow/stamp.sh $@ $($*_inputs)
+	@STAGE_SETTINGS="NUM_CORES=$(call stage_cores,$*) $(STAGE_SETTINGS)$(if $(filter eco,$*), ECO_SPEF_DIR=$(ECO_SPEF_DIR))" \
+	  flow/stamp.sh $@ $($*_inputs)
 
 $(STAMPS)/floorplan.key: $(STAMPS)/synth.done
 $(STAMPS)/place.key: $(STAMPS)/floorplan.done
@@ -136,7 +140,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
 	@echo "== timing ECO"
 	mkdir -p $(WORK)/logs
 	ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(RESULTS)/5_route.odb \
-	ECO_REPORTS=$(REPORTS)/eco ECO_HOLD_MARGIN=5 \
+	ECO_REPORTS=$(REPORTS)/eco ECO_HOLD_MARGIN=5 ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 	SLOW_LIB_FILES="$(call backend_setting,SLOW_LIB_FILES)" \
 	FAST_LIB_FILES="$(call backend_setting,FAST_LIB_FILES)" \
 	RCX_RULES=$(call backend_setting,RCX_RULES) \

@@ -37,7 +37,24 @@ proc extract {tag} {
   report_worst_slack -min -digits 1
   report_tns -digits 1
 }
-extract "routed, before the repair"
+# Before the repair, read a sign-off run's parasitics for each corner where
+# ECO_SPEF_DIR names its folder (SS.spef and FF.spef), so that the repair
+# starts from the figures that sign-off judges; else extract.
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+  foreach {corner file} {slow SS.spef fast FF.spef} {
+    set spef [file join $::env(ECO_SPEF_DIR) $file]
+    if {![file exists $spef]} {
+      error "eco: $spef is missing"
+    }
+    read_spef -corner $corner $spef
+  }
+  puts "eco: routed, before the repair, with sign-off parasitics"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+} else {
+  extract "routed, before the repair"
+}
 
 # note where every cell stands before the repair, and its size
 set before [dict create]
@@ -49,6 +66,10 @@ foreach inst [$block getInsts] {
 # repair reads the extracted wires; the nets it adds have none yet.
 remove_fillers
 global_route -start_incremental
+# electrical first (slew, capacitance, fanout), with the flow's margins, then
+# setup, then hold
+repair_design -slew_margin 20 -cap_margin 20
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,vt_swap,sizeup,swap,buffer" \
   -skip_gate_cloning -max_buffer_percent 1
 # the kit's delay cells serve hold, as in the tree step
