@@ -31,12 +31,32 @@ bench-signoff:
 early-signoff: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(NUM_CORES) --out $(BUILD)/signoff/early
 
-# rebuild to GDS, run the whole sign-off and the project's own checks
-.PHONY: signoff
+# Rebuild to GDS, then run the whole sign-off with --record and, beside it,
+# the own checks that read the netlist alone. The clock report and the
+# transfer table wait for sign-off's parasitics and read them. Each side has
+# a pinned thread count: SIGNOFF_CORES for sign-off, one for the simulations.
+SIGNOFF_OUT   := $(BUILD)/signoff/dsctx
+SIGNOFF_CORES ?= 12
+SIGNOFF_FINAL := $(RESULTS)/6_final.odb
+
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(BUILD)/signoff/dsctx || status=$$?; \
-	$(MAKE) --no-print-directory checks CHECK_ODB=$(RESULTS)/6_final.odb || status=$$?; \
-	exit $${status:-0}
+	@mkdir -p $(SIGNOFF_OUT).status; rm -f $(SIGNOFF_OUT).status/*
+	@echo "== sign-off, with the netlist checks beside it"
+	( signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) \
+	    > $(SIGNOFF_OUT).status/signoff.log 2>&1; echo $$? > $(SIGNOFF_OUT).status/signoff ) & \
+	failed=0; \
+	for target in shift-hold-proof four-state scan-shift restart-count; do \
+	  $(MAKE) --no-print-directory $$target CHECK_ODB=$(SIGNOFF_FINAL) || failed=$$((failed + 1)); \
+	done; \
+	wait; \
+	tail -n 60 $(SIGNOFF_OUT).status/signoff.log; \
+	for target in clock-report transfer-table; do \
+	  $(MAKE) --no-print-directory $$target CHECK_ODB=$(SIGNOFF_FINAL) \
+	    SLOW_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef FAST_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef \
+	    || failed=$$((failed + 1)); \
+	done; \
+	echo "checks: $$failed failed; signoff exit $$(cat $(SIGNOFF_OUT).status/signoff)"; \
+	[ $$failed -eq 0 ] && [ "$$(cat $(SIGNOFF_OUT).status/signoff)" = 0 ]
 
 # CI stages
 ci-bench:
