@@ -27,7 +27,7 @@ views_corner    = case $$corner in SS) libraries=$$slow;; FF) libraries=$$fast;;
 VIEWS_SETTINGS  = VIEWS_ODB=$(VIEWS_ODB) VIEWS_SCRATCH=$(VIEWS_WORK)/liberty PLATFORM_DIR=$$platform \
   VIEWS_LIB_FILES="$$libraries" VIEWS_CORNER=$$corner VIEWS_MODE=$$mode
 
-.PHONY: views views-compare
+.PHONY: views views-compare port-budgets
 
 views:
 	@test -f $(VIEWS_ODB) || { echo "views: no $(VIEWS_ODB); run make final first"; exit 1; }
@@ -90,4 +90,13 @@ views-compare:
 	    tclsh scripts/compare_views.tcl 2>&1 | tee $(VIEWS_WORK)/compare_$${mode}_$$corner.log || failed=$$((failed + 1)); \
 	done; done; \
 	echo "views-compare: $$failed of $(words $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS))) mode and corner runs failed"; \
+	for table in $(VIEWS_WORK)/compare/flat_*.tsv; do \
+	  test -f $$table && cp $$table $(VIEWS)/dsctx_ports_$$(basename $$table .tsv | sed 's/^flat_//').tsv; \
+	done; \
 	[ $$failed -eq 0 ]
+
+# The flat block's port budgets in mode func, the earliest clock-to-output
+# among them, which the abstracts do not carry, for the integration notes.
+port-budgets:
+	python3 scripts/port_budgets.py func doc/port_budgets_func.rst \
+	  $(VIEWS_WORK)/compare/flat_func_SS.tsv $(VIEWS_WORK)/compare/flat_func_FF.tsv
