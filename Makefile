@@ -144,6 +144,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
 	SLOW_LIB_FILES="$(call backend_setting,SLOW_LIB_FILES)" \
 	FAST_LIB_FILES="$(call backend_setting,FAST_LIB_FILES)" \
 	RCX_RULES=$(call backend_setting,RCX_RULES) \
+	PLATFORM_DIR=$(call backend_setting,PLATFORM_DIR) \
 	FILL_CELLS="$(call backend_setting,FILL_CELLS)" \
 	MIN_ROUTING_LAYER=$(call backend_setting,MIN_ROUTING_LAYER) \
 	MAX_ROUTING_LAYER=$(call backend_setting,MAX_ROUTING_LAYER) \

@@ -26,9 +26,9 @@ set layers "$::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
 set_routing_layers -signal $layers -clock $layers
 
 # extract the routed wires, the same for both corners
-proc extract {tag} {
+proc extract {name tag} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join $::env(ECO_REPORTS) $tag.spef]
+  set spef [file join $::env(ECO_REPORTS) $name.spef]
   write_spef $spef
   read_spef -corner slow $spef
   read_spef -corner fast $spef
@@ -53,7 +53,7 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
   report_worst_slack -min -digits 1
   report_tns -digits 1
 } else {
-  extract "routed, before the repair"
+  extract routed "routed, before the repair"
 }
 
 # note where every cell stands before the repair, and its size
@@ -132,6 +132,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract "after the repair and routing"
+extract repaired "after the repair and routing"
 write_db $::env(ECO_OUT)
 puts "eco: wrote $::env(ECO_OUT)"
