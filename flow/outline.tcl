@@ -32,10 +32,21 @@ foreach inst [$block getInsts] {
 puts [format "outline: %d cells, %.1f um2" $cells $cell_area]
 puts [format "outline: %d SRAMs, %.1f um2" $macros $macro_area]
 
+# The specification's largest die, in um2. Where 52% would need more, the
+# core shrinks to fit it and the utilization rises: r16's synthesis asked
+# for a 223.13 x 113.94 um die (25,423 um2) at 52%.
+set max_die_area 25100.0
+
 # size a 2:1 core in whole rows and in columns of two sites
 set core_area [expr {$cell_area / $utilization + $macro_area + $keepout_area}]
-set height [expr {round(sqrt($core_area / 2.0) / $row) * $row}]
-set width [expr {round($core_area / $height / $column) * $column}]
+while {1} {
+  set height [expr {round(sqrt($core_area / 2.0) / $row) * $row}]
+  set width [expr {round($core_area / $height / $column) * $column}]
+  if {($width + 2 * $margin) * ($height + 2 * $margin) <= $max_die_area} {
+    break
+  }
+  set core_area [expr {$core_area * 0.998}]
+}
 set free [expr {$width * $height - $macro_area - $keepout_area}]
 puts [format "outline: core %.2f x %.2f um, utilization %.1f%% of the free area" \
   $width $height [expr {100.0 * $cell_area / $free}]]
