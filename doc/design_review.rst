@@ -252,3 +252,44 @@ run named in the last column has a record in ``runs/``.
      - Global routing reserves 0.65 of M2, 0.5 of M3 and 0.3 of M4, which
        moves a quarter of M2's demand up with no overflow.
      - r15 at global route; the detailed route is still to run
+   * - B6
+     - The RTL check could not pair the registers of the demux's assembly,
+       head and prefix arrays and the IFFT's term and carry arrays, and 214
+       next states and 63 SRAM inputs then differed or stayed undecided
+       (r15), while the synthesized and final netlists matched. The arrays
+       were unpacked and two-dimensional or one-based, whose flattening to
+       bits each front end chooses for itself.
+     - moderate
+     - The registered arrays are packed, so their bits are numbered by the
+       language. The proof then pairs every register and proves 8,525 of
+       8,551 next states and all 804 SRAM inputs (r16's placement).
+     - r16: sign-off rtl check; its random runs still report differences
+       at lane 9's table SRAM inputs (``signoff/pending``)
+   * - B7
+     - The scan ports get no port buffer, since the flow buffers ports
+       before the chains are stitched, while the scan inputs are unread and
+       the scan outputs tied: 9 scan ports met logic directly, and the shift
+       hold at scan_in[3] missed by 40.7 ps with no net of its own to repair
+       (r08).
+     - moderate
+     - The stitch puts a buffer at each scan port that meets anything but a
+       buffer (16 in r16), and the tree step's hold repair works behind it.
+     - r16: sign-off electrical and slack, mode shift
+   * - B8
+     - Slew is repaired at placement to the Liberty limit on estimated
+       wires, so routed wires pushed 61 pins in the ingress over 320 ps at
+       SS (r08).
+     - moderate
+     - Slew and capacitance are repaired to 80% of their limits
+       (SLEW_MARGIN, CAP_MARGIN), and the ECO repairs them first.
+     - r16: sign-off electrical
+   * - B9
+     - The placer's target density, a fifth of the way from the cells' own
+       density to full (about 0.70), packs the filter and the IFFT into
+       clumps with empty gaps, and the detailed router's first pass spends
+       an hour on their pin access (r08: 17,769 violations, 62 minutes at 8
+       threads).
+     - moderate
+     - The target is the cells' density plus 5% of the rest (0.64 against
+       0.61), and the router runs alone at 12 threads.
+     - r16: detailed route passes and times (``runs/``)

@@ -315,10 +315,12 @@ directions among clk_core, clk_div2 and clk_div4. Each is a plain
 synchronous path of one or two clk_core periods with no multicycle path,
 and the block's constraints set no exception among these clocks.
 
-The figures below are placement estimates from run r15 (``make
-transfer-table`` on its ``4_cts.odb``, each corner alone, placement-estimated
-parasitics), in ps. The script reports setup at SS only. The routed figures
-from the final database replace them.
+The figures below are from run r16's final database with the sign-off
+run's parasitics (``make transfer-table`` with ``SLOW_SPEF`` and
+``FAST_SPEF`` from that run's ``parasitics`` folder, each corner alone), in
+ps. r16's final database was built without the timing ECO. Every direction
+is met; the least margin is FF hold from clk_div2 to clk_div4, 1.1 ps. The
+script reports setup at SS only.
 
 .. list-table::
    :header-rows: 1
@@ -332,39 +334,39 @@ from the final database replace them.
    * - clk_core
      - clk_div2
      - 531
-     - 221.2
-     - 101.9
-     - 11.0
+     - 105.7
+     - 76.5
+     - 12.0
    * - clk_core
      - clk_div4
      - 224
-     - 123.3
-     - 96.8
-     - 10.1
+     - 51.9
+     - 88.8
+     - 12.1
    * - clk_div2
      - clk_core
      - 42
-     - 323.6
-     - 72.6
-     - 45.9
+     - 310.1
+     - 94.2
+     - 55.1
    * - clk_div2
      - clk_div4
      - 241
-     - 1,556.1
-     - 72.4
-     - 13.0
+     - 1,580.8
+     - 59.3
+     - 1.1
    * - clk_div4
      - clk_core
      - 120
-     - 476.0
-     - 14.7
-     - 10.4
+     - 316.8
+     - 61.8
+     - 38.4
    * - clk_div4
      - clk_div2
      - 516
-     - 581.7
-     - 109.7
-     - 10.9
+     - 596.1
+     - 95.5
+     - 25.2
 
 Hand-off views
 --------------

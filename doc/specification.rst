@@ -672,3 +672,13 @@ for (the lane registers its table read data, after the first clock tree in
 run r04 missed setup on that path). The first full pass (run r06) was made
 on this RTL. A later RTL change needs a reason from a report, a review or a
 failing test, and is recorded with it in ``runs/``.
+
+One such change followed: commit 9b6980f packs the registered arrays of the
+demux (``lead_prefix``, ``data_prefix``, ``head``, ``assembly``) and the IFFT
+(``term_re``, ``term_im``, ``carry_re``, ``carry_im``). The sign-off RTL
+comparison could not pair their registers while they were unpacked and
+two-dimensional or one-based (run r15's tree netlist: 214 next states and
+63 SRAM inputs differed or were undecided), and the design review's B6
+records it. The behaviour is unchanged: the testbench passes all its runs
+on the new RTL, and the comparison now proves every SRAM input and 8,525 of
+8,551 next states (run r16). Run r16 is the first full pass on it.

@@ -5,11 +5,12 @@ patience = 4
 
 [vars]
 odb = "build/dsctx/results/6_final.odb"
+gds = "build/dsctx/results/6_final.gds"
 
 [files]
 synth = "build/dsctx/results/1_2_yosys.v"
 odb = "$odb"
-gds = "build/dsctx/results/6_final.gds"
+gds = "$gds"
 
 [[mode]]
 name = "func"
