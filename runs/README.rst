@@ -6,6 +6,10 @@ at the slow corner (SS, 0.63 V, 100 C) in mode func unless a record says
 otherwise. A dash means the stage was not reached or the figure was not
 measured.
 
+``signoff.csv`` is written by ``signoff run signoff/dsctx.toml --record``
+(generated, not edited); its figures are those of the last whole sign-off
+run, r16's.
+
 .. list-table::
    :header-rows: 1
 
@@ -144,3 +148,21 @@ measured.
      - 0 at global route (542,370 um)
      - -
      - 98,163 cells after the tree
+   * - r16-first-current-route
+     - d9e0db7 (RTL of 9b6980f)
+     - final database and GDS without the ECO; whole sign-off run
+     - +45.6 (sign-off, func SS)
+     - 0
+     - -18.9 (shift SS), -2.7 (func FF)
+     - 0 at global route (559,044 um)
+     - 0 after the router; sign-off drc passes on the windows it ran
+     - 12,429 (sign-off), 100,147 cells after the tree
+   * - r17-outline-cap-padding
+     - 406fd57 with the outline cap and cell padding
+     - clock tree, global route
+     - 0.0 (setup, after repair with a 20 ps margin, both corners)
+     - 0
+     - +8.7 (both corners loaded, 1,086 hold cells)
+     - 0 at global route (596,436 um)
+     - -
+     - 100,431 cells after the tree

@@ -156,3 +156,96 @@ the final database and GDS were built from the routed database without the
 ECO (``TIMING_ECO=0``), in a build folder of their own. The ECO's reroute
 needs to be bounded to the touched nets' region before it can stand in the
 flow.
+
+The routed layout, final database without the ECO:
+
+.. image:: r16-route.png
+   :width: 100%
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/dsctx.toml --record -D odb=... -D gds=...`` on the
+final database and GDS without the ECO, at 10 threads beside the own
+checks: 40 min 47 s. It wrote ``runs/signoff.csv``. Verdict: SIGNOFF FAIL,
+whose one failed item was the pending row for the record itself (nothing
+failed under it once the run wrote the table; the row is removed). Open:
+rtl, slack, electrical, goals. Passed: lock, design, bench, coverage,
+mutants, gatesim (20 of 20, synthesized and final netlists), size,
+structure, equiv, crossings (8 of 8), placement, macros, grid, routing,
+drc, lvs, power, ir, corners, parasitics, clocks, sdc, constrained,
+exceptions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Hold misses
+   * - func SS
+     - +45.6
+     - +22.0
+     - 0
+   * - func TT
+     - +195.5
+     - +6.0
+     - 0
+   * - func FF
+     - +272.6
+     - -2.7
+     - 3 endpoints, 5.7 ps in all
+   * - shift SS
+     - +964.1
+     - -18.9
+     - 3 endpoints, 44.7 ps in all
+   * - shift TT
+     - +972.7
+     - -9.2
+     - 2 endpoints, 16.7 ps in all
+   * - shift FF
+     - +979.7
+     - -4.9
+     - 5 endpoints, 13.8 ps in all
+
+Setup TNS is 0 everywhere. The hold misses:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.002672 ns, u_config/committed_taps[5]$_SDFF_PP0_/QN
+        to u_config/committed_taps[17]$_SDFF_PP0_/SI; 3 of 17931 endpoints miss
+   fail hold/shift/SS: -0.018911 ns, scan_in[5] to
+        u_demux/entries[2].stored[13]$_DFF_P_/SI; 3 of 17939 endpoints miss
+   fail slew/func/SS: 27 pins over; worst u_ingress/lead_sum[0]$_DFFE_PP_/SI
+        0.4802 ns (at most 0.32), u_clocks/u_hold_sync/_2_/A 0.4629 ns
+   fail slew/func/TT: 1 pins over; worst u_ingress/lead_sum[0]$_DFFE_PP_/SI 0.3312 ns
+   fail die_area_um2: 25423 (at most 25100)
+
+The slew misses lie on scan links and on the scan enable and reset nets of
+the clocking unit, which the tree step and routing lengthened after
+placement's repair; the ECO's repair_design had buffered 13 nets at 80% of
+the limit before it was stopped. The die is over the specification's area
+because the outline was sized at 52% from this synthesis (r17 caps it).
+
+Other figures of the run: power 62.1 mW on the workload run (42.6 mW the
+SRAMs' Liberty figures, 5.4 mW clock), static IR drop 2.20% on VSS
+(15.4 mV) and 1.96% on VDD; 403,666 um of wire, most on M2 to M4; cell
+area 12,429 um2; 97,317 cells at synthesis; clock slew at most 36.7 ps.
+The RTL comparison is as in ``signoff/pending``: every register paired,
+all SRAM inputs proved, and 612 differences in the random runs at lane 9's
+table SRAM inputs in cycle 0.
+
+Own checks on the final database with the sign-off run's parasitics (SS):
+
+.. code-block:: text
+
+   clock      registers  SRAMs  earliest (ps)  latest (ps)  skew (ps)
+   clk_core        5017      0          219.0        263.1       44.0
+   clk_div2        1974     24          240.7        309.5       68.8
+   clk_div4         490      0          265.0        305.6       40.6
+   hclk            1059      0          216.8        243.8       26.9
+   PASS launch and capture arrivals within 71.4 ps over 5482 pairs (limit 80 ps)
+   PASS SLVT 22025 of 100147 cells, taps aside, 22.0% (limit 25%)
+
+The transfer table (``doc/integration.rst``) meets every direction; its
+least margin is FF hold from clk_div2 to clk_div4, 1.1 ps.
