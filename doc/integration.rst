@@ -304,8 +304,11 @@ M5 straps over each macro.
 The block takes 3% of the supply as static IR drop on each rail, the
 specification's limit, from its M9 pins to the cell rails with each SRAM
 taken at 0.3 mW. The drop in your grid up to those pins adds to it, so the
-chip's limit less 3% is what is left for your grid. The block's drop has not
-been measured, because there is no routed database yet.
+chip's limit less 3% is what is left for your grid. On run r16's final
+database the sign-off run read a static drop of 2.20% (15.4 mV) on VSS and
+1.96% on VDD with ideal supplies at the M9 pins, and 62.1 mW on the
+workload run, 42.6 mW of it the SRAMs' Liberty figures; both are estimates,
+since the SRAM views are typical only.
 
 Transfers among the core-derived clocks
 ---------------------------------------
@@ -376,10 +379,15 @@ run's parasitics, and ``doc/views.rst`` describes them. Each corner's view
 is written in its own session, because with both corners loaded every view
 would take the slow clock-to-output. The views were first built from the
 final database of run r08, which routed the previous clock tree. The
-Liberty abstracts carry only the latest clock-to-output of each output, so
-time hold at the outputs' loads flat, or keep margin for it (``make
-views-compare`` on r08: the earliest clock-to-output of in_ready reads
-85.8 ps late in mode func at SS).
+Liberty abstracts carry only the latest clock-to-output of each output
+(``make views-compare`` on r08: the earliest clock-to-output of in_ready
+reads 85.8 ps late in mode func at SS). The remedy is to time hold at the
+block's outputs from the flat block's earliest clock-to-output, which
+``make views-compare`` now hands off beside the views
+(``dsctx_ports_MODE_CORNER.tsv``) and ``make port-budgets`` tabulates by
+bus and corner for these notes. Those tables have not yet been built from
+r16's final database, whose views were not made in the session that
+routed it.
 
 .. list-table::
    :header-rows: 1

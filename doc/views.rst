@@ -228,3 +228,30 @@ in the test mode, and 5.3 minutes for func alone with the SPEF, whose
 reading adds about half a minute a session. ``make views-compare`` took 10
 minutes for the four runs in the test mode, nearly all of it on the flat
 side (2 to 3 minutes a run, 4 with the SPEF).
+
+Earliest clock-to-output
+------------------------
+
+write_timing_model writes one clock-to-output arc for each output, the
+latest. A top that reads the abstract for hold at the block's outputs then
+sees each output late by the block's spread between its shortest and
+longest path to that output (85.8 ps at in_ready in mode func at SS on
+r08), which hides a hold miss at the top. Of the three remedies, the
+project takes the flat block's figures as budgets:
+
+- an early model, written and read as the -min library, needs
+  write_timing_model to write the earliest arcs, which it does not;
+- ports driven straight from a register would change the RTL and the
+  floorplan for every output, after the RTL freeze, to fix a view;
+- the flat block's earliest clock-to-output is measured already, by the
+  flat side of ``make views-compare``, at each corner alone with the
+  sign-off parasitics.
+
+``make views-compare`` copies those flat tables into the views as
+``dsctx_ports_MODE_CORNER.tsv``, and ``make port-budgets`` writes their
+earliest and latest clock-to-output and the inputs' setup and hold by bus
+as ``doc/port_budgets_func.rst`` for the integration notes. A top uses the
+earliest figure, not the abstract's arc, for hold at the block's outputs.
+The views-compare row stays listed with its figure, since the abstracts
+still differ from the flat block by that spread. Neither table has been
+built yet from the current flow's final database (run r16).
