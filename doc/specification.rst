@@ -330,8 +330,10 @@ counts and the first divided clock edges after each release:
      - 25 cycles, all ten
      - 53 cycles, all ten
      - 6 and 8 core edges, all ten
-
-The final netlist has not been run yet.
+   * - final netlist of run r16 (RTL of 9b6980f)
+     - 25 cycles, all ten
+     - 53 cycles, all ten
+     - 6 and 8 core edges, all ten
 
 Underrun
 ^^^^^^^^
