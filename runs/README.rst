@@ -166,3 +166,12 @@ run, r16's.
      - 0 at global route (596,436 um)
      - -
      - 100,431 cells after the tree
+   * - r18-outline-cap
+     - 7bb65ae
+     - clock tree
+     - 0.0 (setup, after repair with a 20 ps margin, both corners)
+     - 0
+     - +8.3 (both corners loaded, 647 hold cells)
+     - -
+     - -
+     - 100,040 cells after the tree
