@@ -46,7 +46,8 @@ place_inputs     := $(STAMPS)/floorplan.done flow/config.mk flow/scan_stitch.tcl
                     flow/place.tcl flow/setup.tcl
 cts_inputs       := $(STAMPS)/place.done flow/backend.mk constraints/flow.sdc \
                     flow/cts_prepare.tcl flow/cts.tcl
-route_inputs     := $(STAMPS)/cts.done flow/backend.mk flow/route.mk flow/route_layers.tcl
+route_inputs     := $(STAMPS)/cts.done flow/backend.mk flow/route.mk flow/route_layers.tcl \
+                    flow/grt_repair.tcl constraints/flow.sdc
 eco_inputs       := $(STAMPS)/route.done flow/backend.mk flow/eco.tcl constraints/flow.sdc \
                     flow/setup.tcl
 # The timing ECO stands between routing and the final stage when TIMING_ECO is 1.

@@ -45,7 +45,23 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 set_clock_groups -logically_exclusive \
   -group {clk_core clk_div2 clk_div4 hclk} -group {scan_clk}
 
+# In shift, scan_clk passes the divider gates too, since test_mode opens
+# them. A generated clock on a gate's output stops every other clock there,
+# so without a clock of its own behind each gate the flow never timed the
+# scan inputs into the divided registers: r16's sign-off run missed hold by
+# 18.9 ps at SS from scan_in[5] into a clk_div2 register, a path that the
+# flow's repair did not see. The tree builder stops on a second clock on one
+# pin (CTS-0114), so these are created once the tree is built.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  create_generated_clock -name scan_div2 -add -master_clock scan_clk \
+    -source [get_ports scan_clk] -combinational [gate_output u_div2_gate]
+  # clk_div4's gate, as above
+  create_generated_clock -name scan_div4 -add -master_clock scan_clk \
+    -source [get_ports scan_clk] -combinational [gate_output u_div4_gate]
+  set_clock_uncertainty -setup 30 [get_clocks {scan_div2 scan_div4}]
+  set_clock_uncertainty -hold 8 [get_clocks {scan_div2 scan_div4}]
+  set_clock_groups -logically_exclusive \
+    -group {clk_core clk_div2 clk_div4 hclk} -group {scan_clk scan_div2 scan_div4}
   set_propagated_clock [all_clocks]
 }
 

@@ -375,6 +375,12 @@ unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 if {[catch {repair_timing_helper -hold -max_buffer_percent 8} message]} {
   puts "cts: hold repair stopped at its bound: $message"
 }
+# The tree's legalization and the delay cells lengthen nets that placement
+# had repaired: r16's routed scan links, scan enable and reset nets reached
+# 480 ps of slew at SS. Repair slew and capacitance again with the tree in
+# place, with the flow's margins.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+report_check_types -max_slew -max_capacitance -violators
 detailed_placement
 check_placement -verbose
 

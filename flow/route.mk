@@ -4,3 +4,10 @@ include $(DSCTX_ROOT)/flow/backend.mk
 
 # move wiring off M2 and M3 before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(DSCTX_ROOT)/flow/route_layers.tcl
+
+# repair slew, capacitance and hold on global-route parasitics
+export POST_GLOBAL_ROUTE_TCL = $(DSCTX_ROOT)/flow/grt_repair.tcl
+# Hold margin at global route. r16's tree step left three scan links 8.8 ps
+# above zero at a margin of 10, and sign-off found them 2.7 ps below zero at
+# FF: the placement estimate was 11.5 ps off there.
+export GRT_HOLD_MARGIN = 15
