@@ -47,11 +47,14 @@ place_inputs     := $(STAMPS)/floorplan.done flow/config.mk flow/scan_stitch.tcl
 cts_inputs       := $(STAMPS)/place.done flow/backend.mk constraints/flow.sdc \
                     flow/cts_prepare.tcl flow/cts.tcl
 route_inputs     := $(STAMPS)/cts.done flow/backend.mk flow/route.mk flow/route_layers.tcl \
-                    flow/grt_repair.tcl constraints/flow.sdc
+                    flow/grt_repair.tcl constraints/flow.sdc flow/route_eco.tcl
 eco_inputs       := $(STAMPS)/route.done flow/backend.mk flow/eco.tcl constraints/flow.sdc \
                     flow/setup.tcl
 # The timing ECO stands between routing and the final stage when TIMING_ECO is 1.
 TIMING_ECO         ?= 0
+# With ROUTE_ECO = 1 the routing stage repairs timing on its extracted wires
+# and routes again in its own session (flow/route_eco.tcl).
+ROUTE_ECO          ?= 0
 # A sign-off run's parasitics folder (SS.spef, FF.spef) for the ECO to start
 # from; empty, the ECO extracts its own.
 ECO_SPEF_DIR       ?=
@@ -78,7 +81,7 @@ gds: $(STAMPS)/gds.done
 # Stage keys, rewritten only when their inputs' contents change. A key is
 # made after the stage before it, whose record it hashes.
 $(STAMPS)/%.key: FORCE
-	@STAGE_SETTINGS="NUM_CORES=$(call stage_cores,$*) $(STAGE_SETTINGS)$(if $(filter eco,$*), ECO_SPEF_DIR=$(ECO_SPEF_DIR))" \
+	@STAGE_SETTINGS="NUM_CORES=$(call stage_cores,$*) $(STAGE_SETTINGS)$(if $(filter eco,$*), ECO_SPEF_DIR=$(ECO_SPEF_DIR))$(if $(filter route,$*), ROUTE_ECO=$(ROUTE_ECO))" \
 	  flow/stamp.sh $@ $($*_inputs)
 
 $(STAMPS)/floorplan.key: $(STAMPS)/synth.done
@@ -125,7 +128,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
 $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 	@echo "== routing"
 	rm -f $(RESULTS)/5_*.odb
-	$(ROUTING) NUM_CORES=$(ROUTE_CORES) do-route
+	$(ROUTING) NUM_CORES=$(ROUTE_CORES) ROUTE_ECO=$(ROUTE_ECO) do-route
 	cp $< $@
 
 # Global routing alone, to judge a tree or a setting before the detailed

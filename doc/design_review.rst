@@ -293,3 +293,45 @@ run named in the last column has a record in ``runs/``.
      - The target is the cells' density plus 5% of the rest (0.64 against
        0.61), and the router runs alone at 12 threads.
      - r16: detailed route passes and times (``runs/``)
+   * - B10
+     - The divider gates carry the generated clocks clk_div2 and clk_div4,
+       and a clock defined on a pin stops every other clock there, so in the
+       flow's constraints scan_clk never reached the divided registers. The
+       scan inputs into them were never timed, let alone repaired: r16's
+       sign-off run missed shift hold by 18.9 ps at SS from scan_in[5] into
+       a clk_div2 register, a path that the flow did not report.
+     - high
+     - Once the tree is built, the flow's constraints add scan_div2 and
+       scan_div4, combinational generated clocks of scan_clk on the gates'
+       outputs, in scan_clk's exclusive group, so that the tree step's and
+       global route's hold repairs see every shift path (on r16's tree: the
+       path above is timed, at +25.5 ps on placement's estimate).
+     - r19: sign-off slack, mode shift
+   * - B11
+     - Hold and slew are repaired only on placement's wire estimate, which
+       read the scan_in[5] link at 65.6 ps where extraction gives 24.5 ps,
+       and r16's routed nets that the tree step lengthened (scan links behind
+       delay cells, the scan enable in the clocking unit, the core reset's D
+       inputs) reached 480 ps of slew at SS against 320.
+     - moderate
+     - The tree step repairs slew and capacitance again after its hold
+       repair, and global routing repairs hold (15 ps margin, 3% buffer
+       bound) and then slew and capacitance on its own parasitics, routes
+       the changed nets incrementally and writes the guides again
+       (``flow/grt_repair.tcl``).
+     - r19: sign-off slack and electrical
+   * - B12
+     - The timing ECO reroutes in a session of its own. The detailed router
+       then starts cold from the database: pin access for all 104,127
+       instances (17 min at 8 threads, twice the route stage's CPU time with
+       the wires in place), track assignment over every net's guides
+       (880,440, not the 52 nets whose wires were cleared) and a first pass
+       over the whole block, 7.4 min for its first 10% (r16's ECO log). A
+       cold start cannot be bounded to the touched nets.
+     - moderate
+     - An ECO that must stay short runs in the routing session, after the
+       detailed route (ORFS's POST_DETAIL_ROUTE hook), where the router keeps
+       its pin access and routes only changed nets; until that is built and
+       timed, make signoff builds the final database without the ECO
+       (TIMING_ECO = 0) and the pre-route repairs of B10 and B11 stand in.
+     - not yet run; r16's ECO log

@@ -11,3 +11,10 @@ export POST_GLOBAL_ROUTE_TCL = $(DSCTX_ROOT)/flow/grt_repair.tcl
 # above zero at a margin of 10, and sign-off found them 2.7 ps below zero at
 # FF: the placement estimate was 11.5 ps off there.
 export GRT_HOLD_MARGIN = 15
+
+# Timing ECO in the routing session, after the detailed route, where the
+# router keeps its state (ROUTE_ECO = 1 on make's command line).
+ifeq ($(ROUTE_ECO),1)
+export POST_DETAIL_ROUTE_TCL  = $(DSCTX_ROOT)/flow/route_eco.tcl
+export ROUTE_ECO_HOLD_MARGIN  = 5
+endif

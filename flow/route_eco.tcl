@@ -1,0 +1,115 @@
+# Timing ECO in the routing session
+#
+# Sourced by ORFS after detailed routing (POST_DETAIL_ROUTE_TCL) when
+# ROUTE_ECO is 1. A timing ECO in a session of its own started the router
+# cold: pin access for every instance and a first pass over every net's
+# guides (r16: 17 min of pin access at 8 threads, then 7.4 min for the
+# first 10% of the pass). Here the router still holds the routed block, so
+# its second call routes only the nets that the repair changed.
+#
+# The routed wires are extracted and read for both corners; then slew and
+# capacitance, setup (sizing, threshold swaps and buffers) and hold are
+# repaired, only new and resized cells are legalized, the changed nets lose
+# their wires, and the router runs again.
+
+foreach name {RCX_RULES REPORTS_DIR ROUTE_ECO_HOLD_MARGIN} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "route_eco: $name is not set"
+  }
+}
+set block [ord::get_db_block]
+set eco_dir [file join $::env(REPORTS_DIR) route_eco]
+file mkdir $eco_dir
+
+proc route_eco_extract {dir name tag} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $dir $name.spef]
+  write_spef $spef
+  # the same wires for each corner that the flow loaded
+  if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+  puts "route_eco: $tag"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
+set start [clock seconds]
+route_eco_extract $eco_dir routed "routed, before the repair"
+
+# every cell's place and master before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin 0 -sequence "unbuffer,vt_swap,sizeup,swap,buffer" \
+  -skip_gate_cloning -max_buffer_percent 1
+# the kit's delay cells serve hold, as in the tree step
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -max_buffer_percent 3
+
+# Legalize with every untouched cell locked, so that only new and resized
+# cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins were added, moved or resized lose their wires; every other
+# net keeps its routing.
+set touched [dict create]
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    if {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr changed
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set cleared 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "route_eco: $added cells added, $changed moved or resized, wires of $cleared nets cleared"
+global_route -end_incremental
+
+set reroute [clock seconds]
+detailed_route -output_drc [file join $eco_dir drc.rpt] \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+puts [format "route_eco: repair %d s, reroute %d s" \
+  [expr {$reroute - $start}] [expr {[clock seconds] - $reroute}]]
+
+route_eco_extract $eco_dir repaired "after the repair and the reroute"
