@@ -4,8 +4,11 @@
 # ROUTE_ECO is 1. A timing ECO in a session of its own started the router
 # cold: pin access for every instance and a first pass over every net's
 # guides (r16: 17 min of pin access at 8 threads, then 7.4 min for the
-# first 10% of the pass). Here the router still holds the routed block, so
-# its second call routes only the nets that the repair changed.
+# first 10% of the pass). Here the router's second call starts from the
+# routed block in memory. On the kit's gcd example (430 cells, 2 threads)
+# it still ran pin access and a first pass over the whole block, in 15 s
+# against the first call's 27 s, and was clean after its second pass; it
+# has not yet run on this block.
 #
 # The routed wires are extracted and read for both corners; then slew and
 # capacitance, setup (sizing, threshold swaps and buffers) and hold are
