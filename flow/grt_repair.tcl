@@ -6,8 +6,11 @@
 # and missed hold by 2.7 ps at FF on three scan links that the tree step
 # had left 8.8 ps above zero. Routing's estimate is closer to extraction
 # than placement's, so slew, capacitance and hold are repaired here once
-# more, before detailed routing. Setup is left to the tree step, whose
-# margin covers the routed wires (r16: +45.6 ps at SS).
+# more, before detailed routing.
+#
+# Setup is repaired here too. On r19's first global route the estimate read
+# -24.2 ps before this repair and -40.3 ps after the hold repair alone,
+# whose delay cells took slack from paths that were already short.
 #
 # ORFS sources this hook inside a procedure, after global routing and
 # before it writes the guides' file and the database.
@@ -25,10 +28,14 @@ proc grt_repair_report {tag} {
 }
 grt_repair_report "after global routing"
 
-# Hold first, with the kit's delay cells as in the tree step, then slew and
-# capacitance, so that a delay cell that drives a long wire is repaired too.
+# Setup first, by sizing, threshold swaps and buffers; then hold, with the
+# kit's delay cells as in the tree step and without taking setup below
+# zero; then slew and capacitance, so that a delay cell that drives a long
+# wire is repaired too.
+repair_timing -setup -setup_margin 0 -repair_tns 100 \
+  -sequence "unbuffer,vt_swap,sizeup,swap,buffer" -skip_gate_cloning -max_buffer_percent 1
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-if {[catch {repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) \
+if {[catch {repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0 \
               -max_buffer_percent 3} message]} {
   puts "grt_repair: hold repair stopped at its bound: $message"
 }
