@@ -306,7 +306,8 @@ run named in the last column has a record in ``runs/``.
        outputs, in scan_clk's exclusive group, so that the tree step's and
        global route's hold repairs see every shift path (on r16's tree: the
        path above is timed, at +25.5 ps on placement's estimate).
-     - r19: sign-off slack, mode shift
+     - r19: sign-off slack passes in mode shift, worst hold +15.3 ps at SS
+       (scan_in[4] into the ingress) and +6.5 ps at FF
    * - B11
      - Hold and slew are repaired only on placement's wire estimate, which
        read the scan_in[5] link at 65.6 ps where extraction gives 24.5 ps,
@@ -318,8 +319,12 @@ run named in the last column has a record in ``runs/``.
        repair, and global routing repairs hold (15 ps margin, 3% buffer
        bound) and then slew and capacitance on its own parasitics, routes
        the changed nets incrementally and writes the guides again
-       (``flow/grt_repair.tcl``).
-     - r19: sign-off slack and electrical
+       (``flow/grt_repair.tcl``). Setup is repaired there first, since
+       the delay cells alone took global route's setup estimate to
+       -40.3 ps (r19's first global route).
+     - r19: sign-off electrical passes with no pin over (worst slew 270.1
+       ps at SS) and slack passes everywhere (worst setup +38.9 ps, func
+       SS); 860 delay cells at the tree and 1,091 at global route
    * - B12
      - The timing ECO reroutes in a session of its own. The detailed router
        then starts cold from the database: pin access for all 104,127

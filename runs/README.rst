@@ -8,7 +8,7 @@ measured.
 
 ``signoff.csv`` is written by ``signoff run signoff/dsctx.toml --record``
 (generated, not edited); its figures are those of the last whole sign-off
-run, r16's.
+run, r19's.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +175,13 @@ run, r16's.
      - -
      - -
      - 100,040 cells after the tree
+   * - r19-grt-repair
+     - 7b7b2b2 (first stages at a716b14, same inputs; RTL of 9b6980f)
+     - ``make signoff`` in a fresh clone: GDS and whole sign-off run
+       (SIGNOFF OPEN, rtl only)
+     - +38.9 (sign-off, func SS)
+     - 0
+     - +6.5 (shift FF), +10.2 (func FF)
+     - 0 at global route (560,138 um)
+     - 0 after the router; sign-off drc passes on the windows it ran
+     - 12,636 (sign-off), 102,124 cells placed
