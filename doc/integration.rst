@@ -304,11 +304,11 @@ M5 straps over each macro.
 The block takes 3% of the supply as static IR drop on each rail, the
 specification's limit, from its M9 pins to the cell rails with each SRAM
 taken at 0.3 mW. The drop in your grid up to those pins adds to it, so the
-chip's limit less 3% is what is left for your grid. On run r16's final
-database the sign-off run read a static drop of 2.20% (15.4 mV) on VSS and
-1.96% on VDD with ideal supplies at the M9 pins, and 62.1 mW on the
-workload run, 42.6 mW of it the SRAMs' Liberty figures; both are estimates,
-since the SRAM views are typical only.
+chip's limit less 3% is what is left for your grid. On run r19's final
+database the sign-off run read a static drop of 1.59% (11.1 mV) on VSS and
+1.64% (11.5 mV) on VDD with ideal supplies at the M9 pins, and 62.3 mW on
+the workload run, 42.6 mW of it the SRAMs' Liberty figures; both are
+estimates, since the SRAM views are typical only.
 
 Transfers among the core-derived clocks
 ---------------------------------------
@@ -318,12 +318,14 @@ directions among clk_core, clk_div2 and clk_div4. Each is a plain
 synchronous path of one or two clk_core periods with no multicycle path,
 and the block's constraints set no exception among these clocks.
 
-The figures below are from run r16's final database with the sign-off
+The figures below are from run r19's final database with the sign-off
 run's parasitics (``make transfer-table`` with ``SLOW_SPEF`` and
 ``FAST_SPEF`` from that run's ``parasitics`` folder, each corner alone), in
-ps. r16's final database was built without the timing ECO. Every direction
-is met; the least margin is FF hold from clk_div2 to clk_div4, 1.1 ps. The
-script reports setup at SS only.
+ps. Every direction is met; the least margins are setup from clk_core to
+clk_div4 at SS, 5.0 ps, and FF hold from clk_div4 to clk_core, 23.0 ps.
+The script reports setup at SS only. Its setup figure is smaller than the
+sign-off run's worst setup slack in mode func at SS (+38.9 ps); the cause of
+the difference has not been traced.
 
 .. list-table::
    :header-rows: 1
@@ -337,39 +339,39 @@ script reports setup at SS only.
    * - clk_core
      - clk_div2
      - 531
-     - 105.7
-     - 76.5
-     - 12.0
+     - 37.8
+     - 157.9
+     - 54.4
    * - clk_core
      - clk_div4
      - 224
-     - 51.9
-     - 88.8
-     - 12.1
+     - 5.0
+     - 171.8
+     - 48.3
    * - clk_div2
      - clk_core
      - 42
-     - 310.1
-     - 94.2
-     - 55.1
+     - 306.5
+     - 80.3
+     - 44.7
    * - clk_div2
      - clk_div4
      - 241
-     - 1,580.8
-     - 59.3
-     - 1.1
+     - 1453.2
+     - 132.8
+     - 47.1
    * - clk_div4
      - clk_core
      - 120
-     - 316.8
-     - 61.8
-     - 38.4
+     - 420.3
+     - 45.5
+     - 23.0
    * - clk_div4
      - clk_div2
      - 516
-     - 596.1
-     - 95.5
-     - 25.2
+     - 477.5
+     - 156.0
+     - 46.0
 
 Hand-off views
 --------------
