@@ -160,4 +160,35 @@ Own checks in make signoff
   demux and the IFFT since the RTL change of 9b6980f ("Array index
   expressions must be constant here" at the demux's head array and the
   IFFT's term arrays); the run does not start. This is a listed miss.
-- scan-shift, restart count, clock report and transfer table: see below.
+- scan-shift: PASS, all 8,514 scan flops on the eight chains (1,059 to
+  1,065 flops each), 1,129 cycles of scan_clk shifted, every chain's bits
+  compared at its scan_out.
+- restart count on the final netlist: running at the time of this record
+  (4 of 10 restarts passed with release to in_ready 25 and first sample 53
+  cycles, first divided edges 6 and 8).
+- ``make clock-report`` and ``make transfer-table`` on the sign-off run's
+  parasitics (run beside ``make signoff``, which runs them again after the
+  restart count):
+
+.. code-block:: text
+
+   PASS clk_core insertion delay 281.9 ps (limit 350 ps)
+   PASS clk_core skew 54.6 ps (limit 80 ps)
+   PASS clk_div2 insertion delay 309.1 ps (limit 420 ps)
+   PASS clk_div2 skew 59.9 ps (limit 80 ps)
+   PASS clk_div4 insertion delay 275.6 ps (limit 420 ps)
+   PASS clk_div4 skew 20.9 ps (limit 80 ps)
+   PASS hclk skew 27.6 ps (limit 80 ps)
+   PASS launch and capture arrivals within 64.2 ps over 5482 pairs (limit 80 ps)
+   PASS SLVT 22040 of 102124 cells, taps aside, 21.6% (limit 25%)
+   utilization 59.4% of the core less SRAMs and keep-out
+   transfer-table: PASS, all six directions met; worst setup 5.0 ps
+   (clk_core to clk_div4, SS), worst FF hold 23.0 ps (clk_div4 to clk_core)
+
+What is left
+------------
+
+- rtl: the random-run differences at lane 9 (``signoff/pending``).
+- four-state: the check must compile the packed arrays again.
+- A ``make signoff`` alone and uninterrupted from a fresh clone, for the
+  release.
