@@ -387,11 +387,11 @@ reads 85.8 ps late in mode func at SS). The remedy is to time hold at the
 block's outputs from the flat block's earliest clock-to-output, which
 ``make views-compare`` now hands off beside the views
 (``dsctx_ports_MODE_CORNER.tsv``) and ``make port-budgets`` tabulates by
-bus and corner for these notes. On run r16's final database with its
+bus and corner for these notes. On run r19's final database with its
 sign-off parasitics, the earliest clock-to-output of in_ready reads
-116.8 ps late at SS and 73.9 ps at FF in mode func (117.6 and 74.2 in
+116.3 ps late at SS and 66.4 ps at FF in mode func (117.1 and 66.7 in
 mode shift), while setup, hold and the latest clock-to-output agree within
-4.3 ps (``doc/views.rst``). r16's port budgets, by bus and corner:
+3.2 ps (``doc/views.rst``). r19's port budgets, by bus and corner:
 
 .. include:: port_budgets_func.rst
 
