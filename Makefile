@@ -47,9 +47,10 @@ place_inputs     := $(STAMPS)/floorplan.done flow/config.mk flow/scan_stitch.tcl
 cts_inputs       := $(STAMPS)/place.done flow/backend.mk constraints/flow.sdc \
                     flow/cts_prepare.tcl flow/cts.tcl
 route_inputs     := $(STAMPS)/cts.done flow/backend.mk flow/route.mk flow/route_layers.tcl \
-                    flow/grt_repair.tcl constraints/flow.sdc flow/route_eco.tcl
+                    flow/grt_repair.tcl constraints/flow.sdc flow/route_eco.tcl \
+                    flow/eco_repair.tcl
 eco_inputs       := $(STAMPS)/route.done flow/backend.mk flow/eco.tcl constraints/flow.sdc \
-                    flow/setup.tcl
+                    flow/setup.tcl flow/eco_repair.tcl
 # The timing ECO stands between routing and the final stage when TIMING_ECO is 1.
 TIMING_ECO         ?= 0
 # With ROUTE_ECO = 1 the routing stage repairs timing on its extracted wires

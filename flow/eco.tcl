@@ -56,73 +56,14 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
   extract routed "routed, before the repair"
 }
 
-# note where every cell stands before the repair, and its size
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+source $repo/flow/eco_repair.tcl
+set before [eco_snapshot $block]
 
-# Repair setup by sizing, threshold swaps and buffers only, then hold. The
-# repair reads the extracted wires; the nets it adds have none yet.
+# The repair reads the extracted wires; the nets it adds have none yet.
 remove_fillers
 global_route -start_incremental
-# electrical first (slew, capacitance, fanout), with the flow's margins, then
-# setup, then hold
-repair_design -slew_margin 20 -cap_margin 20
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-repair_timing -setup -setup_margin 0 -sequence "unbuffer,vt_swap,sizeup,swap,buffer" \
-  -skip_gate_cloning -max_buffer_percent 1
-# the kit's delay cells serve hold, as in the tree step
-unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 3
-
-# Legalize with every untouched cell locked, so that only new and resized
-# cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets whose pins were added or moved lose their wires, so that the router
-# draws them again; every other net keeps its routing.
-set touched [dict create]
-set added 0
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    if {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    incr moved
-  } else {
-    incr added
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set cleared 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
-  }
-}
+eco_repair 20 20 $::env(ECO_HOLD_MARGIN)
+lassign [eco_legalize_and_clear $block $before] added moved cleared
 puts "eco: $added cells added, $moved moved or resized, wires of $cleared nets cleared"
 
 global_route -end_incremental

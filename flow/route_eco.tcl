@@ -45,67 +45,11 @@ proc route_eco_extract {dir name tag} {
 set start [clock seconds]
 route_eco_extract $eco_dir routed "routed, before the repair"
 
-# every cell's place and master before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
+source [file join [file dirname [info script]] eco_repair.tcl]
+set before [eco_snapshot $block]
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin 0 -sequence "unbuffer,vt_swap,sizeup,swap,buffer" \
-  -skip_gate_cloning -max_buffer_percent 1
-# the kit's delay cells serve hold, as in the tree step
-unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -max_buffer_percent 3
-
-# Legalize with every untouched cell locked, so that only new and resized
-# cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets whose pins were added, moved or resized lose their wires; every other
-# net keeps its routing.
-set touched [dict create]
-set added 0
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    if {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    incr changed
-  } else {
-    incr added
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set cleared 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
-  }
-}
+eco_repair $::env(SLEW_MARGIN) $::env(CAP_MARGIN) $::env(ROUTE_ECO_HOLD_MARGIN)
+lassign [eco_legalize_and_clear $block $before] added changed cleared
 puts "route_eco: $added cells added, $changed moved or resized, wires of $cleared nets cleared"
 global_route -end_incremental
 
