@@ -334,6 +334,10 @@ counts and the first divided clock edges after each release:
      - 25 cycles, all ten
      - 53 cycles, all ten
      - 6 and 8 core edges, all ten
+   * - final netlist of run r19 (RTL of 9b6980f), inside its make signoff
+     - 25 cycles, all ten
+     - 53 cycles, all ten
+     - 6 and 8 core edges, all ten
 
 Underrun
 ^^^^^^^^

@@ -163,9 +163,10 @@ Own checks in make signoff
 - scan-shift: PASS, all 8,514 scan flops on the eight chains (1,059 to
   1,065 flops each), 1,129 cycles of scan_clk shifted, every chain's bits
   compared at its scan_out.
-- restart count on the final netlist: running at the time of this record
-  (4 of 10 restarts passed with release to in_ready 25 and first sample 53
-  cycles, first divided edges 6 and 8).
+- restart count on the final netlist: PASS, 10 restarts, every clk_div4
+  phase at a release, release to in_ready 25 and first sample 53 cycles
+  after the first word each time, first divided edges 6 and 8 (2,272 s of
+  simulation).
 - ``make clock-report`` and ``make transfer-table`` on the sign-off run's
   parasitics (run beside ``make signoff``, which runs them again after the
   restart count):
