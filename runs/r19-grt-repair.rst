@@ -186,6 +186,11 @@ Own checks in make signoff
    transfer-table: PASS, all six directions met; worst setup 5.0 ps
    (clk_core to clk_div4, SS), worst FF hold 23.0 ps (clk_div4 to clk_core)
 
+``make signoff`` as a whole took 4 h 51 min: 29 minutes to the tree in
+its first start, then 4 h 22 min 25 s in its second, from global routing
+to the last of its checks (``checks: 1 failed; signoff exit 0``, the one
+failure being four-state), within the 6-hour bound.
+
 What is left
 ------------
 
