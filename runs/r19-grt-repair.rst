@@ -73,6 +73,19 @@ buffers, 1 threshold swap), 1,142 hold endpoints with 1,091 delay cells
 hold at +14.7 ps on global-route parasitics. Global routing had no overflow
 (560,138 um before the repair's incremental route).
 
+Global routing's congestion report, before the repair:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              251953        162516           64.50%             0 /  0 /  0
+   M3              522499        197417           37.78%             0 /  0 /  0
+   M4              541661        221943           40.97%             0 /  0 /  0
+   M5              676739         59377            8.77%             0 /  0 /  0
+   M6              520156         73083           14.05%             0 /  0 /  0
+   M7              530374          3092            0.58%             0 /  0 /  0
+   Total          3043382        717428           23.57%             0 /  0 /  0
+
 The detailed route left 14,827 / 1,192 / 569 / 21 / 8 / 2 / 0 violations
 after its passes, which took 37.9 / 56.7 / 32.2 / 18.6 / 6.9 / 2.8 / 23.5
 minutes (r16: 15,955 / 1,080 / 541 / 18 / 3 / 1 / 1 / 0).
