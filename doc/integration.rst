@@ -320,12 +320,15 @@ and the block's constraints set no exception among these clocks.
 
 The figures below are from run r19's final database with the sign-off
 run's parasitics (``make transfer-table`` with ``SLOW_SPEF`` and
-``FAST_SPEF`` from that run's ``parasitics`` folder, each corner alone), in
-ps. Every direction is met; the least margins are setup from clk_core to
-clk_div4 at SS, 5.0 ps, and FF hold from clk_div4 to clk_core, 23.0 ps.
-The script reports setup at SS only. Its setup figure is smaller than the
-sign-off run's worst setup slack in mode func at SS (+38.9 ps); the cause of
-the difference has not been traced.
+``FAST_SPEF`` from that run's ``parasitics`` folder), in ps, each corner read
+in an OpenROAD session of its own, as sign-off does. Every direction is met;
+the least margins are setup from clk_core to clk_div4 at SS, 42.2 ps, and FF
+hold from clk_div4 to clk_core, 27.7 ps. The script reports setup at SS only.
+An earlier version read both corners in one session and gave 5.0 ps and
+23.0 ps on the same database: with both loaded, a divided clock's latency
+mixes the corners. The setup figure is now consistent with the sign-off run's
+worst setup slack in mode func at SS (+38.9 ps over all paths, these among
+them).
 
 .. list-table::
    :header-rows: 1
@@ -339,39 +342,39 @@ the difference has not been traced.
    * - clk_core
      - clk_div2
      - 531
-     - 37.8
-     - 157.9
-     - 54.4
+     - 74.8
+     - 166.4
+     - 93.5
    * - clk_core
      - clk_div4
      - 224
-     - 5.0
-     - 171.8
-     - 48.3
+     - 42.2
+     - 180.3
+     - 87.7
    * - clk_div2
      - clk_core
      - 42
-     - 306.5
-     - 80.3
-     - 44.7
+     - 315.0
+     - 117.3
+     - 49.4
    * - clk_div2
      - clk_div4
      - 241
-     - 1453.2
-     - 132.8
-     - 47.1
+     - 1490.5
+     - 169.9
+     - 86.5
    * - clk_div4
      - clk_core
      - 120
-     - 420.3
-     - 45.5
-     - 23.0
+     - 428.9
+     - 82.8
+     - 27.7
    * - clk_div4
      - clk_div2
      - 516
-     - 477.5
-     - 156.0
-     - 46.0
+     - 514.6
+     - 193.3
+     - 85.1
 
 Hand-off views
 --------------

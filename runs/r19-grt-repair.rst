@@ -199,6 +199,12 @@ Own checks in make signoff
    transfer-table: PASS, all six directions met; worst setup 5.0 ps
    (clk_core to clk_div4, SS), worst FF hold 23.0 ps (clk_div4 to clk_core)
 
+The transfer table above read both corners in one session. Read again one
+corner a session (the script since that change, same database and SPEF,
+3.5 minutes): all six directions met, worst setup 42.2 ps (clk_core to
+clk_div4, SS), worst FF hold 27.7 ps (clk_div4 to clk_core); the table is in
+``doc/integration.rst``.
+
 ``make signoff`` as a whole took 4 h 51 min: 29 minutes to the tree in
 its first start, then 4 h 22 min 25 s in its second, from global routing
 to the last of its checks (``checks: 1 failed; signoff exit 0``, the one
