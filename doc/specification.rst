@@ -415,6 +415,11 @@ Note that the reset values (bit load 0 at offset 0) reach entry 0 of every
 lane, so entry 0 cannot be written after a core reset until a commit has moved
 every committed profile away from it, and an all-zero shadow reaches it too.
 
+The shadow profiles have no reset, so a table write made after power-on
+before software has written them gets OKAY or ERROR by their power-up values.
+Software writes every shadow profile before its first table write, as before
+its first commit.
+
 Clocks
 ------
 
