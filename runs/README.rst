@@ -8,7 +8,7 @@ measured.
 
 ``signoff.csv`` is written by ``signoff run signoff/dsctx.toml --record``
 (generated, not edited); its figures are those of the last whole sign-off
-run, r19's.
+run, r20's, the release run, which wrote the same file as r19's.
 
 .. list-table::
    :header-rows: 1
@@ -183,5 +183,15 @@ run, r19's.
      - 0
      - +6.5 (shift FF), +10.2 (func FF)
      - 0 at global route (560,138 um)
+     - 0 after the router; sign-off drc passes on the windows it ran
+     - 12,636 (sign-off), 102,124 cells placed
+   * - r20-release
+     - 6a80f32 (tag v1.0; RTL of 9b6980f)
+     - ``make signoff`` alone in a fresh clone, 4 h 47 min 55 s: GDS and
+       whole sign-off run (SIGNOFF OPEN, rtl only), every own check passed
+     - +38.9 (sign-off, func SS)
+     - 0
+     - +6.5 (shift FF), +10.2 (func FF)
+     - 0 at global route
      - 0 after the router; sign-off drc passes on the windows it ran
      - 12,636 (sign-off), 102,124 cells placed
