@@ -7,11 +7,12 @@ of its own in the block's keep-out. The ports and registers are specified in
 the interface document, and the frame format, clocks and resets in the
 specification.
 
-The block is not signed off, and no run has reached a final database yet.
-Outline, pins, keep-out, grid and chains below are as built in run r07 (tree
-database ``4_cts.odb``, flow of commit a924677, RTL of 7935992), all of them
-fixed before routing. Timing figures from that run are placement estimates,
-and the routed figures replace them.
+The block is not signed off: sign-off's verdict on the release run, r20
+(commit 6a80f32, tag v1.0, RTL of 9b6980f), is SIGNOFF OPEN with the RTL
+comparison open (``runs/r20-release.rst``). Outline, pins, keep-out, grid,
+chains and every figure below are read from r20's final database
+(``6_final.odb``) and its sign-off run's parasitics, unless a section names
+another run.
 
 Outline
 -------
@@ -25,9 +26,9 @@ coordinates in these notes are in um from that origin.
    * - Quantity
      - Value
    * - Die
-     - 221.832 x 113.130 um (25,096 um2, aspect ratio 1.96)
+     - 221.616 x 113.130 um (25,071 um2, aspect ratio 1.959)
    * - Core
-     - 2.160 to 219.672 in x, 2.160 to 110.970 in y (217.512 x 108.810 um)
+     - 2.160 to 219.456 in x, 2.160 to 110.970 in y (217.296 x 108.810 um)
    * - Signal layers
      - M1 to M7
    * - Supply layers
@@ -70,11 +71,11 @@ centres.
      - ahb_addr[11:0], ahb_ready, ahb_sel, ahb_size[2:0], ahb_trans[1:0],
        ahb_wdata[31:0], ahb_write, clk_core, hclk, hresetn, rst_core_n,
        scan_clk, ahb_rdata[31:0], ahb_readyout, ahb_resp
-     - x = 159.612 to 176.892
+     - x = 159.468 to 176.748
    * - south
      - M5
      - scan_en, scan_in[7:0], scan_out[7:0], test_mode
-     - x = 166.620 to 169.884
+     - x = 166.476 to 169.740
 
 The west and east pins are centred on the core's horizontal midline. The
 north and south pins are centred on the gap between the east end of the SRAM
@@ -85,7 +86,7 @@ interface across a channel on the east.
 Keep-out
 --------
 
-The keep-out is 20 x 20 um at x = 64.638 to 84.638 and y = 46.440 to 66.440,
+The keep-out is 20 x 20 um at x = 64.584 to 84.584 and y = 46.440 to 66.440,
 centred on the core's horizontal midline (to the row grid) a third of the way
 in from the core's west edge. You place the monitor in it. The block holds no
 cell, tap or endcap there (a hard placement blockage, with the rows cut around
@@ -111,42 +112,52 @@ leave the block. hclk is asynchronous to clk_core.
      - Period
      - Uncertainty, setup / hold
      - Insertion delay, limit
-     - Arrival at registers, r07 estimate
+     - Arrival at registers, r20
    * - clk_core
-     - 169.596
+     - 169.452
      - 1.000 ns
      - 30 / 8 ps
      - 350 ps
-     - 301.1 to 352.4 ps
+     - 227.4 to 281.9 ps
    * - clk_div2
      - (clk_core)
      - 2.000 ns
      - 30 / 8 ps
      - 420 ps
-     - 256.3 to 360.8 ps
+     - 249.2 to 309.1 ps
    * - clk_div4
      - (clk_core)
      - 4.000 ns
      - 30 / 8 ps
      - 420 ps
-     - 325.3 to 347.8 ps
+     - 254.7 to 275.6 ps
    * - hclk
-     - 169.788
+     - 169.644
      - 2.500 ns
      - 75 / 8 ps
      - none
-     - 324.3 to 341.9 ps
+     - 204.9 to 232.4 ps
    * - scan_clk
-     - 170.364
+     - 170.220
      - 10.000 ns
      - 30 / 8 ps
      - none
      - not reported
 
-The arrivals are from the port to the register clock pins at SS in mode func.
-The earliest clk_div2 arrivals are SRAM clock pins, which the tree clocks up
-to 80 ps early for their input hold. r07 missed the clk_core limit by 2.4 ps
-and the 80 ps skew limit on clk_div2 (104.5 ps with those SRAM pins).
+The arrivals are the latest from the port to the register clock pins at SS
+in mode func, with the sign-off parasitics (``make clock-report`` inside
+r20's ``make signoff``). clk_div2's range counts its 24 SRAM clock pins,
+which the tree clocks early for their input hold. Every clock meets its
+insertion limit and the 80 ps skew limit: 54.6 ps (clk_core), 59.9
+(clk_div2), 20.9 (clk_div4) and 27.6 (hclk). clk_core reaches its entry mux
+1.8 ps after its pin and hclk 26.3 ps after its pin.
+
+The timing abstracts give no separate clock latency. Each arc counts from
+the edge at the block's clock pin with the tree inside it: in mode func at
+SS, in_ready's clock-to-output reads 480.4 ps (rise, 1.44 fF) in
+``dsctx_func_SS.lib``. A top therefore balances its own flops to the clock
+pins, and times the block's ports from the abstract or, for hold at the
+outputs, from the port budgets below.
 
 Port budgets
 ------------
@@ -272,8 +283,8 @@ are not on any chain.
 
 Each chain runs from scan_in[k] to scan_out[k]. Every flop on a chain passes
 its inverted output (QN) to the next flop, and every chain has an odd length,
-so a bit comes out at scan_out[k] inverted. The lengths below are from
-``scripts/scan_chains.tcl`` on r07's tree database.
+so a bit comes out at scan_out[k] inverted. The lengths below are from the
+scan shift simulation (``make scan-shift``) on r20's final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -281,10 +292,10 @@ so a bit comes out at scan_out[k] inverted. The lengths below are from
    * - Chains
      - Clock tree
      - Flops each
-   * - 0 to 5, 7
+   * - 0 to 6
      - clk_core and its divided clocks
      - 1,065
-   * - 6
+   * - 7
      - hclk
      - 1,059
 
@@ -304,7 +315,7 @@ M5 straps over each macro.
 The block takes 3% of the supply as static IR drop on each rail, the
 specification's limit, from its M9 pins to the cell rails with each SRAM
 taken at 0.3 mW. The drop in your grid up to those pins adds to it, so the
-chip's limit less 3% is what is left for your grid. On run r19's final
+chip's limit less 3% is what is left for your grid. On run r20's final
 database the sign-off run read a static drop of 1.59% (11.1 mV) on VSS and
 1.64% (11.5 mV) on VDD with ideal supplies at the M9 pins, and 62.3 mW on
 the workload run, 42.6 mW of it the SRAMs' Liberty figures; both are
@@ -318,17 +329,17 @@ directions among clk_core, clk_div2 and clk_div4. Each is a plain
 synchronous path of one or two clk_core periods with no multicycle path,
 and the block's constraints set no exception among these clocks.
 
-The figures below are from run r19's final database with the sign-off
+The figures below are from run r20's final database with the sign-off
 run's parasitics (``make transfer-table`` with ``SLOW_SPEF`` and
 ``FAST_SPEF`` from that run's ``parasitics`` folder), in ps, each corner read
 in an OpenROAD session of its own, as sign-off does. Every direction is met;
 the least margins are setup from clk_core to clk_div4 at SS, 42.2 ps, and FF
 hold from clk_div4 to clk_core, 27.7 ps. The script reports setup at SS only.
 An earlier version read both corners in one session and gave 5.0 ps and
-23.0 ps on the same database: with both loaded, a divided clock's latency
-mixes the corners. The setup figure is now consistent with the sign-off run's
-worst setup slack in mode func at SS (+38.9 ps over all paths, these among
-them).
+23.0 ps on r19's database, whose figures r20 repeats: with both loaded, a
+divided clock's latency mixes the corners. The setup figure is now
+consistent with the sign-off run's worst setup slack in mode func at SS
+(+38.9 ps over all paths, these among them).
 
 .. list-table::
    :header-rows: 1
@@ -390,11 +401,11 @@ reads 85.8 ps late in mode func at SS). The remedy is to time hold at the
 block's outputs from the flat block's earliest clock-to-output, which
 ``make views-compare`` now hands off beside the views
 (``dsctx_ports_MODE_CORNER.tsv``) and ``make port-budgets`` tabulates by
-bus and corner for these notes. On run r19's final database with its
+bus and corner for these notes. On run r20's final database with its
 sign-off parasitics, the earliest clock-to-output of in_ready reads
 116.3 ps late at SS and 66.4 ps at FF in mode func (117.1 and 66.7 in
 mode shift), while setup, hold and the latest clock-to-output agree within
-3.2 ps (``doc/views.rst``). r19's port budgets, by bus and corner:
+3.2 ps (``doc/views.rst``). r20's port budgets, by bus and corner:
 
 .. include:: port_budgets_func.rst
 
