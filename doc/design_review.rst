@@ -340,3 +340,17 @@ run named in the last column has a record in ``runs/``.
        timed, make signoff builds the final database without the ECO
        (TIMING_ECO = 0) and the pre-route repairs of B10 and B11 stand in.
      - not yet run; r16's ECO log
+   * - B13
+     - A table write's reach test reads the shadow profiles, which have no
+       reset by design (R9). A table write made after power-on before the
+       profiles are written therefore answers OKAY or ERROR by their
+       power-up values. The RTL's four-state simulation hides it (an ``if``
+       on an unknown takes its else branch); the whole block simulated as
+       Yosys's read_slang writes it showed ahb_readyout and ahb_resp
+       unknown from that write on.
+     - minor
+     - The specification ("Tables") asks software to write every shadow
+       profile before its first table write, as before its first commit.
+       The hardware is unchanged.
+     - the four-state probe on the RTL of 9b6980f (testbench guide, "Known
+       misses"); no test writes a table before the profiles on purpose
