@@ -1277,7 +1277,8 @@ module dsctx_tb;
     record = framer_record;
     release_waiting_frame();
     wait_commit_done(3000);
-    wait (record_accepted[record + 1]);
+    // polled: Icarus 13's vvp crashes on a wait on this array word here
+    while (!record_accepted[record + 1]) @(posedge hclk);
     repeat (400) @(posedge hclk);
     expect_read(ADDRESS_STATUS, 32'h0, STATUS_COMMIT_PENDING | STATUS_CORE_BUSY, 0);
 
