@@ -14,7 +14,12 @@ CHECK_RTL ?= rtl
 # the restart count runs on the netlist of CHECK_ODB, or on RESTART_DESIGN=rtl
 RESTART_DESIGN ?= $(CHECK_ODB)
 
-.PHONY: clock-report transfer-table scan-shift four-state restart-count shift-hold-proof checks
+# RTL and netlist in lockstep under the bench's runs, on the netlist of
+# RTL_LOCKSTEP (a database or a netlist file); about 45 minutes on ten cores
+# for a routed netlist, so it is not one of the checks that make signoff runs
+RTL_LOCKSTEP ?= $(CHECK_ODB)
+
+.PHONY: clock-report transfer-table scan-shift four-state restart-count shift-hold-proof rtl-lockstep checks
 
 clock-report:
 	scripts/clock_report.tcl $(CHECK_ODB) $(SLOW_SPEF)
@@ -33,6 +38,9 @@ restart-count:
 
 shift-hold-proof:
 	scripts/shift_hold_proof
+
+rtl-lockstep:
+	scripts/rtl_lockstep $(RTL_LOCKSTEP)
 
 # every own check, carrying on past a failure
 checks:
