@@ -212,3 +212,4 @@ clean-flow:
 include test.mk
 include scripts/checks.mk
 include flow/views.mk
+include eco/eco.mk

@@ -269,12 +269,18 @@ Where requests meet
      - ERROR, the entry keeps its value.
    * - Table write into an unreachable entry
      - OKAY, written in the next slot 1 of that lane.
+   * - Table write into lane k before all four shadow profiles of
+       subcarrier k have been written since hresetn (power-on included)
+     - ERROR, the entry keeps its value. An unwritten shadow profile reaches
+       every entry. Release 1.0 answers by the profiles' power-up or earlier
+       values instead.
    * - Core access while CORE_RESET
      - ERROR.
    * - Core reset while a core access is outstanding
      - ERROR. A table write whose SRAM write was already launched completes.
    * - Access in the first hclk cycle after hresetn is released
-     - Served as usual.
+     - Served as usual. A table write there gets ERROR, since no shadow
+       profile has been written yet.
    * - hresetn while a commit is in flight
      - The commit is taken whole by the next frame. COMMIT_PENDING reads 0
        after the reset, and a new COMMIT is sent to the core only after the

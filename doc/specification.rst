@@ -420,10 +420,20 @@ Note that the reset values (bit load 0 at offset 0) reach entry 0 of every
 lane, so entry 0 cannot be written after a core reset until a commit has moved
 every committed profile away from it, and an all-zero shadow reaches it too.
 
-The shadow profiles have no reset, so a table write made after power-on
-before software has written them gets OKAY or ERROR by their power-up values.
-Software writes every shadow profile before its first table write, as before
-its first commit.
+The shadow profiles have no reset, because a commit in flight across hresetn
+must still copy them whole. Each shadow profile instead has a written flag,
+which hresetn clears and a PROFILE write that gets OKAY sets. In the reach
+test, a shadow profile whose flag is clear counts as bit load 6 at its stored
+offset, so it reaches every entry of its lane. A table write into lane k
+therefore gets ERROR until all four shadow profiles of subcarrier k have been
+written since hresetn was last asserted, and its response never depends on
+power-up state. Software writes every shadow profile before its first table
+write after hresetn, as before its first commit. The flag changes nothing that
+a commit copies.
+
+Release 1.0 (without ECO 1) has no written flag, so there a table write made
+after power-on before software has written the profiles gets OKAY or ERROR by
+their power-up values.
 
 Clocks
 ------
