@@ -1,10 +1,14 @@
 Restharrow-DSCTX hand-off views
 ===============================
 
-The chip is assembled from 44 copies of ``dsctx``, so the top sees the block
-through its views rather than its layout. ``make views`` writes them into
-``build/views`` from the final database, and ``make views-compare`` checks
-the timing abstracts against the flat block. Neither output is committed.
+The chip places 44 copies of ``dsctx`` and sees each of them through its
+hand-off views rather than its layout. Release 1.0 hands off the views of
+the release run r20 (commit 6a80f32, tag v1.0), built from its final
+database and the parasitics of its sign-off run. ``make views`` writes the
+views into ``build/views``, and ``make views-compare`` checks the timing
+abstracts against the flat block. The views are build outputs and are not
+committed. Only the table of port budgets in mode func is kept in the
+repository, in the integration notes.
 
 Views
 -----
@@ -16,13 +20,15 @@ Views
      - Contents
      - Made from
    * - ``dsctx.gds``
-     - layout
+     - layout, with each SRAM as an empty cell of its name because the kit
+       ships no SRAM layout
      - a copy of the flow's ``6_final.gds`` (``make gds``)
    * - ``dsctx.lef``
      - abstract, pins on their metal and each used layer blocked in full
      - ``write_abstract_lef -bloat_occupied_layers``
    * - ``dsctx.v``
-     - final netlist with scan, without cells that have no signal pins (taps, fill)
+     - final netlist with scan, without cells that have no signal pins
+       (taps, fill)
      - ``write_verilog``
    * - ``dsctx_SS.spef``, ``dsctx_FF.spef``
      - parasitics at each corner
@@ -31,14 +37,22 @@ Views
      - constraints of both modes
      - copies of ``constraints/func.sdc`` and ``constraints/shift.sdc``
    * - ``dsctx_MODE_CORNER.lib``
-     - timing abstract (cell ``dsctx``) for each mode at SS and FF
-     - ``write_timing_model``, one session for each
+     - Liberty timing abstract (library ``dsctx_MODE_CORNER``, cell
+       ``dsctx``) for modes func and shift at SS and FF
+     - ``write_timing_model``, one OpenROAD session for each
+   * - ``dsctx_ports_MODE_CORNER.tsv``
+     - port budgets of the flat block: setup and hold needed at each input,
+       earliest and latest clock-to-output at each output
+     - the flat side of ``make views-compare``
+   * - ``doc/port_budgets_func.rst``
+     - the port budgets of mode func by bus, at SS and FF
+     - ``make port-budgets``, from the func tables above
 
-The netlist and the SPEF use the sign-off export's names. Where any name in
-the database holds a plain slash, that export turns every escaped slash
-(``\/``, as in the tree builder's ``clknet_0_u_ahb\/gain_clk[1]``) into a plain
-one, and the views do the same, so that the sign-off SPEF annotates every
-net. A session that finds a loaded net without parasitics stops.
+The netlist and the SPEF use the names of the sign-off export. Where any
+name in the database holds a plain slash, that export turns every escaped
+slash (``\/``, as in the tree builder's ``clknet_0_u_ahb\/gain_clk[1]``)
+into a plain one. The views do the same, so that the sign-off SPEF
+annotates every net.
 
 The SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, as
 the block's own timing does.
@@ -46,22 +60,26 @@ the block's own timing does.
 Building the views
 ------------------
 
-The views need the routed database, its GDS and a sign-off run on them:
+The views need the routed database, its GDS and a sign-off run on them.
+``make signoff`` leaves all three in the places that ``make views`` reads,
+so after it you run:
 
 .. code-block:: sh
 
-   make gds
-   signoff run signoff/dsctx.toml --out build/signoff/dsctx
-   make views NUM_CORES=8
-   make views-compare NUM_CORES=8
+   make views
+   make views-compare
+   make port-budgets
+
+Without ``make signoff``, run ``make gds`` and then ``signoff run
+signoff/dsctx.toml --out build/signoff/dsctx`` first.
 
 ``make views`` stops with a message when the database, the GDS or either
-SPEF is missing, or when a SPEF is older than the database. Every sign-off
-run empties its folder first, so build the views before another run writes
-into ``build/signoff/dsctx``. It never
-extracts parasitics of its own, so the abstracts always time the block as
-sign-off did. ``VIEWS_ODB``, ``VIEWS_GDS`` and ``SIGNOFF_RUN`` name other
-inputs, and ``VIEWS_MODES`` and ``VIEWS_CORNERS`` narrow the set.
+SPEF is missing, or when a SPEF is older than the database. It extracts no
+parasitics of its own, so the abstracts time the block exactly as sign-off
+did. Every sign-off run empties its folder first, so build the views before
+another run writes into ``build/signoff/dsctx``. ``VIEWS_ODB``,
+``VIEWS_GDS`` and ``SIGNOFF_RUN`` name other inputs, and ``VIEWS_MODES``
+and ``VIEWS_CORNERS`` narrow the set.
 
 For a database that is not routed yet, ``VIEWS_PARASITICS=placement-estimate``
 estimates parasitics from placement. This test mode writes no GDS and no
@@ -75,26 +93,27 @@ SPEF, and each session prints ``TEST MODE``:
 How the abstracts are written
 -----------------------------
 
-Each abstract is written in an OpenROAD session that loads a single corner.
-With both corners loaded, the fast abstract takes the slow clock-to-output,
-which hides hold misses at the top. The SRAMs have a typical view only,
-which serves at SS and FF, so any arc whose paths pass through an SRAM is
-an estimate.
+Each abstract is written in a session that loads a single corner. With both
+corners loaded, the fast abstract would take the slow clock-to-output and
+hide hold misses at the top. A session stops when it finds a net with a
+load but no parasitics.
 
 The sessions read copies of the mode SDC without ``set_driving_cell`` and
 ``set_load`` (``build/views/work/MODE_views.sdc``). ``write_timing_model``
-counts the clock port's driving cell into every arc, so each arc would
-carry the driver's delay once more at the top. It also adds the output load
-twice, once in the clock-to-output delay and again from the load table,
-which put clock-to-output up to 12 ps late at SS on the tree database.
+would otherwise count the clock port's driving cell into every arc, which
+the top then adds again, and count the output load twice in each
+clock-to-output, once in its delay and again from its load table.
 
 The kit's ICG view passes no rising edge once SE or ENA is held at 1,
 because the condition of a falling-only arc disables the default arc. In
-shift every clock gate is held open, so the sessions read copies of the
-register libraries without that condition, as the sign-off timer does.
+mode shift every clock gate is held open, so the sessions read copies of
+the register libraries without that condition, as the sign-off timer does.
+Without them the shift abstract loses arcs of scan ports, and the
+comparison below can't see the loss because its flat side reads the same
+libraries.
 
-``write_timing_model`` sets the SDC's derates aside. The abstracts carry no
-derate, and the top applies its own.
+Each arc counts from the edge at the block's clock pin with the clock tree
+inside it. The abstracts hold no separate clock latency.
 
 Checking the abstracts
 ----------------------
@@ -129,186 +148,27 @@ The figures, for each port and root clock, are:
 
 Registers on clk_div2 and clk_div4 count with clk_core, whose edges they
 take. A figure that differs by more than 5 ps, or that only one side has,
-fails the check. The tolerance is half the hold margin that the flow
-repairs to (``HOLD_SLACK_MARGIN``, 10 ps), so a block closed with that
-margin keeps at least 5 ps at the top. Ports that the SDC bounds by
-``set_max_delay`` alone (rst_core_n and the scan chain ends in func) have
-no clocked timing in the flat block, and the abstract turns the bound
-into an ordinary arc. The check lists those arcs as notes.
+fails the check. The tolerance is half the 10 ps hold margin that the flow
+repairs to (``HOLD_SLACK_MARGIN``), so a block closed with that margin keeps
+at least 5 ps at the top. Ports that the SDC bounds by ``set_max_delay``
+alone (rst_core_n, and the scan chain ends in func) have no clocked timing
+in the flat block, and the abstract turns the bound into an ordinary arc.
+The check lists those arcs as notes.
 
 The check prints the worst difference for each figure, the ten largest
 failures of each kind and a ``PASS`` or ``FAIL`` line for each mode and
-corner, and fails when it can't run. The port tables are in
-``build/views/work/compare``.
+corner. It fails when it can't run. The port tables are kept in
+``build/views/work/compare``, and the flat ones are copied into the views.
 
-Known limits
-------------
+Results on the release run
+--------------------------
 
-``write_timing_model`` writes a single clock-to-output for each output, from
-the latest arrival, and the top reads the earliest arrival at that output
-as the same value. Hold at a register that an output feeds then looks
-better than it is. The check fails on this at every corner, by up to 124
-ps at in_ready on the tree database (see below). Until the top reads an
-early view of the block or times hold flat, it needs that much hold margin
-at those receivers.
-
-The abstracts carry no derate. The top's own 5% derate on the block's cells
-reaches the clock-to-output arcs but not the setup and hold arcs, and
-against the flat block with the SDC's derates the abstract's setup and hold
-are 18 to 51 ps optimistic at SS (see below).
-
-An output's load table counts the driver alone, so the resistance of the
-wire from the last buffer to the pin is missed. scan_out[5] and
-scan_out[7] came out 10 ps early in shift.
-
-Results on the tree database
-----------------------------
-
-No routed database exists yet, so the target was run on a copy of r07's
-tree database (``4_cts.odb``) at commit f0aa90d, with 2 threads, in the test
-mode. The differences are the abstract's figure minus the flat block's, in
-ps, with the largest magnitude of each kind:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode, corner
-     - Setup
-     - Hold
-     - Latest
-     - Earliest
-     - Figures over 5 ps
-   * - func, SS
-     - +0.00
-     - +0.01
-     - -3.29
-     - +123.20
-     - 101 of 360, all earliest
-   * - func, FF
-     - +0.00
-     - +0.01
-     - -4.87
-     - +86.39
-     - 101 of 360, all earliest
-   * - shift, SS
-     - -0.01
-     - +0.00
-     - -10.13
-     - +124.05
-     - 112 of 392, 3 latest
-   * - shift, FF
-     - +0.00
-     - +0.00
-     - -10.70
-     - +86.76
-     - 109 of 392, 3 latest
-
-The SPEF path was run once on the same database at commit 70be64e, with a
-stand-in for the sign-off parasitics, written by ``estimate_parasitics -placement
--spef_file`` from the renamed block and given the sign-off export's
-``*DIVIDER |``. Every loaded net was annotated, and mode func at SS gave
-+0.00, +0.00, -4.49 and +122.95 ps. A copy of that SPEF without one loaded
-net (``_000_``) stopped the session with ``1 loaded nets have no parasitics``.
-With the SDC's derates kept on the flat side, the same run found the
-abstract's setup 18 to 51 ps and hold 18 to 24 ps smaller than the flat
-block's, and its latest clock-to-output 21 to 31 ps earlier.
-
-The check was seen to fail on a bad input at commit 70be64e. A copy of ``dsctx_func_SS.lib``
-with the rise setup of in_valid raised from 170.38 to 190.38 ps gave
-``setup in_valid clk_core: view 190.38 ps, flat 170.38 ps, +20.00 ps``, and
-102 figures failed in place of 101.
-
-Without the clock gate repair, the shift abstract at SS lost the setup and
-hold arcs of scan_in[1] to scan_in[7] and the clock-to-output of scan_out[0],
-[2], [4], [6] and [7]. The comparison can't see this, since the flat side
-reads the same libraries.
-
-At 2 threads, ``make views`` took 8 minutes for both modes at both corners
-in the test mode, and 5.3 minutes for func alone with the SPEF, whose
-reading adds about half a minute a session. ``make views-compare`` took 10
-minutes for the four runs in the test mode, nearly all of it on the flat
-side (2 to 3 minutes a run, 4 with the SPEF).
-
-Earliest clock-to-output
-------------------------
-
-write_timing_model writes one clock-to-output arc for each output, the
-latest. A top that reads the abstract for hold at the block's outputs then
-sees each output late by the block's spread between its shortest and
-longest path to that output (85.8 ps at in_ready in mode func at SS on
-r08), which hides a hold miss at the top. Of the three remedies, the
-project takes the flat block's figures as budgets:
-
-- an early model, written and read as the -min library, needs
-  write_timing_model to write the earliest arcs, which it does not;
-- ports driven straight from a register would change the RTL and the
-  floorplan for every output, after the RTL freeze, to fix a view;
-- the flat block's earliest clock-to-output is measured already, by the
-  flat side of ``make views-compare``, at each corner alone with the
-  sign-off parasitics.
-
-``make views-compare`` copies those flat tables into the views as
-``dsctx_ports_MODE_CORNER.tsv``, and ``make port-budgets`` writes their
-earliest and latest clock-to-output and the inputs' setup and hold by bus
-as ``doc/port_budgets_func.rst`` for the integration notes. A top uses the
-earliest figure, not the abstract's arc, for hold at the block's outputs.
-The views-compare row stays listed with its figure, since the abstracts
-still differ from the flat block by that spread.
-
-Results on run r16's final database
------------------------------------
-
-``make views`` and ``make views-compare`` ran on run r16's final database
-(built without the timing ECO) with the parasitics of r16's whole sign-off
-run, at 2 threads, at commit d64cc37. ``make views`` took 12 minutes for
-both modes at both corners, and ``make views-compare`` 17.7 minutes for the
-four runs, the shift pair included for the first time (5.7 to 6.1 minutes
-of flat side a run). The differences are the abstract's figure minus the
-flat block's, in ps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode, corner
-     - Setup
-     - Hold
-     - Latest
-     - Earliest
-     - Figures over 5 ps
-   * - func, SS
-     - +0.00
-     - +0.00
-     - -3.05
-     - +116.81 (in_ready)
-     - 101 of 360, all earliest
-   * - func, FF
-     - +0.00
-     - +0.00
-     - -4.23
-     - +73.85 (in_ready)
-     - 100 of 360, all earliest
-   * - shift, SS
-     - +0.00
-     - -0.01
-     - -3.06
-     - +117.63 (in_ready)
-     - 109 of 392, all earliest
-   * - shift, FF
-     - +0.00
-     - +0.00
-     - -4.22
-     - +74.19 (in_ready)
-     - 108 of 392, all earliest
-
-Setup, hold and the latest clock-to-output agree within 4.3 ps in every
-mode and corner; only the earliest clock-to-output differs, as above.
-
-Results on run r19's final database
------------------------------------
-
-The same targets ran on run r19's final database with its sign-off
-parasitics, at 2 threads beside the sign-off run, at commit 7b7b2b2:
-``make views`` took 10.1 minutes and ``make views-compare`` 12.2 minutes.
+``make views``, ``make views-compare`` and ``make port-budgets`` ran in the
+clone of run r20 at commit 6a80f32, on its final database and sign-off
+parasitics, at 2 threads beside its sign-off run. ``make views`` took 9.0
+minutes and ``make views-compare`` 11.8 minutes. The differences are the
+abstract's figure minus the flat block's, in ps, with the largest magnitude
+of each kind:
 
 .. list-table::
    :header-rows: 1
@@ -344,20 +204,50 @@ parasitics, at 2 threads beside the sign-off run, at commit 7b7b2b2:
      - +66.74 (in_ready)
      - 109 of 392, all earliest
 
-Results on run r20's final database (release)
----------------------------------------------
+Setup, hold and the latest clock-to-output agree within 3.2 ps in every
+mode and corner. Only the earliest clock-to-output differs, for the reason
+given under "Limits", so ``make views-compare`` ends failed. That failure
+stands as the project row views_compare among the pending sign-off rows. The
+port budgets of r20 equal those of r19, whose flow inputs were the same.
 
-The release run r20 (commit 6a80f32, tag v1.0) has the same final database
-figures as r19. ``make views``, ``make views-compare`` and ``make
-port-budgets`` ran in its clone on its final database and sign-off
-parasitics, at 2 threads beside its sign-off run: ``make views`` took 9.0
-minutes and ``make views-compare`` 11.8 minutes. Every figure of the
-comparison equals r19's table above: setup and hold +0.00 ps, latest
-clock-to-output -2.60 (func SS), -3.17 (func FF), -2.59 (shift SS) and
--3.18 ps (shift FF), earliest +116.25, +66.40, +117.07 and +66.74 ps (all
-at in_ready), with 101 of 360 (func) and 109 of 392 (shift) port figures
-over 5 ps, all of them earliest figures. ``make views-compare`` therefore
-ends failed, as its project row in ``signoff/pending`` records.
+The builds on earlier databases, from r07's tree database to r19, are
+recorded in the run record "Hand-off views: builds and comparisons from r07
+to r20".
 
-``doc/port_budgets_func.rst`` (generated by ``make port-budgets``) holds
-r20's flat figures for mode func by bus and corner, the same as r19's.
+Limits
+------
+
+``write_timing_model`` writes one clock-to-output arc for each output, from
+the latest arrival. A top that reads the abstract takes that value as the
+earliest arrival as well, so each output looks late by the block's spread
+between its shortest and longest path to it, up to 117.07 ps at in_ready on
+r20. Hold at a register that a block output feeds then looks better than it
+is. Hold at the top can't be timed from the abstracts for this reason. You
+time it from the port budgets instead, with the flat block's earliest
+clock-to-output at each corner (``dsctx_ports_MODE_CORNER.tsv``, or by bus
+in the integration notes, section "Hand-off views").
+
+The port budgets were chosen over the other remedies. An early model read
+as the ``-min`` library needs ``write_timing_model`` to write the earliest
+arcs, which it does not. Outputs driven straight from a register would
+change the RTL and the floorplan after the RTL freeze to fix a view. The
+flat block's earliest figures are measured anyway, by the flat side of the
+comparison at each corner alone with the sign-off parasitics.
+
+The abstracts carry no derate, because ``write_timing_model`` sets the
+SDC's derates aside. This includes the 10% that the constraints put on the
+SRAMs' typical-only views. Your top's own 5% derate on the block's cells
+reaches the clock-to-output arcs but not the setup and hold arcs. The gap
+was measured once, on run r07's tree database at commit 70be64e with a
+placement-estimated stand-in for the sign-off SPEF. Against the flat block
+with the SDC's derates, the abstract's setup was 18 to 51 ps and its hold
+18 to 24 ps smaller, and its latest clock-to-output 21 to 31 ps earlier,
+all of which is optimistic at the top. It has not been measured on r20.
+
+An output's load table counts the driver alone, so the resistance of the
+wire from the last buffer to the pin is missed. On r20 the abstract's
+latest clock-to-output is at most 3.18 ps earlier than the flat block's
+(mode shift, FF).
+
+The SRAMs have a typical timing view only, which serves at SS and FF. Every
+arc whose paths pass through an SRAM is therefore an estimate.

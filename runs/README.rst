@@ -195,3 +195,8 @@ run, r20's, the release run, which wrote the same file as r19's.
      - 0 at global route
      - 0 after the router; sign-off drc passes on the windows it ran
      - 12,636 (sign-off), 102,124 cells placed
+
+The hand-off views were built and compared beside several of these runs,
+from r07's tree database to r20's final database. Those builds have one
+record of their own, ``views-history``, titled "Hand-off views: builds and
+comparisons from r07 to r20".
