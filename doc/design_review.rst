@@ -349,8 +349,79 @@ run named in the last column has a record in ``runs/``.
        Yosys's read_slang writes it showed ahb_readyout and ahb_resp
        unknown from that write on.
      - minor
-     - The specification ("Tables") asks software to write every shadow
-       profile before its first table write, as before its first commit.
-       The hardware is unchanged.
-     - the four-state probe on the RTL of 9b6980f (testbench guide, "Known
-       misses"); no test writes a table before the profiles on purpose
+     - Release 1.0: the specification asks software to write every shadow
+       profile first. Closed by ECO 1 (release 1.1): each shadow profile has
+       a written flag that hresetn clears, and a table write into a lane
+       with an unwritten profile, or a COMMIT before all 48 are written,
+       gets ERROR in the port without a core access ("Tables").
+     - ECO 1's bench runs and its four-state run on the ECO's final
+       netlist (see "Review of ECO 1")
+
+Review of ECO 1
+---------------
+
+The first form of ECO 1 let an unwritten shadow profile count as bit load
+6 in the core side's reach test, with the 48 written flags crossing to
+clk_core beside the profiles. It was reviewed from the requirements, the
+specification and the change alone, and the review worked its cases on the
+RTL and in small simulations of the two changed units. The findings, and
+one fault of release 1.0 that the review found on the way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - hresetn can clear a written flag while clk_core captures the
+       selected profile in ACCESS_DECODE. A flag reaches three bits of the
+       capture through paths of different delay, so a profile at bit load 1
+       was captured as bit load 0 with legal delays, and a write into an
+       entry that the profile reaches was made. The flags changed at any
+       time, so the crossing's qualification by the four-phase handshake no
+       longer held for them.
+     - moderate
+     - The check moves to the hclk side. A table write into a lane with an
+       unwritten profile gets ERROR in its address phase, so no core access
+       is made and the flags never cross to clk_core. The core side is not
+       changed.
+     - ECO 1's bench run for tables after hresetn (first cycle after
+       release, and in mid-traffic)
+   * - E2
+     - After power-on, a COMMIT is taken before any profile is written, so
+       the committed copy holds power-up values. Once the four profiles of
+       subcarrier 3 are written, a write into TABLE 3 is tested against the
+       committed copy too and answers by power-up values again (unknown in
+       a four-state netlist simulation).
+     - minor
+     - A COMMIT write gets ERROR until all 48 flags are set. The committed
+       copy then holds only reset values or profiles written since hresetn.
+     - ECO 1's bench run: a COMMIT before the last profile gets ERROR
+   * - E3
+     - The interface document did not say which writes set a flag. A bit
+       load of 7, a write during COMMIT_PENDING or the recovery lock, or a
+       write of the wrong size could be read as writing the profile.
+     - minor
+     - The interface row names a PROFILE write that got OKAY.
+     - ECO 1's bench run: a table write after a refused PROFILE write still
+       gets ERROR
+   * - B14
+     - Release 1.0, not changed by ECO 1. hresetn asserted for one or two
+       hclk cycles right after a COMMIT raised commit_req: the request still
+       reaches the core, but CORE_BUSY is seen about four hclk cycles after
+       it, so a shadow write in the six quiet cycles after release gets
+       OKAY, and the commit then copies a half-written shadow. With hresetn
+       held three cycles or more the lock held, but the margin depends on
+       the clocks' phase and no minimum hresetn width is specified.
+     - moderate
+     - Open. A fix holds shadow writes with wait states while the quiet
+       counter runs, then applies the lock. It changes the port's response
+       state machine, so it is left for its own change and review rather
+       than joined to ECO 1. Until then, hold hresetn for at least six hclk
+       cycles, longer than the four that CORE_BUSY takes to be seen (no
+       test covers this bound yet).
+     - not yet covered

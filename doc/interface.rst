@@ -262,7 +262,7 @@ Where requests meet
      - OKAY, with no effect: the pending commit stays one commit.
    * - COMMIT written with bit 0 clear
      - OKAY, with no effect, and the transfer behind it is not held as
-       pending.
+       pending (ERROR while a shadow profile is unwritten, as below).
    * - Status event and write-1-to-clear of its flag in one cycle
      - The event wins: the flag stays set (and the count is 1).
    * - Table write into a reachable entry
@@ -270,17 +270,21 @@ Where requests meet
    * - Table write into an unreachable entry
      - OKAY, written in the next slot 1 of that lane.
    * - Table write into lane k before all four shadow profiles of
-       subcarrier k have been written since hresetn (power-on included)
-     - ERROR, the entry keeps its value. An unwritten shadow profile reaches
-       every entry. Release 1.0 answers by the profiles' power-up or earlier
-       values instead.
+       subcarrier k have been written by a PROFILE write that got OKAY since
+       hresetn was last asserted (power-on included)
+     - ERROR at once, with no core access, and the entry keeps its value.
+       Release 1.0 sends the write to the core, which answers by the
+       profiles' power-up or earlier values.
+   * - COMMIT write before all 48 shadow profiles have been written so
+       since hresetn
+     - ERROR, with no effect, whatever the data. Release 1.0 takes it.
    * - Core access while CORE_RESET
      - ERROR.
    * - Core reset while a core access is outstanding
      - ERROR. A table write whose SRAM write was already launched completes.
    * - Access in the first hclk cycle after hresetn is released
-     - Served as usual. A table write there gets ERROR, since no shadow
-       profile has been written yet.
+     - Served as usual. A table write or a COMMIT write there gets ERROR,
+       since no shadow profile has been written yet.
    * - hresetn while a commit is in flight
      - The commit is taken whole by the next frame. COMMIT_PENDING reads 0
        after the reset, and a new COMMIT is sent to the core only after the

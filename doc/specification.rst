@@ -422,14 +422,14 @@ every committed profile away from it, and an all-zero shadow reaches it too.
 
 The shadow profiles have no reset, because a commit in flight across hresetn
 must still copy them whole. Each shadow profile instead has a written flag,
-which hresetn clears and a PROFILE write that gets OKAY sets. In the reach
-test, a shadow profile whose flag is clear counts as bit load 6 at its stored
-offset, so it reaches every entry of its lane. A table write into lane k
-therefore gets ERROR until all four shadow profiles of subcarrier k have been
-written since hresetn was last asserted, and its response never depends on
-power-up state. Software writes every shadow profile before its first table
-write after hresetn, as before its first commit. The flag changes nothing that
-a commit copies.
+which hresetn clears and only a PROFILE write that gets OKAY sets. Until all
+four shadow profiles of subcarrier k have their flags set, a table write into
+lane k gets ERROR at once, without a core access. Until all 48 flags are set,
+a COMMIT write gets ERROR, whatever its data. The committed copy therefore
+holds only reset values or profiles written since hresetn, and the response to
+a table write never depends on power-up state. Software writes every shadow
+profile after each hresetn before its first table write or commit. The flags
+change nothing that a commit copies, and reads are not affected.
 
 Release 1.0 (without ECO 1) has no written flag, so there a table write made
 after power-on before software has written the profiles gets OKAY or ERROR by

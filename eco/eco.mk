@@ -21,3 +21,16 @@ $(ECO1_SRC)/patched: eco/rtl.patch eco/tb.patch $(shell find $(ECO1_PARTS) -type
 # Point the design's description at the patched copy.
 $(ECO1)/design.json: design.json $(ECO1_SRC)/patched
 	python3 eco/design_json.py design.json $(ECO1_SRC) > $@
+
+# Synthesize the patched copy with release 1.0's synthesis settings. Its
+# netlist names the registers as the frozen netlist does, so the ECO finds
+# its registers by name.
+ECO1_WORK := $(ECO1)/flow
+
+.PHONY: eco1-synth
+
+eco1-synth: $(ECO1)/synth.done
+
+$(ECO1)/synth.done: $(ECO1_SRC)/patched
+	$(MAKE) --no-print-directory WORK=$(ECO1_WORK) RTL="$(sort $(wildcard $(ECO1_SRC)/rtl/*.sv))" synth
+	touch $@
