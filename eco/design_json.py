@@ -25,5 +25,10 @@ design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["bench"]["data"] = [moved(path) for path in design["bench"]["data"]]
 design["model"] = moved(design["model"])
+
+# The bench reads tests/cases unless +cases names another folder.
+cases = moved("tests/cases")
+if cases != "tests/cases":
+    design["bench"]["plusargs"] = [f"{run} +cases={cases}" for run in design["bench"]["plusargs"]]
 json.dump(design, sys.stdout, indent=2)
 sys.stdout.write("\n")

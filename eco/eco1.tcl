@@ -1,0 +1,430 @@
+# ECO 1 on release 1.0's routed database
+
+set repo [file normalize [file join [file dirname [info script]] ..]]
+foreach name {ECO_IN ECO_OUT ECO_CONES ECO_REPORTS SLOW_LIB_FILES FAST_LIB_FILES
+              RCX_RULES FILL_CELLS PLATFORM_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "eco1: $name is not set"
+  }
+}
+file mkdir $::env(ECO_REPORTS)
+set started [clock seconds]
+set step_start $started
+
+proc step_done {name} {
+  set now [clock seconds]
+  puts [format "eco1: step %-10s %5d s" $name [expr {$now - $::step_start}]]
+  set ::step_start $now
+}
+
+# both corners, as in the flow
+define_corners slow fast
+foreach file $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $file
+}
+foreach file $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $file
+}
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set ::clock_tree_built 1
+source $repo/constraints/flow.sdc
+source $repo/flow/setup.tcl
+set layers "$::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
+set_routing_layers -signal $layers -clock $layers
+
+# extract the wires, the same for both corners
+proc extract {name tag} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(ECO_REPORTS) $name.spef]
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  puts "eco1: $tag"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+extract before "release 1.0, extracted"
+step_done extract
+
+# Fill goes back once the new nets are routed.
+remove_fillers
+source $repo/flow/eco_repair.tcl
+set before [eco_snapshot $block]
+set start_cells [llength [$block getInsts]]
+
+# Database names escape the brackets that Yosys keeps in flat names.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "eco1: no instance $name in the database"
+  }
+  return $inst
+}
+
+proc named_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+  }
+  return $net
+}
+
+# nets whose pins change, and so lose their wires
+set touched [dict create]
+proc touch {net} {
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set ::touched [$net getName] 1
+  }
+}
+
+# The net of a cone input: a register's or macro's output pin, a port, or
+# a net of the copied gates.
+proc cone_net {key} {
+  lassign $key kind name pin
+  switch $kind {
+    pin {
+      set iterm [[find_inst $name] findITerm $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [named_net "eco1_[string map {/ _ [ _ ] _ . _ $ _} $name]_$pin"]
+        $iterm connect $net
+      }
+      touch $net
+      return $net
+    }
+    port {
+      set net [[$::block findBTerm $name] getNet]
+      touch $net
+      return $net
+    }
+    net {
+      return [named_net $name]
+    }
+  }
+  error "eco1: cone input '$key' is neither a pin, a port nor a net"
+}
+
+# read the cones
+set gates {}
+set registers {}
+proc eco_gate {name master pins} {
+  lappend ::gates [list $name $master $pins]
+}
+proc eco_register {name master data neighbours} {
+  lappend ::registers [list $name $master $data $neighbours]
+}
+source $::env(ECO_CONES)
+puts "eco1: [llength $gates] gates and [llength $registers] registers in the cones"
+
+global_route -start_incremental
+
+# Create the new registers as scan flops. Both kinds have only QN, so the
+# D side is the synthesized one.
+set new_registers {}
+foreach entry $registers {
+  lassign $entry name master data neighbours
+  if {[$block findInst [db_name $name]] ne "NULL"} {
+    continue
+  }
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} $master -> drive flavour]} {
+    error "eco1: $name is a $master, which has no scan twin here"
+  }
+  set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] [db_name $name]]
+  lappend new_registers [list $flop $neighbours]
+}
+puts "eco1: [llength $new_registers] registers created"
+
+# copy the gates
+set new_gates {}
+foreach entry $gates {
+  lassign $entry name master pins
+  set cell [$db findMaster $master]
+  if {$cell eq "NULL"} {
+    error "eco1: no master $master"
+  }
+  set inst [odb::dbInst_create $block $cell [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "eco1: $name exists already"
+  }
+  foreach {pin key} $pins {
+    [$inst findITerm $pin] connect [cone_net $key]
+  }
+  lappend new_gates $inst
+}
+
+# Hang each register's data pin on its new cone. A changed register's
+# old cone is left to the sweep below.
+foreach entry $registers {
+  lassign $entry name master data neighbours
+  set iterm [[find_inst $name] findITerm D]
+  touch [$iterm getNet]
+  $iterm disconnect
+  set net [cone_net $data]
+  $iterm connect $net
+  touch $net
+}
+step_done netlist
+
+# Sweep the gates that no longer drive anything, cone by cone back.
+set removed 0
+set candidates [dict keys $touched]
+while {[llength $candidates] > 0} {
+  set next {}
+  foreach net_name $candidates {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    if {$driver ne ""} {
+      set master [$driver getMaster]
+      if {[$master getType] eq "BLOCK" || [regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} [$master getName]]} {
+        continue
+      }
+      set outputs_used 0
+      foreach iterm [$driver getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+          set outputs_used 1
+        }
+      }
+      if {$outputs_used} {
+        continue
+      }
+      foreach iterm [$driver getITerms] {
+        set input [$iterm getNet]
+        if {[$iterm getIoType] eq "INPUT" && $input ne "NULL" && [$input getSigType] ni {POWER GROUND}} {
+          touch $input
+          lappend next [$input getName]
+        }
+      }
+      odb::dbInst_destroy $driver
+      incr removed
+    }
+    dict unset touched $net_name
+    odb::dbNet_destroy $net
+  }
+  set candidates [lsort -unique $next]
+}
+puts "eco1: $removed cells of the old cones removed"
+step_done sweep
+
+# Place each new cell at the mean of the pins that it connects to, placed
+# cells first, a few rounds so that chains of new cells settle.
+proc pin_mean {inst} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} {
+        continue
+      }
+      lassign [$neighbour getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        incr sum_x [$box xMin]
+        incr sum_y [$box yMin]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set new_cells $new_gates
+foreach entry $new_registers {
+  lappend new_cells [lindex $entry 0]
+}
+for {set round 0} {$round < 4} {incr round} {
+  foreach inst $new_cells {
+    set mean [pin_mean $inst]
+    if {$mean ne ""} {
+      $inst setLocation {*}$mean
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+foreach inst $new_cells {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    error "eco1: [$inst getName] has no placed neighbour"
+  }
+}
+
+# Clock each new flop from the leaf net of its nearest neighbour on the
+# same clock, and take that neighbour's scan enable too.
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set splice_points {}
+foreach entry $new_registers {
+  lassign $entry flop neighbours
+  set best ""
+  set best_distance 0
+  foreach name $neighbours {
+    set other [$block findInst [db_name $name]]
+    if {$other eq "NULL" || ![string match SDFH* [[$other getMaster] getName]]} {
+      continue
+    }
+    set gap [distance $flop $other]
+    if {$best eq "" || $gap < $best_distance} {
+      set best $other
+      set best_distance $gap
+    }
+  }
+  if {$best eq ""} {
+    error "eco1: no scan flop on the clock of [$flop getName]"
+  }
+  foreach pin {CLK SE} {
+    set net [[$best findITerm $pin] getNet]
+    [$flop findITerm $pin] connect $net
+    touch $net
+  }
+  dict set splice_points [$best getName] $best
+}
+step_done place
+
+# Splice the new flops into the chain in front of the neighbour nearest to
+# their middle, ordered by nearest neighbour from the chain's side.
+set sum_x 0
+set sum_y 0
+foreach entry $new_registers {
+  lassign [[lindex $entry 0] getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set count [llength $new_registers]
+set middle_x [expr {$sum_x / $count}]
+set middle_y [expr {$sum_y / $count}]
+set splice ""
+dict for {name flop} $splice_points {
+  lassign [$flop getLocation] x y
+  set gap [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+  if {$splice eq "" || $gap < $splice_gap} {
+    set splice $flop
+    set splice_gap $gap
+  }
+}
+set chain_in [[$splice findITerm SI] getNet]
+if {$chain_in eq "NULL"} {
+  error "eco1: [$splice getName] is on no scan chain"
+}
+set remaining {}
+foreach entry $new_registers {
+  lappend remaining [lindex $entry 0]
+}
+set order {}
+set here $splice
+while {[llength $remaining] > 0} {
+  set best_index 0
+  set best_distance -1
+  set index 0
+  foreach flop $remaining {
+    set gap [distance $here $flop]
+    if {$best_distance < 0 || $gap < $best_distance} {
+      set best_index $index
+      set best_distance $gap
+    }
+    incr index
+  }
+  set here [lindex $remaining $best_index]
+  lappend order $here
+  set remaining [lreplace $remaining $best_index $best_index]
+}
+# the chain runs into the last flop found, so reverse to end at the splice
+set order [lreverse $order]
+set link $chain_in
+touch $chain_in
+foreach flop $order {
+  [$flop findITerm SI] connect $link
+  set link [[$flop findITerm QN] getNet]
+  touch $link
+}
+[$splice findITerm SI] disconnect
+[$splice findITerm SI] connect $link
+set scan_report [open [file join $::env(ECO_REPORTS) scan_order.txt] w]
+puts $scan_report "# new flops spliced into the chain in front of [$splice getName]"
+puts $scan_report "# after the flop that drives [$chain_in getName]"
+foreach flop $order {
+  puts $scan_report [$flop getName]
+}
+puts $scan_report [$splice getName]
+close $scan_report
+puts "eco1: [llength $order] flops spliced in front of [$splice getName]"
+
+# Repair hold on the new paths. The old nets keep their extracted
+# parasitics and the new ones have none yet, so hold reads pessimistic.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
+step_done hold
+
+# legalize the new cells alone and clear the touched nets' wires
+lassign [eco_legalize_and_clear $block $before] added moved cleared
+set extra 0
+dict for {name value} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr extra
+  }
+}
+puts "eco1: $added cells added, $moved moved or resized, wires of [expr {$cleared + $extra}] nets cleared"
+step_done legalize
+
+puts "eco1: placed, new nets without parasitics"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "place"} {
+  write_db [file join $::env(ECO_REPORTS) placed.odb]
+  puts "eco1: stopped after placement, as ECO_STOP asks"
+  exit
+}
+
+# route the changed nets
+global_route -end_incremental
+step_done global
+detailed_route -output_drc [file join $::env(ECO_REPORTS) drc.rpt] \
+  -droute_end_iter 20 -verbose 1
+step_done detailed
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract after "after ECO 1, extracted"
+write_db $::env(ECO_OUT)
+puts "eco1: wrote $::env(ECO_OUT), [expr {[llength [$block getInsts]] - $start_cells}] cells more than release 1.0"
+puts "eco1: [expr {[clock seconds] - $started}] s in all"
