@@ -209,7 +209,7 @@ route-picture: final
 clean-flow:
 	rm -rf $(WORK)
 
+include eco/eco.mk
 include test.mk
 include scripts/checks.mk
 include flow/views.mk
-include eco/eco.mk

@@ -31,32 +31,40 @@ bench-signoff:
 early-signoff: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(NUM_CORES) --out $(BUILD)/signoff/early
 
-# Rebuild to GDS, then run the whole sign-off with --record and, beside it,
-# the own checks that read the netlist alone. The clock report and the
-# transfer table wait for sign-off's parasitics and read them. Each side has
-# a pinned thread count: SIGNOFF_CORES for sign-off, one for the simulations.
-SIGNOFF_OUT   := $(BUILD)/signoff/dsctx
-SIGNOFF_CORES ?= 12
-SIGNOFF_FINAL := $(RESULTS)/6_final.odb
+# Rebuild release 1.0 to GDS and ECO 1 on it, then run the whole sign-off
+# of both with --record and, beside them, the own checks that read the
+# ECO's netlist alone. The clock report and the transfer table wait for the
+# ECO's sign-off parasitics and read them. Each side has a pinned thread
+# count: SIGNOFF_CORES for each sign-off run, one for the simulations.
+SIGNOFF_OUT      := $(BUILD)/signoff/dsctx
+SIGNOFF_ECO_OUT  := $(BUILD)/signoff/dsctx_eco1
+SIGNOFF_CORES    ?= 6
+SIGNOFF_FINAL    := $(ECO1_RESULTS)/6_final.odb
 
-signoff: gds
-	@mkdir -p $(SIGNOFF_OUT).status; rm -f $(SIGNOFF_OUT).status/*
-	@echo "== sign-off, with the netlist checks beside it"
+signoff: gds eco1
+	@mkdir -p $(SIGNOFF_OUT).status $(SIGNOFF_ECO_OUT).status
+	@rm -f $(SIGNOFF_OUT).status/* $(SIGNOFF_ECO_OUT).status/*
+	@echo "== sign-off of release 1.0 and of ECO 1, with the netlist checks beside them"
 	( signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) \
 	    > $(SIGNOFF_OUT).status/signoff.log 2>&1; echo $$? > $(SIGNOFF_OUT).status/signoff ) & \
+	( signoff run signoff/dsctx_eco1.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_ECO_OUT) \
+	    > $(SIGNOFF_ECO_OUT).status/signoff.log 2>&1; echo $$? > $(SIGNOFF_ECO_OUT).status/signoff ) & \
 	failed=0; \
 	for target in shift-hold-proof four-state scan-shift restart-count; do \
-	  $(MAKE) --no-print-directory $$target CHECK_ODB=$(SIGNOFF_FINAL) || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory $$target CHECK_ODB=$(SIGNOFF_FINAL) CHECK_RTL=$(ECO1_SRC)/rtl || failed=$$((failed + 1)); \
 	done; \
 	wait; \
-	tail -n 60 $(SIGNOFF_OUT).status/signoff.log; \
+	tail -n 40 $(SIGNOFF_OUT).status/signoff.log; \
+	tail -n 60 $(SIGNOFF_ECO_OUT).status/signoff.log; \
 	for target in clock-report transfer-table; do \
 	  $(MAKE) --no-print-directory $$target CHECK_ODB=$(SIGNOFF_FINAL) \
-	    SLOW_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef FAST_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef \
+	    SLOW_SPEF=$(SIGNOFF_ECO_OUT)/parasitics/SS.spef FAST_SPEF=$(SIGNOFF_ECO_OUT)/parasitics/FF.spef \
 	    || failed=$$((failed + 1)); \
 	done; \
-	echo "checks: $$failed failed; signoff exit $$(cat $(SIGNOFF_OUT).status/signoff)"; \
-	[ $$failed -eq 0 ] && [ "$$(cat $(SIGNOFF_OUT).status/signoff)" = 0 ]
+	echo "checks: $$failed failed; signoff exit $$(cat $(SIGNOFF_OUT).status/signoff) (release 1.0)," \
+	  "$$(cat $(SIGNOFF_ECO_OUT).status/signoff) (ECO 1)"; \
+	[ $$failed -eq 0 ] && [ "$$(cat $(SIGNOFF_OUT).status/signoff)" = 0 ] \
+	  && [ "$$(cat $(SIGNOFF_ECO_OUT).status/signoff)" = 0 ]
 
 # CI stages
 ci-bench:
