@@ -174,7 +174,12 @@ Second review
      - After hresetn the port sends no new request until the core side has
        ended the old one (CORE_BUSY and the acknowledge low).
      - ``hclk_reset``: a COMMIT after a reset that cut a waiting commit stays
-       pending until a frame has taken it
+       pending until a frame has taken it. Under ECO 1 that COMMIT can no
+       longer be made: it needs the profiles written again, and the port
+       refuses profile writes until CORE_BUSY is low. ECO 1's
+       ``hclk_reset`` checks instead that a GAIN write, a PROFILE write and
+       a COMMIT after such a reset get ERROR and that the cut commit is
+       still taken whole
    * - S5
      - A shadow write right behind the COMMIT write decodes while the pending
        flag is still low, so it gets OKAY and joins the commit.
