@@ -9,7 +9,7 @@ ECO1_PARTS   := rtl tb model tests/cases design.json
 # the patch adds no file, so the copy's RTL is named from the frozen one
 ECO1_RTL     := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: eco1-sources eco1-synth eco1-route eco1
+.PHONY: eco1-sources eco1-synth eco1-route eco1 eco1-rtl-lockstep
 
 # Each step has a key made from its inputs' contents, as the flow's stages
 # have (flow/stamp.sh), and is redone only when the key changes.
@@ -109,3 +109,9 @@ $(ECO1_STAMPS)/final.done: $(ECO1_STAMPS)/final.key
 	cp $< $@
 
 eco1: $(ECO1_STAMPS)/final.done
+
+# RTL lockstep of the ECO's final netlist against the patched copy, under
+# the patched bench's runs
+eco1-rtl-lockstep: $(ECO1_STAMPS)/final.done
+	LOCKSTEP_RTL=$(ECO1_SRC)/rtl LOCKSTEP_BENCH=$(ECO1_SRC)/tb/dsctx_tb.sv \
+	LOCKSTEP_DESIGN=$(ECO1)/design.json scripts/rtl_lockstep $(ECO1_RESULTS)/6_final.odb
