@@ -26,7 +26,7 @@ module dsctx_tb;
 
   // Status sweep: the UNDERRUN clear goes out this many cycles, plus four
   // per tap, after a frame's first word, to meet its last underrun event.
-  localparam int STATUS_CLEAR_CYCLES = 264;
+  localparam int STATUS_CLEAR_CYCLES = 265;
 
   // watchdog
   localparam real PROGRESS_LIMIT_NS = 40000.0;
@@ -1311,7 +1311,10 @@ module dsctx_tb;
     wait_for_gate(record);
     repeat (8) @(posedge hclk);
     release_waiting_frame();
-    wait (record_accepted[record]);
+    while (!record_accepted[record]) begin
+      @(posedge clk_core);
+      #(CORE_DRIVE);
+    end
     $display("[%0.3f ns] table write to lane %0d entry %0d as frame %0d takes the commit", $realtime, lane, entry,
              record);
     sequence_set(0, 1, table_address(lane, entry), 32'h0001_5A5A);
@@ -1344,9 +1347,15 @@ module dsctx_tb;
     cleared = 0;
     for (int i = 0; i < points; i++) begin
       record = first + i;
-      wait (record_accepted[record]);
+      while (!record_accepted[record]) begin
+        @(posedge clk_core);
+        #(CORE_DRIVE);
+      end
       clear_cycle = STATUS_CLEAR_CYCLES + 4 * taps + i % 5 - 2;
-      while (core_cycle < record_accept_cycle[record] + clear_cycle) @(posedge clk_core);
+      while (core_cycle < record_accept_cycle[record] + clear_cycle) begin
+        @(posedge clk_core);
+        #(CORE_DRIVE);
+      end
       sequence_set(0, 1, ADDRESS_CORE_STATUS, 32'h2);
       ahb_run(1, 1);
       if (sequence_lost[0] || sequence_resp[0]) fail("UNDERRUN clear did not get OKAY");
