@@ -412,11 +412,22 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "place"} {
   exit
 }
 
-# route the changed nets
+# Update the changed nets' guides, then route the block again from its
+# guides. With the old wires kept, the router still took every net through
+# track assignment and its first pass, and reported 725,481 violations at
+# 30% of that pass, so every signal and clock wire is cleared first.
 global_route -end_incremental
 step_done global
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco1: wires of $rerouted nets cleared for the detailed route"
 detailed_route -output_drc [file join $::env(ECO_REPORTS) drc.rpt] \
-  -droute_end_iter 20 -verbose 1
+  -droute_end_iter 20 -verbose 1 -drc_report_iter_step 5
 step_done detailed
 
 # fill and supplies
