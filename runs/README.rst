@@ -195,6 +195,26 @@ run, r20's, the release run, which wrote the same file as r19's.
      - 0 at global route
      - 0 after the router; sign-off drc passes on the windows it ran
      - 12,636 (sign-off), 102,124 cells placed
+   * - r21-rerun
+     - 6a80f32 (tag v1.0)
+     - ``make signoff`` again on a replaced machine, beside other
+       simulations; RTL lockstep on its synthesized netlist
+     - +38.9 (sign-off, func SS)
+     - 0
+     - +6.5 (shift FF), +10.2 (func FF)
+     - 0 at global route
+     - 0 after the router
+     - 12,636 (sign-off), 102,124 cells placed
+   * - r22-rebuild
+     - 3a20a8c (RTL and flow of 6a80f32)
+     - ``make gds`` in 95.0 min, then the whole sign-off run (SIGNOFF OPEN,
+       rtl only), every figure equal to r20's
+     - +38.9 (sign-off, func SS)
+     - 0
+     - +6.5 (shift FF), +10.2 (func FF)
+     - 0 at global route
+     - 0 after the router
+     - 12,636 (sign-off), 102,124 cells placed
 
 The hand-off views were built and compared beside several of these runs,
 from r07's tree database to r20's final database. Those builds have one
