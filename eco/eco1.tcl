@@ -53,7 +53,6 @@ step_done extract
 remove_fillers
 source $repo/flow/eco_repair.tcl
 set before [eco_snapshot $block]
-set start_cells [llength [$block getInsts]]
 
 # Database names escape the brackets that Yosys keeps in flat names.
 proc db_name {name} {
@@ -281,21 +280,24 @@ foreach inst $new_cells {
   }
 }
 
-# Clock each new flop from the leaf net of its nearest neighbour on the
-# same clock, and take that neighbour's scan enable too.
-proc distance {a b} {
-  lassign [$a getLocation] ax ay
-  lassign [$b getLocation] bx by
-  return [expr {abs($ax - $bx) + abs($ay - $by)}]
-}
-set splice_points {}
-foreach entry $new_registers {
-  lassign $entry flop neighbours
+# Clock each new flop from a leaf net of the same clock, and take a scan
+# enable net, each from the nearest neighbour whose net has room. The first
+# run hung the flops on the nearest neighbour alone, and its scan enable net
+# reached 602 ps of slew at SS against 320.
+set new_loads [dict create]
+proc pick_net {flop candidates pin limit} {
   set best ""
   set best_distance 0
-  foreach name $neighbours {
-    set other [$block findInst [db_name $name]]
-    if {$other eq "NULL" || ![string match SDFH* [[$other getMaster] getName]]} {
+  foreach other $candidates {
+    if {$other eq $flop || [lsearch -exact $::created $other] >= 0} {
+      continue
+    }
+    set net [[$other findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set key [$net getName]
+    if {[dict exists $::new_loads $key] && [dict get $::new_loads $key] >= $limit} {
       continue
     }
     set gap [distance $flop $other]
@@ -305,15 +307,122 @@ foreach entry $new_registers {
     }
   }
   if {$best eq ""} {
+    error "eco1: no $pin net with room for [$flop getName]"
+  }
+  set net [[$best findITerm $pin] getNet]
+  dict incr ::new_loads [$net getName]
+  [$flop findITerm $pin] connect $net
+  touch $net
+  return $best
+}
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+# Any scan flop serves for the scan enable, which is one net in function.
+set created {}
+foreach entry $new_registers {
+  lappend created [lindex $entry 0]
+}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend scan_flops $inst
+  }
+}
+set splice_points {}
+set clock_peers [dict create]
+foreach entry $new_registers {
+  lassign $entry flop neighbours
+  set same_clock {}
+  foreach name $neighbours {
+    set other [$block findInst [db_name $name]]
+    if {$other ne "NULL" && [string match SDFH* [[$other getMaster] getName]]} {
+      lappend same_clock $other
+    }
+  }
+  if {[llength $same_clock] == 0} {
     error "eco1: no scan flop on the clock of [$flop getName]"
   }
-  foreach pin {CLK SE} {
-    set net [[$best findITerm $pin] getNet]
-    [$flop findITerm $pin] connect $net
-    touch $net
+  dict set clock_peers $flop $same_clock
+  set best ""
+  foreach other $same_clock {
+    set gap [distance $flop $other]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $other
+      set best_gap $gap
+    }
   }
+  pick_net $flop $scan_flops SE 2
   dict set splice_points [$best getName] $best
 }
+
+# Give the new flops leaf buffers of their own, eight flops each, beside
+# the leaf buffer that drives their nearest neighbour on the same clock and
+# on its input net, so that the old leaves keep their load.
+set by_x {}
+foreach entry $new_registers {
+  set flop [lindex $entry 0]
+  lappend by_x [list $flop [lindex [$flop getLocation] 0]]
+}
+set by_x [lsort -integer -index 1 $by_x]
+set group 0
+for {set first 0} {$first < [llength $by_x]} {incr first 8} {
+  set members {}
+  foreach pair [lrange $by_x $first [expr {$first + 7}]] {
+    lappend members [lindex $pair 0]
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach flop $members {
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set middle [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  set nearest ""
+  foreach other [dict get $clock_peers [lindex $members 0]] {
+    lassign [$other getLocation] x y
+    set gap [expr {abs($x - [lindex $middle 0]) + abs($y - [lindex $middle 1])}]
+    if {$nearest eq "" || $gap < $nearest_gap} {
+      set nearest $other
+      set nearest_gap $gap
+    }
+  }
+  set leaf [[[$nearest findITerm CLK] getNet] getName]
+  set driver ""
+  foreach iterm [[$block findNet $leaf] getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
+    error "eco1: the clock net $leaf has no leaf buffer"
+  }
+  set buffer [odb::dbInst_create $block [$driver getMaster] eco1_clock_leaf_$group]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set parent [$iterm getNet]
+      [$buffer findITerm [[$iterm getMTerm] getName]] connect $parent
+      touch $parent
+    }
+  }
+  set leaf_net [odb::dbNet_create $block eco1_clock_leaf_$group]
+  $leaf_net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      $iterm connect $leaf_net
+    }
+  }
+  foreach flop $members {
+    [$flop findITerm CLK] connect $leaf_net
+  }
+  $buffer setLocation {*}$middle
+  $buffer setPlacementStatus PLACED
+  incr group
+}
+puts "eco1: $group leaf buffers for the new flops"
 step_done place
 
 # Splice the new flops into the chain in front of the neighbour nearest to
@@ -437,5 +546,5 @@ check_placement -verbose
 
 extract after "after ECO 1, extracted"
 write_db $::env(ECO_OUT)
-puts "eco1: wrote $::env(ECO_OUT), [expr {[llength [$block getInsts]] - $start_cells}] cells more than release 1.0"
+puts "eco1: wrote $::env(ECO_OUT)"
 puts "eco1: [expr {[clock seconds] - $started}] s in all"
