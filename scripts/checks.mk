@@ -11,6 +11,13 @@ FAST_SPEF ?=
 
 CHECK_RTL ?= rtl
 
+# the four-state runs on the netlist of CHECK_ODB, or of the database or
+# netlist file that FOUR_STATE_NETLIST names
+FOUR_STATE_NETLIST ?= $(CHECK_ODB)
+
+# ECO 1's four-state runs, on its patched RTL and its final database
+ECO1_CHECK_ODB ?= $(ECO1_RESULTS)/6_final.odb
+
 # the restart count runs on the netlist of CHECK_ODB, or on RESTART_DESIGN=rtl
 RESTART_DESIGN ?= $(CHECK_ODB)
 
@@ -19,7 +26,8 @@ RESTART_DESIGN ?= $(CHECK_ODB)
 # for a routed netlist, so it is not one of the checks that make signoff runs
 RTL_LOCKSTEP ?= $(CHECK_ODB)
 
-.PHONY: clock-report transfer-table scan-shift four-state restart-count shift-hold-proof rtl-lockstep checks
+.PHONY: clock-report transfer-table scan-shift four-state four-state-netlist eco1-four-state restart-count \
+  shift-hold-proof rtl-lockstep checks
 
 clock-report:
 	scripts/clock_report.tcl $(CHECK_ODB) $(SLOW_SPEF)
@@ -33,6 +41,15 @@ scan-shift:
 four-state:
 	scripts/four_state $(CHECK_RTL)
 
+# With no database the script would take the RTL, so stop here instead.
+four-state-netlist:
+	@test -n "$(FOUR_STATE_NETLIST)" || { echo "four-state: FAIL no database in $(CHECK_RESULTS), name one with CHECK_ODB"; exit 1; }
+	scripts/four_state $(FOUR_STATE_NETLIST)
+
+eco1-four-state: eco1-sources
+	scripts/four_state $(ECO1_SRC)/rtl
+	scripts/four_state $(ECO1_CHECK_ODB)
+
 restart-count:
 	scripts/restart_count $(RESTART_DESIGN)
 
@@ -45,7 +62,7 @@ rtl-lockstep:
 # every own check, carrying on past a failure
 checks:
 	@failed=0; \
-	for target in shift-hold-proof four-state scan-shift restart-count clock-report transfer-table; do \
+	for target in shift-hold-proof four-state four-state-netlist scan-shift restart-count clock-report transfer-table; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed=$$((failed + 1)); \
 	done; \
 	echo "checks: $$failed failed"; \
