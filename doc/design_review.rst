@@ -359,8 +359,9 @@ run named in the last column has a record in ``runs/``.
        a written flag that hresetn clears, and a table write into a lane
        with an unwritten profile, or a COMMIT before all 48 are written,
        gets ERROR in the port without a core access ("Tables").
-     - ECO 1's bench runs and its four-state run on the ECO's final
-       netlist (see "Review of ECO 1")
+     - ECO 1's bench runs, and the four-state run ``unwritten_profiles``,
+       which fails on release 1.0's final netlist and passes on the ECO's
+       (see "Review of ECO 1")
 
 Review of ECO 1
 ---------------
