@@ -15,9 +15,13 @@ SIGNOFF_RUN      ?= $(BUILD)/signoff/dsctx
 views_test       := $(filter placement-estimate,$(VIEWS_PARASITICS))
 views_spef        = $(if $(views_test),placement-estimate,$(SIGNOFF_RUN)/parasitics/$(1).spef)
 
-# port timing of the abstracts against the flat block
+# The views are measured and compared with the constraints' output load.
+# COMPARE_VIEWS and COMPARE_DIR let the comparison read other copies of the
+# Liberty views and keep its tables apart.
 COMPARE_TOLERANCE ?= 5
 COMPARE_LOAD      ?= 4
+COMPARE_VIEWS     ?= $(VIEWS)
+COMPARE_DIR       ?= $(VIEWS_WORK)/compare
 
 # Each session reads one corner's libraries, SS the slow and FF the fast.
 views_libraries = slow="$(call backend_setting,SLOW_LIB_FILES)"; fast="$(call backend_setting,FAST_LIB_FILES)"; \
@@ -57,46 +61,48 @@ views:
 	  cp constraints/$$mode.sdc $(VIEWS)/dsctx_$$mode.sdc; \
 	done
 
-	@echo "== views: constraints for the abstracts"
+	@echo "== views: constraints for the timing views"
 # write_timing_model counts the clock port's driving cell into every arc,
 # and a load on the outputs into each clock-to-output twice, once in its
-# delay and again from its table. The abstracts are written from copies
-# without either, and the comparison's copies also drop the port delays.
+# delay and again from its table. The views are written from copies
+# without either, and without the port delays, since the port timing
+# that the views take from the flat block counts from the clock edge.
 	for mode in $(VIEWS_MODES); do \
-	  awk '{ if (!continued) skip = ($$0 ~ /^[ \t]*(set_driving_cell|set_load)[ \t]/); continued = /\\$$/; if (!skip) print }' \
-	    constraints/$$mode.sdc > $(VIEWS_WORK)/$${mode}_views.sdc; \
-	  awk '{ if (!continued) skip = ($$0 ~ /^[ \t]*(set_input_delay|set_output_delay)[ \t]/); continued = /\\$$/; if (!skip) print }' \
-	    $(VIEWS_WORK)/$${mode}_views.sdc > $(VIEWS_WORK)/$${mode}_compare.sdc; \
+	  awk '{ if (!continued) skip = ($$0 ~ /^[ \t]*(set_driving_cell|set_load|set_input_delay|set_output_delay)[ \t]/); \
+	    continued = /\\$$/; if (!skip) print }' constraints/$$mode.sdc > $(VIEWS_WORK)/$${mode}_views.sdc; \
 	done
 
-	@echo "== views: timing abstracts, one corner a session"
+	@echo "== views: late and early timing views, one corner a session"
 	@$(views_libraries); \
 	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
 	  echo "views: $$mode $$corner"; $(views_corner); \
 	  $(VIEWS_SETTINGS) VIEWS_SDC=$(VIEWS_WORK)/$${mode}_views.sdc VIEWS_PARASITICS=$(call views_spef,$$corner) \
-	  VIEWS_LIBERTY=$(VIEWS)/dsctx_$${mode}_$$corner.lib \
+	  VIEWS_LIBERTY=$(VIEWS)/dsctx_$${mode}_$$corner.lib VIEWS_EARLY_LIBERTY=$(VIEWS)/dsctx_$${mode}_$${corner}_early.lib \
+	  VIEWS_PORTS=$(VIEWS_WORK)/ports_$${mode}_$$corner.tsv VIEWS_LOAD=$(COMPARE_LOAD) \
 	    $(OPENROAD) flow/views_timing.tcl | tee $(VIEWS_WORK)/timing_$${mode}_$$corner.log || exit 1; \
 	done; done
 	@ls -l $(VIEWS)
 
 # every mode and corner, carrying on past a failure
 views-compare:
+	@mkdir -p $(COMPARE_DIR)
 	@$(views_libraries); failed=0; \
 	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
 	  $(views_corner); \
-	  $(VIEWS_SETTINGS) VIEWS_SDC=$(VIEWS_WORK)/$${mode}_compare.sdc VIEWS_PARASITICS=$(call views_spef,$$corner) \
-	  VIEWS_LIBERTY=$(VIEWS)/dsctx_$${mode}_$$corner.lib VIEWS_NETLIST=$(VIEWS)/dsctx.v VIEWS_THREADS=$(NUM_CORES) \
-	  COMPARE_DIR=$(VIEWS_WORK)/compare COMPARE_TOLERANCE=$(COMPARE_TOLERANCE) COMPARE_LOAD=$(COMPARE_LOAD) \
-	    tclsh scripts/compare_views.tcl 2>&1 | tee $(VIEWS_WORK)/compare_$${mode}_$$corner.log || failed=$$((failed + 1)); \
+	  $(VIEWS_SETTINGS) VIEWS_SDC=$(VIEWS_WORK)/$${mode}_views.sdc VIEWS_PARASITICS=$(call views_spef,$$corner) \
+	  VIEWS_LIBERTY=$(COMPARE_VIEWS)/dsctx_$${mode}_$$corner.lib \
+	  VIEWS_EARLY_LIBERTY=$(COMPARE_VIEWS)/dsctx_$${mode}_$${corner}_early.lib \
+	  VIEWS_NETLIST=$(VIEWS)/dsctx.v VIEWS_THREADS=$(NUM_CORES) \
+	  COMPARE_DIR=$(COMPARE_DIR) COMPARE_TOLERANCE=$(COMPARE_TOLERANCE) COMPARE_LOAD=$(COMPARE_LOAD) \
+	    tclsh scripts/compare_views.tcl 2>&1 | tee $(COMPARE_DIR)/$${mode}_$$corner.log || failed=$$((failed + 1)); \
 	done; done; \
 	echo "views-compare: $$failed of $(words $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS))) mode and corner runs failed"; \
-	for table in $(VIEWS_WORK)/compare/flat_*.tsv; do \
+	for table in $(COMPARE_DIR)/flat_*.tsv; do \
 	  test -f $$table && cp $$table $(VIEWS)/dsctx_ports_$$(basename $$table .tsv | sed 's/^flat_//').tsv; \
 	done; \
 	[ $$failed -eq 0 ]
 
-# The flat block's port budgets in mode func, the earliest clock-to-output
-# among them, which the abstracts do not carry, for the integration notes.
+# the flat block's port timing in mode func by bus, for the integration notes
 port-budgets:
 	python3 scripts/port_budgets.py func doc/port_budgets_func.rst \
-	  $(VIEWS_WORK)/compare/flat_func_SS.tsv $(VIEWS_WORK)/compare/flat_func_FF.tsv
+	  $(COMPARE_DIR)/flat_func_SS.tsv $(COMPARE_DIR)/flat_func_FF.tsv

@@ -4,7 +4,7 @@ set repo [file normalize [file join [file dirname [info script]] ..]]
 set script [file normalize [info script]]
 set tag "compare-views"
 foreach name {VIEWS_ODB VIEWS_CORNER VIEWS_MODE VIEWS_SDC VIEWS_LIB_FILES VIEWS_PARASITICS VIEWS_SCRATCH
-              VIEWS_LIBERTY VIEWS_NETLIST COMPARE_DIR COMPARE_TOLERANCE COMPARE_LOAD} {
+              VIEWS_LIBERTY VIEWS_EARLY_LIBERTY VIEWS_NETLIST COMPARE_DIR COMPARE_TOLERANCE COMPARE_LOAD} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "$tag: FAIL $name is not set"
     exit 1
@@ -16,126 +16,23 @@ set side [expr {[info exists ::env(COMPARE_SIDE)] ? $::env(COMPARE_SIDE) : ""}]
 set flat_table [file join $::env(COMPARE_DIR) flat_${mode}_$corner.tsv]
 set model_table [file join $::env(COMPARE_DIR) model_${mode}_$corner.tsv]
 
-# Port timing of the loaded design in ps, a row for each port, clock and
-# kind: setup and hold at the inputs, latest and earliest clock-to-output
-# at the outputs. Each root clock times every port in turn from its rising
-# edge, against its own registers and those of clocks generated from it.
-# The abstract carries no derate, so none is applied here either. The
-# constraints must hold no port delays.
+source $repo/flow/views_ports.tcl
+
+# Port timing of the loaded design at the comparison's output load, a row
+# for each kind, port, root clock and edge.
 proc measure {table} {
-  global tag
+  set rows {}
+  set roots [port_clocks rows]
+  set loads {}
+  foreach port [get_ports -quiet -filter "direction == output" *] {
+    dict set loads [get_full_name $port] $::env(COMPARE_LOAD)
+  }
+  load_outputs $loads
+  lappend rows {*}[input_timing $roots]
+  lappend rows {*}[output_timing $roots $loads]
   set out [open $table w]
-  set ps 1e12
-
-  # root clocks and the clocks generated from them
-  set roots {}
-  foreach clock [all_clocks] {
-    if {[$clock is_generated] || [$clock is_virtual]} {
-      continue
-    }
-    set port [lindex [$clock sources] 0]
-    if {$port eq "" || ![$port is_top_level_port]} {
-      continue
-    }
-    dict set roots [get_name $clock] [list $clock]
-    puts $out [join [list clock [get_name $clock] [get_full_name $port] \
-                       [expr {[$clock period] * $ps}] [expr {[$clock time rise] * $ps}]] \t]
-  }
-  foreach clock [all_clocks] {
-    if {![$clock is_generated]} {
-      continue
-    }
-    set root ""
-    foreach pin [get_fanin -to [$clock sources] -startpoints_only -flat] {
-      foreach name [dict keys $roots] {
-        if {[$pin is_top_level_port] && [get_full_name $pin] eq [get_full_name [lindex [[sta::find_clock $name] sources] 0]]} {
-          set root $name
-        }
-      }
-    }
-    if {$root eq ""} {
-      puts "$tag: FAIL no root clock for [get_name $clock]"
-      exit 1
-    }
-    dict lappend roots $root $clock
-    puts "$tag: [get_name $clock] counts as $root"
-  }
-
-  unset_timing_derate
-  set_load $::env(COMPARE_LOAD) [all_outputs]
-  if {[info commands read_parasitics] ne ""} {
-    read_parasitics
-  }
-  set clock_ports [lmap clock [dict keys $roots] { get_full_name [lindex [[sta::find_clock $clock] sources] 0] }]
-  set inputs [lmap port [get_ports -quiet *] {
-    if {[get_property $port direction] ne "input" || [get_full_name $port] in $clock_ports} continue
-    set port
-  }]
-  set outputs [get_ports -quiet -filter "direction == output" *]
-
-  dict for {root family} $roots {
-    set launch [expr {[[sta::find_clock $root] time rise] * $ps}]
-    set_input_delay 0 -clock $root $inputs
-    set_output_delay 0 -clock $root $outputs
-    set rows 0
-
-    # setup and hold at the inputs
-    foreach port $inputs {
-      set worst {}
-      foreach end [find_timing_paths -from $port -to $family -path_delay min_max \
-                     -group_path_count 1000000 -endpoint_path_count 1] {
-        if {[$end is_path_delay]} {
-          dict set worst bound 0
-          continue
-        }
-        if {!([$end is_check] || [$end is_gated_clock])} {
-          continue
-        }
-        # Count from the clock's arrival at the register and its check, since
-        # the path keeps no record of the capture cycle.
-        set data [expr {[$end data_arrival_time] * $ps - $launch}]
-        set clock [expr {[$end target_clk_delay] * $ps}]
-        set check [expr {[$end margin] * $ps}]
-        if {[$end min_max] eq "max"} {
-          set kind setup
-          set value [expr {$data - $clock + $check}]
-        } else {
-          set kind hold
-          set value [expr {$clock + $check - $data}]
-        }
-        if {![dict exists $worst $kind] || $value > [dict get $worst $kind]} {
-          dict set worst $kind $value
-        }
-      }
-      dict for {kind value} $worst {
-        if {$kind eq "bound"} {
-          set value 0
-        }
-        puts $out [join [list $kind [get_full_name $port] $root [format %.2f $value]] \t]
-        incr rows
-      }
-    }
-
-    # clock-to-output
-    foreach port $outputs {
-      foreach end [find_timing_paths -from $family -to $port -path_delay min_max \
-                     -group_path_count 1 -endpoint_path_count 1] {
-        if {[$end is_path_delay]} {
-          puts $out [join [list bound [get_full_name $port] $root 0] \t]
-          continue
-        }
-        if {![$end is_output_delay]} {
-          continue
-        }
-        set kind [expr {[$end min_max] eq "max" ? "latest" : "earliest"}]
-        set value [expr {[$end data_arrival_time] * $ps - $launch}]
-        puts $out [join [list $kind [get_full_name $port] $root [format %.2f $value]] \t]
-        incr rows
-      }
-    }
-    unset_input_delay -clock $root $inputs
-    unset_output_delay -clock $root $outputs
-    puts "$tag: $root, $rows port figures"
+  foreach row $rows {
+    puts $out [join $row \t]
   }
   close $out
 }
@@ -149,6 +46,8 @@ if {$side eq "flat"} {
   set scratch $::env(VIEWS_SCRATCH)
   set tag "$tag flat $mode $corner"
   source $repo/flow/views_session.tcl
+  # The views carry no derate, so none is applied here either.
+  unset_timing_derate
   measure $flat_table
   exit 0
 }
@@ -178,10 +77,13 @@ if {$side eq "model"} {
   puts $out "endmodule"
   close $out
 
+  # read the views as a top does, the early one for min timing
   read_liberty $::env(VIEWS_LIBERTY)
+  read_liberty -min $::env(VIEWS_EARLY_LIBERTY)
   read_verilog $wrapper
   link_design views_top
-  puts "$tag: [file normalize $::env(VIEWS_LIBERTY)] in a top with the block's [llength $connections] ports and buses"
+  puts "$tag: [file normalize $::env(VIEWS_LIBERTY)] and, for min timing, [file normalize $::env(VIEWS_EARLY_LIBERTY)]"
+  puts "$tag: in a top with the block's [llength $connections] ports and buses"
 
   # the flat side's root clocks
   set table [open $flat_table]
@@ -198,7 +100,7 @@ if {$side eq "model"} {
 }
 
 # driver: both sides, then the verdict
-foreach file [list $::env(VIEWS_ODB) $::env(VIEWS_LIBERTY) $::env(VIEWS_NETLIST) $::env(VIEWS_SDC)] {
+foreach file [list $::env(VIEWS_ODB) $::env(VIEWS_LIBERTY) $::env(VIEWS_EARLY_LIBERTY) $::env(VIEWS_NETLIST) $::env(VIEWS_SDC)] {
   if {![file exists $file]} {
     puts "$tag: FAIL $mode $corner, no $file; run make views first"
     exit 1
@@ -225,7 +127,7 @@ proc read_table {file} {
   while {[gets $in line] >= 0} {
     set fields [split $line \t]
     if {[lindex $fields 0] ne "clock"} {
-      dict set figures [lrange $fields 0 2] [lindex $fields 3]
+      dict set figures [lrange $fields 0 3] [lindex $fields 4]
     }
   }
   close $in
@@ -254,34 +156,35 @@ foreach key [dict keys $flat] {
   }
 }
 foreach key [lsort -unique [concat [dict keys $flat] [dict keys $model]]] {
-  lassign $key kind port clock
+  lassign $key kind port clock edge
+  set name "$kind $port $clock $edge"
   if {![dict exists $flat $key] && [dict exists $bounded [list $port $clock]]} {
-    lappend notes "$kind $port $clock: view [dict get $model $key] ps, where the flat block has a set_max_delay bound"
+    lappend notes "$name: view [dict get $model $key] ps, where the flat block has a set_max_delay bound"
     continue
   }
   if {![dict exists $model $key]} {
-    lappend failures [list $kind 1e9 "$kind $port $clock: flat [dict get $flat $key] ps, none in the view"]
+    lappend failures [list $kind 1e9 "$name: flat [dict get $flat $key] ps, none in the view"]
     continue
   }
   if {![dict exists $flat $key]} {
-    lappend failures [list $kind 1e9 "$kind $port $clock: view [dict get $model $key] ps, none in the flat block"]
+    lappend failures [list $kind 1e9 "$name: view [dict get $model $key] ps, none in the flat block"]
     continue
   }
   set difference [expr {[dict get $model $key] - [dict get $flat $key]}]
   if {![dict exists $worst $kind] || abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
-    dict set worst $kind [list $difference $port $clock]
+    dict set worst $kind [list $difference $port $clock $edge]
   }
   if {abs($difference) > $tolerance} {
-    lappend failures [list $kind [expr {abs($difference)}] [format "%s %s %s: view %.2f ps, flat %.2f ps, %+.2f ps" \
-                        $kind $port $clock [dict get $model $key] [dict get $flat $key] $difference]]
+    lappend failures [list $kind [expr {abs($difference)}] [format "%s: view %.2f ps, flat %.2f ps, %+.2f ps" \
+                        $name [dict get $model $key] [dict get $flat $key] $difference]]
   }
 }
 
 # report
 foreach kind {setup hold latest earliest} {
   if {[dict exists $worst $kind]} {
-    lassign [dict get $worst $kind] difference port clock
-    puts [format "%s: %-5s %-2s %-8s worst difference %+7.2f ps at %s (%s)" $tag $mode $corner $kind $difference $port $clock]
+    lassign [dict get $worst $kind] difference port clock edge
+    puts [format "%s: %-5s %-2s %-8s worst difference %+7.2f ps at %s (%s, %s)" $tag $mode $corner $kind $difference $port $clock $edge]
   }
 }
 foreach note $notes {

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Port timing budgets of the flat block, from the views comparison's tables.
-
-Reads the flat side's tables that `make views-compare` writes
-(flat_MODE_CORNER.tsv: kind, port, clock, ps) and writes an RST table with,
-for each port or bus and clock, the earliest and latest clock-to-output of
-the outputs and the setup and hold that the inputs need, at each corner.
-The earliest clock-to-output is what a top must use for hold at the block's
-outputs, since the Liberty abstracts carry only the latest.
+"""Port budgets of the flat block by bus
 
 usage: port_budgets.py MODE OUT.rst DIR/flat_MODE_SS.tsv DIR/flat_MODE_FF.tsv
 """
@@ -21,9 +14,10 @@ def read(path):
             fields = line.rstrip("\n").split("\t")
             if fields[0] == "clock":
                 continue
-            if len(fields) != 4:
+            if len(fields) not in (5, 7):
                 sys.exit(f"port-budgets: FAIL {path}:{number}: cannot read '{line.strip()}'")
-            kind, port, clock, value = fields
+            kind, port, clock = fields[:3]
+            value = fields[4]
             if kind == "bound":
                 continue
             if kind not in ("setup", "hold", "latest", "earliest"):
@@ -31,7 +25,7 @@ def read(path):
             group = re.sub(r"\[\d+\]$", "", port)
             key = (kind, group, clock)
             value = float(value)
-            # the worst bit of a bus: earliest is the least, the rest the most
+            # the worst edge and bit of a bus: earliest is the least, the rest the most
             if key not in rows:
                 rows[key] = value
             elif kind == "earliest":
