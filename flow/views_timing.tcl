@@ -57,10 +57,8 @@ if {[llength $steps] != 1} {
   error "$tag: the outputs' load indexes differ in length ($steps)"
 }
 
-# Measure the flat block: the inputs at the constraints' output load, the
-# outputs at each load of their index. The abstract carries no derate, so
-# the flat block is measured without one.
-unset_timing_derate
+# Measure the flat block with its derates: the inputs at the constraints'
+# output load, the outputs at each load of their index.
 set start [clock seconds]
 set rows {}
 set roots [port_clocks rows]

@@ -46,8 +46,7 @@ if {$side eq "flat"} {
   set scratch $::env(VIEWS_SCRATCH)
   set tag "$tag flat $mode $corner"
   source $repo/flow/views_session.tcl
-  # The views carry no derate, so none is applied here either.
-  unset_timing_derate
+  # keep the constraints' derates, which the views carry
   measure $flat_table
   exit 0
 }
@@ -84,6 +83,13 @@ if {$side eq "model"} {
   link_design views_top
   puts "$tag: [file normalize $::env(VIEWS_LIBERTY)] and, for min timing, [file normalize $::env(VIEWS_EARLY_LIBERTY)]"
   puts "$tag: in a top with the block's [llength $connections] ports and buses"
+
+  # Derate the top by 5% with the block exempt, as the integration notes
+  # tell you to, so that a view read with the top's derate on it fails.
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+  set_timing_derate -cell_delay -early 1.0 [get_lib_cells */dsctx]
+  set_timing_derate -cell_delay -late 1.0 [get_lib_cells */dsctx]
 
   # the flat side's root clocks
   set table [open $flat_table]
