@@ -132,8 +132,13 @@ proc read_table {file} {
   set in [open $file]
   while {[gets $in line] >= 0} {
     set fields [split $line \t]
-    if {[lindex $fields 0] ne "clock"} {
-      dict set figures [lrange $fields 0 3] [lindex $fields 4]
+    if {[lindex $fields 0] eq "clock"} {
+      continue
+    }
+    dict set figures [lrange $fields 0 3] [lindex $fields 4]
+    # the transition at the port after each clock-to-output
+    if {[llength $fields] == 7} {
+      dict set figures [lreplace [lrange $fields 0 3] 0 0 "[lindex $fields 0]_transition"] [lindex $fields 6]
     }
   }
   close $in
@@ -187,17 +192,18 @@ foreach key [lsort -unique [concat [dict keys $flat] [dict keys $model]]] {
 }
 
 # report
-foreach kind {setup hold latest earliest} {
+set kinds {setup hold latest earliest latest_transition earliest_transition}
+foreach kind $kinds {
   if {[dict exists $worst $kind]} {
     lassign [dict get $worst $kind] difference port clock edge
-    puts [format "%s: %-5s %-2s %-8s worst difference %+7.2f ps at %s (%s, %s)" $tag $mode $corner $kind $difference $port $clock $edge]
+    puts [format "%s: %-5s %-2s %-19s worst difference %+7.2f ps at %s (%s, %s)" $tag $mode $corner $kind $difference $port $clock $edge]
   }
 }
 foreach note $notes {
   puts "$tag: note: $note"
 }
 # the largest ten of each kind
-foreach kind {setup hold latest earliest} {
+foreach kind $kinds {
   set found [lsort -real -decreasing -index 1 [lsearch -all -inline -index 0 $failures $kind]]
   foreach failure [lrange $found 0 9] {
     puts "$tag: [lindex $failure 2]"
