@@ -152,12 +152,13 @@ insertion limit and the 80 ps skew limit: 54.6 ps (clk_core), 59.9
 (clk_div2), 20.9 (clk_div4) and 27.6 (hclk). clk_core reaches its entry mux
 1.8 ps after its pin and hclk 26.3 ps after its pin.
 
-The timing abstracts give no separate clock latency. Each arc counts from
-the edge at the block's clock pin with the tree inside it: in mode func at
-SS, in_ready's clock-to-output reads 480.4 ps (rise, 1.44 fF) in
-``dsctx_func_SS.lib``. A top therefore balances its own flops to the clock
-pins, and times the block's ports from the abstract or, for hold at the
-outputs, from the port budgets below.
+The timing views give no separate clock latency. Each arc counts from the
+edge at the block's clock pin with the tree inside it: in mode func at SS,
+on r22, in_ready's rising clock-to-output with 1.44 fF outside the pin
+reads 505.4 ps in ``dsctx_func_SS.lib`` and 348.4 ps in
+``dsctx_func_SS_early.lib``. A top therefore balances its own flops to the
+clock pins, and times the block's ports from the views (section "Hand-off
+views").
 
 Port budgets
 ------------
@@ -391,21 +392,51 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from the final database and the sign-off
-run's parasitics, and ``doc/views.rst`` describes them. Each corner's view
-is written in its own session, because with both corners loaded every view
-would take the slow clock-to-output. The views were first built from the
-final database of run r08, which routed the previous clock tree. The
-Liberty abstracts carry only the latest clock-to-output of each output
-(``make views-compare`` on r08: the earliest clock-to-output of in_ready
-reads 85.8 ps late in mode func at SS). The remedy is to time hold at the
-block's outputs from the flat block's earliest clock-to-output, which
-``make views-compare`` now hands off beside the views
-(``dsctx_ports_MODE_CORNER.tsv``) and ``make port-budgets`` tabulates by
-bus and corner for these notes. On run r20's final database with its
-sign-off parasitics, the earliest clock-to-output of in_ready reads
-116.3 ps late at SS and 66.4 ps at FF in mode func (117.1 and 66.7 in
-mode shift), while setup, hold and the latest clock-to-output agree within
-3.2 ps (``doc/views.rst``). r20's port budgets, by bus and corner:
+run's parasitics, and "Restharrow-DSCTX hand-off views" describes them. For
+each mode and corner there is a late and an early Liberty view of the cell
+``dsctx``. Both carry the block's own derates (5% on cells and nets, 10% on
+the SRAMs) in every clocked arc. The late view holds the latest
+clock-to-output and the early view the earliest, and both hold the setup
+and hold that the inputs need. You read the early view as the min library
+of its corner:
+
+.. code-block:: tcl
+
+   define_corners SS FF
+   read_liberty -corner SS dsctx_func_SS.lib
+   read_liberty -corner SS -min dsctx_func_SS_early.lib
+   read_liberty -corner FF dsctx_func_FF.lib
+   read_liberty -corner FF -min dsctx_func_FF_early.lib
+
+Your own derate must not reach the block's cell, because its
+clock-to-output arcs already carry the block's derate and would count a
+second one. Exempt the cell, and keep your derate on every other cell and
+on every wire, those to and from the block's pins included:
+
+.. code-block:: tcl
+
+   set_timing_derate -early 0.95
+   set_timing_derate -late 1.05
+   set_timing_derate -cell_delay -early 1.0 [get_lib_cells */dsctx]
+   set_timing_derate -cell_delay -late 1.0 [get_lib_cells */dsctx]
+
+``set_timing_derate`` leaves the setup and hold arcs alone unless you give
+it ``-cell_check``. If you derate checks, exempt the block's in the same
+way. The clock pins' insertion delays in the views (``min_clock_tree_path``
+and ``max_clock_tree_path``) are nominal, without derate.
+
+On r22, release 1.0's rebuilt database, with its sign-off parasitics, the
+views read in this way give the flat block's port timing within 0.12 ps
+in every mode and corner, and its transitions within 0.39 ps (``make
+views-compare``; "Restharrow-DSCTX hand-off views", section "Results on
+r22"). Release 1.0 handed off the abstract from ``write_timing_model``
+alone. It carried only the latest clock-to-output, which left the earliest
+of in_ready 117.1 ps late, and no derate, which left its setup up to
+47.7 ps and its hold up to 28.4 ps optimistic on r22. A top on release 1.0
+therefore timed hold at the block's outputs from the port budgets. The
+port budgets below are the flat block's port timing in mode func on r22,
+with its derates, by bus and corner, and they are the figures that the
+views carry.
 
 .. include:: port_budgets_func.rst
 
@@ -431,8 +462,8 @@ mode shift), while setup, hold and the latest clock-to-output agree within
    * - SDC for func and for shift
      - the block's mode constraints
      - the budgets in these notes
-   * - Liberty timing abstract at SS and at FF
-     - the final database and that corner's SPEF
+   * - Liberty late and early views at SS and at FF
+     - the final database, that corner's SPEF and the block's derates
      - the kit's SS and FF cell Liberty, and the SRAMs' typical Liberty
 
 The SRAMs have typical-only timing views, which the constraints derate by

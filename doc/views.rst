@@ -2,13 +2,19 @@ Restharrow-DSCTX hand-off views
 ===============================
 
 The chip places 44 copies of ``dsctx`` and sees each of them through its
-hand-off views rather than its layout. Release 1.0 hands off the views of
-the release run r20 (commit 6a80f32, tag v1.0), built from its final
-database and the parasitics of its sign-off run. ``make views`` writes the
-views into ``build/views``, and ``make views-compare`` checks the timing
-abstracts against the flat block. The views are build outputs and are not
-committed. Only the table of port budgets in mode func is kept in the
-repository, in the integration notes.
+hand-off views rather than its layout. ``make views`` writes the views into
+``build/views`` from the final database and the parasitics of its sign-off
+run, and ``make views-compare`` checks the timing views against the flat
+block. The views are build outputs and are not committed. Only the table
+of port budgets in mode func is kept in the repository, in the integration
+notes.
+
+For each mode and corner there is a late and an early Liberty view. Both
+carry the block's own derates, and the early one carries the earliest
+clock-to-output of each output, so your top can time setup and hold at the
+block's ports from the views alone. Release 1.0 (tag v1.0, run r20) handed
+off the late abstract without derates, with port budgets for hold at the
+outputs. The figures below are from r22, release 1.0's rebuilt database.
 
 Views
 -----
@@ -37,15 +43,22 @@ Views
      - constraints of both modes
      - copies of ``constraints/func.sdc`` and ``constraints/shift.sdc``
    * - ``dsctx_MODE_CORNER.lib``
-     - Liberty timing abstract (library ``dsctx_MODE_CORNER``, cell
-       ``dsctx``) for modes func and shift at SS and FF
-     - ``write_timing_model``, one OpenROAD session for each
+     - late timing view (library ``dsctx_MODE_CORNER``, cell ``dsctx``)
+       for modes func and shift at SS and FF: setup and hold at the inputs,
+       latest clock-to-output, with the block's derates
+     - ``write_timing_model``, its clocked arcs replaced by the flat
+       block's port timing, one OpenROAD session for each
+   * - ``dsctx_MODE_CORNER_early.lib``
+     - early timing view (library ``dsctx_MODE_CORNER_early``, cell
+       ``dsctx``), the same with the earliest clock-to-output
+     - the same session as the late view
    * - ``dsctx_ports_MODE_CORNER.tsv``
-     - port budgets of the flat block: setup and hold needed at each input,
-       earliest and latest clock-to-output at each output
+     - port timing of the flat block at 4 fF for each edge: setup and hold
+       needed at each input, earliest and latest clock-to-output and the
+       transition at each output
      - the flat side of ``make views-compare``
    * - ``doc/port_budgets_func.rst``
-     - the port budgets of mode func by bus, at SS and FF
+     - the port timing of mode func by bus, at SS and FF
      - ``make port-budgets``, from the func tables above
 
 The netlist and the SPEF use the names of the sign-off export. Where any
@@ -75,7 +88,7 @@ signoff/dsctx.toml --out build/signoff/dsctx`` first.
 
 ``make views`` stops with a message when the database, the GDS or either
 SPEF is missing, or when a SPEF is older than the database. It extracts no
-parasitics of its own, so the abstracts time the block exactly as sign-off
+parasitics of its own, so the views time the block exactly as sign-off
 did. Every sign-off run empties its folder first, so build the views before
 another run writes into ``build/signoff/dsctx``. ``VIEWS_ODB``,
 ``VIEWS_GDS`` and ``SIGNOFF_RUN`` name other inputs, and ``VIEWS_MODES``
@@ -90,42 +103,99 @@ SPEF, and each session prints ``TEST MODE``:
    make views VIEWS_ODB=build/dsctx/results/4_cts.odb VIEWS_PARASITICS=placement-estimate
    make views-compare VIEWS_ODB=build/dsctx/results/4_cts.odb VIEWS_PARASITICS=placement-estimate
 
-How the abstracts are written
------------------------------
+How the timing views are written
+--------------------------------
 
-Each abstract is written in a session that loads a single corner. With both
-corners loaded, the fast abstract would take the slow clock-to-output and
-hide hold misses at the top. A session stops when it finds a net with a
-load but no parasitics.
+Each mode and corner is written in a session that loads that corner alone.
+With both corners loaded, the fast views would take the slow
+clock-to-output and hide hold misses at the top. A session stops when it
+finds a net with a load but no parasitics.
 
-The sessions read copies of the mode SDC without ``set_driving_cell`` and
-``set_load`` (``build/views/work/MODE_views.sdc``). ``write_timing_model``
-would otherwise count the clock port's driving cell into every arc, which
-the top then adds again, and count the output load twice in each
-clock-to-output, once in its delay and again from its load table.
+The sessions read copies of the mode SDC without ``set_driving_cell``,
+``set_load`` and the port delays (``build/views/work/MODE_views.sdc``).
+``write_timing_model`` would otherwise count the clock port's driving cell
+into every arc, which the top then adds again, and count the output load
+twice in each clock-to-output, once in its delay and again from its load
+table. The port delays do not change its output.
+
+``write_timing_model`` writes the pins, buses, capacitances and arcs of the
+cell, but only one clock-to-output for each output, the latest, and it sets
+the SDC's derates aside. Each session therefore times the flat block's
+ports itself, with the sign-off SPEF and the SDC's derates (5% on cells and
+nets, 10% on the SRAMs' typical views), and replaces the abstract's clocked
+arcs with what it measures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Late view
+     - Early view
+   * - setup and hold at an input, for each data edge
+     - the largest needed at any register
+     - as the late view
+   * - clock-to-output delay, for each output edge
+     - the latest arrival at the pin
+     - the earliest arrival at the pin
+   * - clock-to-output transition, for each output edge
+     - the largest transition at the pin
+     - the smallest transition at the pin
+
+Each root clock times every port from its rising edge with zero external
+delay. Registers on clk_div2 and clk_div4 count with clk_core, whose edges
+they take. The inputs are timed with 4 fF on every output, and the outputs
+at each of the seven loads of the arc's table, so the tables also count
+the wire from the last cell to the pin. The timer adds an output pin's own
+capacitance in the view (its wire inside the block) to the load of its
+arcs, so each table's index is the load outside the pin plus that
+capacitance. The timer keeps a net's reduced parasitics until the SPEF is
+read again, and would miss a load set after them, so the session reads the
+SPEF again after each change of load. That takes most of its time.
+
+Ports that the SDC bounds by ``set_max_delay`` alone (rst_core_n, and the
+scan chain ends in func) have no clocked timing in the flat block. Their
+arcs keep ``write_timing_model``'s figures, without derate. So do the
+clock pins' ``min_clock_tree_path`` and ``max_clock_tree_path``, which the
+timer reports as insertion delay but adds to no path.
 
 The kit's ICG view passes no rising edge once SE or ENA is held at 1,
 because the condition of a falling-only arc disables the default arc. In
 mode shift every clock gate is held open, so the sessions read copies of
 the register libraries without that condition, as the sign-off timer does.
-Without them the shift abstract loses arcs of scan ports, and the
-comparison below can't see the loss because its flat side reads the same
-libraries.
+Without them the shift views lose arcs of scan ports, and the comparison
+below can't see the loss because its flat side reads the same libraries.
 
 Each arc counts from the edge at the block's clock pin with the clock tree
-inside it. The abstracts hold no separate clock latency.
+inside it. The views hold no separate clock latency.
 
-Checking the abstracts
-----------------------
+Reading the views at the top
+----------------------------
 
-``make views-compare`` times the ports of the flat block and of the
-abstract, each in its own session at one corner, and compares them. The
-flat session reads the final netlist, the same SPEF and the view SDC
-without port delays. The abstract is wrapped in a top with the block's
-ports. Both sides then get the same boundary: each root clock in turn
-times every input and output from its rising edge with zero delay, every
-output has a 4 fF load (the SDC's ``set_load``), and no derate applies.
-The figures, for each port and root clock, are:
+Read each corner's late view as its library and its early view as its min
+library (``read_liberty -min``). A top that reads the late view alone times
+hold at the block's outputs from the latest clock-to-output, which on r22
+is up to 191.77 ps later than the earliest (in_ready, shift at SS).
+
+Both views already carry the block's derates. Your top's
+``set_timing_derate`` reaches the block's clock-to-output arcs, which would
+then count a second derate, but not its setup and hold arcs. You therefore
+exempt the block's cell from your cell derate and keep it on your own cells
+and wires. The commands are in the integration notes, section "Hand-off
+views".
+
+Checking the views
+------------------
+
+``make views-compare`` times the ports of the flat block and of the views,
+each in its own session at one corner, and compares them. The flat session
+reads the final netlist, the same SPEF and the view SDC, with its derates.
+The views are wrapped in a top with the block's ports, the late view read
+as the library and the early one as the min library, and the top is
+derated by 5% with the block's cell exempt, as the integration notes say.
+Both sides then get the same boundary: each root clock in turn times every
+input and output from its rising edge with zero delay, and every output
+has a 4 fF load (the SDC's ``set_load``). The figures, for each port, root
+clock and edge, are:
 
 .. list-table::
    :header-rows: 1
@@ -145,109 +215,144 @@ The figures, for each port and root clock, are:
    * - earliest
      - outputs
      - earliest arrival after the clock edge
+   * - latest transition
+     - outputs
+     - largest transition at the pin
+   * - earliest transition
+     - outputs
+     - smallest transition at the pin
 
-Registers on clk_div2 and clk_div4 count with clk_core, whose edges they
-take. A figure that differs by more than 5 ps, or that only one side has,
-fails the check. The tolerance is half the 10 ps hold margin that the flow
+A figure that differs by more than 5 ps, or that only one side has, fails
+the check. The tolerance is half the 10 ps hold margin that the flow
 repairs to (``HOLD_SLACK_MARGIN``), so a block closed with that margin keeps
-at least 5 ps at the top. Ports that the SDC bounds by ``set_max_delay``
-alone (rst_core_n, and the scan chain ends in func) have no clocked timing
-in the flat block, and the abstract turns the bound into an ordinary arc.
-The check lists those arcs as notes.
+at least 5 ps at the top. The bounded ports above are listed as notes.
+
+The views take their figures from the same kind of timing as the flat
+side, so the check does not measure the block a second way. It shows that
+a timer that reads the views as your top does gets the flat block's port
+timing back: the early view as the min library, the load index, the
+interpolation at 4 fF (between the table's 2.88 and 5.76 fF) and the
+derate exemption.
 
 The check prints the worst difference for each figure, the ten largest
 failures of each kind and a ``PASS`` or ``FAIL`` line for each mode and
-corner. It fails when it can't run. The port tables are kept in
-``build/views/work/compare``, and the flat ones are copied into the views.
+corner. It fails when it can't run. Its tables and logs are kept in
+``build/views/work/compare``, and the flat tables are copied into the
+views. ``COMPARE_VIEWS`` names another folder of Liberty views to check,
+and ``COMPARE_DIR`` another folder for the tables.
 
-Results on the release run
---------------------------
+Results on r22
+--------------
 
-``make views``, ``make views-compare`` and ``make port-budgets`` ran in the
-clone of run r20 at commit 6a80f32, on its final database and sign-off
-parasitics, at 2 threads beside its sign-off run. ``make views`` took 9.0
-minutes and ``make views-compare`` 11.8 minutes. The differences are the
-abstract's figure minus the flat block's, in ps, with the largest magnitude
-of each kind:
+``make views`` (commit 8e44673) and ``make views-compare`` (commit
+6420255, which adds the transitions to the check) ran on r22, release
+1.0's rebuilt database, with the parasitics of the sign-off run on it, at
+4 threads beside that sign-off run. ``make views`` took 19.5 minutes, of
+which 3.6 to 4.3 minutes a session went to timing the ports, and ``make
+views-compare`` 7.5 minutes. The differences are the view's figure minus
+the flat block's, in ps, with the largest magnitude of each kind:
 
 .. list-table::
    :header-rows: 1
 
    * - Mode, corner
-     - Setup
-     - Hold
+     - Setup, hold
      - Latest
      - Earliest
+     - Transitions
      - Figures over 5 ps
    * - func, SS
-     - +0.00
-     - +0.00
-     - -2.60
-     - +116.25 (in_ready)
-     - 101 of 360, all earliest
+     - 0.00
+     - -0.11 (ahb_rdata[24])
+     - -0.10 (ahb_rdata[24])
+     - +0.39 (ahb_rdata[14])
+     - 0 of 1,124
    * - func, FF
-     - +0.00
-     - +0.00
-     - -3.17
-     - +66.40 (in_ready)
-     - 101 of 360, all earliest
+     - 0.00
+     - +0.11 (ahb_rdata[18])
+     - +0.12 (ahb_rdata[18])
+     - +0.22 (ahb_rdata[14])
+     - 0 of 1,124
    * - shift, SS
-     - +0.00
-     - +0.00
-     - -2.59
-     - +117.07 (in_ready)
-     - 109 of 392, all earliest
+     - 0.00
+     - -0.11 (out_data[49])
+     - -0.10 (out_data[49])
+     - +0.39 (ahb_rdata[14])
+     - 0 of 1,220
    * - shift, FF
-     - +0.00
-     - +0.00
+     - 0.00
+     - -0.11 (ahb_rdata[21])
+     - +0.11 (ahb_rdata[12])
+     - +0.22 (ahb_rdata[14])
+     - 0 of 1,220
+
+Every mode and corner passes. On the same database, the abstracts as
+release 1.0 writes them compare as follows, first against the flat block
+without derates (the check as release 1.0 ran it), then against the flat
+block with its derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Latest, no derate
+     - Earliest, no derate
+     - Setup, derated
+     - Hold, derated
+     - Latest, derated
+     - Earliest, derated
+   * - func, SS
+     - -2.60
+     - +116.25
+     - -46.20
+     - -22.22
+     - -25.96
+     - +160.91
+   * - func, FF
+     - -3.17
+     - +66.40
+     - -27.45
+     - -13.66
+     - -15.68
+     - +84.60
+   * - shift, SS
+     - -2.59
+     - +117.07
+     - -47.65
+     - -28.41
+     - -29.21
+     - +163.74
+   * - shift, FF
      - -3.18
-     - +66.74 (in_ready)
-     - 109 of 392, all earliest
+     - +66.74
+     - -28.38
+     - -17.26
+     - -17.93
+     - +86.41
 
-Setup, hold and the latest clock-to-output agree within 3.2 ps in every
-mode and corner. Only the earliest clock-to-output differs, for the reason
-given under "Limits", so ``make views-compare`` ends failed. That failure
-stands as the project row views_compare among the pending sign-off rows. The
-port budgets of r20 equal those of r19, whose flow inputs were the same.
+Without derates the worst latest figure is at ahb_resp and the worst
+earliest at in_ready, where 101 to 109 figures of each run failed. Against
+the derated flat block every figure of every run failed: the release 1.0
+abstract's setup was 9.6 to 47.7 ps smaller, its hold 7.6 to 28.4 ps
+smaller and its latest clock-to-output 11.0 to 29.2 ps earlier, all of it
+optimistic at the top. Its transitions were up to 38.36 ps fast
+(ahb_rdata[15], FF), since its load tables count the driver alone.
 
-The builds on earlier databases, from r07's tree database to r19, are
-recorded in the run record "Hand-off views: builds and comparisons from r07
-to r20".
+The check was seen to fail on a copy of ``dsctx_func_SS_early.lib`` with
+in_ready's rise made 10 ps later at every load. The builds and the failing
+output are recorded in the run record "Hand-off views: builds and
+comparisons from r07 to r22".
 
 Limits
 ------
 
-``write_timing_model`` writes one clock-to-output arc for each output, from
-the latest arrival. A top that reads the abstract takes that value as the
-earliest arrival as well, so each output looks late by the block's spread
-between its shortest and longest path to it, up to 117.07 ps at in_ready on
-r20. Hold at a register that a block output feeds then looks better than it
-is. Hold at the top can't be timed from the abstracts for this reason. You
-time it from the port budgets instead, with the flat block's earliest
-clock-to-output at each corner (``dsctx_ports_MODE_CORNER.tsv``, or by bus
-in the integration notes, section "Hand-off views").
+The setup and hold arcs are scalars and the clock-to-output tables have no
+index of input transition, as ``write_timing_model`` writes them. Every
+figure was timed with an ideal edge at the block's data and clock pins, so
+a slow edge from your top is not counted inside the block.
 
-The port budgets were chosen over the other remedies. An early model read
-as the ``-min`` library needs ``write_timing_model`` to write the earliest
-arcs, which it does not. Outputs driven straight from a register would
-change the RTL and the floorplan after the RTL freeze to fix a view. The
-flat block's earliest figures are measured anyway, by the flat side of the
-comparison at each corner alone with the sign-off parasitics.
-
-The abstracts carry no derate, because ``write_timing_model`` sets the
-SDC's derates aside. This includes the 10% that the constraints put on the
-SRAMs' typical-only views. Your top's own 5% derate on the block's cells
-reaches the clock-to-output arcs but not the setup and hold arcs. The gap
-was measured once, on run r07's tree database at commit 70be64e with a
-placement-estimated stand-in for the sign-off SPEF. Against the flat block
-with the SDC's derates, the abstract's setup was 18 to 51 ps and its hold
-18 to 24 ps smaller, and its latest clock-to-output 21 to 31 ps earlier,
-all of which is optimistic at the top. It has not been measured on r20.
-
-An output's load table counts the driver alone, so the resistance of the
-wire from the last buffer to the pin is missed. On r20 the abstract's
-latest clock-to-output is at most 3.18 ps earlier than the flat block's
-(mode shift, FF).
+The arcs of the bounded ports and the clock pins' insertion delays carry
+no derate. Neither is part of a clocked path at the top.
 
 The SRAMs have a typical timing view only, which serves at SS and FF. Every
 arc whose paths pass through an SRAM is therefore an estimate.
