@@ -1,9 +1,9 @@
-Hand-off views: builds and comparisons from r07 to r20
+Hand-off views: builds and comparisons from r07 to r22
 ======================================================
 
 ``make views`` and ``make views-compare`` ran on r07's tree database before
 any routed database existed, and later on the final databases of r08, r16,
-r19 and r20. Each build ran beside a run of the flow rather than as a run of
+r19 and r20, and on r22, release 1.0's rebuilt database. Each build ran beside a run of the flow rather than as a run of
 its own, so the builds are recorded here together. The views as released
 are described in "Restharrow-DSCTX hand-off views".
 
@@ -104,13 +104,157 @@ views`` took 9.0 minutes and ``make views-compare`` 11.8 minutes. Every
 figure of the comparison equals r19's, and ``make port-budgets`` wrote the
 same table as on r19.
 
+r22: an early view and the block's derates
+-------------------------------------------
+
+The release 1.0 abstracts left two gaps that a top could not close with
+its own timer. ``write_timing_model`` writes one clock-to-output arc for
+each output, from the latest arrival, so a top that reads the abstract for
+hold sees every output late by the block's spread. It also sets the SDC's
+derates aside, and a top's ``set_timing_derate`` reaches the
+clock-to-output arcs but not the setup and hold arcs. The port budgets
+covered the first gap outside the timer, and the second was open.
+
+The views are now written in three steps in each corner's session.
+``write_timing_model`` gives the cell's pins, buses, capacitances and
+arcs. The session then times the flat block's ports with the sign-off SPEF
+and the SDC's derates: setup and hold for each data edge, and the
+clock-to-output and transition of each output edge at each of the seven
+loads of the arc tables. It last rewrites every clocked arc, the latest
+figures into the late view and the earliest into the early view
+(``dsctx_MODE_CORNER_early.lib``). ``make views-compare`` reads the early
+view as the min library, compares each edge, keeps the derates on the flat
+side, and derates its top by 5% with the block's cell exempt.
+
+Two traps of the timer showed up on the way. A load set on an output after
+the SPEF has been read is missed until the SPEF is read again. With
+in_ready's load moved from 4 to 92.16 fF without that, its earliest rise
+read 567.70 ps in place of 576.30 ps, and a further move to 1.44 fF changed
+nothing. The session therefore reads the SPEF after every change of load.
+The timer also adds an output pin's capacitance in the view to the load of
+its arcs: ahb_resp has 11.85 fF, its wire inside the block, so the release
+1.0 comparison read its table at 15.85 fF for a 4 fF load. The rewritten
+tables are indexed by the load outside the pin plus that capacitance.
+
+The three steps ran at 4 threads beside the sign-off run on the same
+database, on its parasitics, first at commit 9c27033 (the early view,
+figures without derates) and then at 8e44673 (both views with the block's
+derates), and the comparison again at 6420255, which adds the transitions.
+Lines from the last runs:
+
+.. code-block:: text
+
+   views func SS: 3211 port figures to build/views/work/ports_func_SS.tsv in 239 s
+   views func SS: wrote build/views/dsctx_func_SS.lib, 3144 figures from the flat block, 49 tables as the abstract gave them
+   compare-views: func  SS earliest            worst difference   -0.10 ps at ahb_rdata[24] (hclk, fall)
+   compare-views: PASS func SS, 1124 port figures within 5 ps
+   compare-views: shift SS earliest            worst difference   -0.10 ps at out_data[49] (scan_clk, fall)
+   compare-views: PASS shift SS, 1220 port figures within 5 ps
+   views-compare: 0 of 4 mode and corner runs failed
+
+The latest and earliest clock-to-output, as the worst difference in ps,
+before (the release 1.0 scripts at commit efa987a, on the same database)
+and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Latest, efa987a
+     - Earliest, efa987a
+     - Latest, 9c27033
+     - Earliest, 9c27033
+     - Latest, 8e44673
+     - Earliest, 8e44673
+   * - func, SS
+     - -2.60 (ahb_resp)
+     - +116.25 (in_ready)
+     - -0.10 (out_data[49])
+     - -0.10 (ahb_rdata[24])
+     - -0.11 (ahb_rdata[24])
+     - -0.10 (ahb_rdata[24])
+   * - func, FF
+     - -3.17 (ahb_resp)
+     - +66.40 (in_ready)
+     - +0.11 (ahb_rdata[18])
+     - +0.12 (ahb_rdata[12])
+     - +0.11 (ahb_rdata[18])
+     - +0.12 (ahb_rdata[18])
+   * - shift, SS
+     - -2.59 (ahb_resp)
+     - +117.07 (in_ready)
+     - -0.11 (ahb_rdata[24])
+     - -0.10 (ahb_resp)
+     - -0.11 (out_data[49])
+     - -0.10 (out_data[49])
+   * - shift, FF
+     - -3.18 (ahb_resp)
+     - +66.74 (in_ready)
+     - +0.11 (ahb_rdata[18])
+     - +0.12 (ahb_rdata[12])
+     - -0.11 (ahb_rdata[21])
+     - +0.11 (ahb_rdata[12])
+
+Before, 101 to 109 figures of each run failed, all earliest. After, none
+fails, and setup and hold agree exactly. At efa987a each figure was the
+worse of the two edges; since 9c27033 each edge is a figure of its own.
+The release 1.0 abstracts, checked by the comparison of 8e44673 against
+the flat block with its derates, were up to 47.65 ps optimistic in setup
+(ahb_addr[2], shift at SS), 28.41 ps in hold (scan_in[5]) and 29.21 ps in
+the latest clock-to-output (scan_out[6]), and every one of their figures
+failed. Their transitions were up to 38.36 ps fast (ahb_rdata[15], FF).
+
+``make views`` took 4.2 minutes at efa987a and 19.5 minutes at 8e44673,
+where each session spends 3.6 to 4.3 minutes timing the ports, most of it
+reading the SPEF eight times. ``make views-compare`` took 5.0 minutes at
+efa987a, 6.2 minutes at 8e44673 and 7.5 minutes at 6420255.
+
+The check was seen to fail on a bad input. A copy of the func SS early
+view with in_ready's rise made 10 ps later at every load, made and checked
+with:
+
+.. code-block:: sh
+
+   mkdir -p build/seeded
+   cp build/views/dsctx_func_SS.lib build/seeded/
+   awk '/pin\("in_ready"\)/ { port = 1 } port && /cell_rise/ { table = 1 }
+     table && /values\(/ { match($0, /"[^"]*"/); n = split(substr($0, RSTART + 1, RLENGTH - 2), v, ","); s = "";
+       for (i = 1; i <= n; i++) s = s (i > 1 ? "," : "") sprintf("%.5f", v[i] + 10);
+       $0 = substr($0, 1, RSTART) s substr($0, RSTART + RLENGTH - 1); table = port = 0 } { print }' \
+     build/views/dsctx_func_SS_early.lib > build/seeded/dsctx_func_SS_early.lib
+   make views-compare VIEWS_MODES=func VIEWS_CORNERS=SS COMPARE_VIEWS=build/seeded COMPARE_DIR=build/seeded/compare
+
+gave, at commit 6420255:
+
+.. code-block:: text
+
+   compare-views: func  SS earliest            worst difference   +9.99 ps at in_ready (clk_core, rise)
+   compare-views: earliest in_ready clk_core rise: view 365.29 ps, flat 355.30 ps, +9.99 ps
+   compare-views: FAIL func SS, 1 of 1124 port figures differ by more than 5 ps or are missing
+   views-compare: 1 of 1 mode and corner runs failed
+
+The test mode (``VIEWS_PARASITICS=placement-estimate``) ran once at
+6420255 on the same final database, for func at SS alone. ``make views``
+took 3.0 minutes and ``make views-compare`` 1.6 minutes, which passed with
+1,124 figures within 0.39 ps.
+
+Not checked on r22: the views take their figures from the same kind of
+timing as the comparison's flat side, so the comparison shows that the
+views read back as the flat block, not that the flat timing is right. The
+views were read only by OpenSTA. Every figure was timed with ideal edges at
+the block's pins, and the bounded ports and the clock pins' insertion
+delays keep the abstract's figures without derate.
+
 Figures by run
 --------------
 
-The differences are the abstract's figure minus the flat block's, in ps,
-with the largest magnitude of each kind. r07's rows are in the test mode,
-and the row at commit 70be64e is the SPEF stand-in, for which no count of
-failing figures was kept.
+The differences are the abstract's or view's figure minus the flat
+block's, in ps, with the largest magnitude of each kind. r07's rows are in
+the test mode, and the row at commit 70be64e is the SPEF stand-in, for
+which no count of failing figures was kept. The rows at 8e44673 compare
+each edge against the flat block with its derates, and their latest and
+earliest columns are those of 6420255, which also compares the
+transitions.
 
 .. list-table::
    :header-rows: 1
@@ -185,41 +329,68 @@ failing figures was kept.
      - -4.22
      - +74.19 (in_ready)
      - 108 of 392, all earliest
-   * - r19, 7b7b2b2, and r20, 6a80f32
+   * - r19, 7b7b2b2, r20, 6a80f32, and r22, efa987a
      - func, SS
      - +0.00
      - +0.00
      - -2.60
      - +116.25 (in_ready)
      - 101 of 360, all earliest
-   * - r19, 7b7b2b2, and r20, 6a80f32
+   * - r19, 7b7b2b2, r20, 6a80f32, and r22, efa987a
      - func, FF
      - +0.00
      - +0.00
      - -3.17
      - +66.40 (in_ready)
      - 101 of 360, all earliest
-   * - r19, 7b7b2b2, and r20, 6a80f32
+   * - r19, 7b7b2b2, r20, 6a80f32, and r22, efa987a
      - shift, SS
      - +0.00
      - +0.00
      - -2.59
      - +117.07 (in_ready)
      - 109 of 392, all earliest
-   * - r19, 7b7b2b2, and r20, 6a80f32
+   * - r19, 7b7b2b2, r20, 6a80f32, and r22, efa987a
      - shift, FF
      - +0.00
      - +0.00
      - -3.18
      - +66.74 (in_ready)
      - 109 of 392, all earliest
+   * - r22, 8e44673
+     - func, SS
+     - 0.00
+     - 0.00
+     - -0.11
+     - -0.10
+     - 0 of 1,124
+   * - r22, 8e44673
+     - func, FF
+     - 0.00
+     - 0.00
+     - +0.11
+     - +0.12
+     - 0 of 1,124
+   * - r22, 8e44673
+     - shift, SS
+     - 0.00
+     - 0.00
+     - -0.11
+     - -0.10
+     - 0 of 1,220
+   * - r22, 8e44673
+     - shift, FF
+     - 0.00
+     - 0.00
+     - -0.11
+     - +0.11
+     - 0 of 1,220
 
 Not resolved or not checked
 ---------------------------
 
-``make views-compare`` has failed on every database, each time on the
-earliest clock-to-output, so its row stays open. The derate gap was
-measured only with the stand-in SPEF at commit 70be64e, not on a final
-database. Of r08's comparison only the figure at in_ready is kept. The
-loss of shift arcs without the clock gate repair is outside what the
-comparison can see.
+``make views-compare`` failed on every database up to r20, each time on
+the earliest clock-to-output. On r22 at commit 8e44673 it passes in every
+mode and corner, and its row is closed. Of r08's comparison only the
+figure at in_ready is kept. The loss of shift arcs without the clock gate
+repair is outside what the comparison can see.
