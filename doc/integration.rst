@@ -265,11 +265,16 @@ reset.
      - The AHB port, status and handshake flops are reset. Shadow registers
        and the core-access holding registers are not, so a commit or table
        write in flight is taken whole or not at all. Transmission goes on.
+       Release 1.1 also clears the shadow profiles' written flags.
      - The port answers in the first cycle. It sends no new commit or core
-       access until the core side has ended the one in flight.
+       access until the core side has ended the one in flight. In release
+       1.1 a table write or a COMMIT gets ERROR until the profiles it needs
+       have been written again.
 
-After power-on, software must write every shadow register before its first
-commit.
+After power-on, and in release 1.1 after every hresetn, software must write
+every shadow profile before its first table write or commit. Hold hresetn
+for at least six hclk cycles: a shorter pulse right after a COMMIT can let a
+shadow write through before CORE_BUSY is seen (design review, B14, open).
 
 Scan and test mode
 ------------------
