@@ -408,7 +408,8 @@ for {set first 0} {$first < [llength $by_x]} {incr first 8} {
       touch $parent
     }
   }
-  set leaf_net [odb::dbNet_create $block eco1_clock_leaf_$group]
+  # A net named as its driver breaks the netlists and the SPEF.
+  set leaf_net [odb::dbNet_create $block eco1_clock_leaf_net_$group]
   $leaf_net setSigType CLOCK
   foreach iterm [$buffer getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
