@@ -99,7 +99,23 @@ proc cone_net {key} {
       return $net
     }
     port {
+      # Take an input behind its port buffer, as the old cones do.
       set net [[$::block findBTerm $name] getNet]
+      set buffer ""
+      foreach load [$net getITerms] {
+        if {[regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]]} {
+          set buffer [$load getInst]
+          break
+        }
+      }
+      if {$buffer eq ""} {
+        error "eco1: port $name has no port buffer"
+      }
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          set net [$iterm getNet]
+        }
+      }
       touch $net
       return $net
     }
