@@ -561,7 +561,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract after "after ECO 1, extracted"
+# The database is written before the extraction: extract_parasitics
+# encodes the routed wires again, turning the router's patches into short
+# segments without extension that the GDS does not carry (r23 and r24 kept
+# 6 RECT patches of the route's ~180,000 and failed LVS on such segments).
+# The wires that it reads are the same; its timing is only reported.
 write_db $::env(ECO_OUT)
 puts "eco1: wrote $::env(ECO_OUT)"
+extract after "after ECO 1, extracted"
 puts "eco1: [expr {[clock seconds] - $started}] s in all"
