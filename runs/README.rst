@@ -215,6 +215,26 @@ run, r20's, the release run, which wrote the same file as r19's.
      - 0 at global route
      - 0 after the router
      - 12,636 (sign-off), 102,124 cells placed
+   * - r23-eco1-first
+     - 4eb5f2f (ECO 1 on r22's final database)
+     - ``make eco1`` in 60 min, block rerouted from its guides; sign-off
+       stopped after 18 checks (slew, frozen placement, LVS wires failed)
+     - +34.2 (sign-off, func SS)
+     - 0
+     - +6.7 (shift FF), +9.2 (func FF)
+     - -
+     - 0 after the router
+     - 12,696 (sign-off), 102,655 cells placed
+   * - r24-eco1-second
+     - cb2aa4d (ECO 1 with leaf buffers)
+     - ``make eco1`` in 63 min; sign-off stopped on names, port buffers and
+       LVS wires
+     - +3.1 (flow constraints, end of the ECO script)
+     - -
+     - +9.1 (flow constraints)
+     - -
+     - 0 after the router
+     - -
 
 The hand-off views were built and compared beside several of these runs,
 from r07's tree database to r20's final database. Those builds have one
