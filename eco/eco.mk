@@ -60,14 +60,17 @@ $(ECO1_STAMPS)/cones.done: $(ECO1_STAMPS)/cones.key
 # another database to try the netlist and placement steps on, with
 # ECO_STOP=place, which leaves the key unchanged.
 ECO1_IN ?= $(RESULTS)/6_final.odb
+# ECO_REROUTE = all routes the whole block again from its guides, in place
+# of the touched nets alone.
+ECO_REROUTE ?=
 
 $(ECO1_STAMPS)/route.key: $(ECO1_STAMPS)/cones.done $(STAMPS)/gds.done
-	$(call eco1_key,route,ROUTE_CORES=$(ROUTE_CORES) ECO1_IN=$(ECO1_IN),$(ECO1)/cones.tcl \
+	$(call eco1_key,route,ROUTE_CORES=$(ROUTE_CORES) ECO1_IN=$(ECO1_IN) ECO_REROUTE=$(ECO_REROUTE),$(ECO1)/cones.tcl \
 	  $(STAMPS)/gds.done eco/eco1.tcl flow/eco_repair.tcl constraints/flow.sdc flow/setup.tcl)
 
 $(ECO1_STAMPS)/route.done: $(ECO1_STAMPS)/route.key
 	mkdir -p $(ECO1_WORK)/logs $(ECO1_RESULTS)
-	ECO_IN=$(ECO1_IN) ECO_OUT=$(ECO1_RESULTS)/5_route.odb ECO_CONES=$(ECO1)/cones.tcl \
+	ECO_IN=$(ECO1_IN) ECO_REROUTE=$(ECO_REROUTE) ECO_OUT=$(ECO1_RESULTS)/5_route.odb ECO_CONES=$(ECO1)/cones.tcl \
 	ECO_REPORTS=$(ECO1_WORK)/reports/eco1 \
 	SLOW_LIB_FILES="$(call backend_setting,SLOW_LIB_FILES)" \
 	FAST_LIB_FILES="$(call backend_setting,FAST_LIB_FILES)" \

@@ -46,8 +46,25 @@ proc extract {name tag} {
   report_worst_slack -min -digits 1
   report_tns -digits 1
 }
-extract before "release 1.0, extracted"
-step_done extract
+# Release 1.0's timing is read from the flow's SPEF of its final database,
+# not extracted here: extract_parasitics encodes the routed wires again,
+# and the router then fails on the old wires (on the flow's small example
+# design it stopped with DRT-0206, a connectivity error, after a first
+# pass that kept them; without the extraction it rerouted the cleared
+# nets alone).
+if {![info exists ::env(ECO_SPEF)] || $::env(ECO_SPEF) eq ""} {
+  set ::env(ECO_SPEF) "[file rootname $::env(ECO_IN)].spef"
+}
+if {![file exists $::env(ECO_SPEF)]} {
+  error "eco1: no parasitics $::env(ECO_SPEF) for the start database"
+}
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+puts "eco1: release 1.0, parasitics of $::env(ECO_SPEF)"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+step_done parasitics
 
 # Fill goes back once the new nets are routed.
 remove_fillers
@@ -538,23 +555,46 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "place"} {
   exit
 }
 
-# Update the changed nets' guides, then route the block again from its
-# guides. With the old wires kept, the router still took every net through
-# track assignment and its first pass, and reported 725,481 violations at
-# 30% of that pass, so every signal and clock wire is cleared first.
+# Update the changed nets' guides and route them on the routed block. Only
+# the touched nets lost their wires above; the router keeps the others and
+# may move a neighbour where it must. ECO_REROUTE = all clears every signal
+# and clock wire first and routes the block again from its guides, as r23
+# and r24 did (their start databases had been extracted in the session,
+# which the router could not take as routed).
 global_route -end_incremental
 step_done global
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : ""}]
+if {$reroute ni {"" all}} {
+  error "eco1: ECO_REROUTE must be empty or all, not $reroute"
+}
+if {$reroute eq "all"} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "eco1: wires of $rerouted nets cleared for the detailed route"
+}
+proc eco_detailed_route {} {
+  detailed_route -output_drc [file join $::env(ECO_REPORTS) drc.rpt] \
+    -droute_end_iter 20 -verbose 1 -drc_report_iter_step 5
+}
+eco_detailed_route
+step_done detailed
+
+# Rerouted nets can break the antenna rule again: repair and route again,
+# five rounds at most, as in the flow's route stage (MAX_REPAIR_ANTENNAS_ITER_DRT).
+set round 0
+while {[check_antennas] > 0 && $round < 5} {
+  incr round
+  puts "eco1: antenna repair, round $round"
+  if {[repair_antennas]} {
+    eco_detailed_route
   }
 }
-puts "eco1: wires of $rerouted nets cleared for the detailed route"
-detailed_route -output_drc [file join $::env(ECO_REPORTS) drc.rpt] \
-  -droute_end_iter 20 -verbose 1 -drc_report_iter_step 5
-step_done detailed
+step_done antennas
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
