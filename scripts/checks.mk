@@ -21,13 +21,17 @@ ECO1_CHECK_ODB ?= $(ECO1_RESULTS)/6_final.odb
 # the restart count runs on the netlist of CHECK_ODB, or on RESTART_DESIGN=rtl
 RESTART_DESIGN ?= $(CHECK_ODB)
 
+# The hresetn pulse that the integration notes ask for, held to the lock
+# on release 1.0's RTL and on ECO 1's patched copy.
+HRESETN_MIN_CYCLES ?= 6
+
 # RTL and netlist in lockstep under the bench's runs, on the netlist of
 # RTL_LOCKSTEP (a database or a netlist file); about 45 minutes on ten cores
 # for a routed netlist, so it is not one of the checks that make signoff runs
 RTL_LOCKSTEP ?= $(CHECK_ODB)
 
 .PHONY: clock-report transfer-table scan-shift four-state four-state-netlist eco1-four-state restart-count \
-  shift-hold-proof rtl-lockstep checks
+  shift-hold-proof hresetn-width rtl-lockstep checks
 
 clock-report:
 	scripts/clock_report.tcl $(CHECK_ODB) $(SLOW_SPEF)
@@ -56,13 +60,17 @@ restart-count:
 shift-hold-proof:
 	scripts/shift_hold_proof
 
+hresetn-width: eco1-sources
+	HRESETN_MIN_CYCLES=$(HRESETN_MIN_CYCLES) scripts/hresetn_width rtl $(ECO1_SRC)/rtl
+
 rtl-lockstep:
 	scripts/rtl_lockstep $(RTL_LOCKSTEP)
 
 # every own check, carrying on past a failure
 checks:
 	@failed=0; \
-	for target in shift-hold-proof four-state four-state-netlist scan-shift restart-count clock-report transfer-table; do \
+	for target in shift-hold-proof four-state four-state-netlist scan-shift restart-count hresetn-width clock-report \
+	  transfer-table; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed=$$((failed + 1)); \
 	done; \
 	echo "checks: $$failed failed"; \
