@@ -428,6 +428,13 @@ one fault of release 1.0 that the review found on the way:
        counter runs, then applies the lock. It changes the port's response
        state machine, so it is left for its own change and review rather
        than joined to ECO 1. Until then, hold hresetn for at least six hclk
-       cycles, longer than the four that CORE_BUSY takes to be seen (no
-       test covers this bound yet).
-     - not yet covered
+       cycles, longer than the four that CORE_BUSY takes to be seen.
+     - ``make hresetn-width`` (RTL, Verilator, clk_core 1 ns, hclk 2.5 ns):
+       hresetn of 1 to 8 cycles from commit_req's rising edge at 40 phases
+       of that edge, 25 ps apart over one clk_core period, and a GAIN write
+       in each of the first 8 cycles after release. On release 1.0 and on
+       ECO 1 alike, every width from 3 cycles held the lock at every phase,
+       and every width from 4 cycles with both synchronizers one cycle
+       late. After 1 or 2 cycles a write in the first cycles after release
+       got OKAY and the commit copied it, at every phase. The bound of six
+       held (run record "B14: hresetn width after a cut commit").

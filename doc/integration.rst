@@ -273,8 +273,12 @@ reset.
 
 After power-on, and in release 1.1 after every hresetn, software must write
 every shadow profile before its first table write or commit. Hold hresetn
-for at least six hclk cycles: a shorter pulse right after a COMMIT can let a
-shadow write through before CORE_BUSY is seen (design review, B14, open).
+for at least six hclk cycles, because a shorter pulse right after a COMMIT
+can let a shadow write through before CORE_BUSY is seen, and the commit then
+copies it (design review, B14, open). In RTL simulation at 40 phases between
+the clocks (``make hresetn-width``), the smallest pulse that held the lock
+at every phase was 3 cycles, or 4 cycles with both synchronizers resolving
+one cycle late, on release 1.0 and release 1.1 alike.
 
 Scan and test mode
 ------------------
