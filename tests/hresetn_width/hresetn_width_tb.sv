@@ -142,9 +142,11 @@ module hresetn_width_tb;
       #(CORE_DRIVE);
       in_valid = 1'b1;
       in_sof = 1'b1;
-      do begin
+      while (!in_ready) begin
         @(posedge clk_core);
-      end while (!in_ready);
+        #(CORE_DRIVE);
+      end
+      @(posedge clk_core);
       #(CORE_DRIVE);
       in_valid = 1'b0;
       in_sof = 1'b0;
@@ -170,36 +172,44 @@ module hresetn_width_tb;
 
   // One transfer. The caller is AHB_DRIVE after an hclk edge, and so is
   // the task when it returns, so that transfers can follow back to back.
+  // Outputs are read there too, where they hold what the next edge sees,
+  // because a read at the edge itself races with the block's own update.
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit resp, output int waits);
     int guard;
 
+    // address phase
     ahb_sel = 1'b1;
     ahb_trans = TRANS_NONSEQ;
     ahb_write = write;
     ahb_addr = address;
     ahb_size = 3'd2;
     guard = 0;
-    do begin
+    while (!ahb_readyout && guard < ACCESS_LIMIT) begin
       @(posedge hclk);
+      #(AHB_DRIVE);
       guard++;
-    end while (!ahb_readyout && guard < ACCESS_LIMIT);
-
+    end
+    @(posedge hclk);
     #(AHB_DRIVE);
+
+    // data phase
     ahb_sel = 1'b0;
     ahb_trans = TRANS_IDLE;
     ahb_write = 1'b0;
     ahb_wdata = wdata;
     waits = 0;
-    do begin
+    while (!ahb_readyout && waits < ACCESS_LIMIT) begin
       @(posedge hclk);
-      resp = ahb_resp;
-      rdata = ahb_rdata;
-      if (!ahb_readyout) waits++;
-    end while (!ahb_readyout && waits < ACCESS_LIMIT);
+      #(AHB_DRIVE);
+      waits++;
+    end
+    resp = ahb_resp;
+    rdata = ahb_rdata;
+    @(posedge hclk);
     #(AHB_DRIVE);
 
-    if (ahb_readyout !== 1'b1 || guard >= ACCESS_LIMIT) fail($sformatf("transfer to 0x%03h never finished", address));
+    if (guard >= ACCESS_LIMIT || waits >= ACCESS_LIMIT) fail($sformatf("transfer to 0x%03h never finished", address));
   endtask
 
   task automatic ahb_write_word(input logic [11:0] address, input logic [31:0] wdata, output bit resp);
@@ -310,7 +320,10 @@ module hresetn_width_tb;
     hresetn = 1'b1;
 
     // write the gain in cycle slot after release
-    repeat (slot - 1) @(posedge hclk);
+    repeat (slot - 1) begin
+      @(posedge hclk);
+      #(AHB_DRIVE);
+    end
     ahb_transfer(1, ADDRESS_GAIN + 12'(4 * GAIN_INDEX), 32'(new_gain), rdata, write_resp, write_waits);
 
     // let a frame take the commit and wait for it to end
