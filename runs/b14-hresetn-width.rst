@@ -13,10 +13,10 @@ the first test of that bound.
 What was run
 ------------
 
-``make hresetn-width`` at commit c47f9db, on release 1.0's RTL (``rtl``) and
+``make hresetn-width`` at commit 1876a3b, on release 1.0's RTL (``rtl``) and
 on ECO 1's patched copy (``build/eco1/src/rtl``), under Verilator 5.046 with
-two build jobs on a machine shared with a routing run. Both copies took 83 s
-together, about 16 s of it to build each. The testbench writes COMMIT and
+two build jobs on a machine shared with a routing run. Both copies took 87 s
+together, about 17 s of it to build each. The testbench writes COMMIT and
 drives hresetn low 0.2 ns after the hclk edge on which commit_req rises, so
 that the next edge clears the request. It holds hresetn for 1 to 8 cycles
 and then writes GAIN 5 in one of the first 8 cycles after release. A frame
@@ -25,7 +25,9 @@ takes the commit only after that write. clk_core runs at 1 ns and hclk at
 0.010 to 0.985 ns after a clk_core edge. Every phase ran twice: with the
 RTL's synchronizers as they are, and with the first stage of both
 synchronizers on the path held back over one edge, which makes each crossing
-one cycle longer (late). That is 64 trials a run and 10,240 in all.
+one cycle longer (late). That is 64 trials a run and 10,240 in all. The same
+command under Verilator 5.032 (110 s) gave the same letters for every phase
+and the same table.
 
 Each added cycle of hresetn moved the first refused write one cycle earlier.
 With nominal synchronizers a write whose address phase fell on the third
@@ -111,6 +113,21 @@ failed as it should, on widths 1 to 3 of each copy:
    hresetn-width: FAIL rtl fails with 1 problem, build/eco1/src/rtl fails with 1 problem
    hresetn-width: FAIL
    make: *** [scripts/checks.mk:64: hresetn-width] Error 1
+
+First version
+-------------
+
+The first version of the testbench (commit c47f9db) gave the table above
+under Verilator 5.046. Under 5.032 all 80 of its runs on release 1.0's RTL
+failed with bench ERRORs such as ``GAIN 5 reads 001 after a write that got
+ERROR`` and with trials in which no commit was taken (ECO 1's copy was not
+run). It drove the write of cycles 2 to 8 at the hclk edge
+itself and read ahb_readyout at the edge, so the order against the block's
+own sampling was left to the simulator, and under 5.032 the master lost
+its alignment with the data phase. The testbench now drives and reads
+every signal 0.2 ns after an edge, and both versions agree. The check
+failed on that run rather than passing it, because a bench ERROR fails
+the run.
 
 Not checked
 -----------
