@@ -116,5 +116,5 @@ eco1: $(ECO1_STAMPS)/final.done
 # RTL lockstep of the ECO's final netlist against the patched copy, under
 # the patched bench's runs
 eco1-rtl-lockstep: $(ECO1_STAMPS)/final.done
-	LOCKSTEP_RTL=$(ECO1_SRC)/rtl LOCKSTEP_BENCH=$(ECO1_SRC)/tb/dsctx_tb.sv \
+	LOCKSTEP_OUT=$(BUILD)/checks/rtl_lockstep/eco1 LOCKSTEP_RTL=$(ECO1_SRC)/rtl LOCKSTEP_BENCH=$(ECO1_SRC)/tb/dsctx_tb.sv \
 	LOCKSTEP_DESIGN=$(ECO1)/design.json scripts/rtl_lockstep $(ECO1_RESULTS)/6_final.odb
