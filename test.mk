@@ -50,7 +50,7 @@ signoff: gds eco1
 	( signoff run signoff/dsctx_eco1.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_ECO_OUT) \
 	    > $(SIGNOFF_ECO_OUT).status/signoff.log 2>&1; echo $$? > $(SIGNOFF_ECO_OUT).status/signoff ) & \
 	failed=0; \
-	for target in shift-hold-proof four-state four-state-netlist scan-shift restart-count; do \
+	for target in shift-hold-proof four-state four-state-netlist scan-shift restart-count hresetn-width; do \
 	  $(MAKE) --no-print-directory $$target CHECK_ODB=$(SIGNOFF_FINAL) CHECK_RTL=$(ECO1_SRC)/rtl || failed=$$((failed + 1)); \
 	done; \
 	wait; \
