@@ -60,9 +60,11 @@ $(ECO1_STAMPS)/cones.done: $(ECO1_STAMPS)/cones.key
 # another database to try the netlist and placement steps on, with
 # ECO_STOP=place, which leaves the key unchanged.
 ECO1_IN ?= $(RESULTS)/6_final.odb
-# ECO_REROUTE = all routes the whole block again from its guides, in place
-# of the touched nets alone.
-ECO_REROUTE ?=
+# The block is routed again from its guides (ECO_REROUTE = all). With
+# ECO_REROUTE empty only the touched nets lose their wires, but on r25 the
+# router then took as long a pass over the block as a full route and left
+# two untouched pins without an access point (DRT-1231).
+ECO_REROUTE ?= all
 
 $(ECO1_STAMPS)/route.key: $(ECO1_STAMPS)/cones.done $(STAMPS)/gds.done
 	$(call eco1_key,route,ROUTE_CORES=$(ROUTE_CORES) ECO1_IN=$(ECO1_IN) ECO_REROUTE=$(ECO_REROUTE),$(ECO1)/cones.tcl \

@@ -555,12 +555,11 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "place"} {
   exit
 }
 
-# Update the changed nets' guides and route them on the routed block. Only
-# the touched nets lost their wires above; the router keeps the others and
-# may move a neighbour where it must. ECO_REROUTE = all clears every signal
-# and clock wire first and routes the block again from its guides, as r23
-# and r24 did (their start databases had been extracted in the session,
-# which the router could not take as routed).
+# Update the changed nets' guides. ECO_REROUTE = all then clears every
+# signal and clock wire and routes the block again from its guides. Left
+# empty, only the touched nets (cleared above) are routed on the routed
+# block, which on r25 took the router as long per pass as a full route and
+# left two untouched flop inputs without an access point (DRT-1231).
 global_route -end_incremental
 step_done global
 set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : ""}]
