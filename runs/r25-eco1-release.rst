@@ -109,3 +109,11 @@ ten). In lockstep:
      - bench passes, no difference
      - 42,514
      - 68
+   * - tables
+     - bench passes at 32.9 us, no difference
+     - 46,003
+     - 77
+
+tables is one of the two runs that r21's lockstep lost at the bench's
+watchdog. With the bench's waits polled (run record "r22: the RTL
+lockstep's tables and status runs") it passes on a routed netlist too.
