@@ -113,6 +113,14 @@ ten). In lockstep:
      - bench passes at 32.9 us, no difference
      - 46,003
      - 77
+   * - ingress
+     - bench passes, no difference
+     - 41,411
+     - 48
+   * - ahb
+     - bench passes, no difference
+     - 37,155
+     - 26
 
 tables is one of the two runs that r21's lockstep lost at the bench's
 watchdog. With the bench's waits polled (run record "r22: the RTL
