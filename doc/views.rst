@@ -73,9 +73,9 @@ the block's own timing does.
 Building the views
 ------------------
 
-The views need the routed database, its GDS and a sign-off run on them.
-``make signoff`` leaves all three in the places that ``make views`` reads,
-so after it you run:
+The views are those of release 1.1, ECO 1's final database. They need
+that database, its GDS and a sign-off run on them. ``make signoff`` leaves
+all three in the places that ``make views`` reads, so after it you run:
 
 .. code-block:: sh
 
@@ -83,14 +83,16 @@ so after it you run:
    make views-compare
    make port-budgets
 
-Without ``make signoff``, run ``make gds`` and then ``signoff run
-signoff/dsctx.toml --out build/signoff/dsctx`` first.
+Without ``make signoff``, run ``make eco1`` and then ``signoff run
+signoff/dsctx_eco1.toml --out build/signoff/dsctx_eco1`` first. For release
+1.0's views, add ``VIEWS_ODB=build/dsctx/results/6_final.odb
+VIEWS_GDS=build/dsctx/results/6_final.gds SIGNOFF_RUN=build/signoff/dsctx``.
 
 ``make views`` stops with a message when the database, the GDS or either
 SPEF is missing, or when a SPEF is older than the database. It extracts no
 parasitics of its own, so the views time the block exactly as sign-off
 did. Every sign-off run empties its folder first, so build the views before
-another run writes into ``build/signoff/dsctx``. ``VIEWS_ODB``,
+another run writes into ``build/signoff/dsctx_eco1``. ``VIEWS_ODB``,
 ``VIEWS_GDS`` and ``SIGNOFF_RUN`` name other inputs, and ``VIEWS_MODES``
 and ``VIEWS_CORNERS`` narrow the set.
 
