@@ -121,6 +121,10 @@ ten). In lockstep:
      - bench passes, no difference
      - 37,155
      - 26
+   * - core_reset
+     - bench passes, no difference
+     - 38,755
+     - 31
 
 tables is one of the two runs that r21's lockstep lost at the bench's
 watchdog. With the bench's waits polled (run record "r22: the RTL
