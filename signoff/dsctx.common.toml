@@ -30,10 +30,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains after placement"
 
-# power
-[power]
-workload = "test=workload"
-
 # drivers and loads at every port, clocks included
 [[timing.port]]
 name = "*"

@@ -12,3 +12,6 @@ synth = "build/dsctx/results/1_2_yosys.v"
 odb = "$odb"
 gds = "$gds"
 
+# power on the workload run, named as the bench's runs are named
+[power]
+workload = "test=workload"

@@ -57,3 +57,7 @@ max = 700
 [[goal]]
 figure = "nets_rerouted"
 max = 1200
+
+# power on the workload run, named as the bench's runs are named
+[power]
+workload = "test=workload,cases=cases"
