@@ -125,6 +125,10 @@ ten). In lockstep:
      - bench passes, no difference
      - 38,755
      - 31
+   * - hclk_reset
+     - bench passes, no difference
+     - 40,330
+     - 52
 
 tables is one of the two runs that r21's lockstep lost at the bench's
 watchdog. With the bench's waits polled (run record "r22: the RTL
