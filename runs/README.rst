@@ -6,9 +6,9 @@ at the slow corner (SS, 0.63 V, 100 C) in mode func unless a record says
 otherwise. A dash means the stage was not reached or the figure was not
 measured.
 
-``signoff.csv`` is written by ``signoff run signoff/dsctx.toml --record``
-(generated, not edited); its figures are those of the last whole sign-off
-run, r20's, the release run, which wrote the same file as r19's.
+``signoff.csv`` is written by ``signoff run --record`` (generated, not
+edited). Its ``dsctx`` rows are those of r25's rebuild of release 1.0,
+equal to r20's, and its ``dsctx_eco1`` rows those of r25's ECO 1.
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +235,17 @@ run, r20's, the release run, which wrote the same file as r19's.
      - -
      - 0 after the router
      - -
+   * - r25-eco1-release
+     - c5b7e14 (release 1.0 rebuilt, then ECO 1 rerouted from the guides)
+     - ``make gds`` 2 h 54.6 min, then ``make signoff``; release 1.0
+       SIGNOFF OPEN (rtl), ECO 1 SIGNOFF FAIL (rtl, goals, and power and ir
+       on a configuration fault, fixed and passed alone)
+     - +39.1 (sign-off, func SS)
+     - 0
+     - +6.5 (shift FF), +8.6 (func FF)
+     - -
+     - 0 after the router
+     - 12,696 (sign-off), 102,651 cells placed
 
 The hand-off views were built and compared beside several of these runs,
 from r07's tree database to r20's final database. Those builds have one

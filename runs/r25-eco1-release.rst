@@ -77,10 +77,98 @@ most 1,200 rerouted nets is not met.
 Second try: the block rerouted from its guides
 ----------------------------------------------
 
-``make signoff`` was started again at 05:42 with ``ECO_REROUTE = all``.
-The netlist and placement steps gave the same counts as the first try,
-and the wires of 102,069 nets were cleared. The router's first pass
-ended with 15,344 violations (r23: 14,986).
+``make signoff`` was started again at 05:41 with ``ECO_REROUTE = all``
+(commit c5b7e14). The netlist and placement steps gave the same counts as
+the first try, and the wires of 102,069 nets were cleared. The router's
+passes ended with 15,344, then 1,377, 630 and 11 violations, and 0 after
+the last. No antenna violation was found after the route. The ECO's own
+steps took 7,680 s at 12 threads (SPEF 221 s, netlist, placement and hold
+47 s, detailed route 7,220 s, antenna check 14 s), and the flow's fill,
+final report and GDS 8.3 min, so the ECO ended at 07:57, 2 h 16.6 min
+after the start. The aim of 45 minutes was missed by the route alone.
+With the flow's constraints the script read +1.0 ps setup and +8.6 ps
+hold after the route (both corners on the one extraction).
+
+Sign-off
+--------
+
+Release 1.0's configuration on the rebuilt database gave SIGNOFF OPEN, 27
+checks passed and rtl open with 504 differences, every figure as in r20
+and r22. ECO 1's configuration gave SIGNOFF FAIL:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  frozen       7 of 7 items passed
+           note: placement: frozen.except allows 30 changes
+           note: clock_tree: frozen.except allows 54 changes
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  drc          3 of 3 items passed
+   ERROR power        error run: power.workload is plusargs, or one of the bench's runs: test=workload,cases=cases, ...
+   ERROR ir           (the same)
+   FAIL  rtl          fail random: 636 differences from the RTL in 64 random runs of 20000 cycles:
+                      lanes[9].u_lane.u_table.u_macro/addr_in[0] in cycle 0, ...
+   FAIL  goals        fail nets_rerouted: 29715 (at most 1200)
+   SIGNOFF FAIL dsctx_eco1 (not signed off): 25 passed; failed: rtl, power, ir, goals
+
+The ECO's bench runs carry the patched cases folder in their names, so the
+workload named in the shared configuration matched none of them. Each
+configuration now names its own (commit ec94b92), and ``signoff run
+signoff/dsctx_eco1.toml --only power,ir`` then passed both: 62.34 mW on
+the workload run, static drop 1.637% (11.46 mV). The rtl miss has release
+1.0's cause and the goal miss follows from the reroute. Both are rows in
+``signoff/pending`` now. A whole sign-off run with those rows in place was
+started but is not part of this record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (r25 rebuild)
+     - Release 1.1 candidate (r25 ECO)
+   * - setup, func SS / TT / FF (ps)
+     - +38.9 / +186.1 / +264.8
+     - +39.1 / +186.2 / +264.8
+   * - hold, func SS / TT / FF (ps)
+     - +29.5 / +20.7 / +10.2
+     - +32.1 / +20.5 / +8.6
+   * - hold, shift SS / TT / FF (ps)
+     - +15.3 / +16.3 / +6.5
+     - +12.2 / +15.1 / +6.5
+   * - cells synthesized / placed
+     - 97,317 / 102,124
+     - 97,684 / 102,651
+   * - cell area (um2), utilization
+     - 12,636, 61.5%
+     - 12,696, 61.8%
+   * - cells added / removed / moved / resized
+     - 
+     - 557 / 30 / 0 / 0
+   * - nets rerouted
+     - 
+     - 29,715
+   * - wire length (um), vias
+     - 405,912
+     - 412,130, 902,123
+   * - power, workload run (mW); static drop
+     - 62.3; 1.64%
+     - 62.34; 1.637%
+   * - DRC, LVS, router violations
+     - pass, pass, 0
+     - pass, pass, 0
+
+The frozen check holds pins, pin order, outline, placement and the clock
+tree of release 1.0, except the 30 swept gates and the 48 new flops with
+their six leaf buffers. The LVS wire miss of r23 and r24 is gone.
+
+The layout picture is ``r25-route.png``. Not yet judged on this database:
+the views and their comparison, and the RTL lockstep of the ECO's netlist.
 
 RTL lockstep on release 1.0's final netlist
 -------------------------------------------

@@ -18,3 +18,21 @@ dsctx,setup_slack_ns,0.038918
 dsctx,synth_cells,97317
 dsctx,timed_endpoints,36112
 dsctx,wire_length_um,405912
+dsctx_eco1,bench_first_sample_latency_cycles,53
+dsctx_eco1,bench_frame_cycles,260
+dsctx_eco1,bench_lead_in_periods,1
+dsctx_eco1,bench_restart_latency_spread_cycles,0
+dsctx_eco1,cell_area_um2,12696.1
+dsctx_eco1,core_area_um2,23644
+dsctx_eco1,die_area_um2,25071.4
+dsctx_eco1,die_aspect_ratio,1.95895
+dsctx_eco1,excepted_endpoints,3250
+dsctx_eco1,exceptions,18
+dsctx_eco1,frame_schedule_excess_cycles,0
+dsctx_eco1,hold_slack_ns,0.006459
+dsctx_eco1,max_delays_ns,1
+dsctx_eco1,period_ns,1
+dsctx_eco1,setup_slack_ns,0.039103
+dsctx_eco1,synth_cells,97684
+dsctx_eco1,timed_endpoints,36304
+dsctx_eco1,wire_length_um,412130
