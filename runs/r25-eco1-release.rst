@@ -167,6 +167,26 @@ The frozen check holds pins, pin order, outline, placement and the clock
 tree of release 1.0, except the 30 swept gates and the 48 new flops with
 their six leaf buffers. The LVS wire miss of r23 and r24 is gone.
 
+The own checks that ``make signoff`` runs on the ECO's database had
+these outcomes when this record was written:
+
+.. code-block:: text
+
+   shift-hold-proof: PASS, 96 scan flop views in 12 files
+   four-state: PASS run reset unwritten_profiles        (patched RTL)
+   four-state: PASS run reset unwritten_profiles        (ECO's final netlist)
+   scan-shift: PASS all 8562 scan flops lie on the eight chains
+   scan-shift: PASS chain 7, 1107 flops, 65 bits compared at scan_out[7]
+   scan-shift: PASS
+   restart-count: simulating the restart run, time-out 7200 s
+
+Chain 7 carries the 48 new flops in the order that ``eco/eco1.tcl``
+writes to ``build/eco1/flow/reports/eco1/scan_order.txt`` (copied as ``r25-scan-order.txt``), and the shift
+check passes on it. In the four-state run ``unwritten_profiles`` on the
+ECO's final netlist, with the shadow flops unknown at the start,
+ahb_readyout and ahb_resp are never unknown. The restart count, the hresetn
+width check, the clock report and the transfer table were still to come.
+
 The layout picture is ``r25-route.png``. Not yet judged on this database:
 the views and their comparison, and the RTL lockstep of the ECO's netlist.
 
