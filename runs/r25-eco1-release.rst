@@ -237,6 +237,10 @@ ten). In lockstep:
      - bench passes, no difference
      - 40,330
      - 52
+   * - restart
+     - bench passes, no difference
+     - 47,743
+     - 70
 
 tables is one of the two runs that r21's lockstep lost at the bench's
 watchdog. With the bench's waits polled (run record "r22: the RTL
