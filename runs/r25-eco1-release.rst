@@ -240,7 +240,7 @@ ten). In lockstep:
    * - restart
      - bench passes, no difference
      - 47,743
-     - 70
+     - 67
 
 tables is one of the two runs that r21's lockstep lost at the bench's
 watchdog. With the bench's waits polled (run record "r22: the RTL
