@@ -187,8 +187,11 @@ ECO's final netlist, with the shadow flops unknown at the start,
 ahb_readyout and ahb_resp are never unknown. The restart count, the hresetn
 width check, the clock report and the transfer table were still to come.
 
-The layout picture is ``r25-route.png``. Not yet judged on this database:
-the views and their comparison, and the RTL lockstep of the ECO's netlist.
+The layout picture is ``r25-route.png``. ``make views`` wrote the views
+from the ECO's database and its sign-off parasitics in 52.5 min at 3
+threads, beside the sign-off runs and the lockstep. Not judged on this
+database in this record: the views' comparison and the RTL lockstep of the
+ECO's netlist.
 
 RTL lockstep on release 1.0's final netlist
 -------------------------------------------
