@@ -14,7 +14,8 @@ carry the block's own derates, and the early one carries the earliest
 clock-to-output of each output, so your top can time setup and hold at the
 block's ports from the views alone. Release 1.0 (tag v1.0, run r20) handed
 off the late abstract without derates, with port budgets for hold at the
-outputs. The figures below are from r22, release 1.0's rebuilt database.
+outputs. The figures below are from r25, release 1.1's database, and from
+r22, release 1.0's rebuilt database.
 
 Views
 -----
@@ -243,8 +244,49 @@ corner. It fails when it can't run. Its tables and logs are kept in
 views. ``COMPARE_VIEWS`` names another folder of Liberty views to check,
 and ``COMPARE_DIR`` another folder for the tables.
 
-Results on r22
---------------
+Results on r25, release 1.1
+---------------------------
+
+``make views`` and ``make views-compare`` ran on ECO 1's final database of
+run r25 with the parasitics of its sign-off run. Each line gives the view's
+figure minus the flat block's, in ps, with the largest magnitude of each
+kind:
+
+.. code-block:: text
+
+   func  SS setup               worst difference   +0.00 ps at ahb_ready (hclk, fall)
+   func  SS hold                worst difference   +0.00 ps at ahb_ready (hclk, fall)
+   func  SS latest              worst difference   -0.10 ps at out_data[49] (clk_core, fall)
+   func  SS earliest            worst difference   -0.09 ps at out_data[49] (clk_core, fall)
+   func  SS latest_transition   worst difference   +0.39 ps at ahb_rdata[14] (hclk, fall)
+   func  SS earliest_transition worst difference   +0.39 ps at ahb_rdata[14] (hclk, fall)
+   PASS func SS, 1124 port figures within 5 ps
+   func  FF setup               worst difference   +0.00 ps at ahb_ready (hclk, fall)
+   func  FF hold                worst difference   +0.00 ps at ahb_ready (hclk, fall)
+   func  FF latest              worst difference   -0.11 ps at ahb_rdata[21] (hclk, fall)
+   func  FF earliest            worst difference   -0.09 ps at ahb_rdata[23] (hclk, fall)
+   func  FF latest_transition   worst difference   +0.22 ps at ahb_rdata[12] (hclk, fall)
+   func  FF earliest_transition worst difference   +0.22 ps at ahb_rdata[14] (hclk, rise)
+   PASS func FF, 1124 port figures within 5 ps
+   shift SS setup               worst difference   +0.00 ps at ahb_ready (scan_clk, fall)
+   shift SS hold                worst difference   +0.00 ps at ahb_ready (scan_clk, fall)
+   shift SS latest              worst difference   -0.11 ps at out_data[49] (scan_clk, fall)
+   shift SS earliest            worst difference   -0.09 ps at out_data[49] (scan_clk, fall)
+   shift SS latest_transition   worst difference   +0.39 ps at ahb_rdata[14] (scan_clk, fall)
+   shift SS earliest_transition worst difference   +0.39 ps at ahb_rdata[14] (scan_clk, fall)
+   PASS shift SS, 1220 port figures within 5 ps
+   shift FF setup               worst difference   +0.00 ps at ahb_ready (scan_clk, fall)
+   shift FF hold                worst difference   +0.00 ps at ahb_ready (scan_clk, fall)
+   shift FF latest              worst difference   -0.11 ps at ahb_rdata[21] (scan_clk, fall)
+   shift FF earliest            worst difference   -0.09 ps at ahb_rdata[23] (scan_clk, fall)
+   shift FF latest_transition   worst difference   +0.22 ps at ahb_rdata[12] (scan_clk, fall)
+   shift FF earliest_transition worst difference   +0.22 ps at ahb_rdata[14] (scan_clk, rise)
+   PASS shift FF, 1220 port figures within 5 ps
+
+The figures of release 1.0 follow.
+
+Results on r22, release 1.0
+---------------------------
 
 ``make views`` (commit 8e44673) and ``make views-compare`` (commit
 6420255, which adds the transitions to the check) ran on r22, release

@@ -189,9 +189,11 @@ width check, the clock report and the transfer table were still to come.
 
 The layout picture is ``r25-route.png``. ``make views`` wrote the views
 from the ECO's database and its sign-off parasitics in 52.5 min at 3
-threads, beside the sign-off runs and the lockstep. Not judged on this
-database in this record: the views' comparison and the RTL lockstep of the
-ECO's netlist.
+threads, beside the sign-off runs and the lockstep. ``make
+views-compare`` then passed in all four modes and corners (1,124 and 1,220
+port figures within 5 ps, the largest difference 0.39 ps), as on r22 (the
+views guide, "Results on r25, release 1.1"). Not run on this database: the
+RTL lockstep of the ECO's netlist.
 
 RTL lockstep on release 1.0's final netlist
 -------------------------------------------
