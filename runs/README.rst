@@ -8,7 +8,8 @@ measured.
 
 ``signoff.csv`` is written by ``signoff run --record`` (generated, not
 edited). Its ``dsctx`` rows are those of r25's rebuild of release 1.0,
-equal to r20's, and its ``dsctx_eco1`` rows those of r25's ECO 1.
+equal to r20's, and its ``dsctx_eco1`` rows those of r25's ECO 1, signed
+off whole in r26.
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +241,17 @@ equal to r20's, and its ``dsctx_eco1`` rows those of r25's ECO 1.
      - ``make gds`` 2 h 54.6 min, then ``make signoff``; release 1.0
        SIGNOFF OPEN (rtl), ECO 1 SIGNOFF FAIL (rtl, goals, and power and ir
        on a configuration fault, fixed and passed alone)
+     - +39.1 (sign-off, func SS)
+     - 0
+     - +6.5 (shift FF), +8.6 (func FF)
+     - -
+     - 0 after the router
+     - 12,696 (sign-off), 102,651 cells placed
+   * - r26-eco1-signoff
+     - 42d8520 (r25's databases)
+     - ``make signoff`` in 1 h 15.6 min on r25's databases: release 1.0
+       SIGNOFF OPEN (rtl), ECO 1 SIGNOFF OPEN (rtl, goals), own checks 0
+       failed; a route against held wires stopped
      - +39.1 (sign-off, func SS)
      - 0
      - +6.5 (shift FF), +8.6 (func FF)

@@ -32,6 +32,7 @@ dsctx_eco1,frame_schedule_excess_cycles,0
 dsctx_eco1,hold_slack_ns,0.006459
 dsctx_eco1,max_delays_ns,1
 dsctx_eco1,period_ns,1
+dsctx_eco1,power_mw,62.3445
 dsctx_eco1,setup_slack_ns,0.039103
 dsctx_eco1,synth_cells,97684
 dsctx_eco1,timed_endpoints,36304
