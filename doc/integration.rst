@@ -7,12 +7,18 @@ of its own in the block's keep-out. The ports and registers are specified in
 the interface document, and the frame format, clocks and resets in the
 specification.
 
-The block is not signed off: sign-off's verdict on the release run, r20
-(commit 6a80f32, tag v1.0, RTL of 9b6980f), is SIGNOFF OPEN with the RTL
-comparison open (``runs/r20-release.rst``). Outline, pins, keep-out, grid,
-chains and every figure below are read from r20's final database
-(``6_final.odb``) and its sign-off run's parasitics, unless a section names
-another run.
+These notes describe release 1.1 (tag v1.1): ECO 1, the AHB fix for a
+table write after power-on, made on release 1.0's routed database by the
+ECO script of commit c5b7e14 (``make eco1``). Its database was built in run
+r25 (``runs/r25-eco1-release.rst``) and signed off whole in run r26
+(``runs/r26-eco1-signoff.rst``). The block is not signed off: sign-off's
+verdict on ECO 1 is SIGNOFF OPEN with the RTL comparison and the ECO's own
+bound on rerouted nets open, and on release 1.0 (commit 6a80f32, tag v1.0,
+run r20) SIGNOFF OPEN with the RTL comparison open. The ECO leaves the
+outline, pins, keep-out, grid and every placed cell of release 1.0 where
+they were (sign-off's frozen check). Every figure below is read from the
+ECO's final database (``build/eco1/flow/results/6_final.odb``) and the
+parasitics of r26's sign-off run, unless a section names another run.
 
 Outline
 -------
@@ -112,31 +118,31 @@ leave the block. hclk is asynchronous to clk_core.
      - Period
      - Uncertainty, setup / hold
      - Insertion delay, limit
-     - Arrival at registers, r20
+     - Arrival at registers, r26
    * - clk_core
      - 169.452
      - 1.000 ns
      - 30 / 8 ps
      - 350 ps
-     - 227.4 to 281.9 ps
+     - 228.5 to 282.8 ps
    * - clk_div2
      - (clk_core)
      - 2.000 ns
      - 30 / 8 ps
      - 420 ps
-     - 249.2 to 309.1 ps
+     - 250.5 to 310.2 ps
    * - clk_div4
      - (clk_core)
      - 4.000 ns
      - 30 / 8 ps
      - 420 ps
-     - 254.7 to 275.6 ps
+     - 256.8 to 277.5 ps
    * - hclk
      - 169.644
      - 2.500 ns
      - 75 / 8 ps
      - none
-     - 204.9 to 232.4 ps
+     - 205.1 to 239.6 ps
    * - scan_clk
      - 170.220
      - 10.000 ns
@@ -146,17 +152,18 @@ leave the block. hclk is asynchronous to clk_core.
 
 The arrivals are the latest from the port to the register clock pins at SS
 in mode func, with the sign-off parasitics (``make clock-report`` inside
-r20's ``make signoff``). clk_div2's range counts its 24 SRAM clock pins,
+r26's ``make signoff``). clk_div2's range counts its 24 SRAM clock pins,
 which the tree clocks early for their input hold. Every clock meets its
-insertion limit and the 80 ps skew limit: 54.6 ps (clk_core), 59.9
-(clk_div2), 20.9 (clk_div4) and 27.6 (hclk). clk_core reaches its entry mux
+insertion limit and the 80 ps skew limit: 54.3 ps (clk_core), 59.7
+(clk_div2), 20.8 (clk_div4) and 34.5 (hclk, 27.6 on release 1.0; the
+ECO's 48 new flops hang on hclk's existing leaf buffers and 6 new ones). clk_core reaches its entry mux
 1.8 ps after its pin and hclk 26.3 ps after its pin.
 
 The timing views give no separate clock latency. Each arc counts from the
 edge at the block's clock pin with the tree inside it: in mode func at SS,
-on r22, in_ready's rising clock-to-output with 1.44 fF outside the pin
-reads 505.4 ps in ``dsctx_func_SS.lib`` and 348.4 ps in
-``dsctx_func_SS_early.lib``. A top therefore balances its own flops to the
+in_ready's clock-to-output in the flat block with 4 fF outside the pin is
+549.5 ps at the latest and 353.7 ps at the earliest (table "Port budgets"),
+and the late and early views carry these figures. A top therefore balances its own flops to the
 clock pins, and times the block's ports from the views (section "Hand-off
 views").
 
@@ -294,7 +301,9 @@ are not on any chain.
 Each chain runs from scan_in[k] to scan_out[k]. Every flop on a chain passes
 its inverted output (QN) to the next flop, and every chain has an odd length,
 so a bit comes out at scan_out[k] inverted. The lengths below are from the
-scan shift simulation (``make scan-shift``) on r20's final netlist.
+scan shift simulation (``make scan-shift``) on the ECO's final netlist in
+r26. ECO 1 spliced its 48 new flops into chain 7 (``runs/r25-scan-order.txt``
+lists their order).
 
 .. list-table::
    :header-rows: 1
@@ -307,10 +316,10 @@ scan shift simulation (``make scan-shift``) on r20's final netlist.
      - 1,065
    * - 7
      - hclk
-     - 1,059
+     - 1,107 (1,059 in release 1.0)
 
-The eight chains hold all 8,514 scan flops, so a full load takes 1,065
-scan_clk cycles.
+The eight chains hold all 8,562 scan flops, so a full load takes 1,107
+scan_clk cycles (1,065 in release 1.0).
 
 Power
 -----
@@ -325,10 +334,10 @@ M5 straps over each macro.
 The block takes 3% of the supply as static IR drop on each rail, the
 specification's limit, from its M9 pins to the cell rails with each SRAM
 taken at 0.3 mW. The drop in your grid up to those pins adds to it, so the
-chip's limit less 3% is what is left for your grid. On run r20's final
-database the sign-off run read a static drop of 1.59% (11.1 mV) on VSS and
-1.64% (11.5 mV) on VDD with ideal supplies at the M9 pins, and 62.3 mW on
-the workload run, 42.6 mW of it the SRAMs' Liberty figures; both are
+chip's limit less 3% is what is left for your grid. On the ECO's final
+database r26's sign-off run read a static drop of 1.59% (11.1 mV) on VSS
+and 1.64% (11.5 mV) on VDD with ideal supplies at the M9 pins, and 62.34 mW
+on the workload run, 42.61 mW of it the SRAMs' Liberty figures; both are
 estimates, since the SRAM views are typical only.
 
 Transfers among the core-derived clocks
@@ -339,17 +348,17 @@ directions among clk_core, clk_div2 and clk_div4. Each is a plain
 synchronous path of one or two clk_core periods with no multicycle path,
 and the block's constraints set no exception among these clocks.
 
-The figures below are from run r20's final database with the sign-off
+The figures below are from the ECO's final database with r26's sign-off
 run's parasitics (``make transfer-table`` with ``SLOW_SPEF`` and
 ``FAST_SPEF`` from that run's ``parasitics`` folder), in ps, each corner read
 in an OpenROAD session of its own, as sign-off does. Every direction is met;
-the least margins are setup from clk_core to clk_div4 at SS, 42.2 ps, and FF
-hold from clk_div4 to clk_core, 27.7 ps. The script reports setup at SS only.
+the least margins are setup from clk_core to clk_div4 at SS, 39.1 ps, and FF
+hold from clk_div4 to clk_core, 27.3 ps. The script reports setup at SS only.
 An earlier version read both corners in one session and gave 5.0 ps and
 23.0 ps on r19's database, whose figures r20 repeats: with both loaded, a
 divided clock's latency mixes the corners. The setup figure is now
 consistent with the sign-off run's worst setup slack in mode func at SS
-(+38.9 ps over all paths, these among them).
+(+39.1 ps over all paths, these among them).
 
 .. list-table::
    :header-rows: 1
@@ -363,39 +372,39 @@ consistent with the sign-off run's worst setup slack in mode func at SS
    * - clk_core
      - clk_div2
      - 531
-     - 74.8
-     - 166.4
-     - 93.5
+     - 78.8
+     - 170.0
+     - 92.9
    * - clk_core
      - clk_div4
      - 224
-     - 42.2
-     - 180.3
-     - 87.7
+     - 39.1
+     - 177.9
+     - 87.0
    * - clk_div2
      - clk_core
      - 42
-     - 315.0
-     - 117.3
-     - 49.4
+     - 318.1
+     - 117.4
+     - 49.1
    * - clk_div2
      - clk_div4
      - 241
-     - 1490.5
-     - 169.9
-     - 86.5
+     - 1491.4
+     - 170.4
+     - 87.5
    * - clk_div4
      - clk_core
      - 120
-     - 428.9
-     - 82.8
-     - 27.7
+     - 430.7
+     - 83.5
+     - 27.3
    * - clk_div4
      - clk_div2
      - 516
-     - 514.6
-     - 193.3
-     - 85.1
+     - 515.7
+     - 193.2
+     - 85.3
 
 Hand-off views
 --------------
@@ -434,18 +443,19 @@ it ``-cell_check``. If you derate checks, exempt the block's in the same
 way. The clock pins' insertion delays in the views (``min_clock_tree_path``
 and ``max_clock_tree_path``) are nominal, without derate.
 
-On r22, release 1.0's rebuilt database, with its sign-off parasitics, the
-views read in this way give the flat block's port timing within 0.12 ps
-in every mode and corner, and its transitions within 0.39 ps (``make
+On the ECO's final database of r25, with its sign-off parasitics, the views
+read in this way give the flat block's port timing within 0.11 ps in every
+mode and corner, and its transitions within 0.39 ps (``make
 views-compare``; "Restharrow-DSCTX hand-off views", section "Results on
-r22"). Release 1.0 handed off the abstract from ``write_timing_model``
+r25, release 1.1"). Release 1.0 handed off the abstract from ``write_timing_model``
 alone. It carried only the latest clock-to-output, which left the earliest
 of in_ready 117.1 ps late, and no derate, which left its setup up to
 47.7 ps and its hold up to 28.4 ps optimistic on r22. A top on release 1.0
 therefore timed hold at the block's outputs from the port budgets. The
-port budgets below are the flat block's port timing in mode func on r22,
-with its derates, by bus and corner, and they are the figures that the
-views carry.
+port budgets below are the flat block's port timing in mode func on the
+ECO's final database of r25, with its derates, by bus and corner (``make
+port-budgets`` after ``make views-compare``), and they are the figures that
+the views carry.
 
 .. include:: port_budgets_func.rst
 
