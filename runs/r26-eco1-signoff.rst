@@ -105,3 +105,36 @@ other net's wires turned into special wiring of the same shapes
 Why the held wiring gives so many violations was not traced, and the wire
 copy back into the ECO's database was never run. The ECO keeps its full
 reroute from the guides.
+
+The RTL lockstep on both releases' routed netlists
+--------------------------------------------------
+
+``make eco1-rtl-lockstep`` ran the patched bench's 11 runs (the ten of
+release 1.0 and ``profile_flags``) side by side, 10 at a time, on ECO 1's
+final routed netlist beside the patched RTL, comparing the 101 functional
+outputs and the 25 listed registers at every clk_core and hclk edge. Each
+run first passed on the RTL alone. All 11 pass with no difference, in
+4,469 s of simulation:
+
+.. code-block:: text
+
+   test            samples   bits compared   differences
+   workload         43,970       4,783,701             0
+   bitload          41,047       4,415,403             0
+   commit           42,514       4,600,245             0
+   tables           46,003       5,039,859             0
+   ingress          41,411       4,461,267             0
+   ahb              37,155       3,925,011             0
+   core_reset       38,755       4,126,611             0
+   hclk_reset       42,206       4,561,437             0
+   restart          47,743       5,259,099             0
+   status           44,162       4,807,893             0
+   profile_flags    41,037       4,398,471             0
+   rtl-lockstep: PASS 11 runs, 466003 samples, no difference
+
+The status run, which r25 left running on release 1.0's final routed
+netlist, was run again alone on that netlist (``LOCKSTEP_RUNS=+test=status``)
+and passes with no difference in 44,162 samples (3,935 s), so all ten of
+release 1.0's runs now pass in lockstep on its routed netlist (nine of them
+in r25). tables and status, which stopped at the bench's watchdog in r21,
+pass on both netlists with the bench's fix (``runs/r22-lockstep.rst``).
