@@ -60,15 +60,17 @@ $(ECO1_STAMPS)/cones.done: $(ECO1_STAMPS)/cones.key
 # another database to try the netlist and placement steps on, with
 # ECO_STOP=place, which leaves the key unchanged.
 ECO1_IN ?= $(RESULTS)/6_final.odb
-# The block is routed again from its guides (ECO_REROUTE = all). With
-# ECO_REROUTE empty only the touched nets lose their wires, but on r25 the
-# router then took as long a pass over the block as a full route and left
-# two untouched pins without an access point (DRT-1231).
-ECO_REROUTE ?= all
+# The nets without wires are routed against every other wire held fixed
+# (ECO_REROUTE = held, eco/held_route.py). ECO_REROUTE = all routes the
+# block again from its guides, as release 1.1 was first built (run r25).
+# With ECO_REROUTE empty only the touched nets lose their wires, but on r25
+# the router then took as long a pass over the block as a full route and
+# left two untouched pins without an access point (DRT-1231).
+ECO_REROUTE ?= held
 
 $(ECO1_STAMPS)/route.key: $(ECO1_STAMPS)/cones.done $(STAMPS)/gds.done
 	$(call eco1_key,route,ROUTE_CORES=$(ROUTE_CORES) ECO1_IN=$(ECO1_IN) ECO_REROUTE=$(ECO_REROUTE),$(ECO1)/cones.tcl \
-	  $(STAMPS)/gds.done eco/eco1.tcl flow/eco_repair.tcl constraints/flow.sdc flow/setup.tcl)
+	  $(STAMPS)/gds.done eco/eco1.tcl eco/held_route.py eco/held_wires.tcl flow/eco_repair.tcl constraints/flow.sdc flow/setup.tcl)
 
 $(ECO1_STAMPS)/route.done: $(ECO1_STAMPS)/route.key
 	mkdir -p $(ECO1_WORK)/logs $(ECO1_RESULTS)

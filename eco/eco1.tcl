@@ -555,16 +555,20 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "place"} {
   exit
 }
 
-# Update the changed nets' guides. ECO_REROUTE = all then clears every
-# signal and clock wire and routes the block again from its guides. Left
-# empty, only the touched nets (cleared above) are routed on the routed
-# block, which on r25 took the router as long per pass as a full route and
-# left two untouched flop inputs without an access point (DRT-1231).
+# Update the changed nets' guides, then route the nets without wires.
+# ECO_REROUTE = held (the default in eco/eco.mk) routes them in a session
+# of their own against every other wire held fixed, and copies their wires
+# back, so that no other net is rerouted. ECO_REROUTE = all clears every
+# signal and clock wire and routes the block again from its guides (release
+# 1.1 as first built, run r25). Left empty, only the touched nets (cleared
+# above) are routed on the routed block, which on r25 took the router as
+# long per pass as a full route and left two untouched flop inputs without
+# an access point (DRT-1231).
 global_route -end_incremental
 step_done global
 set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : ""}]
-if {$reroute ni {"" all}} {
-  error "eco1: ECO_REROUTE must be empty or all, not $reroute"
+if {$reroute ni {"" all held}} {
+  error "eco1: ECO_REROUTE must be empty, all or held, not $reroute"
 }
 if {$reroute eq "all"} {
   set rerouted 0
@@ -580,7 +584,45 @@ proc eco_detailed_route {} {
   detailed_route -output_drc [file join $::env(ECO_REPORTS) drc.rpt] \
     -droute_end_iter 20 -verbose 1 -drc_report_iter_step 5
 }
-eco_detailed_route
+if {$reroute eq "held"} {
+  # ECO_REROUTE = held: the unrouted nets are routed in a session of their
+  # own (eco/held_route.py), in which every other net's wires are
+  # held as fixed special wiring, and their wires are then copied into this
+  # database (eco/held_wires.tcl).
+  # the cells that the ECO added, moved or resized, which held wires may
+  # no longer cross
+  set new_cells [file join $::env(ECO_REPORTS) new_cells.txt]
+  set out [open $new_cells w]
+  puts $out "# cells added, moved or resized by ECO 1"
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]
+        || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      puts $out $name
+    }
+  }
+  close $out
+  set patched [file join $::env(ECO_REPORTS) patched.odb]
+  set routed_wires [file join $::env(ECO_REPORTS) routed_wires.txt]
+  write_db $patched
+  step_done write
+  if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "patched"} {
+    puts "eco1: stopped before the held route, as ECO_STOP asks"
+    exit
+  }
+  set ::env(HELD_IN) $patched
+  set ::env(HELD_OUT) $routed_wires
+  set ::env(HELD_REPORTS) $::env(ECO_REPORTS)
+  set ::env(HELD_LAYERS) "$::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)"
+  set ::env(HELD_THREADS) [thread_count]
+  set ::env(HELD_NEW_CELLS) $new_cells
+  exec openroad -no_init -python -threads [thread_count] -exit $repo/eco/held_route.py \
+    >@ stdout 2>@ stderr
+  source $repo/eco/held_wires.tcl
+  eco_read_wires $block $routed_wires
+} else {
+  eco_detailed_route
+}
 step_done detailed
 
 # Rerouted nets can break the antenna rule again: repair and route again,

@@ -1,6 +1,9 @@
-# Wires routed by eco/trial/held_route.py, encoded again into this database
+# Wires routed by eco/held_route.py, encoded again into this database
 #
 # The file lists each routed net's wire as the wire decoder gave it:
+#   release NAME                      a routed net that new cells block: its
+#                                     wires are dropped here, and routed
+#                                     again further on in the file
 #   net NAME
 #   path LAYER TYPE [RULE]            a new path (RULE: a non-default rule)
 #   junction ID LAYER TYPE [RULE]     a new path from an earlier point or via
@@ -17,6 +20,7 @@ proc eco_read_wires {block file} {
   set tech [[$block getDataBase] getTech]
   set in [open $file r]
   set nets 0
+  set released {}
   set line_number 0
   set encoder ""
   while {[gets $in line] >= 0} {
@@ -27,6 +31,19 @@ proc eco_read_wires {block file} {
     set words [split $line " "]
     set op [lindex $words 0]
     set where "eco1: $file line $line_number"
+    if {$op eq "release"} {
+      if {$encoder ne ""} {
+        error "$where: release inside a net"
+      }
+      set name [lindex $words 1]
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        error "$where: no routed net $name to release"
+      }
+      odb::dbWire_destroy [$net getWire]
+      lappend released $name
+      continue
+    }
     if {$op eq "net"} {
       set name [lindex $words 1]
       set net [$block findNet $name]
@@ -121,6 +138,11 @@ proc eco_read_wires {block file} {
   if {$nets == 0} {
     error "eco1: $file holds no net"
   }
-  puts "eco1: wires of $nets nets copied from the held route"
+  foreach name $released {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+      error "eco1: released net $name has no wires from the held route"
+    }
+  }
+  puts "eco1: wires of $nets nets copied from the held route, [llength $released] of them released by it"
   return $nets
 }
