@@ -68,7 +68,7 @@ ECO1_IN ?= $(RESULTS)/6_final.odb
 # left two untouched pins without an access point (DRT-1231).
 ECO_REROUTE ?= held
 
-$(ECO1_STAMPS)/route.key: $(ECO1_STAMPS)/cones.done $(STAMPS)/gds.done
+$(ECO1_STAMPS)/route.key: $(ECO1_STAMPS)/cones.done $(STAMPS)/gds.done FORCE
 	$(call eco1_key,route,ROUTE_CORES=$(ROUTE_CORES) ECO1_IN=$(ECO1_IN) ECO_REROUTE=$(ECO_REROUTE),$(ECO1)/cones.tcl \
 	  $(STAMPS)/gds.done eco/eco1.tcl eco/held_route.py eco/held_wires.tcl flow/eco_repair.tcl constraints/flow.sdc flow/setup.tcl)
 
@@ -103,7 +103,7 @@ ECO1_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(DONT_USE)" \
   DESIGN_CONFIG=$(ROOT)/flow/backend.mk
 
-$(ECO1_STAMPS)/final.key: $(ECO1_STAMPS)/route.done
+$(ECO1_STAMPS)/final.key: $(ECO1_STAMPS)/route.done FORCE
 	$(call eco1_key,final,NUM_CORES=$(NUM_CORES) $(STAGE_SETTINGS),$(ECO1_STAMPS)/route.done \
 	  flow/backend.mk flow/final.tcl)
 
