@@ -60,13 +60,16 @@ $(ECO1_STAMPS)/cones.done: $(ECO1_STAMPS)/cones.key
 # another database to try the netlist and placement steps on, with
 # ECO_STOP=place, which leaves the key unchanged.
 ECO1_IN ?= $(RESULTS)/6_final.odb
-# The nets without wires are routed against every other wire held fixed
-# (ECO_REROUTE = held, eco/held_route.py). ECO_REROUTE = all routes the
-# block again from its guides, as release 1.1 was first built (run r25).
-# With ECO_REROUTE empty only the touched nets lose their wires, but on r25
-# the router then took as long a pass over the block as a full route and
-# left two untouched pins without an access point (DRT-1231).
-ECO_REROUTE ?= held
+# The block is routed again from its guides (ECO_REROUTE = all), as
+# release 1.1 was built (run r25). ECO_REROUTE = held routes only the nets
+# without wires and those that the new cells block, against every other
+# wire held fixed (eco/held_route.py); on r27 it left 11 violations on
+# routed nets after its 9 passes, M2 shorts at the new cells' pins among
+# them, so it fails and is not the default. With ECO_REROUTE empty only the
+# touched nets lose their wires, but on r25 the router then took as long a
+# pass over the block as a full route and left two untouched pins without
+# an access point (DRT-1231).
+ECO_REROUTE ?= all
 
 $(ECO1_STAMPS)/route.key: $(ECO1_STAMPS)/cones.done $(STAMPS)/gds.done FORCE
 	$(call eco1_key,route,ROUTE_CORES=$(ROUTE_CORES) ECO1_IN=$(ECO1_IN) ECO_REROUTE=$(ECO_REROUTE),$(ECO1)/cones.tcl \

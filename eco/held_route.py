@@ -110,17 +110,17 @@ unrouted_count = len(to_route)
 # Routed nets that the new or changed cells (HELD_NEW_CELLS, one name a
 # line) now block: a held wire that overlaps such a cell's obstruction or
 # another net's pin, or comes closer to it than the layer's minimum
-# spacing, cannot be held, since the router may not move it. On r26's
-# trial, 32 held M2 wires ran through the new flops. These nets lose their
-# wires here and are routed with the others; the ECO's database drops
-# their wires before it takes the new ones ("release" below).
+# spacing, cannot be held, since the router may not move it: in r27's
+# tries, held M2 wires ran through the new flops (32 shorts). These nets
+# lose their wires here and are routed with the others; the ECO's database
+# drops their wires before it takes the new ones ("release" below).
 with open(os.environ["HELD_NEW_CELLS"]) as handle:
     new_cells = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
 if not new_cells:
     fail(f"{os.environ['HELD_NEW_CELLS']} names no cell")
 TILE = block.micronsToDbu(1.0)
 # a held wire closer than this many minimum spacings to a new cell's shape
-# is released (three released 466 nets on r27's first try, too many for
+# is released (three released 466 nets in r27's tries, too many for
 # the ECO's bound of 1,200 rerouted nets)
 BLOCK_GAP = 1
 blocking = {}
@@ -259,7 +259,7 @@ print(f"held_route: nets to route span x {block.dbuToMicrons(bx[0]):.1f} to {blo
 
 
 # The router's passes sweep the whole grid of global-route cells, and each
-# tile costs about as much when nothing in it is to be routed (r26's trial:
+# tile costs about as much when nothing in it is to be routed (r27's tries:
 # a first pass of 16 min at 12 threads over the whole block, a fifth of it
 # over tiles with no net to route). The session's die and grid are
 # therefore cut to the window that holds the area near the nets to route,
@@ -340,8 +340,8 @@ for inst in block.getInsts():
            for j in range(box.yMin() // cell, box.yMax() // cell + 1)):
         keep_insts.add(inst.getName())
 # a held net's cells stay even outside the window: without them its M1
-# landings there read as minimum-area violations (about 400 on r27's first
-# try of the window)
+# landings there read as minimum-area violations (about 400 in r27's
+# tries)
 for name in held_nets:
     for iterm in block.findNet(name).getITerms():
         keep_insts.add(iterm.getInst().getName())
@@ -396,12 +396,12 @@ for name, shapes in held_nets.items():
     # the router reads the guides of special nets too, and stops on those
     # whose pins are not in this session (DRT-0222)
     net.clearGuides()
-    # A held clock wire keeps the tree's non-default rule (double spacing)
-    # as a regular net; as special wiring with the rule, r27's first tries
-    # read about 310 spacing violations between such wires and the rails,
-    # which the route had left as the kit's rules allow. The rule is taken
-    # off the held nets here, so new wires may pass them at the layer's
-    # own spacing.
+    # The tree's non-default rule (double width and spacing) is taken off
+    # the held clock nets here, so new wires may pass them at the layer's
+    # own spacing. It was meant to clear the 313 spacing violations that
+    # the router reads between those held wires and the rails, which the
+    # route had left as the kit's rules allow; on r27 it did not (the same
+    # 313 after the first pass with and without it).
     if net.getNonDefaultRule() is not None:
         net.setNonDefaultRule(None)
         held_rules += 1
@@ -430,11 +430,10 @@ print(f"held_route: detailed route {time.time() - step:.0f} s", flush=True)
 # The router's last report lists the violations left. One that names a
 # routed net or a new cell fails the route. The others lie between held
 # wiring, cells and rails alone, which this session reads as the router
-# reads fixed wiring: on r26's trial about 760 of them (minimum area where
-# the window cuts held wiring off from its cells, and spacing between held
-# clock wires and the rails), on shapes that the ECO leaves as release 1.0
-# had them, which sign-off's drc passed. They are counted, not judged here;
-# sign-off's drc judges the final layout.
+# reads fixed wiring: on r27, 313 spacing violations between held
+# clock-tree wires and the rails, on shapes that the ECO leaves as release
+# 1.0 had them and that sign-off's drc passed there. They are counted, not
+# judged here; sign-off's drc judges the final layout.
 report = os.path.join(os.environ["HELD_REPORTS"], "held_drc.rpt")
 if not os.path.isfile(report):
     fail(f"the router wrote no report {report}")

@@ -258,6 +258,17 @@ off whole in r26.
      - -
      - 0 after the router
      - 12,696 (sign-off), 102,651 cells placed
+   * - r27-eco1-held-route
+     - 4bd8fd6 (ECO 1 with ``ECO_REROUTE = held`` on r25's release 1.0)
+     - ECO route: 711 nets routed against held wires in 100.2 min, 11
+       violations left on them, so the route failed and no database was
+       written
+     - +4.9 (flow constraints, placed)
+     - -
+     - +6.4 (flow constraints, placed)
+     - -
+     - 11 on routed nets, 313 on held wiring and rails
+     - -
 
 The hand-off views were built and compared beside several of these runs,
 from r07's tree database to r20's final database. Those builds have one
