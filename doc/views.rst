@@ -176,8 +176,11 @@ Reading the views at the top
 
 Read each corner's late view as its library and its early view as its min
 library (``read_liberty -min``). A top that reads the late view alone times
-hold at the block's outputs from the latest clock-to-output, which on r22
-is up to 191.77 ps later than the earliest (in_ready, shift at SS).
+hold at the block's outputs from the latest clock-to-output, which on r25
+(release 1.1) is up to 200.70 ps later than the earliest (in_ready, falling
+edge, shift at SS; 195.74 ps in func at SS, 107.65 and 104.31 ps at FF),
+read from the flat block's port tables that ``make views-compare`` wrote
+(``dsctx_ports_MODE_CORNER.tsv`` in the views folder).
 
 Both views already carry the block's derates. Your top's
 ``set_timing_derate`` reaches the block's clock-to-output arcs, which would
