@@ -191,3 +191,16 @@ Outcome
   to sign-off on r25's databases and was stopped within two minutes.
   Both keys are now computed on every make, as the flow's are (commit
   4bd8fd6).
+
+Trial after the run: pins on the layer above
+--------------------------------------------
+
+A scratch copy of ``eco/held_route.py`` (not committed) also releases a
+held wire that passes over, or within the minimum spacing of, a new cell's
+M1 pin on M2, the layer from which the pin is reached. It ran on the same
+patched database at 12 threads with ``HELD_END_ITER = 10``, outside make,
+from 20:06. It released 493 routed nets (1,152 to route, against the
+ECO's bound of 1,200 rerouted nets) and held 36,436, in a window of 282 by
+119 grid cells. After pass 0 the router counted 2,429 violations; after
+pass 1, 525, of which 111 on routed nets or new cells (r27: 176). The
+record ends there; the trial was still running when this was written.
