@@ -65,7 +65,9 @@ ECO1_IN ?= $(RESULTS)/6_final.odb
 # without wires and those that the new cells block, against every other
 # wire held fixed (eco/held_route.py); on r27 it left 11 violations on
 # routed nets after its 9 passes, M2 shorts at the new cells' pins among
-# them, so it fails and is not the default. With ECO_REROUTE empty only the
+# them, and failed. It now also releases held wires over the new cells'
+# pins, which cleared its routed nets by the fourth pass in r27's trial,
+# but it has not run through make since, so it is not the default. With ECO_REROUTE empty only the
 # touched nets lose their wires, but on r25 the router then took as long a
 # pass over the block as a full route and left two untouched pins without
 # an access point (DRT-1231).

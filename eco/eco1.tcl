@@ -562,7 +562,7 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "place"} {
 # nets that the new cells block, in a session of their own against every
 # other wire held fixed, and copies their wires back, so that no other net
 # is rerouted; on r27 it left 11 violations on routed nets after its last
-# pass and failed. Left empty, only the touched nets (cleared above) are
+# pass and failed (see the record for the trial since). Left empty, only the touched nets (cleared above) are
 # routed on the routed block, which on r25 took the router as long per
 # pass as a full route and left two untouched flop inputs without an
 # access point (DRT-1231).

@@ -11,7 +11,7 @@
 #   HELD_THREADS  thread count (the session's -threads does not reach the
 #                 design that the Python interface creates)
 #   HELD_NEW_CELLS  file naming the cells that the ECO added or changed
-#   HELD_END_ITER the router's last pass (default 8)
+#   HELD_END_ITER the router's last pass (default 5)
 #   HELD_MARGIN   how far around the nets to route the session keeps the
 #                 block, in um (default 10)
 #
@@ -168,6 +168,15 @@ for name in new_cells:
                     continue
                 rect = placed(geometry)
                 add_blocking(layer, rect, net.getName() if net is not None else None)
+                # The pin is reached from the routing layer above through a
+                # via: a held wire there over the pin leaves it no access.
+                # Without this rule r27's route left 8 M2 shorts at the new
+                # cells' pins; with it, its trial had no violation on a
+                # routed net from pass 3 on, with 493 nets released.
+                above = layer.getUpperLayer()
+                above = above.getUpperLayer() if above is not None else None
+                if above is not None and above.getType() == "ROUTING":
+                    add_blocking(above, rect, net.getName() if net is not None else None)
 
 
 def layer_boxes(item):
@@ -414,11 +423,11 @@ print(f"held_route: {held} nets held as fixed wiring ({held_shapes} shapes, "
 
 # The router stops at no violation or at its last pass. Violations between
 # held wiring and rails alone (see below) stay to the end, so it would run
-# all 20 of its default passes, about 8 min each here after the first
-# three: the passes are capped at HELD_END_ITER (default 8), and the route
-# fails unless every violation on a routed net or a new cell has gone by
-# then.
-END_ITER = int(os.environ.get("HELD_END_ITER", "8"))
+# all 20 of its default passes, 8 to 24 min each here: the passes are
+# capped at HELD_END_ITER (default 5, two after the first pass that left
+# no violation on a routed net in r27's trial), and the route fails unless
+# every violation on a routed net or a new cell has gone by then.
+END_ITER = int(os.environ.get("HELD_END_ITER", "5"))
 vias_before = {via.getName() for via in block.getVias()}
 step = time.time()
 design.evalTclString(

@@ -183,9 +183,8 @@ Outcome
   released), not counting antenna repair; sign-off's own count was not
   made.
 - Next: release held wires that pass over a new cell's pins on the layer
-  above too, and release the held neighbours of the touched clock nets.
-  A trial of the first on the patched database was started after this
-  run and is not part of this record.
+  above too (the trial below), and release the held neighbours of the
+  touched clock nets.
 - The ECO's route and final keys were computed only when the cones or
   release 1.0's GDS changed, so the first start of this run went straight
   to sign-off on r25's databases and was stopped within two minutes.
@@ -201,6 +200,47 @@ M1 pin on M2, the layer from which the pin is reached. It ran on the same
 patched database at 12 threads with ``HELD_END_ITER = 10``, outside make,
 from 20:06. It released 493 routed nets (1,152 to route, against the
 ECO's bound of 1,200 rerouted nets) and held 36,436, in a window of 282 by
-119 grid cells. After pass 0 the router counted 2,429 violations; after
-pass 1, 525, of which 111 on routed nets or new cells (r27: 176). The
-record ends there; the trial was still running when this was written.
+119 grid cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Time (min)
+     - Violations
+     - On routed nets or new cells
+   * - 0
+     - 17.3
+     - 2,429
+     - (no report)
+   * - 1
+     - 23.9
+     - 525
+     - 111
+   * - 2
+     - 15.1
+     - 476
+     - 62
+   * - 3
+     - 15.1
+     - 414
+     - 0
+   * - 4
+     - 13.6
+     - 414
+     - 0
+   * - 5
+     - 10.8
+     - 414
+     - 0
+
+From pass 3 on, no violation names a routed net or a new cell; the 414
+left lie between held clock-tree wires, cells and rails alone (313 in
+r27's run; more clock wires are held in the wider window). The rule is now
+in ``eco/held_route.py``, with the passes capped at 5 (``HELD_END_ITER``),
+so that such a route would take about 95 min at 12 threads with the pin
+access, still over the ECO's aim of 45 min. It has not run in the ECO
+through make: the wire copy, the antenna check, fill, GDS and sign-off's
+count of rerouted nets are not shown for it, and 1,152 nets to route
+leave 48 below the bound of 1,200 before any antenna repair.
+``ECO_REROUTE = all`` stays the default.
