@@ -234,13 +234,20 @@ ECO's bound of 1,200 rerouted nets) and held 36,436, in a window of 282 by
      - 414
      - 0
 
+The trial ran to its cap of 10 passes (9,491 s of route, 9,690 s in all)
+and its route check passed: no violation on a routed net or a new cell.
+Its wires were then copied into the patched database by
+``eco/held_wires.tcl`` in a scratch session: 1,152 nets copied, 493 of
+them released, no signal net left without wires, and ``check_antennas``
+reported 0 violations. No database from it was written or signed off.
+
 From pass 3 on, no violation names a routed net or a new cell; the 414
 left lie between held clock-tree wires, cells and rails alone (313 in
 r27's run; more clock wires are held in the wider window). The rule is now
 in ``eco/held_route.py``, with the passes capped at 5 (``HELD_END_ITER``),
 so that such a route would take about 95 min at 12 threads with the pin
 access, still over the ECO's aim of 45 min. It has not run in the ECO
-through make: the wire copy, the antenna check, fill, GDS and sign-off's
-count of rerouted nets are not shown for it, and 1,152 nets to route
+through make: fill, GDS, timing after the route and sign-off's count of
+rerouted nets are not shown for it, and 1,152 nets to route
 leave 48 below the bound of 1,200 before any antenna repair.
 ``ECO_REROUTE = all`` stays the default.
