@@ -60,18 +60,17 @@ $(ECO1_STAMPS)/cones.done: $(ECO1_STAMPS)/cones.key
 # another database to try the netlist and placement steps on, with
 # ECO_STOP=place, which leaves the key unchanged.
 ECO1_IN ?= $(RESULTS)/6_final.odb
-# The block is routed again from its guides (ECO_REROUTE = all), as
-# release 1.1 was built (run r25). ECO_REROUTE = held routes only the nets
-# without wires and those that the new cells block, against every other
-# wire held fixed (eco/held_route.py); on r27 it left 11 violations on
-# routed nets after its 9 passes, M2 shorts at the new cells' pins among
-# them, and failed. It now also releases held wires over the new cells'
-# pins, which cleared its routed nets by the fourth pass in r27's trial,
-# but it has not run through make since, so it is not the default. With ECO_REROUTE empty only the
-# touched nets lose their wires, but on r25 the router then took as long a
-# pass over the block as a full route and left two untouched pins without
-# an access point (DRT-1231).
-ECO_REROUTE ?= all
+# ECO_REROUTE = held (the default) routes only the nets without wires and
+# those that the new cells block or whose held wires pass over a new cell's
+# pin, against every other wire held fixed (eco/held_route.py), and copies
+# their wires back: on run r28 it routed 1,152 nets with no violation on
+# them in 40.6 min at 12 threads, and sign-off counted 1,171 nets rerouted.
+# ECO_REROUTE = all routes the block again from its guides, as release 1.1
+# was built (run r25, 29,715 nets rerouted). With ECO_REROUTE empty only
+# the touched nets lose their wires, but on r25 the router then took as
+# long a pass over the block as a full route and left two untouched pins
+# without an access point (DRT-1231).
+ECO_REROUTE ?= held
 
 $(ECO1_STAMPS)/route.key: $(ECO1_STAMPS)/cones.done $(STAMPS)/gds.done FORCE
 	$(call eco1_key,route,ROUTE_CORES=$(ROUTE_CORES) ECO1_IN=$(ECO1_IN) ECO_REROUTE=$(ECO_REROUTE),$(ECO1)/cones.tcl \

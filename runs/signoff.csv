@@ -29,11 +29,11 @@ dsctx_eco1,die_aspect_ratio,1.95895
 dsctx_eco1,excepted_endpoints,3250
 dsctx_eco1,exceptions,18
 dsctx_eco1,frame_schedule_excess_cycles,0
-dsctx_eco1,hold_slack_ns,0.006459
+dsctx_eco1,hold_slack_ns,0.006347
 dsctx_eco1,max_delays_ns,1
 dsctx_eco1,period_ns,1
-dsctx_eco1,power_mw,62.3445
-dsctx_eco1,setup_slack_ns,0.039103
+dsctx_eco1,power_mw,62.3412
+dsctx_eco1,setup_slack_ns,0.038098
 dsctx_eco1,synth_cells,97684
 dsctx_eco1,timed_endpoints,36304
-dsctx_eco1,wire_length_um,412130
+dsctx_eco1,wire_length_um,412055
