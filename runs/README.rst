@@ -7,9 +7,9 @@ otherwise. A dash means the stage was not reached or the figure was not
 measured.
 
 ``signoff.csv`` is written by ``signoff run --record`` (generated, not
-edited). Its ``dsctx`` rows are those of r25's rebuild of release 1.0,
-equal to r20's, and its ``dsctx_eco1`` rows those of r25's ECO 1, signed
-off whole in r26.
+edited). Its ``dsctx`` rows are those of r28's rebuild of release 1.0,
+equal to r20's and r25's, and its ``dsctx_eco1`` rows those of r28's ECO 1
+(release 1.2), which r29's sign-off repeated.
 
 .. list-table::
    :header-rows: 1
@@ -269,6 +269,21 @@ off whole in r26.
      - -
      - 11 on routed nets, 313 on held wiring and rails
      - -
+   * - r28-eco1-held-release
+     - 84ad673 (empty build folder: release 1.0 rebuilt, then ECO 1 with
+       ``ECO_REROUTE = held``)
+     - ``make signoff`` in 2 h 46.7 min: release 1.0 SIGNOFF OPEN (rtl), ECO
+       1 SIGNOFF FAIL only on the pending row it closed (1,171 nets
+       rerouted); route session 40.6 min; r29 (887da85, row removed):
+       ``make signoff`` in 35.1 min, both SIGNOFF OPEN (rtl), own checks 0
+       failed
+     - +38.1 (sign-off, func SS)
+     - 0
+     - +6.3 (shift FF), +8.5 (func FF)
+     - -
+     - 0 on routed nets after the route, 0 after the router on the final
+       database
+     - 12,696 (sign-off), 102,651 cells placed
 
 The hand-off views were built and compared beside several of these runs,
 from r07's tree database to r20's final database. Those builds have one
