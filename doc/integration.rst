@@ -7,18 +7,20 @@ of its own in the block's keep-out. The ports and registers are specified in
 the interface document, and the frame format, clocks and resets in the
 specification.
 
-These notes describe release 1.1 (tag v1.1): ECO 1, the AHB fix for a
-table write after power-on, made on release 1.0's routed database by the
-ECO script of commit c5b7e14 (``make eco1``). Its database was built in run
-r25 (``runs/r25-eco1-release.rst``) and signed off whole in run r26
-(``runs/r26-eco1-signoff.rst``). The block is not signed off: sign-off's
-verdict on ECO 1 is SIGNOFF OPEN with the RTL comparison and the ECO's own
-bound on rerouted nets open, and on release 1.0 (commit 6a80f32, tag v1.0,
-run r20) SIGNOFF OPEN with the RTL comparison open. The ECO leaves the
+These notes describe release 1.2 (tag v1.2): ECO 1, the AHB fix for a
+table write after power-on, made on release 1.0's routed database by
+``make eco1`` with its route limited to the ECO's own nets. Its database
+was built in run r28 (``runs/r28-eco1-held-release.rst``, ``make signoff``
+from an empty build folder) and signed off whole again in run r29. The
+block is not signed off: sign-off's verdict on ECO 1 is SIGNOFF OPEN with
+the RTL comparison open, and on release 1.0 (commit 6a80f32, tag v1.0, run
+r20) SIGNOFF OPEN with the RTL comparison open. The ECO leaves the
 outline, pins, keep-out, grid and every placed cell of release 1.0 where
-they were (sign-off's frozen check). Every figure below is read from the
-ECO's final database (``build/eco1/flow/results/6_final.odb``) and the
-parasitics of r26's sign-off run, unless a section names another run.
+they were (sign-off's frozen check). Release 1.1 (tag v1.1) is the same
+ECO with the whole block routed again; its figures are in its run records
+(r25, r26). Every figure below is read from the ECO's final database
+(``build/eco1/flow/results/6_final.odb``) and the parasitics of r28's
+sign-off run, unless a section names another run.
 
 Outline
 -------
@@ -118,31 +120,31 @@ leave the block. hclk is asynchronous to clk_core.
      - Period
      - Uncertainty, setup / hold
      - Insertion delay, limit
-     - Arrival at registers, r26
+     - Arrival at registers, r28
    * - clk_core
      - 169.452
      - 1.000 ns
      - 30 / 8 ps
      - 350 ps
-     - 228.5 to 282.8 ps
+     - 228.2 to 282.8 ps
    * - clk_div2
      - (clk_core)
      - 2.000 ns
      - 30 / 8 ps
      - 420 ps
-     - 250.5 to 310.2 ps
+     - 250.8 to 310.7 ps
    * - clk_div4
      - (clk_core)
      - 4.000 ns
      - 30 / 8 ps
      - 420 ps
-     - 256.8 to 277.5 ps
+     - 257.6 to 278.6 ps
    * - hclk
      - 169.644
      - 2.500 ns
      - 75 / 8 ps
      - none
-     - 205.1 to 239.6 ps
+     - 204.9 to 239.9 ps
    * - scan_clk
      - 170.220
      - 10.000 ns
@@ -152,17 +154,17 @@ leave the block. hclk is asynchronous to clk_core.
 
 The arrivals are the latest from the port to the register clock pins at SS
 in mode func, with the sign-off parasitics (``make clock-report`` inside
-r26's ``make signoff``). clk_div2's range counts its 24 SRAM clock pins,
+r28's ``make signoff``). clk_div2's range counts its 24 SRAM clock pins,
 which the tree clocks early for their input hold. Every clock meets its
-insertion limit and the 80 ps skew limit: 54.3 ps (clk_core), 59.7
-(clk_div2), 20.8 (clk_div4) and 34.5 (hclk, 27.6 on release 1.0; the
+insertion limit and the 80 ps skew limit: 54.6 ps (clk_core), 59.9
+(clk_div2), 20.9 (clk_div4) and 35.0 (hclk, 27.6 on release 1.0; the
 ECO's 48 new flops hang on hclk's existing leaf buffers and 6 new ones). clk_core reaches its entry mux
 1.8 ps after its pin and hclk 26.3 ps after its pin.
 
 The timing views give no separate clock latency. Each arc counts from the
 edge at the block's clock pin with the tree inside it: in mode func at SS,
 in_ready's clock-to-output in the flat block with 4 fF outside the pin is
-549.5 ps at the latest and 353.7 ps at the earliest (table "Port budgets"),
+544.1 ps at the latest and 354.2 ps at the earliest (table "Port budgets"),
 and the late and early views carry these figures. A top therefore balances its own flops to the
 clock pins, and times the block's ports from the views (section "Hand-off
 views").
@@ -272,20 +274,21 @@ reset.
      - The AHB port, status and handshake flops are reset. Shadow registers
        and the core-access holding registers are not, so a commit or table
        write in flight is taken whole or not at all. Transmission goes on.
-       Release 1.1 also clears the shadow profiles' written flags.
+       From release 1.1 on, hresetn also clears the shadow profiles'
+       written flags.
      - The port answers in the first cycle. It sends no new commit or core
-       access until the core side has ended the one in flight. In release
-       1.1 a table write or a COMMIT gets ERROR until the profiles it needs
-       have been written again.
+       access until the core side has ended the one in flight. From release
+       1.1 on, a table write or a COMMIT gets ERROR until the profiles it
+       needs have been written again.
 
-After power-on, and in release 1.1 after every hresetn, software must write
+After power-on, and from release 1.1 on after every hresetn, software must write
 every shadow profile before its first table write or commit. Hold hresetn
 for at least six hclk cycles, because a shorter pulse right after a COMMIT
 can let a shadow write through before CORE_BUSY is seen, and the commit then
 copies it (design review, B14, open). In RTL simulation at 40 phases between
 the clocks (``make hresetn-width``), the smallest pulse that held the lock
 at every phase was 3 cycles, or 4 cycles with both synchronizers resolving
-one cycle late, on release 1.0 and release 1.1 alike.
+one cycle late, on release 1.0's RTL and ECO 1's alike.
 
 Scan and test mode
 ------------------
@@ -302,8 +305,8 @@ Each chain runs from scan_in[k] to scan_out[k]. Every flop on a chain passes
 its inverted output (QN) to the next flop, and every chain has an odd length,
 so a bit comes out at scan_out[k] inverted. The lengths below are from the
 scan shift simulation (``make scan-shift``) on the ECO's final netlist in
-r26. ECO 1 spliced its 48 new flops into chain 7 (``runs/r25-scan-order.txt``
-lists their order).
+r28. ECO 1 spliced its 48 new flops into chain 7 (``runs/r25-scan-order.txt``
+lists their order; r28's ECO wrote the same list).
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +338,7 @@ The block takes 3% of the supply as static IR drop on each rail, the
 specification's limit, from its M9 pins to the cell rails with each SRAM
 taken at 0.3 mW. The drop in your grid up to those pins adds to it, so the
 chip's limit less 3% is what is left for your grid. On the ECO's final
-database r26's sign-off run read a static drop of 1.59% (11.1 mV) on VSS
+database r28's sign-off run read a static drop of 1.59% (11.1 mV) on VSS
 and 1.64% (11.5 mV) on VDD with ideal supplies at the M9 pins, and 62.34 mW
 on the workload run, 42.61 mW of it the SRAMs' Liberty figures; both are
 estimates, since the SRAM views are typical only.
@@ -348,17 +351,17 @@ directions among clk_core, clk_div2 and clk_div4. Each is a plain
 synchronous path of one or two clk_core periods with no multicycle path,
 and the block's constraints set no exception among these clocks.
 
-The figures below are from the ECO's final database with r26's sign-off
+The figures below are from the ECO's final database with r28's sign-off
 run's parasitics (``make transfer-table`` with ``SLOW_SPEF`` and
 ``FAST_SPEF`` from that run's ``parasitics`` folder), in ps, each corner read
 in an OpenROAD session of its own, as sign-off does. Every direction is met;
-the least margins are setup from clk_core to clk_div4 at SS, 39.1 ps, and FF
-hold from clk_div4 to clk_core, 27.3 ps. The script reports setup at SS only.
+the least margins are setup from clk_core to clk_div4 at SS, 44.2 ps, and FF
+hold from clk_div4 to clk_core, 28.7 ps. The script reports setup at SS only.
 An earlier version read both corners in one session and gave 5.0 ps and
 23.0 ps on r19's database, whose figures r20 repeats: with both loaded, a
 divided clock's latency mixes the corners. The setup figure is now
 consistent with the sign-off run's worst setup slack in mode func at SS
-(+39.1 ps over all paths, these among them).
+(+38.1 ps over all paths, from in_sof to the copy gate's enable).
 
 .. list-table::
    :header-rows: 1
@@ -372,39 +375,39 @@ consistent with the sign-off run's worst setup slack in mode func at SS
    * - clk_core
      - clk_div2
      - 531
-     - 78.8
-     - 170.0
+     - 75.7
+     - 168.7
      - 92.9
    * - clk_core
      - clk_div4
      - 224
-     - 39.1
-     - 177.9
-     - 87.0
+     - 44.2
+     - 177.8
+     - 86.8
    * - clk_div2
      - clk_core
      - 42
-     - 318.1
-     - 117.4
-     - 49.1
+     - 313.7
+     - 118.2
+     - 49.7
    * - clk_div2
      - clk_div4
      - 241
-     - 1491.4
-     - 170.4
-     - 87.5
+     - 1491.6
+     - 168.4
+     - 85.8
    * - clk_div4
      - clk_core
      - 120
-     - 430.7
-     - 83.5
-     - 27.3
+     - 426.5
+     - 84.9
+     - 28.7
    * - clk_div4
      - clk_div2
      - 516
-     - 515.7
-     - 193.2
-     - 85.3
+     - 513.1
+     - 194.4
+     - 85.6
 
 Hand-off views
 --------------
@@ -443,17 +446,17 @@ it ``-cell_check``. If you derate checks, exempt the block's in the same
 way. The clock pins' insertion delays in the views (``min_clock_tree_path``
 and ``max_clock_tree_path``) are nominal, without derate.
 
-On the ECO's final database of r25, with its sign-off parasitics, the views
-read in this way give the flat block's port timing within 0.11 ps in every
-mode and corner, and its transitions within 0.39 ps (``make
+On the ECO's final database of r28, with its sign-off parasitics, the views
+read in this way give the flat block's port timing within 0.14 ps in every
+mode and corner, and its transitions within 0.43 ps (``make
 views-compare``; "Restharrow-DSCTX hand-off views", section "Results on
-r25, release 1.1"). Release 1.0 handed off the abstract from ``write_timing_model``
+r28, release 1.2"). Release 1.0 handed off the abstract from ``write_timing_model``
 alone. It carried only the latest clock-to-output, which left the earliest
 of in_ready 117.1 ps late, and no derate, which left its setup up to
 47.7 ps and its hold up to 28.4 ps optimistic on r22. A top on release 1.0
 therefore timed hold at the block's outputs from the port budgets. The
 port budgets below are the flat block's port timing in mode func on the
-ECO's final database of r25, with its derates, by bus and corner (``make
+ECO's final database of r28, with its derates, by bus and corner (``make
 port-budgets`` after ``make views-compare``), and they are the figures that
 the views carry.
 

@@ -14,7 +14,7 @@ carry the block's own derates, and the early one carries the earliest
 clock-to-output of each output, so your top can time setup and hold at the
 block's ports from the views alone. Release 1.0 (tag v1.0, run r20) handed
 off the late abstract without derates, with port budgets for hold at the
-outputs. The figures below are from r25, release 1.1's database, and from
+outputs. The figures below are from r28, release 1.2's database, and from
 r22, release 1.0's rebuilt database.
 
 Views
@@ -74,7 +74,7 @@ the block's own timing does.
 Building the views
 ------------------
 
-The views are those of release 1.1, ECO 1's final database. They need
+The views are those of release 1.2, ECO 1's final database. They need
 that database, its GDS and a sign-off run on them. ``make signoff`` leaves
 all three in the places that ``make views`` reads, so after it you run:
 
@@ -176,9 +176,10 @@ Reading the views at the top
 
 Read each corner's late view as its library and its early view as its min
 library (``read_liberty -min``). A top that reads the late view alone times
-hold at the block's outputs from the latest clock-to-output, which on r25
-(release 1.1) is up to 200.70 ps later than the earliest (in_ready, falling
-edge, shift at SS; 195.74 ps in func at SS, 107.65 and 104.31 ps at FF),
+hold at the block's outputs from the latest clock-to-output, which on r28
+(release 1.2) is up to 194.93 ps later than the earliest (in_ready, falling
+edge, shift at SS; 189.97 ps in func at SS, 101.65 ps in func and 104.98 ps
+in shift at FF),
 read from the flat block's port tables that ``make views-compare`` wrote
 (``dsctx_ports_MODE_CORNER.tsv`` in the views folder).
 
@@ -247,44 +248,49 @@ corner. It fails when it can't run. Its tables and logs are kept in
 views. ``COMPARE_VIEWS`` names another folder of Liberty views to check,
 and ``COMPARE_DIR`` another folder for the tables.
 
-Results on r25, release 1.1
+Results on r28, release 1.2
 ---------------------------
 
 ``make views`` and ``make views-compare`` ran on ECO 1's final database of
-run r25 with the parasitics of its sign-off run. Each line gives the view's
-figure minus the flat block's, in ps, with the largest magnitude of each
-kind:
+run r28 with the parasitics of r29's sign-off run (the same database;
+``build/views`` after r29). Each line gives the view's figure minus the
+flat block's, in ps, with the largest magnitude of each kind:
 
 .. code-block:: text
 
    func  SS setup               worst difference   +0.00 ps at ahb_ready (hclk, fall)
    func  SS hold                worst difference   +0.00 ps at ahb_ready (hclk, fall)
-   func  SS latest              worst difference   -0.10 ps at out_data[49] (clk_core, fall)
-   func  SS earliest            worst difference   -0.09 ps at out_data[49] (clk_core, fall)
-   func  SS latest_transition   worst difference   +0.39 ps at ahb_rdata[14] (hclk, fall)
+   func  SS latest              worst difference   -0.14 ps at ahb_resp (hclk, fall)
+   func  SS earliest            worst difference   -0.13 ps at ahb_resp (hclk, fall)
+   func  SS latest_transition   worst difference   +0.43 ps at ahb_rdata[12] (hclk, fall)
    func  SS earliest_transition worst difference   +0.39 ps at ahb_rdata[14] (hclk, fall)
    PASS func SS, 1124 port figures within 5 ps
    func  FF setup               worst difference   +0.00 ps at ahb_ready (hclk, fall)
    func  FF hold                worst difference   +0.00 ps at ahb_ready (hclk, fall)
    func  FF latest              worst difference   -0.11 ps at ahb_rdata[21] (hclk, fall)
-   func  FF earliest            worst difference   -0.09 ps at ahb_rdata[23] (hclk, fall)
-   func  FF latest_transition   worst difference   +0.22 ps at ahb_rdata[12] (hclk, fall)
-   func  FF earliest_transition worst difference   +0.22 ps at ahb_rdata[14] (hclk, rise)
+   func  FF earliest            worst difference   -0.09 ps at ahb_resp (hclk, rise)
+   func  FF latest_transition   worst difference   +0.23 ps at ahb_rdata[12] (hclk, fall)
+   func  FF earliest_transition worst difference   +0.22 ps at ahb_rdata[12] (hclk, fall)
    PASS func FF, 1124 port figures within 5 ps
    shift SS setup               worst difference   +0.00 ps at ahb_ready (scan_clk, fall)
    shift SS hold                worst difference   +0.00 ps at ahb_ready (scan_clk, fall)
-   shift SS latest              worst difference   -0.11 ps at out_data[49] (scan_clk, fall)
-   shift SS earliest            worst difference   -0.09 ps at out_data[49] (scan_clk, fall)
-   shift SS latest_transition   worst difference   +0.39 ps at ahb_rdata[14] (scan_clk, fall)
+   shift SS latest              worst difference   -0.13 ps at ahb_resp (scan_clk, fall)
+   shift SS earliest            worst difference   -0.13 ps at ahb_resp (scan_clk, fall)
+   shift SS latest_transition   worst difference   +0.43 ps at ahb_rdata[12] (scan_clk, fall)
    shift SS earliest_transition worst difference   +0.39 ps at ahb_rdata[14] (scan_clk, fall)
    PASS shift SS, 1220 port figures within 5 ps
    shift FF setup               worst difference   +0.00 ps at ahb_ready (scan_clk, fall)
    shift FF hold                worst difference   +0.00 ps at ahb_ready (scan_clk, fall)
    shift FF latest              worst difference   -0.11 ps at ahb_rdata[21] (scan_clk, fall)
-   shift FF earliest            worst difference   -0.09 ps at ahb_rdata[23] (scan_clk, fall)
-   shift FF latest_transition   worst difference   +0.22 ps at ahb_rdata[12] (scan_clk, fall)
-   shift FF earliest_transition worst difference   +0.22 ps at ahb_rdata[14] (scan_clk, rise)
+   shift FF earliest            worst difference   -0.10 ps at ahb_rdata[23] (scan_clk, fall)
+   shift FF latest_transition   worst difference   +0.23 ps at ahb_rdata[12] (scan_clk, fall)
+   shift FF earliest_transition worst difference   +0.22 ps at ahb_rdata[12] (scan_clk, fall)
    PASS shift FF, 1220 port figures within 5 ps
+
+Every port figure lies within 0.43 ps of the flat block's in every mode
+and corner, against the check's 5 ps. The views of release 1.1 (r25's
+database) are recorded in "Hand-off views: builds and comparisons from
+r07 to r25".
 
 The figures of release 1.0 follow.
 
@@ -388,7 +394,7 @@ optimistic at the top. Its transitions were up to 38.36 ps fast
 The check was seen to fail on a copy of ``dsctx_func_SS_early.lib`` with
 in_ready's rise made 10 ps later at every load. The builds and the failing
 output are recorded in the run record "Hand-off views: builds and
-comparisons from r07 to r22".
+comparisons from r07 to r25".
 
 Limits
 ------

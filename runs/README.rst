@@ -288,4 +288,4 @@ equal to r20's and r25's, and its ``dsctx_eco1`` rows those of r28's ECO 1
 The hand-off views were built and compared beside several of these runs,
 from r07's tree database to r20's final database. Those builds have one
 record of their own, ``views-history``, titled "Hand-off views: builds and
-comparisons from r07 to r20".
+comparisons from r07 to r25".

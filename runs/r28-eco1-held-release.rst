@@ -83,7 +83,8 @@ The netlist and placement steps gave r25's and r27's figures: 500 gates
 and 56 registers in the cones, 48 flops created and spliced in front of
 ``u_ahb/ahb_rdata[4]`` on chain 7, 30 gates swept, 6 leaf buffers, 3 hold
 buffers, 557 cells added and none moved or resized, the wires of 102 nets
-cleared. With the flow's constraints the worst slack read +4.9 ps setup
+cleared. The scan order that the ECO wrote equals r25's
+(``runs/r25-scan-order.txt``). With the flow's constraints the worst slack read +4.9 ps setup
 and +10.2 ps hold on release 1.0, +4.9 and +6.4 ps once the new cells were
 placed, and +5.9 and +6.9 ps after the route, extracted.
 
@@ -196,6 +197,25 @@ restarts, first sample 53 cycles after the first word each time);
 hresetn-width (every width from 6 to 8 cycles, both RTL copies); the clock
 report and the transfer table (six directions).
 
+The held clock nets' non-default rule
+-------------------------------------
+
+The held session takes the clock tree's non-default rule (double width
+and spacing) off the 273 held clock nets, so that the router may place new
+wires beside them at the layer's own spacing; sign-off's routing check
+holds nets with a non-default rule to the LEF's spacing only. A probe (a
+scratch script, not committed) measured, on the ECO's final database, the
+distance from every wire and via shape of the 1,152 routed nets to every
+shape of the 320 nets that carry the rule, on each layer. No routed shape
+lies nearer than the rule's spacing to a held clock net. Six pairs on M2
+lie at the layer's spacing (18 nm, the rule's is 36 nm): the M2 pads of
+the hclk tree root's vias (``clknet_0_ahb_clk_regs``, one of the routed
+nets) beside two filter nets that were also routed. The same probe over
+every net of release 1.0's final database, routed whole by the flow,
+finds 104 pairs of that kind on M2, so the router leaves them in a full
+route as well. The weakness stays listed: a later ECO may place new wires
+at the layer's spacing beside a held clock wire.
+
 The rtl rows
 ------------
 
@@ -225,3 +245,23 @@ lockstep (3 runs side by side) beside it:
    real 35m6.444s
 
 Every figure that ``--record`` writes to ``runs/signoff.csv`` equals r28's.
+
+Views and RTL lockstep on release 1.2
+-------------------------------------
+
+After r29, on the same databases and r29's sign-off parasitics:
+
+- ``make views``, ``make views-compare`` and ``make port-budgets`` in
+  27.2 min at 8 threads: 0 of 4 mode and corner runs failed; every port
+  figure within 0.14 ps of the flat block's and every transition within
+  0.43 ps (the table is in "Restharrow-DSCTX hand-off views", section
+  "Results on r28, release 1.2"; ``doc/port_budgets_func.rst`` is
+  regenerated from it). The late-to-early clock-to-output gap is largest
+  at in_ready: 194.93 ps in shift at SS, 189.97 ps in func at SS, 101.65
+  and 104.98 ps at FF.
+- ``make eco1-rtl-lockstep LOCKSTEP_JOBS=11`` in 32.6 min: every run of
+  the patched bench on the RTL alone passes, and all 11 pass in lockstep
+  with the final netlist with no difference (466,003 samples, 101 outputs
+  and 25 registers compared). A first start at 3 runs side by side, beside
+  r29's sign-off, was stopped after three runs (bitload, commit, workload,
+  each with no difference) so that all eleven could run together.

@@ -1,9 +1,10 @@
-Hand-off views: builds and comparisons from r07 to r22
+Hand-off views: builds and comparisons from r07 to r25
 ======================================================
 
 ``make views`` and ``make views-compare`` ran on r07's tree database before
 any routed database existed, and later on the final databases of r08, r16,
-r19 and r20, and on r22, release 1.0's rebuilt database. Each build ran beside a run of the flow rather than as a run of
+r19 and r20, on r22, release 1.0's rebuilt database, and on r25, release
+1.1's database. Each build ran beside a run of the flow rather than as a run of
 its own, so the builds are recorded here together. The views as released
 are described in "Restharrow-DSCTX hand-off views".
 
@@ -394,3 +395,45 @@ the earliest clock-to-output. On r22 at commit 8e44673 it passes in every
 mode and corner, and its row is closed. Of r08's comparison only the
 figure at in_ready is kept. The loss of shift arcs without the clock gate
 repair is outside what the comparison can see.
+
+Release 1.1, r25's database
+---------------------------
+
+``make views`` and ``make views-compare`` ran on ECO 1's final database of
+run r25 with the parasitics of its sign-off run. Each line gives the view's
+figure minus the flat block's, in ps, with the largest magnitude of each
+kind:
+
+.. code-block:: text
+
+   func  SS setup               worst difference   +0.00 ps at ahb_ready (hclk, fall)
+   func  SS hold                worst difference   +0.00 ps at ahb_ready (hclk, fall)
+   func  SS latest              worst difference   -0.10 ps at out_data[49] (clk_core, fall)
+   func  SS earliest            worst difference   -0.09 ps at out_data[49] (clk_core, fall)
+   func  SS latest_transition   worst difference   +0.39 ps at ahb_rdata[14] (hclk, fall)
+   func  SS earliest_transition worst difference   +0.39 ps at ahb_rdata[14] (hclk, fall)
+   PASS func SS, 1124 port figures within 5 ps
+   func  FF setup               worst difference   +0.00 ps at ahb_ready (hclk, fall)
+   func  FF hold                worst difference   +0.00 ps at ahb_ready (hclk, fall)
+   func  FF latest              worst difference   -0.11 ps at ahb_rdata[21] (hclk, fall)
+   func  FF earliest            worst difference   -0.09 ps at ahb_rdata[23] (hclk, fall)
+   func  FF latest_transition   worst difference   +0.22 ps at ahb_rdata[12] (hclk, fall)
+   func  FF earliest_transition worst difference   +0.22 ps at ahb_rdata[14] (hclk, rise)
+   PASS func FF, 1124 port figures within 5 ps
+   shift SS setup               worst difference   +0.00 ps at ahb_ready (scan_clk, fall)
+   shift SS hold                worst difference   +0.00 ps at ahb_ready (scan_clk, fall)
+   shift SS latest              worst difference   -0.11 ps at out_data[49] (scan_clk, fall)
+   shift SS earliest            worst difference   -0.09 ps at out_data[49] (scan_clk, fall)
+   shift SS latest_transition   worst difference   +0.39 ps at ahb_rdata[14] (scan_clk, fall)
+   shift SS earliest_transition worst difference   +0.39 ps at ahb_rdata[14] (scan_clk, fall)
+   PASS shift SS, 1220 port figures within 5 ps
+   shift FF setup               worst difference   +0.00 ps at ahb_ready (scan_clk, fall)
+   shift FF hold                worst difference   +0.00 ps at ahb_ready (scan_clk, fall)
+   shift FF latest              worst difference   -0.11 ps at ahb_rdata[21] (scan_clk, fall)
+   shift FF earliest            worst difference   -0.09 ps at ahb_rdata[23] (scan_clk, fall)
+   shift FF latest_transition   worst difference   +0.22 ps at ahb_rdata[12] (scan_clk, fall)
+   shift FF earliest_transition worst difference   +0.22 ps at ahb_rdata[14] (scan_clk, rise)
+   PASS shift FF, 1220 port figures within 5 ps
+
+Release 1.2 replaced these views; its results are in "Restharrow-DSCTX
+hand-off views", section "Results on r28, release 1.2".
