@@ -556,16 +556,16 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "place"} {
 }
 
 # Update the changed nets' guides, then route the nets without wires.
-# ECO_REROUTE = all (the default in eco/eco.mk) clears every signal and
-# clock wire and routes the block again from its guides (release 1.1, run
-# r25). ECO_REROUTE = held routes the nets without wires, and the routed
-# nets that the new cells block, in a session of their own against every
-# other wire held fixed, and copies their wires back, so that no other net
-# is rerouted; on r27 it left 11 violations on routed nets after its last
-# pass and failed (see the record for the trial since). Left empty, only the touched nets (cleared above) are
-# routed on the routed block, which on r25 took the router as long per
-# pass as a full route and left two untouched flop inputs without an
-# access point (DRT-1231).
+# ECO_REROUTE = held (the default in eco/eco.mk) routes the nets without
+# wires, and the routed nets that the new cells block or whose wires pass
+# over a new cell's pin, in a session of their own against every other
+# wire held fixed, and copies their wires back, so that no other net is
+# rerouted (release 1.2, run r28: 1,152 nets). ECO_REROUTE = all clears
+# every signal and clock wire and routes the block again from its guides
+# (release 1.1, run r25). Left empty, only the touched nets (cleared
+# above) are routed on the routed block, which on r25 took the router as
+# long per pass as a full route and left two untouched flop inputs without
+# an access point (DRT-1231).
 global_route -end_incremental
 step_done global
 set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : ""}]
