@@ -48,7 +48,10 @@ min here against 117.5 min on r25 with the same inputs and thread count.
 The held route's session took 40.6 min, under the ECO's aim of 45 minutes
 at 12 threads, on this machine; on r25's the same passes took 95.8 min in
 r27's trial (``runs/r27-eco1-held-route.rst``), so the aim holds only on a
-machine of this speed.
+machine of this speed. On r25's machine the parts of ``make signoff`` with
+the held route add to about 6 h 5 min, an estimate and not a run: release
+1.0 to GDS 174.6 min (r25), the ECO about 115 min (r27's steps before the
+route and its trial's pass times), the sign-off runs 75.6 min (r26).
 
 Release 1.0
 -----------
