@@ -1,5 +1,5 @@
 Run r28: release 1.2, ECO 1 routed on its own nets, from an empty build folder
-==========================================================================
+==============================================================================
 
 The machine had been replaced, so the build folder was empty. ``time make
 signoff ECO_REROUTE=held`` was started at 23:21 on commit 84ad673, at the
@@ -228,7 +228,7 @@ netlists: release 1.0's random runs report 504 differences and the ECO's
 26 compare points resting on the random runs. The rows stand.
 
 Run r29: make signoff again, with the pending row removed
---------------------------------------------------------
+---------------------------------------------------------
 
 With the ``dsctx_eco1:goals:nets_rerouted`` row removed and ``held`` made
 the ECO's default (commit 887da85, which changes no stage's key, since the
