@@ -284,6 +284,16 @@ equal to r20's and r25's, and its ``dsctx_eco1`` rows those of r28's ECO 1
      - 0 on routed nets after the route, 0 after the router on the final
        database
      - 12,696 (sign-off), 102,651 cells placed
+   * - r30 (in r28-eco1-held-release)
+     - e9508c7 (ECO 1 again on r28's release 1.0)
+     - ``make eco1`` in 57 min 57 s; every signal net's wires identical to
+       r28's; held session 49.9 min (r28: 40.6)
+     - +5.9 (flow constraints, routed)
+     - -
+     - +6.9 (flow constraints, routed)
+     - -
+     - 0 on routed nets
+     - -
 
 The hand-off views were built and compared beside several of these runs,
 from r07's tree database to r20's final database. Those builds have one

@@ -268,3 +268,23 @@ After r29, on the same databases and r29's sign-off parasitics:
   and 25 registers compared). A first start at 3 runs side by side, beside
   r29's sign-off, was stopped after three runs (bitload, commit, workload,
   each with no difference) so that all eleven could run together.
+
+Run r30: the ECO again, for repeatability
+-----------------------------------------
+
+Commit e9508c7 changed only comments in ``eco/eco1.tcl``, which is an
+input of the ECO's key, so ``time make eco1`` at 03:23 redid the ECO on
+r28's release 1.0 database, alone on the machine, in 57 min 57 s. Its held
+session chose the same 1,152 nets and 36,436 held ones, left 0
+violations on routed nets or new cells and 414 on held wiring alone, and
+the flow-constraint slack after the route was again +5.9 ps setup and
++6.9 ps hold. A net-by-net comparison of the final database's wires with
+r28's (the scratch script above) found every one of the 102,740 signal
+nets' wires identical.
+
+The route took 2,852 s and the held session 2,992 s (49.9 min), against
+2,325 s and 2,436 s (40.6 min) in r28, on the same inputs and thread
+count. The ECO's aim of 45 minutes was therefore met in r28 and missed in
+r30 on the same machine: the session's time varies by about a fifth from
+run to run here, and sits close to the aim.
+
