@@ -7,17 +7,17 @@ of its own in the block's keep-out. The ports and registers are specified in
 the interface document, and the frame format, clocks and resets in the
 specification.
 
-These notes describe release 1.2 (tag v1.2): ECO 1, the AHB fix for a
+These notes describe release 1.2 (commit 0223d3a): ECO 1, the AHB fix for a
 table write after power-on, made on release 1.0's routed database by
 ``make eco1`` with its route limited to the ECO's own nets. Its database
 was built in run r28 (``runs/r28-eco1-held-release.rst``, ``make signoff``
 from an empty build folder) and signed off whole again in run r29. The
 block is not signed off: sign-off's verdict on ECO 1 is SIGNOFF OPEN with
-the RTL comparison open, and on release 1.0 (commit 6a80f32, tag v1.0, run
-r20) SIGNOFF OPEN with the RTL comparison open. The ECO leaves the
-outline, pins, keep-out, grid and every placed cell of release 1.0 where
-they were (sign-off's frozen check). Release 1.1 (tag v1.1) is the same
-ECO with the whole block routed again; its figures are in its run records
+the RTL comparison open, and on release 1.0 (commit 6a80f32, run r20)
+SIGNOFF OPEN with the RTL comparison open. The ECO leaves the outline,
+pins, keep-out, grid and every placed cell of release 1.0 where they were
+(sign-off's frozen check). Release 1.1 (commit 752bac4) is the same ECO
+with the whole block routed again; its figures are in its run records
 (r25, r26). Every figure below is read from the ECO's final database
 (``build/eco1/flow/results/6_final.odb``) and the parasitics of r28's
 sign-off run, unless a section names another run.

@@ -338,8 +338,8 @@ counts and the first divided clock edges after each release:
      - 25 cycles, all ten
      - 53 cycles, all ten
      - 6 and 8 core edges, all ten
-   * - final netlist of run r20, the release run (commit 6a80f32, tag
-       v1.0), inside its make signoff
+   * - final netlist of run r20, the release run (commit 6a80f32,
+       release 1.0), inside its make signoff
      - 25 cycles, all ten
      - 53 cycles, all ten
      - 6 and 8 core edges, all ten

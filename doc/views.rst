@@ -12,9 +12,9 @@ notes.
 For each mode and corner there is a late and an early Liberty view. Both
 carry the block's own derates, and the early one carries the earliest
 clock-to-output of each output, so your top can time setup and hold at the
-block's ports from the views alone. Release 1.0 (tag v1.0, run r20) handed
-off the late abstract without derates, with port budgets for hold at the
-outputs. The figures below are from r28, release 1.2's database, and from
+block's ports from the views alone. Release 1.0 (commit 6a80f32, run r20)
+handed off the late abstract without derates, with port budgets for hold
+at the outputs. The figures below are from r28, release 1.2's database, and from
 r22, release 1.0's rebuilt database.
 
 Views

@@ -187,7 +187,7 @@ equal to r20's and r25's, and its ``dsctx_eco1`` rows those of r28's ECO 1
      - 0 after the router; sign-off drc passes on the windows it ran
      - 12,636 (sign-off), 102,124 cells placed
    * - r20-release
-     - 6a80f32 (tag v1.0; RTL of 9b6980f)
+     - 6a80f32 (release 1.0; RTL of 9b6980f)
      - ``make signoff`` alone in a fresh clone, 4 h 47 min 55 s: GDS and
        whole sign-off run (SIGNOFF OPEN, rtl only), every own check passed
      - +38.9 (sign-off, func SS)
@@ -197,7 +197,7 @@ equal to r20's and r25's, and its ``dsctx_eco1`` rows those of r28's ECO 1
      - 0 after the router; sign-off drc passes on the windows it ran
      - 12,636 (sign-off), 102,124 cells placed
    * - r21-rerun
-     - 6a80f32 (tag v1.0)
+     - 6a80f32 (release 1.0)
      - ``make signoff`` again on a replaced machine, beside other
        simulations; RTL lockstep on its synthesized netlist
      - +38.9 (sign-off, func SS)

@@ -201,7 +201,7 @@ project row in ``signoff/pending`` says.
 05:17:55, within the 6-hour bound: 3 h 53.9 min to the GDS, 20.5 minutes of
 sign-off, then the restart count's simulation and the clock report and
 transfer table after it (``checks: 0 failed; signoff exit 0``). Its exit
-status is 0. The release tag v1.0 is on commit 6a80f32.
+status is 0. Release 1.0 is commit 6a80f32.
 
 What is left
 ------------

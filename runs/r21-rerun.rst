@@ -1,8 +1,8 @@
 Run r21: make signoff again from 6a80f32, and the RTL lockstep
 ==============================================================
 
-``make signoff`` was run again from a fresh clone at commit 6a80f32 (tag
-v1.0) with an empty build folder on a replaced machine, beside other
+``make signoff`` was run again from a fresh clone at commit 6a80f32 (release
+1.0) with an empty build folder on a replaced machine, beside other
 simulations, so its stage times are not a timing run (r20 is). It ended
 with exit status 0 and every own check passing (checks: 0 failed); its
 sign-off run is SIGNOFF OPEN with 27 passed and only rtl open, and rtl

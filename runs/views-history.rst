@@ -98,7 +98,7 @@ On r19's final database with its sign-off parasitics, at 2 threads beside
 the sign-off run, at commit 7b7b2b2, ``make views`` took 10.1 minutes and
 ``make views-compare`` 12.2 minutes.
 
-The release run r20 (commit 6a80f32, tag v1.0) has the same final database
+The release run r20 (commit 6a80f32, release 1.0) has the same final database
 figures as r19. The three targets ran in its clone on its final database
 and sign-off parasitics, at 2 threads beside its sign-off run. ``make
 views`` took 9.0 minutes and ``make views-compare`` 11.8 minutes. Every
