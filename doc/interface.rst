@@ -283,16 +283,11 @@ Where requests meet
    * - Core reset while a core access is outstanding
      - ERROR. A table write whose SRAM write was already launched completes.
    * - Access in the first hclk cycle after hresetn is released
-     - Served as usual. A table write or a COMMIT write there gets ERROR,
+     - As the next section says: a read is served at once, a shadow write is
+       held with wait states, and a table write or a COMMIT write gets ERROR,
        since no shadow profile has been written yet.
    * - hresetn while a commit is in flight
-     - The commit is taken whole by the next frame. COMMIT_PENDING reads 0
-       after the reset, and a new COMMIT is sent to the core only after the
-       old one has ended there (CORE_BUSY low). Until then a shadow write gets
-       ERROR, so the core never copies a half-written shadow. For six hclk
-       cycles after release no new request is sent, so that a request cut
-       short by the reset shows in CORE_BUSY first. A core access in that time
-       is served with wait states.
+     - As the next section says, by the point that the commit has reached.
    * - hresetn while a core access is in flight
      - The access ends on the core side whole or is not made. Its response is
        lost, and a new core access waits until CORE_BUSY is low.
@@ -305,3 +300,96 @@ Where requests meet
    * - First word offered in the first cycle after a core reset ends
      - Taken at the first q = 0 cycle with in_ready high; the count from
        release to in_ready is fixed.
+
+hresetn during a COMMIT
+-----------------------
+
+hresetn is sampled on rising hclk edges. Call the first edge at which it is
+sampled high after a reset R1, the next R2, and so on; the first hclk cycle
+after release is the one that ends at R1, so a transfer whose address phase
+is in it is sampled at R1. What follows holds for a reset of any width from
+one hclk cycle, at any phase of hclk against clk_core, with hclk at 400 MHz
+and clk_core at 1 GHz.
+
+A reset finds a COMMIT at one of four points. COMMIT_PENDING reads 0 after
+each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point at the first edge with hresetn low
+     - The commit
+     - Configuration of the next frames
+   * - Written, request not yet raised (from the COMMIT's data phase until
+       the port raises its request, one cycle later unless an earlier
+       request or a recovery is still ending)
+     - Cancelled: the core side never sees it.
+     - The configuration committed before.
+   * - Request raised, not yet copied (the core side waits for a frame)
+     - Taken whole by the first frame that the core side accepts after the
+       request reached it, from the shadow as it stood when hresetn was
+       asserted: no shadow write is taken until the commit has ended there.
+     - That frame and the later ones use the new configuration.
+   * - Copy under way (taken by a frame, taps still loading)
+     - Completed.
+     - The frame that took it and the later ones use the new
+       configuration.
+   * - Acknowledged (the port has seen the core side end it)
+     - Complete; the core side returns to idle.
+     - The new configuration.
+
+After release the port answers as follows, whatever the point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access, by the edge that samples its address phase
+     - Answer
+   * - Read of ID, CTRL, STATUS, PROFILE, GAIN or TAP, from R1
+     - OKAY with no wait state. STATUS shows CORE_BUSY as soon as the core
+       side's busy level has crossed, at most four hclk cycles after the
+       request rose.
+   * - Shadow write (CTRL, PROFILE, GAIN, TAP) at R1 to R6
+     - Held with wait states (ahb_readyout low) and judged at R7, when the
+       port's count of six cycles after release has run out and any request
+       cut by the reset shows in CORE_BUSY. ERROR if a commit or core access
+       sent before the reset is still under way on the core side; the
+       register keeps its value. Otherwise the write is taken: CTRL, GAIN and
+       TAP end their data phase at R8 with OKAY (7 - k wait states for an
+       address phase at Rk), and PROFILE takes its usual extra wait state for
+       its bit-load check.
+   * - Shadow write from R7 on
+     - No hold. ERROR while a commit or core access sent before the reset is
+       still under way on the core side (CORE_BUSY), and while a new COMMIT
+       is pending; otherwise served as usual.
+   * - COMMIT write, or table write, from R1
+     - ERROR at once, since no shadow profile has been written since hresetn.
+   * - Table read or CORE_STATUS, from R1
+     - Held with wait states until the count has run out and the core side
+       has ended any request sent before the reset, then served as usual.
+
+So writes are taken again from R7 when nothing was in flight, and otherwise
+from the first cycle after CORE_BUSY falls. No shadow write that gets OKAY is
+ever copied by a commit sent before the reset, and none is lost: a write
+that gets ERROR leaves the register as it was.
+
+Other resets during a COMMIT:
+
+- Core reset alone: the committed copy returns to reset values, the port
+  keeps its request raised, and the first frame accepted after the core
+  reset ends takes the commit. Shadow writes get ERROR throughout, as while
+  any COMMIT is pending.
+- Both resets together: the request is dropped by hresetn, so a commit not
+  yet copied when the core reset ends is cancelled, and the slice sends zero
+  samples until software commits again.
+- hresetn during a table write's wait states: the write is made whole if its
+  request reached the core side before the reset, and not at all otherwise;
+  its response is lost.
+- Scan shift: shifting changes every register, so a COMMIT pending when
+  shift mode is entered is lost. After shift mode, assert both resets
+  before functional use.
+
+Release 1.2 and earlier answer a shadow write after release at once: after
+a pulse of one or two hclk cycles right after a COMMIT raised its request, a
+write in the first cycles got OKAY and the commit copied it (design review,
+B14). They need hresetn held for at least six hclk cycles.
