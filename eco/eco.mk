@@ -15,11 +15,16 @@ ECO1_RTL     := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 # have (flow/stamp.sh), and is redone only when the key changes.
 eco1_key = @STAGE_SETTINGS="$(2)" flow/stamp.sh $(ECO1_STAMPS)/$(1).key $(3)
 
+# the bench runs that the patched generator writes into the copy
+ECO1_CASES   := hclk_reset profile_flags
+
 $(ECO1_STAMPS)/sources.key: FORCE
-	$(call eco1_key,sources,,eco/rtl.patch eco/tb.patch $(shell find $(ECO1_PARTS) -type f | sort))
+	$(call eco1_key,sources,$(ECO1_CASES),eco/rtl.patch eco/tb.patch $(shell find $(ECO1_PARTS) -type f | sort))
 
 # Copy the frozen sources and apply the patches to the copy. design.json
 # goes with them, because the bench patch adds its own run to the list.
+# The bench patch holds no case files: the patched generator writes them
+# into the copy, with -B so that no bytecode lands there.
 $(ECO1_STAMPS)/sources.done: $(ECO1_STAMPS)/sources.key
 	rm -rf $(ECO1_SRC)
 	mkdir -p $(ECO1_SRC)/tests
@@ -27,6 +32,7 @@ $(ECO1_STAMPS)/sources.done: $(ECO1_STAMPS)/sources.key
 	cp -r tests/cases $(ECO1_SRC)/tests/
 	patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < eco/rtl.patch
 	if [ -s eco/tb.patch ]; then patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < eco/tb.patch; fi
+	cd $(ECO1_SRC) && python3 -B model/gen_cases.py $(ECO1_CASES)
 	python3 eco/design_json.py $(ECO1_SRC)/design.json $(ECO1_SRC) > $(ECO1)/design.json
 	cp $< $@
 
@@ -74,7 +80,8 @@ ECO_REROUTE ?= held
 
 $(ECO1_STAMPS)/route.key: $(ECO1_STAMPS)/cones.done $(STAMPS)/gds.done FORCE
 	$(call eco1_key,route,ROUTE_CORES=$(ROUTE_CORES) ECO1_IN=$(ECO1_IN) ECO_REROUTE=$(ECO_REROUTE),$(ECO1)/cones.tcl \
-	  $(STAMPS)/gds.done eco/eco1.tcl eco/held_route.py eco/held_wires.tcl flow/eco_repair.tcl constraints/flow.sdc flow/setup.tcl)
+	  $(STAMPS)/gds.done eco/eco1.tcl eco/eco_procs.tcl eco/held_route.py eco/held_wires.tcl flow/eco_repair.tcl \
+  constraints/flow.sdc flow/setup.tcl)
 
 $(ECO1_STAMPS)/route.done: $(ECO1_STAMPS)/route.key
 	mkdir -p $(ECO1_WORK)/logs $(ECO1_RESULTS)

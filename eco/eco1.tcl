@@ -1,69 +1,16 @@
 # ECO 1 on release 1.0's routed database
 
 set repo [file normalize [file join [file dirname [info script]] ..]]
-foreach name {ECO_IN ECO_OUT ECO_CONES ECO_REPORTS SLOW_LIB_FILES FAST_LIB_FILES
-              RCX_RULES FILL_CELLS PLATFORM_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "eco1: $name is not set"
-  }
-}
+set eco_name eco1
+set eco_label "ECO 1"
+source $repo/eco/eco_procs.tcl
+eco_check_env {ECO_IN ECO_OUT ECO_CONES ECO_REPORTS SLOW_LIB_FILES FAST_LIB_FILES
+               RCX_RULES FILL_CELLS PLATFORM_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER}
 file mkdir $::env(ECO_REPORTS)
 set started [clock seconds]
 set step_start $started
 
-proc step_done {name} {
-  set now [clock seconds]
-  puts [format "eco1: step %-10s %5d s" $name [expr {$now - $::step_start}]]
-  set ::step_start $now
-}
-
-# both corners, as in the flow
-define_corners slow fast
-foreach file $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $file
-}
-foreach file $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $file
-}
-read_db $::env(ECO_IN)
-set block [ord::get_db_block]
-set db [ord::get_db]
-set ::clock_tree_built 1
-source $repo/constraints/flow.sdc
-source $repo/flow/setup.tcl
-set layers "$::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
-set_routing_layers -signal $layers -clock $layers
-
-# extract the wires, the same for both corners
-proc extract {name tag} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join $::env(ECO_REPORTS) $name.spef]
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-  puts "eco1: $tag"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-}
-# Release 1.0's timing is read from the flow's SPEF of its final database,
-# not extracted here: extract_parasitics encodes the routed wires again,
-# and the router then fails on the old wires (on the flow's small example
-# design it stopped with DRT-0206, a connectivity error, after a first
-# pass that kept them; without the extraction it rerouted the cleared
-# nets alone).
-if {![info exists ::env(ECO_SPEF)] || $::env(ECO_SPEF) eq ""} {
-  set ::env(ECO_SPEF) "[file rootname $::env(ECO_IN)].spef"
-}
-if {![file exists $::env(ECO_SPEF)]} {
-  error "eco1: no parasitics $::env(ECO_SPEF) for the start database"
-}
-read_spef -corner slow $::env(ECO_SPEF)
-read_spef -corner fast $::env(ECO_SPEF)
-puts "eco1: release 1.0, parasitics of $::env(ECO_SPEF)"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+eco_open
 step_done parasitics
 
 # Fill goes back once the new nets are routed.
@@ -71,479 +18,32 @@ remove_fillers
 source $repo/flow/eco_repair.tcl
 set before [eco_snapshot $block]
 
-# Database names escape the brackets that Yosys keeps in flat names.
-proc db_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-
-proc find_inst {name} {
-  set inst [$::block findInst [db_name $name]]
-  if {$inst eq "NULL"} {
-    error "eco1: no instance $name in the database"
-  }
-  return $inst
-}
-
-proc named_net {name} {
-  set net [$::block findNet $name]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block $name]
-  }
-  return $net
-}
-
-# nets whose pins change, and so lose their wires
-set touched [dict create]
-proc touch {net} {
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    dict set ::touched [$net getName] 1
-  }
-}
-
-# The net of a cone input: a register's or macro's output pin, a port, or
-# a net of the copied gates.
-proc cone_net {key} {
-  lassign $key kind name pin
-  switch $kind {
-    pin {
-      set iterm [[find_inst $name] findITerm $pin]
-      set net [$iterm getNet]
-      if {$net eq "NULL"} {
-        set net [named_net "eco1_[string map {/ _ [ _ ] _ . _ $ _} $name]_$pin"]
-        $iterm connect $net
-      }
-      touch $net
-      return $net
-    }
-    port {
-      # Take an input behind its port buffer, as the old cones do.
-      set net [[$::block findBTerm $name] getNet]
-      set buffer ""
-      foreach load [$net getITerms] {
-        if {[regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]]} {
-          set buffer [$load getInst]
-          break
-        }
-      }
-      if {$buffer eq ""} {
-        error "eco1: port $name has no port buffer"
-      }
-      foreach iterm [$buffer getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-          set net [$iterm getNet]
-        }
-      }
-      touch $net
-      return $net
-    }
-    net {
-      return [named_net $name]
-    }
-  }
-  error "eco1: cone input '$key' is neither a pin, a port nor a net"
-}
-
-# read the cones
-set gates {}
-set registers {}
-proc eco_gate {name master pins} {
-  lappend ::gates [list $name $master $pins]
-}
-proc eco_register {name master data neighbours} {
-  lappend ::registers [list $name $master $data $neighbours]
-}
-source $::env(ECO_CONES)
-puts "eco1: [llength $gates] gates and [llength $registers] registers in the cones"
-
+# new written flags and the response registers' cones
+eco_read_cones
 global_route -start_incremental
-
-# Create the new registers as scan flops. Both kinds have only QN, so the
-# D side is the synthesized one.
-set new_registers {}
-foreach entry $registers {
-  lassign $entry name master data neighbours
-  if {[$block findInst [db_name $name]] ne "NULL"} {
-    continue
-  }
-  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} $master -> drive flavour]} {
-    error "eco1: $name is a $master, which has no scan twin here"
-  }
-  set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] [db_name $name]]
-  lappend new_registers [list $flop $neighbours]
-}
-puts "eco1: [llength $new_registers] registers created"
-
-# copy the gates
-set new_gates {}
-foreach entry $gates {
-  lassign $entry name master pins
-  set cell [$db findMaster $master]
-  if {$cell eq "NULL"} {
-    error "eco1: no master $master"
-  }
-  set inst [odb::dbInst_create $block $cell [db_name $name]]
-  if {$inst eq "NULL"} {
-    error "eco1: $name exists already"
-  }
-  foreach {pin key} $pins {
-    [$inst findITerm $pin] connect [cone_net $key]
-  }
-  lappend new_gates $inst
-}
-
-# Hang each register's data pin on its new cone. A changed register's
-# old cone is left to the sweep below.
-foreach entry $registers {
-  lassign $entry name master data neighbours
-  set iterm [[find_inst $name] findITerm D]
-  touch [$iterm getNet]
-  $iterm disconnect
-  set net [cone_net $data]
-  $iterm connect $net
-  touch $net
-}
+eco_create_registers
+eco_copy_gates
+eco_hang_registers
 step_done netlist
 
-# Sweep the gates that no longer drive anything, cone by cone back.
-set removed 0
-set candidates [dict keys $touched]
-while {[llength $candidates] > 0} {
-  set next {}
-  foreach net_name $candidates {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set loads 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        set driver [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads > 0 || [llength [$net getBTerms]] > 0} {
-      continue
-    }
-    if {$driver ne ""} {
-      set master [$driver getMaster]
-      if {[$master getType] eq "BLOCK" || [regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} [$master getName]]} {
-        continue
-      }
-      set outputs_used 0
-      foreach iterm [$driver getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
-          set outputs_used 1
-        }
-      }
-      if {$outputs_used} {
-        continue
-      }
-      foreach iterm [$driver getITerms] {
-        set input [$iterm getNet]
-        if {[$iterm getIoType] eq "INPUT" && $input ne "NULL" && [$input getSigType] ni {POWER GROUND}} {
-          touch $input
-          lappend next [$input getName]
-        }
-      }
-      odb::dbInst_destroy $driver
-      incr removed
-    }
-    dict unset touched $net_name
-    odb::dbNet_destroy $net
-  }
-  set candidates [lsort -unique $next]
-}
-puts "eco1: $removed cells of the old cones removed"
+eco_sweep
 step_done sweep
 
-# Place each new cell at the mean of the pins that it connects to, placed
-# cells first, a few rounds so that chains of new cells settle.
-proc pin_mean {inst} {
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} {
-        continue
-      }
-      lassign [$neighbour getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr count
-    }
-    foreach bterm [$net getBTerms] {
-      foreach pin [$bterm getBPins] {
-        set box [$pin getBBox]
-        incr sum_x [$box xMin]
-        incr sum_y [$box yMin]
-        incr count
-      }
-    }
-  }
-  if {$count == 0} {
-    return ""
-  }
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
+# place the new cells, then clock them and chain them
 set new_cells $new_gates
 foreach entry $new_registers {
   lappend new_cells [lindex $entry 0]
 }
-for {set round 0} {$round < 4} {incr round} {
-  foreach inst $new_cells {
-    set mean [pin_mean $inst]
-    if {$mean ne ""} {
-      $inst setLocation {*}$mean
-      $inst setPlacementStatus PLACED
-    }
-  }
-}
-foreach inst $new_cells {
-  if {[$inst getPlacementStatus] eq "NONE"} {
-    error "eco1: [$inst getName] has no placed neighbour"
-  }
-}
-
-# Clock each new flop from a leaf net of the same clock, and take a scan
-# enable net, each from the nearest neighbour whose net has room. The first
-# run hung the flops on the nearest neighbour alone, and its scan enable net
-# reached 602 ps of slew at SS against 320.
-set new_loads [dict create]
-proc pick_net {flop candidates pin limit} {
-  set best ""
-  set best_distance 0
-  foreach other $candidates {
-    if {$other eq $flop || [lsearch -exact $::created $other] >= 0} {
-      continue
-    }
-    set net [[$other findITerm $pin] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set key [$net getName]
-    if {[dict exists $::new_loads $key] && [dict get $::new_loads $key] >= $limit} {
-      continue
-    }
-    set gap [distance $flop $other]
-    if {$best eq "" || $gap < $best_distance} {
-      set best $other
-      set best_distance $gap
-    }
-  }
-  if {$best eq ""} {
-    error "eco1: no $pin net with room for [$flop getName]"
-  }
-  set net [[$best findITerm $pin] getNet]
-  dict incr ::new_loads [$net getName]
-  [$flop findITerm $pin] connect $net
-  touch $net
-  return $best
-}
-proc distance {a b} {
-  lassign [$a getLocation] ax ay
-  lassign [$b getLocation] bx by
-  return [expr {abs($ax - $bx) + abs($ay - $by)}]
-}
-# Any scan flop serves for the scan enable, which is one net in function.
-set created {}
-foreach entry $new_registers {
-  lappend created [lindex $entry 0]
-}
-set scan_flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend scan_flops $inst
-  }
-}
-set splice_points {}
-set clock_peers [dict create]
-foreach entry $new_registers {
-  lassign $entry flop neighbours
-  set same_clock {}
-  foreach name $neighbours {
-    set other [$block findInst [db_name $name]]
-    if {$other ne "NULL" && [string match SDFH* [[$other getMaster] getName]]} {
-      lappend same_clock $other
-    }
-  }
-  if {[llength $same_clock] == 0} {
-    error "eco1: no scan flop on the clock of [$flop getName]"
-  }
-  dict set clock_peers $flop $same_clock
-  set best ""
-  foreach other $same_clock {
-    set gap [distance $flop $other]
-    if {$best eq "" || $gap < $best_gap} {
-      set best $other
-      set best_gap $gap
-    }
-  }
-  pick_net $flop $scan_flops SE 2
-  dict set splice_points [$best getName] $best
-}
-
-# Give the new flops leaf buffers of their own, eight flops each, beside
-# the leaf buffer that drives their nearest neighbour on the same clock and
-# on its input net, so that the old leaves keep their load.
-set by_x {}
-foreach entry $new_registers {
-  set flop [lindex $entry 0]
-  lappend by_x [list $flop [lindex [$flop getLocation] 0]]
-}
-set by_x [lsort -integer -index 1 $by_x]
-set group 0
-for {set first 0} {$first < [llength $by_x]} {incr first 8} {
-  set members {}
-  foreach pair [lrange $by_x $first [expr {$first + 7}]] {
-    lappend members [lindex $pair 0]
-  }
-  set sum_x 0
-  set sum_y 0
-  foreach flop $members {
-    lassign [$flop getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set middle [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
-  set nearest ""
-  foreach other [dict get $clock_peers [lindex $members 0]] {
-    lassign [$other getLocation] x y
-    set gap [expr {abs($x - [lindex $middle 0]) + abs($y - [lindex $middle 1])}]
-    if {$nearest eq "" || $gap < $nearest_gap} {
-      set nearest $other
-      set nearest_gap $gap
-    }
-  }
-  set leaf [[[$nearest findITerm CLK] getNet] getName]
-  set driver ""
-  foreach iterm [[$block findNet $leaf] getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
-    error "eco1: the clock net $leaf has no leaf buffer"
-  }
-  set buffer [odb::dbInst_create $block [$driver getMaster] eco1_clock_leaf_$group]
-  foreach iterm [$driver getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      set parent [$iterm getNet]
-      [$buffer findITerm [[$iterm getMTerm] getName]] connect $parent
-      touch $parent
-    }
-  }
-  # A net named as its driver breaks the netlists and the SPEF.
-  set leaf_net [odb::dbNet_create $block eco1_clock_leaf_net_$group]
-  $leaf_net setSigType CLOCK
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      $iterm connect $leaf_net
-    }
-  }
-  foreach flop $members {
-    [$flop findITerm CLK] connect $leaf_net
-  }
-  $buffer setLocation {*}$middle
-  $buffer setPlacementStatus PLACED
-  incr group
-}
-puts "eco1: $group leaf buffers for the new flops"
+eco_place_cells $new_cells
+eco_scan_enables
+eco_leaf_buffers
 step_done place
 
-# Splice the new flops into the chain in front of the neighbour nearest to
-# their middle, ordered by nearest neighbour from the chain's side.
-set sum_x 0
-set sum_y 0
-foreach entry $new_registers {
-  lassign [[lindex $entry 0] getLocation] x y
-  incr sum_x $x
-  incr sum_y $y
-}
-set count [llength $new_registers]
-set middle_x [expr {$sum_x / $count}]
-set middle_y [expr {$sum_y / $count}]
-set splice ""
-dict for {name flop} $splice_points {
-  lassign [$flop getLocation] x y
-  set gap [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
-  if {$splice eq "" || $gap < $splice_gap} {
-    set splice $flop
-    set splice_gap $gap
-  }
-}
-set chain_in [[$splice findITerm SI] getNet]
-if {$chain_in eq "NULL"} {
-  error "eco1: [$splice getName] is on no scan chain"
-}
-set remaining {}
-foreach entry $new_registers {
-  lappend remaining [lindex $entry 0]
-}
-set order {}
-set here $splice
-while {[llength $remaining] > 0} {
-  set best_index 0
-  set best_distance -1
-  set index 0
-  foreach flop $remaining {
-    set gap [distance $here $flop]
-    if {$best_distance < 0 || $gap < $best_distance} {
-      set best_index $index
-      set best_distance $gap
-    }
-    incr index
-  }
-  set here [lindex $remaining $best_index]
-  lappend order $here
-  set remaining [lreplace $remaining $best_index $best_index]
-}
-# the chain runs into the last flop found, so reverse to end at the splice
-set order [lreverse $order]
-set link $chain_in
-touch $chain_in
-foreach flop $order {
-  [$flop findITerm SI] connect $link
-  set link [[$flop findITerm QN] getNet]
-  touch $link
-}
-[$splice findITerm SI] disconnect
-[$splice findITerm SI] connect $link
-set scan_report [open [file join $::env(ECO_REPORTS) scan_order.txt] w]
-puts $scan_report "# new flops spliced into the chain in front of [$splice getName]"
-puts $scan_report "# after the flop that drives [$chain_in getName]"
-foreach flop $order {
-  puts $scan_report [$flop getName]
-}
-puts $scan_report [$splice getName]
-close $scan_report
-puts "eco1: [llength $order] flops spliced in front of [$splice getName]"
-
-# Repair hold on the new paths. The old nets keep their extracted
-# parasitics and the new ones have none yet, so hold reads pessimistic.
-unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
+eco_splice_chain
+eco_repair_hold
 step_done hold
 
-# legalize the new cells alone and clear the touched nets' wires
-lassign [eco_legalize_and_clear $block $before] added moved cleared
-set extra 0
-dict for {name value} $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr extra
-  }
-}
-puts "eco1: $added cells added, $moved moved or resized, wires of [expr {$cleared + $extra}] nets cleared"
+eco_legalize
 step_done legalize
 
 puts "eco1: placed, new nets without parasitics"
@@ -555,101 +55,6 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "place"} {
   exit
 }
 
-# Update the changed nets' guides, then route the nets without wires.
-# ECO_REROUTE = held (the default in eco/eco.mk) routes the nets without
-# wires, and the routed nets that the new cells block or whose wires pass
-# over a new cell's pin, in a session of their own against every other
-# wire held fixed, and copies their wires back, so that no other net is
-# rerouted (release 1.2, run r28: 1,152 nets). ECO_REROUTE = all clears
-# every signal and clock wire and routes the block again from its guides
-# (release 1.1, run r25). Left empty, only the touched nets (cleared
-# above) are routed on the routed block, which on r25 took the router as
-# long per pass as a full route and left two untouched flop inputs without
-# an access point (DRT-1231).
-global_route -end_incremental
-step_done global
-set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : ""}]
-if {$reroute ni {"" all held}} {
-  error "eco1: ECO_REROUTE must be empty, all or held, not $reroute"
-}
-if {$reroute eq "all"} {
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-  puts "eco1: wires of $rerouted nets cleared for the detailed route"
-}
-proc eco_detailed_route {} {
-  detailed_route -output_drc [file join $::env(ECO_REPORTS) drc.rpt] \
-    -droute_end_iter 20 -verbose 1 -drc_report_iter_step 5
-}
-if {$reroute eq "held"} {
-  # ECO_REROUTE = held: the unrouted nets are routed in a session of their
-  # own (eco/held_route.py), in which every other net's wires are
-  # held as fixed special wiring, and their wires are then copied into this
-  # database (eco/held_wires.tcl).
-  # the cells that the ECO added, moved or resized, which held wires may
-  # no longer cross
-  set new_cells [file join $::env(ECO_REPORTS) new_cells.txt]
-  set out [open $new_cells w]
-  puts $out "# cells added, moved or resized by ECO 1"
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]
-        || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      puts $out $name
-    }
-  }
-  close $out
-  set patched [file join $::env(ECO_REPORTS) patched.odb]
-  set routed_wires [file join $::env(ECO_REPORTS) routed_wires.txt]
-  write_db $patched
-  step_done write
-  if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "patched"} {
-    puts "eco1: stopped before the held route, as ECO_STOP asks"
-    exit
-  }
-  set ::env(HELD_IN) $patched
-  set ::env(HELD_OUT) $routed_wires
-  set ::env(HELD_REPORTS) $::env(ECO_REPORTS)
-  set ::env(HELD_LAYERS) "$::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)"
-  set ::env(HELD_THREADS) [thread_count]
-  set ::env(HELD_NEW_CELLS) $new_cells
-  exec openroad -no_init -python -threads [thread_count] -exit $repo/eco/held_route.py \
-    >@ stdout 2>@ stderr
-  source $repo/eco/held_wires.tcl
-  eco_read_wires $block $routed_wires
-} else {
-  eco_detailed_route
-}
-step_done detailed
-
-# Rerouted nets can break the antenna rule again: repair and route again,
-# five rounds at most, as in the flow's route stage (MAX_REPAIR_ANTENNAS_ITER_DRT).
-set round 0
-while {[check_antennas] > 0 && $round < 5} {
-  incr round
-  puts "eco1: antenna repair, round $round"
-  if {[repair_antennas]} {
-    eco_detailed_route
-  }
-}
-step_done antennas
-
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# The database is written before the extraction: extract_parasitics
-# encodes the routed wires again, turning the router's patches into short
-# segments without extension that the GDS does not carry (r23 and r24 kept
-# 6 RECT patches of the route's ~180,000 and failed LVS on such segments).
-# The wires that it reads are the same; its timing is only reported.
-write_db $::env(ECO_OUT)
-puts "eco1: wrote $::env(ECO_OUT)"
-extract after "after ECO 1, extracted"
-puts "eco1: [expr {[clock seconds] - $started}] s in all"
+eco_route
+eco_antennas
+eco_finish

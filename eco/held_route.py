@@ -14,6 +14,7 @@
 #   HELD_END_ITER the router's last pass (default 5)
 #   HELD_MARGIN   how far around the nets to route the session keeps the
 #                 block, in um (default 10)
+#   HELD_KEEP_RULES  1 to keep the held nets' non-default rules (default 0)
 #
 # The session keeps the block near the nets to route. Every signal and
 # clock net there that has wires becomes a special net, its wires turned
@@ -390,6 +391,7 @@ print(f"held_route: pin access {time.time() - step:.0f} s", flush=True)
 
 # Hold them: each becomes a special net whose wires are special wiring of
 # the same shapes, which the router takes as fixed.
+keep_rules = os.environ.get("HELD_KEEP_RULES", "0") == "1"
 held = 0
 held_shapes = 0
 held_rules = 0
@@ -405,20 +407,23 @@ for name, shapes in held_nets.items():
     # the router reads the guides of special nets too, and stops on those
     # whose pins are not in this session (DRT-0222)
     net.clearGuides()
-    # The tree's non-default rule (double width and spacing) is taken off
-    # the held clock nets here, so new wires may pass them at the layer's
+    # ECO 1 takes the tree's non-default rule (double width and spacing)
+    # off the held clock nets, so new wires may pass them at the layer's
     # own spacing. It was meant to clear the 313 spacing violations that
     # the router reads between those held wires and the rails, which the
     # route had left as the kit's rules allow; on r27 it did not (the same
-    # 313 after the first pass with and without it).
+    # 313 after the first pass with and without it). With HELD_KEEP_RULES
+    # = 1 the held nets keep their rule, which the router reads for
+    # special nets too.
     if net.getNonDefaultRule() is not None:
-        net.setNonDefaultRule(None)
         held_rules += 1
+        if not keep_rules:
+            net.setNonDefaultRule(None)
     net.setSpecial()
     held += 1
     held_shapes += len(shapes)
-print(f"held_route: {held} nets held as fixed wiring ({held_shapes} shapes, "
-      f"{held_rules} of them without their non-default rule here), "
+print(f"held_route: {held} nets held as fixed wiring ({held_shapes} shapes), "
+      f"{held_rules} of them with their non-default rule{'' if keep_rules else ' taken off here'}, "
       f"{len(to_route)} nets to route, {time.time() - started:.0f} s", flush=True)
 
 # The router stops at no violation or at its last pass. Violations between
