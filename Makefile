@@ -210,6 +210,7 @@ clean-flow:
 	rm -rf $(WORK)
 
 include eco/eco.mk
+include eco/eco2.mk
 include test.mk
 include scripts/checks.mk
 include flow/views.mk

@@ -31,40 +31,48 @@ bench-signoff:
 early-signoff: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(NUM_CORES) --out $(BUILD)/signoff/early
 
-# Rebuild release 1.0 to GDS and ECO 1 on it, then run the whole sign-off
-# of both with --record and, beside them, the own checks that read the
-# ECO's netlist alone. The clock report and the transfer table wait for the
-# ECO's sign-off parasitics and read them. Each side has a pinned thread
-# count: SIGNOFF_CORES for each sign-off run, one for the simulations.
+# Rebuild release 1.0 to GDS, ECO 1 on it and ECO 2 on ECO 1, then run the
+# whole sign-off of all three with --record, in two waves so that no more
+# than two sign-off runs share the machine's memory: release 1.3 (ECO 2)
+# and release 1.0 first, with the own checks that read ECO 2's netlist
+# alone beside them, then release 1.2 (ECO 1). The clock report and the
+# transfer table read ECO 2's sign-off parasitics. Each side has a pinned
+# thread count: SIGNOFF_CORES for each sign-off run, one for the
+# simulations.
 SIGNOFF_OUT      := $(BUILD)/signoff/dsctx
-SIGNOFF_ECO_OUT  := $(BUILD)/signoff/dsctx_eco1
+SIGNOFF_ECO1_OUT := $(BUILD)/signoff/dsctx_eco1
+SIGNOFF_ECO2_OUT := $(BUILD)/signoff/dsctx_eco2
 SIGNOFF_CORES    ?= 6
-SIGNOFF_FINAL    := $(ECO1_RESULTS)/6_final.odb
+SIGNOFF_FINAL    := $(ECO2_RESULTS)/6_final.odb
 
-signoff: gds eco1
-	@mkdir -p $(SIGNOFF_OUT).status $(SIGNOFF_ECO_OUT).status
-	@rm -f $(SIGNOFF_OUT).status/* $(SIGNOFF_ECO_OUT).status/*
-	@echo "== sign-off of release 1.0 and of ECO 1, with the netlist checks beside them"
-	( signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) \
-	    > $(SIGNOFF_OUT).status/signoff.log 2>&1; echo $$? > $(SIGNOFF_OUT).status/signoff ) & \
-	( signoff run signoff/dsctx_eco1.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_ECO_OUT) \
-	    > $(SIGNOFF_ECO_OUT).status/signoff.log 2>&1; echo $$? > $(SIGNOFF_ECO_OUT).status/signoff ) & \
+# one sign-off run in the background, its log and exit status in NAME.status
+signoff_job = ( signoff run $(1) --record -j $(SIGNOFF_CORES) --out $(2) > $(2).status/signoff.log 2>&1; \
+  echo $$? > $(2).status/signoff ) &
+
+signoff: gds eco1 eco2
+	@for out in $(SIGNOFF_OUT) $(SIGNOFF_ECO1_OUT) $(SIGNOFF_ECO2_OUT); do mkdir -p $$out.status; rm -f $$out.status/*; done
+	@echo "== sign-off of release 1.3 (ECO 2) and release 1.0, with the netlist checks beside them"
+	$(call signoff_job,signoff/dsctx_eco2.toml,$(SIGNOFF_ECO2_OUT)) \
+	$(call signoff_job,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT)) \
 	failed=0; \
-	for target in shift-hold-proof four-state four-state-netlist scan-shift restart-count hresetn-width; do \
-	  $(MAKE) --no-print-directory $$target CHECK_ODB=$(SIGNOFF_FINAL) CHECK_RTL=$(ECO1_SRC)/rtl || failed=$$((failed + 1)); \
+	for target in shift-hold-proof four-state four-state-netlist scan-shift restart-count hresetn-width \
+	  hresetn-width-bad-input; do \
+	  $(MAKE) --no-print-directory $$target CHECK_ODB=$(SIGNOFF_FINAL) CHECK_RTL=$(ECO2_SRC)/rtl || failed=$$((failed + 1)); \
 	done; \
 	wait; \
-	tail -n 40 $(SIGNOFF_OUT).status/signoff.log; \
-	tail -n 60 $(SIGNOFF_ECO_OUT).status/signoff.log; \
+	echo "== sign-off of release 1.2 (ECO 1)"; \
+	$(call signoff_job,signoff/dsctx_eco1.toml,$(SIGNOFF_ECO1_OUT)) \
 	for target in clock-report transfer-table; do \
 	  $(MAKE) --no-print-directory $$target CHECK_ODB=$(SIGNOFF_FINAL) \
-	    SLOW_SPEF=$(SIGNOFF_ECO_OUT)/parasitics/SS.spef FAST_SPEF=$(SIGNOFF_ECO_OUT)/parasitics/FF.spef \
+	    SLOW_SPEF=$(SIGNOFF_ECO2_OUT)/parasitics/SS.spef FAST_SPEF=$(SIGNOFF_ECO2_OUT)/parasitics/FF.spef \
 	    || failed=$$((failed + 1)); \
 	done; \
-	echo "checks: $$failed failed; signoff exit $$(cat $(SIGNOFF_OUT).status/signoff) (release 1.0)," \
-	  "$$(cat $(SIGNOFF_ECO_OUT).status/signoff) (ECO 1)"; \
-	[ $$failed -eq 0 ] && [ "$$(cat $(SIGNOFF_OUT).status/signoff)" = 0 ] \
-	  && [ "$$(cat $(SIGNOFF_ECO_OUT).status/signoff)" = 0 ]
+	wait; \
+	for out in $(SIGNOFF_ECO2_OUT) $(SIGNOFF_OUT) $(SIGNOFF_ECO1_OUT); do tail -n 40 $$out.status/signoff.log; done; \
+	echo "checks: $$failed failed; signoff exit $$(cat $(SIGNOFF_ECO2_OUT).status/signoff) (release 1.3)," \
+	  "$$(cat $(SIGNOFF_OUT).status/signoff) (release 1.0), $$(cat $(SIGNOFF_ECO1_OUT).status/signoff) (release 1.2)"; \
+	[ $$failed -eq 0 ] && [ "$$(cat $(SIGNOFF_ECO2_OUT).status/signoff)" = 0 ] \
+	  && [ "$$(cat $(SIGNOFF_OUT).status/signoff)" = 0 ] && [ "$$(cat $(SIGNOFF_ECO1_OUT).status/signoff)" = 0 ]
 
 # CI stages
 ci-bench:

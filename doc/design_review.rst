@@ -424,11 +424,12 @@ one fault of release 1.0 that the review found on the way:
        held three cycles or more the lock held, but the margin depends on
        the clocks' phase and no minimum hresetn width is specified.
      - moderate
-     - Open. A fix holds shadow writes with wait states while the quiet
-       counter runs, then applies the lock. It changes the port's response
-       state machine, so it is left for its own change and review rather
-       than joined to ECO 1. Until then, hold hresetn for at least six hclk
-       cycles, longer than the four that CORE_BUSY takes to be seen.
+     - Closed by ECO 2 (release 1.3): a shadow write whose address phase
+       comes while the quiet count runs is held with wait states and judged
+       when the count has run out, by which time a request cut by the reset
+       shows in CORE_BUSY ("hresetn during a COMMIT" in the interface
+       document). Releases up to 1.2 need hresetn held for at least six hclk
+       cycles.
      - ``make hresetn-width`` (RTL, Verilator, clk_core 1 ns, hclk 2.5 ns):
        hresetn of 1 to 8 cycles from commit_req's rising edge at 40 phases
        of that edge, 25 ps apart over one clk_core period, and a GAIN write
@@ -437,4 +438,83 @@ one fault of release 1.0 that the review found on the way:
        and every width from 4 cycles with both synchronizers one cycle
        late. After 1 or 2 cycles a write in the first cycles after release
        got OKAY and the commit copied it, at every phase. The bound of six
-       held (run record "B14: hresetn width after a cut commit").
+       held (run record "B14: hresetn width after a cut commit"). On ECO 2's
+       copy every width from 1 to 8 cycles holds the lock at all 40 phases
+       with both synchronizer timings, and ECO 1's copy, the check's bad
+       input, fails at widths 1 and 2 (and 3 with late synchronizers); ECO
+       2's bench run ``commit_reset`` fails on ECO 1's RTL
+
+Review of ECO 2
+---------------
+
+ECO 2 holds a shadow write made in the first six hclk cycles after hresetn,
+in the one response state that was unused (ahb_readyout, ahb_resp, the
+profile check and the core access all low), and judges it when the quiet
+count has run out. It was reviewed from the requirements, the
+specification and the change alone. The review worked hresetn of 1, 2 and
+3 cycles at each COMMIT point with every kind of access in the first eight
+cycles after release, 11,616 trials in mid-traffic at four phases, the core
+reset alone, both resets, a second hresetn during a held write and hresetn
+during a table write, in simulations of its own on the patched RTL. No
+shadow write that got OKAY was copied by a commit sent before the reset.
+Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A COMMIT raises its request and hresetn is low for one cycle. STATUS
+       read at R1 and R2 shows neither COMMIT_PENDING nor CORE_BUSY, and
+       CORE_BUSY from R3; after two cycles from R2, after three from R1. A
+       driver that polls STATUS for idle goes ahead after a short reset and
+       waits after a longer one, so the answer depends on the reset's width.
+     - moderate
+     - CORE_BUSY reads 1 while the quiet count runs (R1 to R6), and from R7
+       as the core side reports it.
+     - ECO 2's bench run ``commit_reset``: STATUS at R1 to R6 after every
+       reset, which fails on the form before the fix
+   * - F2
+     - No test wrote a new value in the first cycles after release and
+       checked that it was taken: a held write acknowledged with OKAY but
+       never stored passed ``make hresetn-width``, whose only write point is
+       the one where ECO 2 answers ERROR.
+     - moderate
+     - No change to the design. A bench run was added.
+     - ``commit_reset``: CTRL, GAIN, TAP and PROFILE writes held at R1 to
+       R6 at each COMMIT point, their wait states, their read-back and the
+       frames that the next commit makes from them, compared with the model
+   * - F3
+     - ``make hresetn-width-bad-input`` looked for widths 1 and 2 alone in
+       the summary of ECO 1's copy, which lists 1, 2 and 3 (width 3 fails
+       with late synchronizers), so the check failed on its own bad input.
+     - minor
+     - The target accepts the summary with or without width 3.
+     - ``make hresetn-width-bad-input``
+   * - F4
+     - Release 1.0's behaviour, kept by ECO 2: a COMMIT raises its request,
+       hresetn follows, and no frame comes. A table read or CORE_STATUS after
+       release waits until a frame takes the cut commit (223 to 228 wait
+       states with frames offered late, unbounded without frames), while a
+       shadow write gets ERROR.
+     - moderate
+     - None in ECO 2. The core side reports one busy level for commits and
+       accesses, so the port cannot tell a cut commit, which ends with a
+       frame, from a cut table access, which ends within tens of
+       nanoseconds. Answering ERROR at R7 would make a table read after a cut
+       table write depend on the clocks' phase. A separate busy level for
+       accesses is a core-side change, left out. The interface document
+       states the wait.
+     - the interface document ("hresetn during a COMMIT"); no test
+   * - F5
+     - The specification ("Resets"), the interface document's AHB-Lite
+       section and the integration notes still said that the port answers
+       at once after hresetn and asked for six cycles of hresetn.
+     - minor
+     - Rewritten for release 1.3.
+     - the documents

@@ -276,19 +276,26 @@ reset.
        write in flight is taken whole or not at all. Transmission goes on.
        From release 1.1 on, hresetn also clears the shadow profiles'
        written flags.
-     - The port answers in the first cycle. It sends no new commit or core
-       access until the core side has ended the one in flight. From release
-       1.1 on, a table write or a COMMIT gets ERROR until the profiles it
-       needs have been written again.
+     - Reads are answered in the first cycle. From release 1.3 on, shadow
+       writes and core accesses in the first six cycles are held with wait
+       states, and CORE_BUSY reads 1 there. The port sends no new commit or
+       core access until the core side has ended the one in flight, and
+       refuses shadow writes until then. From release 1.1 on, a table write
+       or a COMMIT gets ERROR until the profiles it needs have been written
+       again.
 
 After power-on, and from release 1.1 on after every hresetn, software must write
-every shadow profile before its first table write or commit. Hold hresetn
-for at least six hclk cycles, because a shorter pulse right after a COMMIT
-can let a shadow write through before CORE_BUSY is seen, and the commit then
-copies it (design review, B14, open). In RTL simulation at 40 phases between
-the clocks (``make hresetn-width``), the smallest pulse that held the lock
-at every phase was 3 cycles, or 4 cycles with both synchronizers resolving
-one cycle late, on release 1.0's RTL and ECO 1's alike.
+every shadow profile before its first table write or commit. From release
+1.3 on, hresetn of any width from one hclk cycle is safe during a COMMIT
+(``make hresetn-width``: every width from 1 to 8 cycles at 40 phases between
+the clocks). Releases 1.0 to 1.2 need hresetn held for at least six hclk
+cycles, because a shorter pulse right after a COMMIT can let a shadow write
+through before CORE_BUSY is seen, and the commit then copies it (design
+review, B14).
+
+A table read or CORE_STATUS after an hresetn that cut a COMMIT waits until
+a frame takes the cut commit, so send frames, or read STATUS until CORE_BUSY
+is low, before such an access (design review, F4).
 
 Scan and test mode
 ------------------

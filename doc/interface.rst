@@ -170,8 +170,9 @@ addresses are served. Any other size, an unaligned or unmapped address, and
 the cases in the register table below get ERROR, which is the usual two-cycle
 response (ahb_readyout low with ahb_resp high, then both high) and changes
 nothing. A shadow register access takes no wait state, except a PROFILE
-write, which takes one because its bit load is checked in the data phase. A
-write to ID or STATUS gets ERROR. A core access (a table entry or
+write, which takes one because its bit load is checked in the data phase,
+and a shadow write in the first six cycles after hresetn (see "hresetn
+during a COMMIT"). A write to ID or STATUS gets ERROR. A core access (a table entry or
 CORE_STATUS) holds ahb_readyout low until the core side has finished it.
 Write data bits outside a register's fields are ignored, so no register
 reads ahb_wdata[30:20], and the port treats sequential and non-sequential
@@ -204,7 +205,8 @@ Registers
      - STATUS
      - read
      - 0 COMMIT_PENDING, 1 CORE_RESET (the core is in reset), 2 CORE_BUSY
-       (a request is still in flight on the core side)
+       (a request is still in flight on the core side, and in the first six
+       cycles after hresetn)
    * - 0x010
      - CORE_STATUS
      - core access
@@ -283,9 +285,10 @@ Where requests meet
    * - Core reset while a core access is outstanding
      - ERROR. A table write whose SRAM write was already launched completes.
    * - Access in the first hclk cycle after hresetn is released
-     - As the next section says: a read is served at once, a shadow write is
-       held with wait states, and a table write or a COMMIT write gets ERROR,
-       since no shadow profile has been written yet.
+     - As the next section says: a read of a shadow register, ID or STATUS
+       is served at once, a shadow write, a table read and CORE_STATUS are
+       held with wait states, and a table write or a COMMIT write gets
+       ERROR, since no shadow profile has been written yet.
    * - hresetn while a commit is in flight
      - As the next section says, by the point that the commit has reached.
    * - hresetn while a core access is in flight
@@ -311,8 +314,11 @@ is in it is sampled at R1. What follows holds for a reset of any width from
 one hclk cycle, at any phase of hclk against clk_core, with hclk at 400 MHz
 and clk_core at 1 GHz.
 
-A reset finds a COMMIT at one of four points. COMMIT_PENDING reads 0 after
-each of them.
+A COMMIT write whose address phase is sampled at edge A is pending from
+A + 1, and the port raises its request to the core side at A + 2, unless an
+earlier request or a recovery is still ending. A reset first sampled low at
+A + 1 loses the COMMIT write itself. After that, a reset finds the COMMIT at
+one of four points, and COMMIT_PENDING reads 0 after each of them.
 
 .. list-table::
    :header-rows: 1
@@ -320,9 +326,8 @@ each of them.
    * - Point at the first edge with hresetn low
      - The commit
      - Configuration of the next frames
-   * - Written, request not yet raised (from the COMMIT's data phase until
-       the port raises its request, one cycle later unless an earlier
-       request or a recovery is still ending)
+   * - Written, request not yet raised (hresetn first sampled low at
+       A + 2, or later while the request still waits)
      - Cancelled: the core side never sees it.
      - The configuration committed before.
    * - Request raised, not yet copied (the core side waits for a frame)
@@ -346,18 +351,18 @@ After release the port answers as follows, whatever the point.
    * - Access, by the edge that samples its address phase
      - Answer
    * - Read of ID, CTRL, STATUS, PROFILE, GAIN or TAP, from R1
-     - OKAY with no wait state. STATUS shows CORE_BUSY as soon as the core
-       side's busy level has crossed, at most four hclk cycles after the
-       request rose.
+     - OKAY with no wait state. STATUS reads CORE_BUSY at R1 to R6 whatever
+       the core side is doing, and from R7 on as the core side reports it.
    * - Shadow write (CTRL, PROFILE, GAIN, TAP) at R1 to R6
      - Held with wait states (ahb_readyout low) and judged at R7, when the
        port's count of six cycles after release has run out and any request
        cut by the reset shows in CORE_BUSY. ERROR if a commit or core access
-       sent before the reset is still under way on the core side; the
-       register keeps its value. Otherwise the write is taken: CTRL, GAIN and
-       TAP end their data phase at R8 with OKAY (7 - k wait states for an
-       address phase at Rk), and PROFILE takes its usual extra wait state for
-       its bit-load check.
+       sent before the reset is still under way on the core side: the first
+       ERROR cycle ends at R8 and the second at R9, and the register keeps
+       its value. Otherwise the write is taken: CTRL, GAIN and TAP end their
+       data phase at R8 with OKAY (7 - k wait states for an address phase at
+       Rk), and PROFILE is then checked for its bit load as usual, ending at
+       R9 with OKAY, or with ERROR for bit load 7.
    * - Shadow write from R7 on
      - No hold. ERROR while a commit or core access sent before the reset is
        still under way on the core side (CORE_BUSY), and while a new COMMIT
@@ -367,6 +372,9 @@ After release the port answers as follows, whatever the point.
    * - Table read or CORE_STATUS, from R1
      - Held with wait states until the count has run out and the core side
        has ended any request sent before the reset, then served as usual.
+       A commit cut by the reset ends only when a frame takes it, so the
+       access waits for the next frame, and without frames it is not
+       answered.
 
 So writes are taken again from R7 when nothing was in flight, and otherwise
 from the first cycle after CORE_BUSY falls. No shadow write that gets OKAY is

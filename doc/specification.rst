@@ -513,14 +513,18 @@ A core reset alone:
 
 ``hresetn`` resets the hclk side. It is a synchronous reset, released in step
 with hclk as AHB-Lite requires, and the AHB port uses it directly, so a
-transfer in the first cycle after release is served. It is timed as an hclk
+transfer in the first cycle after release is taken. It is timed as an hclk
 input with the north edge's budget. An hclk reset alone resets the AHB port,
 the status and the handshake flops. The shadow registers and the core-access
 holding registers have no reset, so a commit or table write in flight is taken
-whole or not at all, and transmission goes on. After an hclk reset the port
-answers at once, but sends no new commit or core-access request until the
-core side has ended the one in flight. After power-on, software writes every
-shadow register before its first commit.
+whole or not at all, and transmission goes on. A request cut by the reset
+shows in the core side's busy level only some cycles after release, so for
+six hclk cycles the port holds shadow writes and core accesses with wait
+states, and sends no new request. It then refuses shadow writes until the
+core side has ended the request in flight, so the core never copies a
+half-written shadow, whatever the width of the reset. The interface document
+gives each case ("hresetn during a COMMIT"). After power-on, software writes
+every shadow register before its first commit.
 
 No port accepts a transfer while the logic behind it is in reset: in_ready is
 low during a core reset, and core accesses get ERROR.

@@ -21,9 +21,10 @@ ECO1_CHECK_ODB ?= $(ECO1_RESULTS)/6_final.odb
 # the restart count runs on the netlist of CHECK_ODB, or on RESTART_DESIGN=rtl
 RESTART_DESIGN ?= $(CHECK_ODB)
 
-# The hresetn pulse that the integration notes ask for, held to the lock
-# on release 1.0's RTL and on ECO 1's patched copy.
-HRESETN_MIN_CYCLES ?= 6
+# ECO 2's copy must hold the lock from a pulse of one hclk cycle. ECO 1's
+# copy, which needs six (design review B14), is the check's bad input: it
+# must fail there, at widths 1 and 2, and at 3 with late synchronizers.
+HRESETN_MIN_CYCLES ?= 1
 
 # RTL and netlist in lockstep under the bench's runs, on the netlist of
 # RTL_LOCKSTEP (a database or a netlist file); about 45 minutes on ten cores
@@ -31,7 +32,7 @@ HRESETN_MIN_CYCLES ?= 6
 RTL_LOCKSTEP ?= $(CHECK_ODB)
 
 .PHONY: clock-report transfer-table scan-shift four-state four-state-netlist eco1-four-state restart-count \
-  shift-hold-proof hresetn-width rtl-lockstep checks
+  shift-hold-proof hresetn-width hresetn-width-bad-input rtl-lockstep checks
 
 clock-report:
 	scripts/clock_report.tcl $(CHECK_ODB) $(SLOW_SPEF)
@@ -60,8 +61,14 @@ restart-count:
 shift-hold-proof:
 	scripts/shift_hold_proof
 
-hresetn-width: eco1-sources
-	HRESETN_MIN_CYCLES=$(HRESETN_MIN_CYCLES) scripts/hresetn_width rtl $(ECO1_SRC)/rtl
+hresetn-width: eco2-sources
+	HRESETN_MIN_CYCLES=$(HRESETN_MIN_CYCLES) scripts/hresetn_width $(ECO2_SRC)/rtl
+
+hresetn-width-bad-input: eco1-sources
+	@mkdir -p $(BUILD)/checks/hresetn_width
+	! HRESETN_MIN_CYCLES=1 scripts/hresetn_width $(ECO1_SRC)/rtl > $(BUILD)/checks/hresetn_width/bad_input.log 2>&1
+	grep -E -q 'widths 1 2( 3)? let a write through' $(BUILD)/checks/hresetn_width/bad_input.log
+	@echo "hresetn-width-bad-input: the check fails on ECO 1's copy at widths 1 and 2, as it must"
 
 rtl-lockstep:
 	scripts/rtl_lockstep $(RTL_LOCKSTEP)
