@@ -56,7 +56,7 @@ signoff: gds eco1 eco2
 	$(call signoff_job,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT)) \
 	failed=0; \
 	for target in shift-hold-proof four-state four-state-netlist scan-shift restart-count hresetn-width \
-	  hresetn-width-bad-input; do \
+	  hresetn-width-bad-input eco2-ndr-probe ndr-probe-bad-input; do \
 	  $(MAKE) --no-print-directory $$target CHECK_ODB=$(SIGNOFF_FINAL) CHECK_RTL=$(ECO2_SRC)/rtl || failed=$$((failed + 1)); \
 	done; \
 	wait; \

@@ -361,8 +361,9 @@ After release the port answers as follows, whatever the point.
        ERROR cycle ends at R8 and the second at R9, and the register keeps
        its value. Otherwise the write is taken: CTRL, GAIN and TAP end their
        data phase at R8 with OKAY (7 - k wait states for an address phase at
-       Rk), and PROFILE is then checked for its bit load as usual, ending at
-       R9 with OKAY, or with ERROR for bit load 7.
+       Rk), and PROFILE is then checked for its bit load as usual: OKAY
+       ends at R9, and for bit load 7 the first ERROR cycle ends at R9 and
+       the second at R10.
    * - Shadow write from R7 on
      - No hold. ERROR while a commit or core access sent before the reset is
        still under way on the core side (CORE_BUSY), and while a new COMMIT
