@@ -8,7 +8,7 @@ ECO2_STAMPS  := $(ECO2)/stamps
 ECO2_RTL     := $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 
 .PHONY: eco2-sources eco2-synth eco2-route eco2 eco2-rtl-lockstep eco2-four-state eco2-ndr-probe \
-  ndr-probe-bad-input
+  ndr-probe-bad-input eco2-picture
 
 eco2_key = @STAGE_SETTINGS="$(2)" flow/stamp.sh $(ECO2_STAMPS)/$(1).key $(3)
 
@@ -128,3 +128,7 @@ ndr-probe-bad-input: $(ECO1_STAMPS)/final.done
 	  openroad -no_init -python -exit eco/ndr_probe.py > $(BUILD)/checks/ndr_probe_bad_input.log 2>&1
 	grep -q '^ndr-probe: FAIL' $(BUILD)/checks/ndr_probe_bad_input.log
 	@echo "ndr-probe-bad-input: the probe fails on ECO 1's database, as it must"
+
+eco2-picture: $(ECO2_STAMPS)/final.done
+	LAYOUT_ODB=$(ECO2_RESULTS)/6_final.odb PICTURE=$(ECO2_WORK)/reports/route.png SHOW_NETS=1 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl

@@ -12,7 +12,15 @@
    "spec": "doc/specification.rst",
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -63,6 +63,50 @@
+@@ -50,6 +50,7 @@
+ 
+ ALL_FLAGS = (model.CORE_FRAMING_ERROR | model.CORE_UNDERRUN
+              | model.CORE_TABLE_PARITY_ERROR | model.CORE_SYMBOL_PARITY_ERROR)
++PARITY_FLAGS = model.CORE_TABLE_PARITY_ERROR | model.CORE_SYMBOL_PARITY_ERROR
+ UNDERRUN_COUNT_SHIFT = 16
+ STATUS_MASK = 0xFFFF0000 | ALL_FLAGS
+ 
+@@ -63,6 +64,58 @@
  STATUS_POINTS = 20
  STATUS_STALL = 170
  
@@ -25,28 +33,36 @@
 +POINT_COPYING = 5
 +POINT_ACKNOWLEDGED = 6
 +
++# value of the shadow write after the release: GAIN and TAP get a new one,
++# CTRL and PROFILE keep their own, except where a step inverts CTRL or
++# writes bit load 7
++WRITE_USUAL = 0
++WRITE_BAD_LOAD = 1
++WRITE_CTRL_INVERTED = 2
++
 +# Steps of commit_reset: point, hresetn width in hclk cycles, edge Rk that
 +# samples the shadow write after the release, the register written, and
-+# whether that write is a PROFILE write with bit load 7. GAIN 11 and TAP 0 0
-+# carry each step's own change, so these stay apart.
++# the value written. GAIN 11 and TAP 0 0 carry each step's own change, so
++# these stay apart.
 +COMMIT_RESET_STEPS = [
-+    (POINT_NONE, 1, 1, model.gain_address(3), False),
-+    (POINT_NONE, 3, 7, model.tap_address(1, 5), False),
-+    (POINT_NONE, 2, 3, model.ADDRESS_CTRL, False),
-+    (POINT_NONE, 2, 3, model.profile_address(2, 4), True),
-+    (POINT_LOST, 2, 2, model.gain_address(7), False),
-+    (POINT_LOST, 1, 1, model.gain_address(4), False),
-+    (POINT_WRITTEN, 1, 1, model.gain_address(6), False),
-+    (POINT_WRITTEN, 3, 3, model.tap_address(0, 3), False),
-+    (POINT_WAITING, 1, 4, model.gain_address(5), False),
-+    (POINT_WAITING, 2, 1, model.tap_address(0, 9), False),
-+    (POINT_WAITING, 6, 6, model.profile_address(1, 8), False),
-+    (POINT_RACING, 1, 1, model.gain_address(2), False),
-+    (POINT_RACING, 2, 1, model.gain_address(9), False),
-+    (POINT_COPYING, 2, 1, model.gain_address(10), False),
-+    (POINT_COPYING, 4, 5, model.tap_address(1, 12), False),
-+    (POINT_ACKNOWLEDGED, 1, 1, model.gain_address(0), False),
-+    (POINT_ACKNOWLEDGED, 9, 4, model.profile_address(3, 11), False),
++    (POINT_NONE, 1, 1, model.gain_address(3), WRITE_USUAL),
++    (POINT_NONE, 3, 7, model.tap_address(1, 5), WRITE_USUAL),
++    (POINT_NONE, 2, 3, model.ADDRESS_CTRL, WRITE_USUAL),
++    (POINT_NONE, 2, 3, model.profile_address(2, 4), WRITE_BAD_LOAD),
++    (POINT_LOST, 2, 2, model.gain_address(7), WRITE_USUAL),
++    (POINT_LOST, 1, 1, model.gain_address(4), WRITE_USUAL),
++    (POINT_WRITTEN, 1, 1, model.gain_address(6), WRITE_USUAL),
++    (POINT_WRITTEN, 3, 3, model.tap_address(0, 3), WRITE_USUAL),
++    (POINT_WAITING, 1, 4, model.gain_address(5), WRITE_USUAL),
++    (POINT_WAITING, 2, 1, model.tap_address(0, 9), WRITE_USUAL),
++    (POINT_WAITING, 6, 6, model.profile_address(1, 8), WRITE_USUAL),
++    (POINT_WAITING, 1, 1, model.ADDRESS_CTRL, WRITE_CTRL_INVERTED),
++    (POINT_RACING, 1, 1, model.gain_address(2), WRITE_USUAL),
++    (POINT_RACING, 2, 1, model.gain_address(9), WRITE_USUAL),
++    (POINT_COPYING, 2, 1, model.gain_address(10), WRITE_USUAL),
++    (POINT_COPYING, 4, 5, model.tap_address(1, 12), WRITE_USUAL),
++    (POINT_ACKNOWLEDGED, 1, 1, model.gain_address(0), WRITE_USUAL),
++    (POINT_ACKNOWLEDGED, 9, 4, model.profile_address(3, 11), WRITE_USUAL),
 +]
 +
 +# response of that shadow write: ERROR, OKAY, or either (None)
@@ -63,7 +79,7 @@
  
  class CaseError(Exception):
      pass
-@@ -271,6 +315,29 @@
+@@ -271,6 +324,29 @@
          self.write(model.ADDRESS_COMMIT, data, True, at_once=True)
          self.read(model.ADDRESS_STATUS, 0, model.STATUS_COMMIT_PENDING)
  
@@ -93,7 +109,7 @@
      def core_reset(self):
          """The core returns to reset values; the shadow and the tables stay."""
          if self.pending:
-@@ -1097,6 +1164,135 @@
+@@ -1097,6 +1173,144 @@
      return case
  
  
@@ -105,8 +121,10 @@
 +    raise CaseError("every entry of lane %d is in use" % lane)
 +
 +
-+def commit_reset_value(address, data):
-+    """What the bench writes after the release: GAIN and TAP change, CTRL and PROFILE keep their value."""
++def commit_reset_value(address, data, value):
++    """What the bench writes after the release: GAIN and TAP change, and CTRL where the step inverts it."""
++    if value == WRITE_CTRL_INVERTED:
++        return data ^ model.CTRL_SYMBOL_PARITY_INVERT
 +    return data ^ 0xA5A if address >= model.ADDRESS_GAIN else data
 +
 +
@@ -147,11 +165,11 @@
 +    case.wait_commit()
 +    unseen = []
 +
-+    for point, width, edge, address, bad_load in COMMIT_RESET_STEPS:
++    for point, width, edge, address, value in COMMIT_RESET_STEPS:
 +        old = dict(model.register_writes(case.shadow))[address]
-+        written = commit_reset_value(address, old)
++        written = commit_reset_value(address, old, value)
 +        error = COMMIT_RESET_ERROR[point]
-+        data = (address << 20) | (point << 16) | (width << 12) | (edge << 8) | int(bad_load)
++        data = (address << 20) | (point << 16) | (width << 12) | (edge << 8) | value
 +
 +        # what a commit would copy if it took the bench's write as well
 +        mixed = case.shadow.copy()
@@ -197,7 +215,7 @@
 +
 +        # The refused bit load leaves the profile unwritten, so its lane
 +        # takes a table write only once the profile is written again.
-+        if bad_load:
++        if value == WRITE_BAD_LOAD:
 +            p, k = model.profile_register(address)
 +            for other in range(model.PROFILES):
 +                if other != p:
@@ -208,6 +226,13 @@
 +            case.write_shadow(address, old)
 +            case.table_write(k, entry, (rng.randrange(-480, 480), rng.randrange(-480, 480)), expect=False)
 +            case.table_read(k, entry)
++            continue
++
++        # The refused CTRL write must not show in the parity flags either.
++        # It is not made again, so that the later frames keep their parity.
++        if value == WRITE_CTRL_INVERTED:
++            case.wait_output(taker)
++            case.read(model.ADDRESS_CORE_STATUS, model.core_status_flags(case.records[taker]["trace"]), PARITY_FLAGS)
 +            continue
 +
 +        # a write that may have got ERROR is made again
@@ -229,7 +254,7 @@
  RUNS = {
      "workload": case_workload,
      "bitload": case_bitload,
-@@ -1109,6 +1305,7 @@
+@@ -1109,6 +1323,7 @@
      "restart": case_restart,
      "status": case_status,
      "profile_flags": case_profile_flags,
@@ -244,7 +269,7 @@
  line with ``ERROR``, and ends with ``BENCH PASS`` or ``BENCH FAIL``. A
  watchdog ends a run that makes no progress for 40 us of simulated time. All
 -eleven runs take about 3 s together, one after another.
-+twelve runs take about 4 s together, one after another.
++twelve runs take about 6 s together, one after another.
  
  To check the block at TAPS = 3 or 4, build from a copy of the RTL whose
  ``TAPS`` default is changed, write the cases for it into a folder of your
@@ -265,7 +290,7 @@
     * - ``restart``
       - ten core resets, each asserted while a frame's words are taken and
         released in a set cycle q of the clk_div4 period (see below), with
-@@ -157,6 +157,20 @@
+@@ -157,6 +157,22 @@
         model, with those periods taken from the frame two before, which left
         them in the same buffer half. An UNDERRUN clear is sent at a different
         time against the last underrun event of each frame (see below).
@@ -282,11 +307,13 @@
 +       write that got OKAY must show in the next commit. STATUS must show
 +       CORE_BUSY as the core side stands. After an idle reset, a held PROFILE
 +       write with bit load 7 gets ERROR and its lane refuses a table write
-+       until the profile is written again (see below).
++       until the profile is written again. After a reset that cuts a waiting
++       commit, a held CTRL write that inverts bit 0 gets ERROR, and CTRL,
++       the frames and the parity flags stay as they were (see below).
  
  Checks in every run
  -------------------
-@@ -183,13 +197,17 @@
+@@ -183,13 +199,19 @@
    leave 4 x (63 + TAPS) cycles between out_sof pulses and a whole number of
    periods with out_valid low.
  - Shadow accesses, IDLE and BUSY take no wait state, except a PROFILE write,
@@ -296,12 +323,14 @@
 -  ahb_readyout low for the first ERROR cycle only.
 +  which takes exactly one. A shadow write whose address phase is sampled at
 +  edge Rk after hresetn, with k from 1 to 6, is held first and takes 7 - k
-+  more when it gets OKAY. When it gets ERROR, its ERROR cycles end at R8 and
-+  R9. A table read or a CORE_STATUS access sampled at R1 to R6 that gets
-+  OKAY ends at R8 or later. Every ERROR has the two-cycle shape, and no
-+  access takes more than 2,000 hclk cycles. A table write into a lane with
-+  an unwritten profile, and a COMMIT before all 48 profiles are written,
-+  hold ahb_readyout low for the first ERROR cycle only.
++  more when it gets OKAY. When it gets ERROR for a request still in flight,
++  its ERROR cycles end at R8 and R9. A held PROFILE write with bit load 7
++  may also end at R10, because with nothing in flight its bit load is
++  checked first. A table read or a CORE_STATUS access sampled at R1 to R6
++  that gets OKAY ends at R8 or later. Every ERROR has the two-cycle shape,
++  and no access takes more than 2,000 hclk cycles. A table write into a
++  lane with an unwritten profile, and a COMMIT before all 48 profiles are
++  written, hold ahb_readyout low for the first ERROR cycle only.
  
 -A bus monitor samples the AHB port at every hclk edge and applies two more
 -rules:
@@ -310,7 +339,7 @@
  
  - ahb_rdata changes only in the last cycle of a read that gets OKAY. It holds
    through writes, ERROR responses and idle cycles, and reads 0 after any edge
-@@ -202,6 +220,8 @@
+@@ -202,6 +224,8 @@
    first one accepted after the COMMIT write. A COMMIT written after the taking
    frame but before the fall is seen leaves the rule unchecked until the next
    clear read.
@@ -319,7 +348,7 @@
  
  While it waits for a commit to end, the program reads STATUS back to back, so
  COMMIT_PENDING is sampled in nearly every hclk cycle around the acceptance of
-@@ -215,7 +235,8 @@
+@@ -215,7 +239,8 @@
  
  The first frame under a new commit is offered no earlier than 8 hclk cycles
  after the COMMIT write has ended, so that the request has reached the core
@@ -329,7 +358,7 @@
  
  Timed cases
  -----------
-@@ -231,13 +252,13 @@
+@@ -231,13 +256,13 @@
  ERROR. Once the commit is done the same write gets OKAY, and the later frames
  send the new point.
  
@@ -350,7 +379,7 @@
  
  In ``status`` the clear of UNDERRUN goes out 265 + 4 x TAPS cycles, give or
  take 2, after a frame's first word. The frame's start and the hclk phase
-@@ -308,6 +329,99 @@
+@@ -308,6 +333,111 @@
  The run fails if a q is missing among the releases or if no reset falls
  while a frame's words are being taken. So far all ten have.
  
@@ -366,8 +395,8 @@
 +writes COMMIT itself, asserts hresetn at the step's point and releases it
 +in step with hclk. From R1 it reads STATUS and ID back to back up to the
 +step's edge, then writes the step's register (GAIN and TAP get a new value,
-+CTRL and PROFILE their own, or bit load 7 in one step), reads STATUS and
-+reads the register back.
++CTRL and PROFILE their own, except in one step that inverts CTRL and one
++with bit load 7), reads STATUS and reads the register back.
 +
 +.. list-table::
 +   :header-rows: 1
@@ -394,7 +423,7 @@
 +     - 0
 +   * - request raised, the core waiting for a frame
 +     - A + 3, with the next frame held
-+     - 1 at R4, 2 at R1, 6 at R6
++     - 1 at R4, 2 at R1, 6 at R6, and 1 at R1 with CTRL inverted
 +     - ERROR
 +     - 1
 +   * - request raised, frame at full rate
@@ -415,25 +444,37 @@
 +     - 0
 +
 +A held write that gets ERROR must take its ERROR cycles in the cycles that
-+end at R8 and R9. A write from R7 on is not held. The reads before the
-+write take no wait state and show COMMIT_PENDING clear, and the bus monitor
-+requires CORE_BUSY in every STATUS read at R1 to R6. The STATUS read behind
-+the write comes at R8 or later and must show CORE_BUSY as the last column
-+gives it. The port does not show when the core side ends a commit that a
-+frame has taken, so after 4 x (TAPS + 2) cycles from that frame's first
-+word either value is taken, except after a write that got OKAY, which shows
-+that the core side had ended the commit by R7.
++end at R8 and R9, except the PROFILE write with bit load 7, whose ERROR
++cycles must end at R9 and R10. A write from R7 on is not held. The reads
++before the write take no wait state and show COMMIT_PENDING clear, and the
++bus monitor requires CORE_BUSY in every STATUS read at R1 to R6. The
++STATUS read behind the write comes at R8 or later and must show CORE_BUSY
++as the last column gives it. The port does not show when the core side ends
++a commit that a frame has taken, so after 4 x (TAPS + 2) cycles from that
++frame's first word either value is taken, except after a write that got
++OKAY, which shows that the core side had ended the commit by R7.
 +
 +With a request waiting, a second write gets ERROR at once, and the bench
 +then releases the frame, which must match the model under the shadow as it
 +stood at the reset. A lost or cancelled COMMIT leaves the next frames,
 +offered at full rate, on the old copy.
 +
-+In the step with bit load 7, the held PROFILE write must get ERROR and read
-+back unchanged. The program then writes the other three profiles of the
-+same subcarrier, and a table write into an entry of that lane that no
-+profile reaches must get ERROR at once. Once the profile has been written
-+again, the same write gets OKAY and reads back.
++In the step with bit load 7, the held PROFILE write must get ERROR after one
++wait state for its bit-load check and read back unchanged. The program then
++writes the other three profiles of the same subcarrier, and a table write
++into an entry of that lane that no profile reaches must get ERROR at once.
++Once the profile has been written again, the same write gets OKAY and reads
++back.
++
++In the step with CTRL inverted, the write held from R1 must get ERROR, and
++CTRL must read back unchanged after it and after the second write. The
++frame that takes the cut commit and the one behind it must match the model
++under the old CTRL, and once that frame has been sent CORE_STATUS must show
++neither parity flag. The generator checks that the frame would differ
++under the inverted CTRL. A reset of one cycle and a write at R1 hold the
++write from before the cut request shows in CORE_BUSY, so a port that judged
++it before R7 would take it. The write is not made again, so the later
++commits keep CTRL as it was.
 +
 +In the racing steps the frame is accepted 15 to 17 cycles after the
 +COMMIT's data phase, between R3 and R5 of the reset. The run fails if it
@@ -450,23 +491,7 @@
  Restart count on a netlist
  --------------------------
  
-@@ -487,6 +601,15 @@
- Known misses
- ------------
- 
-+A held PROFILE write with bit load 7 ends at R10 on ECO 2's RTL: one wait
-+state at R8 for the bit-load check, then the two ERROR cycles. The interface
-+document says that a held PROFILE write is checked for its bit load as
-+usual, and outside the quiet cycles such a write also takes one wait state
-+before its ERROR cycles. It also says that the write ends at R9 with OKAY,
-+or with ERROR for bit load 7. The two readings give R10 and R9, so the
-+bench takes either for this write and holds every other held ERROR to R9.
-+It needs a ruling from the interface document.
-+
- In ``ingress`` a word with in_sof low is held through a core reset, and
- in_ready rises for it 24 cycles after the release, not 25. The specification
- states 25 without naming the kind of word, so the bench prints that count and
-@@ -542,9 +665,15 @@
+@@ -542,9 +672,15 @@
  - A PROFILE write refused while COMMIT_PENDING is set, as a case of the
    written flags. A COMMIT is taken only once every flag is set, so such a
    write cannot leave a flag clear.
@@ -485,17 +510,17 @@
  
  Regenerating the cases
  ----------------------
-@@ -560,4 +689,6 @@
+@@ -560,4 +696,6 @@
  hresetn, the generator clears the flags, and it will not write a COMMIT until
  the profiles have been written again. It refuses a table write whose outcome
  would depend on a frame still being mapped, except the timed write of
 -``tables``, which the bench makes itself.
 +``tables``, which the bench makes itself. The steps of ``commit_reset``
 +are listed in the generator, each with its point, width, write edge,
-+register and whether the write carries bit load 7.
++register and the value written.
 --- a/tb/dsctx_tb.sv
 +++ b/tb/dsctx_tb.sv
-@@ -28,6 +28,24 @@
+@@ -28,6 +28,28 @@
    // per tap, after a frame's first word, to meet its last underrun event.
    localparam int STATUS_CLEAR_CYCLES = 265;
  
@@ -512,6 +537,10 @@
 +  localparam int POINT_COPYING = 5;
 +  localparam int POINT_ACKNOWLEDGED = 6;
 +
++  // shadow writes after those resets that carry a value of their own
++  localparam int WRITE_BAD_LOAD = 1;
++  localparam int WRITE_CTRL_INVERTED = 2;
++
 +  // The racing COMMIT goes out this many core cycles before the next slot
 +  // opens, so that its frame is accepted between R3 and R5 of a reset of
 +  // one or two cycles, after the request has reached the core side.
@@ -520,7 +549,7 @@
    // watchdog
    localparam real PROGRESS_LIMIT_NS = 40000.0;
    localparam real RUN_LIMIT_NS = 400000.0;
-@@ -234,7 +252,11 @@
+@@ -234,7 +256,11 @@
    logic [31:0] sequence_rdata [SEQUENCE_SIZE];
    int          sequence_waits [SEQUENCE_SIZE];
    bit          sequence_lost [SEQUENCE_SIZE];
@@ -532,7 +561,7 @@
  
    // bus monitor: read data hold and COMMIT_PENDING
    localparam int COMMIT_NONE = 0;
-@@ -247,10 +269,12 @@
+@@ -247,10 +273,12 @@
    bit          monitor_data_write;
    logic [11:0] monitor_data_address;
    realtime     monitor_address_time;
@@ -545,7 +574,7 @@
  
    // restart measurements
    int     restart_count;
-@@ -301,11 +325,39 @@
+@@ -301,11 +329,40 @@
      return 0;
    endfunction
  
@@ -574,10 +603,11 @@
 +    return waits;
 +  endfunction
 +
-+  // A held shadow write that gets ERROR takes its ERROR cycles in the
-+  // cycles that end at R8 and R9. A held PROFILE write with bit load 7 may
-+  // also end at R10, after one wait state for its bit-load check, until its
-+  // end edge is settled (README, Known misses).
++  // A held shadow write refused for a request still in flight takes its
++  // ERROR cycles in the cycles that end at R8 and R9. A held PROFILE write
++  // with bit load 7 and nothing in flight is checked for its bit load first
++  // and ends at R10. This check takes either end for such a write, and
++  // commit_reset holds its own to R10.
 +  function automatic bit held_error_end(input int index);
 +    logic [11:0] address;
 +    address = sequence_address[index];
@@ -587,7 +617,7 @@
    endfunction
  
    function automatic logic [20:0] table_read_value(input logic [31:0] written);
-@@ -334,6 +386,11 @@
+@@ -334,6 +391,11 @@
      end
    end
  
@@ -599,7 +629,7 @@
    // case files
  
    task automatic load_case();
-@@ -801,6 +858,7 @@
+@@ -801,6 +863,7 @@
            sequence_rdata[data_index] = rdata;
            sequence_waits[data_index] = waits;
            sequence_lost[data_index] = 0;
@@ -607,7 +637,7 @@
            if (resp && !error_first) fail($sformatf("ERROR to 0x%03h without its first cycle", sequence_address[data_index]));
            if (!resp && error_first) fail($sformatf("ERROR to 0x%03h ended with OKAY", sequence_address[data_index]));
            if (!resp && waits != 0 && sequence_trans[data_index] != TRANS_NONSEQ) begin
-@@ -810,6 +868,20 @@
+@@ -810,6 +873,20 @@
              fail($sformatf("shadow access to 0x%03h took %0d wait states", sequence_address[data_index], waits));
            end
            if (resp && !sequence_trans[data_index][1]) fail("IDLE or BUSY transfer got ERROR");
@@ -628,7 +658,7 @@
            data_index = -1;
            ahb_in_data_phase = 0;
          end else begin
-@@ -823,8 +895,10 @@
+@@ -823,8 +900,10 @@
          end
        end
  
@@ -640,7 +670,7 @@
          data_index = address_index;
          address_index++;
          waits = 0;
-@@ -945,6 +1019,13 @@
+@@ -945,6 +1024,13 @@
      if (!value[0]) commit_state = COMMIT_NONE;
    endfunction
  
@@ -654,7 +684,7 @@
    function automatic void note_commit_write();
      if (commit_state == COMMIT_OPEN && commit_taker >= 0) begin
        // the old commit may or may not have ended, so skip the rule once
-@@ -965,6 +1046,7 @@
+@@ -965,6 +1051,7 @@
      commit_state = COMMIT_NONE;
      commit_taker = -1;
      status_reads_checked = 0;
@@ -662,7 +692,7 @@
      forever begin
        @(posedge hclk);
        completes = monitor_data_phase && ahb_readyout === 1'b1;
-@@ -988,6 +1070,7 @@
+@@ -988,6 +1075,7 @@
          monitor_data_phase = 0;
          if (ahb_resp === 1'b0 && !monitor_data_write && monitor_data_address == ADDRESS_STATUS) begin
            check_status_read(ahb_rdata, monitor_address_time);
@@ -670,7 +700,7 @@
          end
          if (ahb_resp === 1'b0 && monitor_data_write && monitor_data_address == ADDRESS_COMMIT && ahb_wdata[0]) begin
            note_commit_write();
-@@ -1006,6 +1089,7 @@
+@@ -1006,6 +1094,7 @@
          monitor_data_write = ahb_write;
          monitor_data_address = ahb_addr;
          monitor_address_time = $realtime;
@@ -678,7 +708,7 @@
        end
      end
    end
-@@ -1497,6 +1581,10 @@
+@@ -1497,6 +1586,10 @@
      end
      if (sequence_resp[1] || sequence_resp[2] || sequence_rdata[2] !== gain) fail("GAIN 5 after hresetn");
      if (sequence_waits[0] != 0) fail("first transfer after hresetn waited");
@@ -689,7 +719,7 @@
      scenario_step = 1;
  
      // reset while the commit waits for its frame
-@@ -1582,9 +1670,10 @@
+@@ -1582,9 +1675,10 @@
      poll_register(ADDRESS_STATUS, 32'h0, STATUS_CORE_BUSY | STATUS_COMMIT_PENDING, 200);
      scenario_step = 4;
  
@@ -703,7 +733,7 @@
      for (int delay = 1; delay <= 2; delay++) begin
        wait (program_mark >= 4 + delay);
        wait_for_gate(record);
-@@ -1597,7 +1686,11 @@
+@@ -1597,7 +1691,11 @@
        repeat (8) @(posedge hclk);
        ahb_read_word(ADDRESS_STATUS, value, response);
        if (response || value[0]) fail("STATUS after hresetn cut a COMMIT");
@@ -716,7 +746,7 @@
        record_decided[record] = 1;
        $display("[%0.3f ns] commit cut %0d edges after its write was %0s", $realtime, delay,
                 value[2] ? "taken by the core" : "lost");
-@@ -1716,6 +1809,258 @@
+@@ -1716,6 +1814,263 @@
      scenario_step = 4;
    endtask
  
@@ -756,7 +786,7 @@
 +  // come, because the commit may end on the core side before R7.
 +  task automatic commit_reset_accesses(input int point, input int write_edge, input int taker,
 +                                       input logic [11:0] address, input logic [31:0] old_value,
-+                                       input logic [31:0] written, input int refused);
++                                       input logic [31:0] written, input int refused, input bit bad_load);
 +    int write_index;
 +    int count;
 +    int busy;
@@ -802,6 +832,9 @@
 +    end else if (!sequence_resp[write_index] && refused == 1) begin
 +      fail($sformatf("shadow write to 0x%03h at R%0d after hresetn with %0s got OKAY", address, write_edge,
 +                     point_name(point)));
++    end else if (bad_load && quiet_edge(write_edge) && sequence_end_edge[write_index] != QUIET_EDGES + 4) begin
++      fail($sformatf("PROFILE write with bit load 7 held from R%0d after hresetn with %0s ended at R%0d, not R%0d",
++                     write_edge, point_name(point), sequence_end_edge[write_index], QUIET_EDGES + 4));
 +    end
 +
 +    // read back, and STATUS behind the write
@@ -840,13 +873,14 @@
 +
 +  // Assert hresetn at each point of a COMMIT while frames flow, and write a
 +  // shadow register at a set edge after the release. Each mark of the
-+  // program gives the register, the point, the width, that edge and whether
-+  // the write carries bit load 7.
++  // program gives the register, the point, the width, that edge and the
++  // value to write.
 +  task automatic scenario_commit_reset();
 +    int step;
 +    int point;
 +    int width;
 +    int write_edge;
++    int write_value;
 +    int refused;
 +    int record;
 +    longint open_cycle;
@@ -855,7 +889,6 @@
 +    logic [31:0] old_value;
 +    logic [31:0] written;
 +    logic [31:0] value;
-+    bit bad_load;
 +    bit response;
 +
 +    step = 0;
@@ -867,10 +900,11 @@
 +      point = int'(mark_data[19:16]);
 +      width = int'(mark_data[15:12]);
 +      write_edge = int'(mark_data[11:8]);
-+      bad_load = mark_data[0];
++      write_value = int'(mark_data[7:0]);
 +      record = -1;
 +      ahb_read_word(address, old_value, response);
-+      if (bad_load) written = {old_value[31:3], 3'd7};
++      if (write_value == WRITE_BAD_LOAD) written = {old_value[31:3], 3'd7};
++      else if (write_value == WRITE_CTRL_INVERTED) written = old_value ^ 32'h1;
 +      else if (address >= 12'h200) written = old_value ^ 32'h0000_0A5A;
 +      else written = old_value;
 +      $display("[%0.3f ns] step %0d: hresetn for %0d cycles with %0s, write %08h to 0x%03h at R%0d", $realtime, step,
@@ -950,11 +984,12 @@
 +        end
 +      endcase
 +
-+      if (bad_load) refused = 1;
++      if (write_value == WRITE_BAD_LOAD) refused = 1;
 +      else if (point == POINT_WAITING || point == POINT_RACING) refused = 1;
 +      else if (point == POINT_COPYING) refused = 2;
 +      else refused = 0;
-+      commit_reset_accesses(point, write_edge, record, address, old_value, written, refused);
++      commit_reset_accesses(point, write_edge, record, address, old_value, written, refused,
++                            write_value == WRITE_BAD_LOAD);
 +      if (point == POINT_WAITING) release_waiting_frame();
 +
 +      // The request reaches the core side within four edges of rising, so
@@ -975,7 +1010,7 @@
    task automatic scenario_ingress();
      wait (program_mark >= 1);
      repeat (40) @(posedge clk_core);
-@@ -1835,6 +2180,7 @@
+@@ -1835,6 +2190,7 @@
      else if (test_name == "ingress") scenario_ingress();
      else if (test_name == "restart") scenario_restart();
      else if (test_name == "profile_flags") scenario_profile_flags();
@@ -983,7 +1018,7 @@
      scenario_done = 1;
    endtask
  
-@@ -1896,6 +2242,7 @@
+@@ -1896,6 +2252,7 @@
               full_rate);
      $display("first sample %0d cycles after the first word of every frame", reference_latency);
      $display("%0d STATUS reads held to the COMMIT_PENDING rule", status_reads_checked);
@@ -991,7 +1026,7 @@
  
      if (test_name == "workload") begin
        if (sustained_pairs == 0) begin
-@@ -1993,6 +2340,7 @@
+@@ -1993,6 +2350,7 @@
      program_done = 0;
      scenario_done = 0;
      ahb_in_data_phase = 0;
