@@ -26,6 +26,37 @@ if {[llength $new_registers] > 0} {
 }
 eco_copy_gates
 eco_hang_registers
+
+# STATUS.CORE_BUSY reads core_busy_seen ORed with the running quiet count.
+# Every other use of core_busy_seen in the patched RTL is masked by the
+# count having run out, so every reader of the synchronizer can take the OR
+# alike. One gate on the synchronizer's output gives it, where copying the
+# read data's cone would add 329 gates. The flops have only QN, so the gate
+# forms the complement: QN of the synchronizer and of the three count bits,
+# all high when core_busy_seen is low and the count is zero.
+set sync [find_inst {u_ahb/u_core_busy_sync/q$_DFF_P_}]
+set busy_n [[$sync findITerm QN] getNet]
+set busy_gate [odb::dbInst_create $block [$db findMaster AND4x2_ASAP7_75t_L] u_ahb/eco2_busy_status]
+set busy_status_n [odb::dbNet_create $block eco2_busy_status_n]
+set moved 0
+foreach iterm [$busy_n getITerms] {
+  if {[$iterm getIoType] eq "OUTPUT" || [[$iterm getMTerm] getName] eq "SI"} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $busy_status_n
+  incr moved
+}
+[$busy_gate findITerm A] connect $busy_n
+foreach {pin register} {B {u_ahb/quiet[0]$_SDFFE_PN0P_} C {u_ahb/quiet[1]$_SDFFE_PN1P_}
+                        D {u_ahb/quiet[2]$_SDFFE_PN1P_}} {
+  [$busy_gate findITerm $pin] connect [[[find_inst $register] findITerm QN] getNet]
+}
+[$busy_gate findITerm Y] connect $busy_status_n
+touch $busy_n
+touch $busy_status_n
+lappend new_gates $busy_gate
+puts "eco2: $moved readers of core_busy_seen moved behind [$busy_gate getName]"
 step_done netlist
 
 eco_sweep
