@@ -64,7 +64,7 @@ $(ECO2_STAMPS)/route.key: $(ECO2_STAMPS)/cones.done $(ECO1_STAMPS)/final.done FO
 
 $(ECO2_STAMPS)/route.done: $(ECO2_STAMPS)/route.key
 	mkdir -p $(ECO2_WORK)/logs $(ECO2_RESULTS)
-	ECO_IN=$(ECO2_IN) ECO_REROUTE=held HELD_KEEP_RULES=1 ECO_OUT=$(ECO2_RESULTS)/5_route.odb \
+	ECO_IN=$(ECO2_IN) ECO_REROUTE=held HELD_KEEP_RULES=1 ECO_OUT=$(ECO2_RESULTS)/5_route_held.odb \
 	ECO_CONES=$(ECO2)/cones.tcl ECO_REPORTS=$(ECO2_WORK)/reports/eco2 \
 	SLOW_LIB_FILES="$(call backend_setting,SLOW_LIB_FILES)" \
 	FAST_LIB_FILES="$(call backend_setting,FAST_LIB_FILES)" \
@@ -79,6 +79,24 @@ $(ECO2_STAMPS)/route.done: $(ECO2_STAMPS)/route.key
 
 eco2-route: $(ECO2_STAMPS)/route.done
 
+# The held session reads held wires as special wiring, and the router does
+# not see a corner-spacing pair between one and a routed net that
+# sign-off's routing check finds. The nets of each such pair that sign-off
+# names (eco/eco2_repair.txt) are routed again, both as routed nets, in a
+# second held session.
+$(ECO2_STAMPS)/repair.key: $(ECO2_STAMPS)/route.done FORCE
+	$(call eco2_key,repair,ROUTE_CORES=$(ROUTE_CORES),$(ECO2_STAMPS)/route.done eco/eco2_repair.tcl \
+	  eco/eco2_repair.txt eco/eco_procs.tcl eco/held_route.py eco/held_wires.tcl)
+
+$(ECO2_STAMPS)/repair.done: $(ECO2_STAMPS)/repair.key
+	REPAIR_IN=$(ECO2_RESULTS)/5_route_held.odb REPAIR_OUT=$(ECO2_RESULTS)/5_route.odb \
+	REPAIR_NETS=eco/eco2_repair.txt ECO_REPORTS=$(ECO2_WORK)/reports/eco2_repair HELD_KEEP_RULES=1 \
+	FILL_CELLS="$(call backend_setting,FILL_CELLS)" \
+	MIN_ROUTING_LAYER=$(call backend_setting,MIN_ROUTING_LAYER) \
+	MAX_ROUTING_LAYER=$(call backend_setting,MAX_ROUTING_LAYER) \
+	  openroad -no_init -threads $(ROUTE_CORES) -exit eco/eco2_repair.tcl | tee $(ECO2_WORK)/logs/5_eco2_repair.log
+	cp $< $@
+
 ECO2_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DSCTX_ROOT=$(ROOT) \
   WORK_HOME=$(ECO2_WORK) \
@@ -91,8 +109,8 @@ ECO2_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(DONT_USE)" \
   DESIGN_CONFIG=$(ROOT)/flow/backend.mk
 
-$(ECO2_STAMPS)/final.key: $(ECO2_STAMPS)/route.done FORCE
-	$(call eco2_key,final,NUM_CORES=$(NUM_CORES) $(STAGE_SETTINGS),$(ECO2_STAMPS)/route.done \
+$(ECO2_STAMPS)/final.key: $(ECO2_STAMPS)/repair.done FORCE
+	$(call eco2_key,final,NUM_CORES=$(NUM_CORES) $(STAGE_SETTINGS),$(ECO2_STAMPS)/repair.done \
 	  flow/backend.mk flow/final.tcl)
 
 # fill, final report and GDS by the flow's own steps, then the clock
@@ -119,7 +137,9 @@ eco2-four-state: eco2-sources
 # and the same probe on ECO 1's database, where the held route took the rule
 # off the held clock nets: it must fail there.
 eco2-ndr-probe: $(ECO2_STAMPS)/final.done
-	NDR_DATABASE=$(ECO2_RESULTS)/6_final.odb NDR_ROUTED=$(ECO2_WORK)/reports/eco2/routed_wires.txt \
+	cat $(ECO2_WORK)/reports/eco2/routed_wires.txt $(ECO2_WORK)/reports/eco2_repair/repair_wires.txt \
+	  > $(ECO2_WORK)/reports/routed_wires.txt
+	NDR_DATABASE=$(ECO2_RESULTS)/6_final.odb NDR_ROUTED=$(ECO2_WORK)/reports/routed_wires.txt \
 	  openroad -no_init -python -exit eco/ndr_probe.py
 
 ndr-probe-bad-input: $(ECO1_STAMPS)/final.done
