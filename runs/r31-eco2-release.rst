@@ -164,3 +164,17 @@ and 7 held nets that their drivers block, 11 in all, in 5 passes (264,
 alone; 1,042 s). ``make eco2-ndr-probe`` on the repaired database: no
 shape of the 860 routed nets nearer than a non-default rule's spacing.
 The netlist is r34's, so the lockstep result stands for it.
+
+Run r37: sign-off of the repaired database
+------------------------------------------
+
+``signoff run signoff/dsctx_eco2.toml --record -j 8`` on r36's database:
+the two pairs of r35 are gone, and one new corner-spacing pair stands on
+M5 at (124.788, 99.222) um, between
+``eco1_u_ahb_profile_written_40___SDFFE_PN0P__QN`` (routed again by the
+repair) and ``ifft_samples[15]`` (held). rtl and goals fail as in r35;
+every other check passes. The repair session has the same blind spot as
+the ECO's route, so the next step is to hold no special wiring near the
+repaired nets' corners, or to route each pair's held partner as well until
+sign-off finds none. Own checks, the clock report, the transfer table and
+the views were not run on r36's database.

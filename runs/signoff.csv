@@ -48,11 +48,11 @@ dsctx_eco2,die_aspect_ratio,1.95895
 dsctx_eco2,excepted_endpoints,3250
 dsctx_eco2,exceptions,18
 dsctx_eco2,frame_schedule_excess_cycles,0
-dsctx_eco2,hold_slack_ns,0.006281
+dsctx_eco2,hold_slack_ns,0.006279
 dsctx_eco2,max_delays_ns,1
 dsctx_eco2,period_ns,1
-dsctx_eco2,power_mw,62.3512
-dsctx_eco2,setup_slack_ns,0.039177
+dsctx_eco2,power_mw,62.3513
+dsctx_eco2,setup_slack_ns,0.039172
 dsctx_eco2,synth_cells,96644
 dsctx_eco2,timed_endpoints,36304
-dsctx_eco2,wire_length_um,414731
+dsctx_eco2,wire_length_um,414734
