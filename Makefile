@@ -209,8 +209,6 @@ route-picture: final
 clean-flow:
 	rm -rf $(WORK)
 
-include eco/eco.mk
-include eco/eco2.mk
 include test.mk
 include scripts/checks.mk
 include flow/views.mk

@@ -31,48 +31,39 @@ bench-signoff:
 early-signoff: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(NUM_CORES) --out $(BUILD)/signoff/early
 
-# Rebuild release 1.0 to GDS, ECO 1 on it and ECO 2 on ECO 1, then run the
-# whole sign-off of all three with --record, in two waves so that no more
-# than two sign-off runs share the machine's memory: release 1.3 (ECO 2)
-# and release 1.0 first, with the own checks that read ECO 2's netlist
-# alone beside them, then release 1.2 (ECO 1). The clock report and the
-# transfer table read ECO 2's sign-off parasitics. Each side has a pinned
-# thread count: SIGNOFF_CORES for each sign-off run, one for the
-# simulations.
-SIGNOFF_OUT      := $(BUILD)/signoff/dsctx
-SIGNOFF_ECO1_OUT := $(BUILD)/signoff/dsctx_eco1
-SIGNOFF_ECO2_OUT := $(BUILD)/signoff/dsctx_eco2
-SIGNOFF_CORES    ?= 6
-SIGNOFF_FINAL    := $(ECO2_RESULTS)/6_final.odb
+# Build the block to GDS from a clean checkout, then run the whole sign-off
+# with --record and, beside it, the own checks that read the RTL or the
+# final netlist. The clock report and the transfer table read the sign-off
+# run's parasitics, and the RTL lockstep, which stands in for the
+# comparison items listed in signoff/pending, runs last on its own. Each
+# part has a pinned thread count: SIGNOFF_CORES for the sign-off run,
+# LOCKSTEP_CORES for the lockstep, one for the other simulations.
+SIGNOFF_OUT    := $(BUILD)/signoff/dsctx
+SIGNOFF_CORES  ?= 8
+LOCKSTEP_CORES ?= 10
+SIGNOFF_FINAL  := $(RESULTS)/6_final.odb
 
-# one sign-off run in the background, its log and exit status in NAME.status
-signoff_job = ( signoff run $(1) --record -j $(SIGNOFF_CORES) --out $(2) > $(2).status/signoff.log 2>&1; \
-  echo $$? > $(2).status/signoff ) &
-
-signoff: gds eco1 eco2
-	@for out in $(SIGNOFF_OUT) $(SIGNOFF_ECO1_OUT) $(SIGNOFF_ECO2_OUT); do mkdir -p $$out.status; rm -f $$out.status/*; done
-	@echo "== sign-off of release 1.3 (ECO 2) and release 1.0, with the netlist checks beside them"
-	$(call signoff_job,signoff/dsctx_eco2.toml,$(SIGNOFF_ECO2_OUT)) \
-	$(call signoff_job,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT)) \
+signoff: gds
+	@mkdir -p $(SIGNOFF_OUT).status; rm -f $(SIGNOFF_OUT).status/*
+	@echo "== sign-off, with the own checks beside it"
+	( signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).status/signoff.log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT).status/signoff ) & \
 	failed=0; \
 	for target in shift-hold-proof four-state four-state-netlist scan-shift restart-count hresetn-width \
-	  hresetn-width-bad-input eco2-ndr-probe ndr-probe-bad-input; do \
-	  $(MAKE) --no-print-directory $$target CHECK_ODB=$(SIGNOFF_FINAL) CHECK_RTL=$(ECO2_SRC)/rtl || failed=$$((failed + 1)); \
+	  hresetn-width-bad-input; do \
+	  $(MAKE) --no-print-directory $$target CHECK_ODB=$(SIGNOFF_FINAL) || failed=$$((failed + 1)); \
 	done; \
 	wait; \
-	echo "== sign-off of release 1.2 (ECO 1)"; \
-	$(call signoff_job,signoff/dsctx_eco1.toml,$(SIGNOFF_ECO1_OUT)) \
+	echo "== clock report, transfer table and RTL lockstep"; \
 	for target in clock-report transfer-table; do \
 	  $(MAKE) --no-print-directory $$target CHECK_ODB=$(SIGNOFF_FINAL) \
-	    SLOW_SPEF=$(SIGNOFF_ECO2_OUT)/parasitics/SS.spef FAST_SPEF=$(SIGNOFF_ECO2_OUT)/parasitics/FF.spef \
+	    SLOW_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef FAST_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef \
 	    || failed=$$((failed + 1)); \
 	done; \
-	wait; \
-	for out in $(SIGNOFF_ECO2_OUT) $(SIGNOFF_OUT) $(SIGNOFF_ECO1_OUT); do tail -n 40 $$out.status/signoff.log; done; \
-	echo "checks: $$failed failed; signoff exit $$(cat $(SIGNOFF_ECO2_OUT).status/signoff) (release 1.3)," \
-	  "$$(cat $(SIGNOFF_OUT).status/signoff) (release 1.0), $$(cat $(SIGNOFF_ECO1_OUT).status/signoff) (release 1.2)"; \
-	[ $$failed -eq 0 ] && [ "$$(cat $(SIGNOFF_ECO2_OUT).status/signoff)" = 0 ] \
-	  && [ "$$(cat $(SIGNOFF_OUT).status/signoff)" = 0 ] && [ "$$(cat $(SIGNOFF_ECO1_OUT).status/signoff)" = 0 ]
+	LOCKSTEP_JOBS=$(LOCKSTEP_CORES) $(MAKE) --no-print-directory rtl-lockstep RTL_LOCKSTEP=$(SIGNOFF_FINAL) || failed=$$((failed + 1)); \
+	tail -n 40 $(SIGNOFF_OUT).status/signoff.log; \
+	echo "checks: $$failed failed; signoff exit $$(cat $(SIGNOFF_OUT).status/signoff)"; \
+	[ $$failed -eq 0 ] && [ "$$(cat $(SIGNOFF_OUT).status/signoff)" = 0 ]
 
 # CI stages
 ci-bench:

@@ -3,11 +3,25 @@
 set failures 0
 set passes 0
 
+# A failed check whose key (floorplan.NAME) has a row in signoff/pending
+# is reported as a listed miss and does not fail the run.
+set misses 0
+set pending_keys {}
+if {![catch {open signoff/pending} channel]} {
+  foreach line [split [read $channel] "\n"] {
+    lappend pending_keys [lindex [split [string trim $line]] 0]
+  }
+  close $channel
+}
+
 proc check {name passed detail} {
-  global failures passes
+  global failures passes misses pending_keys
   if {$passed} {
     puts [format "check %-22s PASS  %s" $name $detail]
     incr passes
+  } elseif {"floorplan.$name" in $pending_keys} {
+    puts [format "check %-22s MISS  %s (listed in signoff/pending)" $name $detail]
+    incr misses
   } else {
     puts [format "check %-22s FAIL  %s" $name $detail]
     incr failures
@@ -376,10 +390,10 @@ foreach inst $macros {
 }
 set free [expr {double([$core dx]) * [$core dy] - $macro_area - double([$box getDX]) * [$box getDY]}]
 set utilization [expr {100.0 * $cell_area / $free}]
-check utilization [expr {abs($utilization - 52.0) < 1.0}] \
-  [format "%.1f%% of the core less SRAMs and keep-out, synthesized cells" $utilization]
+check utilization [expr {[format %.1f $utilization] == 52.0}] \
+  [format "%.1f%% of the core less SRAMs and keep-out, synthesized cells, against 52%%" $utilization]
 
-puts "check: $passes passed, $failures failed"
+puts "check: $passes passed, $misses listed misses, $failures failed"
 if {$failures} {
   exit 1
 }

@@ -2,9 +2,9 @@
 
 VIEWS         := $(BUILD)/views
 VIEWS_WORK    := $(VIEWS)/work
-# release 1.3, ECO 2's final database, by default
-VIEWS_ODB     ?= $(ECO2_RESULTS)/6_final.odb
-VIEWS_GDS     ?= $(ECO2_RESULTS)/6_final.gds
+# the flow's final database by default
+VIEWS_ODB     ?= $(RESULTS)/6_final.odb
+VIEWS_GDS     ?= $(RESULTS)/6_final.gds
 VIEWS_MODES   ?= func shift
 VIEWS_CORNERS ?= SS FF
 
@@ -12,7 +12,7 @@ VIEWS_CORNERS ?= SS FF
 # block as sign-off did. VIEWS_PARASITICS=placement-estimate is a test mode
 # for a database that is not routed yet, and writes no SPEF and no GDS.
 VIEWS_PARASITICS ?= signoff
-SIGNOFF_RUN      ?= $(BUILD)/signoff/dsctx_eco2
+SIGNOFF_RUN      ?= $(BUILD)/signoff/dsctx
 views_test       := $(filter placement-estimate,$(VIEWS_PARASITICS))
 views_spef        = $(if $(views_test),placement-estimate,$(SIGNOFF_RUN)/parasitics/$(1).spef)
 
@@ -35,17 +35,17 @@ VIEWS_SETTINGS  = VIEWS_ODB=$(VIEWS_ODB) VIEWS_SCRATCH=$(VIEWS_WORK)/liberty PLA
 .PHONY: views views-compare port-budgets
 
 views:
-	@test -f $(VIEWS_ODB) || { echo "views: no $(VIEWS_ODB); run make eco2 first"; exit 1; }
+	@test -f $(VIEWS_ODB) || { echo "views: no $(VIEWS_ODB); run make gds first"; exit 1; }
 	@test -n "$(views_test)" -o "$(VIEWS_PARASITICS)" = signoff || \
 	  { echo "views: VIEWS_PARASITICS must be signoff or placement-estimate"; exit 1; }
 	@if [ -n "$(views_test)" ]; then \
 	  echo "views: TEST MODE on $(VIEWS_ODB): parasitics estimated from placement, no GDS and no SPEF"; \
 	else \
-	  test -f $(VIEWS_GDS) || { echo "views: no $(VIEWS_GDS); run make eco2 first"; exit 1; }; \
+	  test -f $(VIEWS_GDS) || { echo "views: no $(VIEWS_GDS); run make gds first"; exit 1; }; \
 	  for corner in $(VIEWS_CORNERS); do \
 	    spef=$(SIGNOFF_RUN)/parasitics/$$corner.spef; \
 	    test -f $$spef || { echo "views: no $$spef. The views take the sign-off run's parasitics:"; \
-	      echo "views: run 'signoff run signoff/dsctx_eco2.toml --out $(SIGNOFF_RUN)' on this database first"; exit 1; }; \
+	      echo "views: run 'signoff run signoff/dsctx.toml --out $(SIGNOFF_RUN)' on this database first"; exit 1; }; \
 	    test ! $(VIEWS_ODB) -nt $$spef || { echo "views: $$spef is older than $(VIEWS_ODB); run the sign-off again"; exit 1; }; \
 	  done; \
 	fi

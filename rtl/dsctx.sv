@@ -46,7 +46,7 @@ module dsctx #(
   logic                div4_clk;
   logic [1:0]          phase;
   logic                rst_core;
-  logic                rst_core_async;
+  logic                core_in_reset;
 
   // ingress to demux and sequencer
   logic                ingress_ready;
@@ -77,6 +77,7 @@ module dsctx #(
   logic                map_enable;
   logic [1:0]          map_index;
   logic [71:0]         map_offsets;
+  logic [35:0]         map_bits;
   logic                lane_valid;
   logic                lane_first;
   logic                lane_data;
@@ -124,6 +125,7 @@ module dsctx #(
   logic                access_error;
   logic [31:0]         access_rdata;
   logic                core_busy;
+  logic                access_busy;
   logic                committed_ctrl;
   logic [143:0]        committed_bits;
   logic [287:0]        committed_offsets;
@@ -148,7 +150,7 @@ module dsctx #(
     .div4_clk       (div4_clk),
     .phase          (phase),
     .rst_core       (rst_core),
-    .rst_core_async (rst_core_async)
+    .core_in_reset  (core_in_reset)
   );
 
   // ingress
@@ -181,8 +183,9 @@ module dsctx #(
     .pair_data          (pair_data)
   );
 
-  // in_ready falls as soon as the core reset is asserted
-  assign in_ready = ingress_ready & ~rst_core_async;
+  // in_ready falls as soon as the core reset is asserted and stays low
+  // until the ingress has been reset, however short the pulse
+  assign in_ready = ingress_ready & ~core_in_reset;
 
   // demux
   dsctx_demux #(
@@ -229,6 +232,7 @@ module dsctx #(
     .map_enable         (map_enable),
     .map_index          (map_index),
     .map_offsets        (map_offsets),
+    .map_bits           (map_bits),
     .lane_valid         (lane_valid),
     .lane_first         (lane_first),
     .lane_data          (lane_data),
@@ -255,6 +259,7 @@ module dsctx #(
       .map_enable          (map_enable),
       .map_index           (map_index),
       .map_offset          (map_offsets[6*k +: 6]),
+      .map_bits            (map_bits[3*k +: 3]),
       .point_enable        (lane_valid),
       .table_request       (table_request),
       .table_lane          (table_lane),
@@ -366,6 +371,7 @@ module dsctx #(
     .access_error   (access_error),
     .access_rdata   (access_rdata),
     .core_busy      (core_busy),
+    .access_busy    (access_busy),
     .core_reset     (rst_core)
   );
 
@@ -392,6 +398,7 @@ module dsctx #(
     .access_error        (access_error),
     .access_rdata        (access_rdata),
     .core_busy           (core_busy),
+    .access_busy         (access_busy),
     .frame_accept        (frame_accept),
     .taps_loaded         (taps_loaded),
     .committed_ctrl      (committed_ctrl),

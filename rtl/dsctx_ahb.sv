@@ -36,6 +36,7 @@ module dsctx_ahb #(
   input  logic [31:0]         access_rdata,
 
   input  logic                core_busy,
+  input  logic                access_busy,
   input  logic                core_reset
 );
 
@@ -50,14 +51,29 @@ module dsctx_ahb #(
 
   localparam logic [31:0] ID_VALUE = {16'h4458, 8'(TAPS), 8'h01};
 
+  // shadow register words, decoded in the address phase and again for a
+  // write held in its data phase
+  function automatic logic is_profile(input logic [9:0] w);
+    return (w[9:6] == 4'h1) & (w[5:4] != 2'd3);
+  endfunction
+
+  function automatic logic is_gain(input logic [9:0] w);
+    return (w[9:4] == 6'h08) & (w[3:2] != 2'd3);
+  endfunction
+
+  function automatic logic is_tap(input logic [9:0] w);
+    return (w[9:6] == 4'h3) & ({1'b0, w[5:0]} < 7'(TAP_COUNT));
+  endfunction
+
   // A request pulse cut short by hresetn can still reach the core side.
   // Wait this many cycles after the reset so that the core_busy it raises is
-  // seen before any new request is sent.
+  // seen before any new request is sent, and before a shadow write is judged.
   localparam logic [2:0] QUIET_CYCLES = 3'd6;
 
   logic commit_ack_seen;
   logic access_ack_seen;
   logic core_busy_seen;
+  logic access_busy_seen;
   logic core_reset_seen;
 
   logic       write_ctrl;
@@ -71,7 +87,15 @@ module dsctx_ahb #(
 
   logic       commit_pending;
   logic       recovering;
+  logic       access_recovering;
   logic [2:0] quiet;
+  logic       quiet_running;
+  logic       shadow_hold;
+  logic       held_write;
+  logic       held_ctrl;
+  logic       held_profile;
+  logic       held_gain;
+  logic       held_tap;
 
   logic        ctrl_register;
   logic [2:0]  profile_bits    [48];
@@ -99,6 +123,7 @@ module dsctx_ahb #(
   logic       shadow_locked;
   logic       pending_error;
   logic       core_error;
+  logic       blank_error;
   logic       request_error;
 
   logic        forward;
@@ -110,6 +135,9 @@ module dsctx_ahb #(
   logic                 ctrl_clk;
   logic [47:0]          profile_enable;
   logic [47:0]          profile_clk;
+  logic [47:0]          profile_written;
+  logic [3:0]           table_lane;
+  logic                 lane_written;
   logic [11:0]          gain_enable;
   logic [11:0]          gain_clk;
   logic [TAP_COUNT-1:0] tap_enable;
@@ -136,6 +164,12 @@ module dsctx_ahb #(
     .q   (core_busy_seen)
   );
 
+  dsctx_sync u_access_busy_sync (
+    .clk (clk),
+    .d   (access_busy),
+    .q   (access_busy_seen)
+  );
+
   dsctx_sync u_core_reset_sync (
     .clk (clk),
     .d   (core_reset),
@@ -151,9 +185,9 @@ module dsctx_ahb #(
   assign hit_commit      = (word == WORD_COMMIT);
   assign hit_status      = (word == WORD_STATUS);
   assign hit_core_status = (word == WORD_CORE_STATUS);
-  assign hit_profile     = (word[9:6] == 4'h1) & (word[5:4] != 2'd3);
-  assign hit_gain        = (word[9:4] == 6'h08) & (word[3:2] != 2'd3);
-  assign hit_tap         = (word[9:6] == 4'h3) & ({1'b0, word[5:0]} < 7'(TAP_COUNT));
+  assign hit_profile     = is_profile(word);
+  assign hit_gain        = is_gain(word);
+  assign hit_tap         = is_tap(word);
   assign hit_table       = (word[9:8] != 2'd0);
 
   assign hit_shadow = hit_ctrl | hit_profile | hit_gain | hit_tap;
@@ -165,14 +199,26 @@ module dsctx_ahb #(
 
   // After a reset the core side may still copy the shadow for a commit sent
   // before it, so shadow writes are refused until the core side is idle.
+  // core_busy_seen says so only once the quiet count has run out: a shadow
+  // write before then is held with wait states and judged when it has.
   assign shadow_locked = pending_now | (recovering & core_busy_seen);
+  assign quiet_running = (quiet != 3'd0);
+  assign shadow_hold   = ahb_write & hit_shadow & quiet_running;
 
   // collect the error cases
   assign format_error    = (ahb_size != 3'd2) | (ahb_addr[1:0] != 2'd0) | ~mapped;
   assign read_only_error = ahb_write & (hit_id | hit_status);
-  assign pending_error   = ahb_write & hit_shadow & shadow_locked;
+  assign pending_error   = ahb_write & hit_shadow & shadow_locked & ~quiet_running;
   assign core_error      = hit_core & core_reset_seen;
-  assign request_error   = format_error | read_only_error | pending_error | core_error;
+  assign request_error   = format_error | read_only_error | pending_error | core_error | blank_error;
+
+  // A table write, or a commit, that would use a shadow profile not written
+  // since hresetn is refused here, so that its response never depends on
+  // the profiles' power-up values.
+  assign table_lane   = word[9:6] - 4'd4;
+  assign lane_written = profile_written[table_lane] & profile_written[12 + table_lane]
+                      & profile_written[24 + table_lane] & profile_written[36 + table_lane];
+  assign blank_error  = ahb_write & ((hit_table & ~lane_written) | (hit_commit & ~(&profile_written)));
 
   // A read right behind a write to the same register takes the write data,
   // because the register only changes at the edge that registers the read.
@@ -188,8 +234,10 @@ module dsctx_ahb #(
     if (hit_ctrl) begin
       read_value[0] = ctrl_register;
     end
+    // CORE_BUSY reads 1 while the quiet count runs, since a request cut by
+    // hresetn shows in core_busy_seen only after some cycles.
     if (hit_status) begin
-      read_value[2:0] = {core_busy_seen, core_reset_seen, pending_now};
+      read_value[2:0] = {core_busy_seen | quiet_running, core_reset_seen, pending_now};
     end
     if (hit_profile) begin
       read_value[2:0]  = profile_bits[word[5:0]];
@@ -206,8 +254,17 @@ module dsctx_ahb #(
     end
   end
 
+  // A held shadow write is the one response state with ahb_readyout and
+  // ahb_resp low and no profile check or core access under way; its word
+  // and direction wait in data_word and data_write.
+  assign held_write   = ~ahb_readyout & ~ahb_resp & ~profile_wait & ~access_wait;
+  assign held_ctrl    = (data_word == WORD_CTRL);
+  assign held_profile = is_profile(data_word);
+  assign held_gain    = is_gain(data_word);
+  assign held_tap     = is_tap(data_word);
+
   // raise a request only once the core side has ended the previous one
-  assign raise_access = access_wait & ~access_req & ~access_ack_seen & ~core_reset_seen & ~recovering;
+  assign raise_access = access_wait & ~access_req & ~access_ack_seen & ~core_reset_seen & ~access_recovering;
   assign raise_commit = commit_pending & ~commit_req & ~commit_ack_seen & ~recovering;
 
   // run the response registers
@@ -238,6 +295,8 @@ module dsctx_ahb #(
           end else if (hit_core) begin
             ahb_readyout <= 1'b0;
             access_wait  <= 1'b1;
+          end else if (shadow_hold) begin
+            ahb_readyout <= 1'b0;
           end else if (ahb_write & hit_profile) begin
             ahb_readyout <= 1'b0;
             profile_wait <= 1'b1;
@@ -274,6 +333,20 @@ module dsctx_ahb #(
             if (!access_write) begin
               ahb_rdata <= access_rdata;
             end
+          end
+        end
+      end else if (held_write) begin
+        // judge a held shadow write once the quiet count has run out
+        if (!quiet_running) begin
+          if (shadow_locked) begin
+            ahb_resp <= 1'b1;
+          end else if (held_profile) begin
+            profile_wait <= 1'b1;
+          end else begin
+            ahb_readyout <= 1'b1;
+            write_ctrl   <= held_ctrl;
+            write_gain   <= held_gain;
+            write_tap    <= held_tap;
           end
         end
       end else if (core_reset_seen) begin
@@ -321,17 +394,24 @@ module dsctx_ahb #(
     end
   end
 
-  // hold new requests after a reset until the core side is idle
+  // Hold new requests after a reset until the core side has ended the
+  // requests that the reset cut: a commit until the core side is idle, which
+  // can take until the next frame, and a core access only until no core
+  // access is under way there, which takes a few cycles.
   always_ff @(posedge clk) begin
     if (!hresetn) begin
-      quiet      <= QUIET_CYCLES;
-      recovering <= 1'b1;
+      quiet             <= QUIET_CYCLES;
+      recovering        <= 1'b1;
+      access_recovering <= 1'b1;
     end else begin
       if (quiet != 3'd0) begin
         quiet <= quiet - 3'd1;
       end
       if ((quiet == 3'd0) & ~core_busy_seen & ~commit_ack_seen & ~access_ack_seen) begin
         recovering <= 1'b0;
+      end
+      if ((quiet == 3'd0) & ~access_busy_seen & ~access_ack_seen) begin
+        access_recovering <= 1'b0;
       end
     end
   end
@@ -367,6 +447,16 @@ module dsctx_ahb #(
     always_ff @(posedge profile_clk[index]) begin
       stored_bits   <= ahb_wdata[2:0];
       stored_offset <= ahb_wdata[13:8];
+    end
+
+    // The profile itself keeps no reset, since a commit in flight across
+    // hresetn may still copy it, so hresetn clears only this flag.
+    always_ff @(posedge clk) begin
+      if (!hresetn) begin
+        profile_written[index] <= 1'b0;
+      end else if (profile_enable[index]) begin
+        profile_written[index] <= 1'b1;
+      end
     end
 
     assign profile_bits[index]    = stored_bits;

@@ -12,10 +12,11 @@ module dsctx_clocks (
   output logic       div4_clk,
   output logic [1:0] phase,
   output logic       rst_core,
-  output logic       rst_core_async
+  output logic       core_in_reset
 );
 
   logic       rst_sync_n;
+  logic       rst_core_async;
   logic       rst_held;
   logic       div2_enable;
   logic       div4_enable;
@@ -78,6 +79,14 @@ module dsctx_clocks (
       rst_core <= ~stretch[4];
     end
   end
+
+  // The core reset is seen in turn by the synchronizer, the hold stage and
+  // the stretched reset, and the three overlap, so that their union is high
+  // from the assertion of rst_core_n until the stretched reset ends, at any
+  // width of the pulse: even a pulse that no edge samples holds
+  // rst_core_async for an edge, rst_held for the next and rst_core from the
+  // one after. The units' own reset registers follow rst_core by an edge.
+  assign core_in_reset = rst_core_async | rst_held | rst_core;
 
   // divide the core root by gating
   dsctx_clock_gate u_div2_gate (

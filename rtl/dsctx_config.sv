@@ -24,6 +24,7 @@ module dsctx_config #(
   output logic                access_error,
   output logic [31:0]         access_rdata,
   output logic                core_busy,
+  output logic                access_busy,
 
   input  logic                frame_accept,
   input  logic                taps_loaded,
@@ -236,7 +237,6 @@ module dsctx_config #(
     if (reset) begin
       access_state  <= ACCESS_RELEASE;
       access_ack    <= 1'b0;
-      access_error  <= 1'b0;
       table_request <= 1'b0;
     end else begin
       case (access_state)
@@ -247,7 +247,6 @@ module dsctx_config #(
         end
         ACCESS_DECODE: begin
           if (request_status) begin
-            access_error <= 1'b0;
             access_ack   <= 1'b1;
             access_state <= ACCESS_RELEASE;
           end else if (table_write) begin
@@ -259,7 +258,6 @@ module dsctx_config #(
         end
         ACCESS_CHECK: begin
           if (reachable) begin
-            access_error <= 1'b1;
             access_ack   <= 1'b1;
             access_state <= ACCESS_RELEASE;
           end else begin
@@ -270,7 +268,6 @@ module dsctx_config #(
         ACCESS_TABLE: begin
           if (table_done) begin
             table_request <= 1'b0;
-            access_error  <= 1'b0;
             access_ack    <= 1'b1;
             access_state  <= ACCESS_RELEASE;
           end
@@ -285,22 +282,35 @@ module dsctx_config #(
     end
   end
 
-  // hold the read data for the hclk side
+  // Hold the result for the hclk side. The hclk side reads it only while it
+  // sees access_ack high, and learns of a core reset through a synchronizer
+  // of its own, so the core reset leaves the result alone: an answer that
+  // the hclk side takes is the access's own. From the edge after the reset
+  // access_state rests in ACCESS_RELEASE, where neither register changes.
   always_ff @(posedge clk) begin
     if ((access_state == ACCESS_DECODE) & request_status) begin
+      access_error <= 1'b0;
       access_rdata <= status_word;
     end
+    if ((access_state == ACCESS_CHECK) & reachable) begin
+      access_error <= 1'b1;
+    end
     if ((access_state == ACCESS_TABLE) & table_done) begin
+      access_error <= 1'b0;
       access_rdata <= {11'd0, table_rdata};
     end
   end
 
-  // flag a request in flight on the core side
+  // Flag a request in flight on the core side: core_busy for either kind,
+  // access_busy for a core access alone, which ends within a few cycles,
+  // where a commit waits for a frame.
   always_ff @(posedge clk) begin
     if (reset) begin
-      core_busy <= 1'b0;
+      core_busy   <= 1'b0;
+      access_busy <= 1'b0;
     end else begin
-      core_busy <= (commit_state != COMMIT_IDLE) | ((access_state != ACCESS_IDLE) & (access_state != ACCESS_RELEASE)) | access_ack;
+      core_busy   <= (commit_state != COMMIT_IDLE) | ((access_state != ACCESS_IDLE) & (access_state != ACCESS_RELEASE)) | access_ack;
+      access_busy <= ((access_state != ACCESS_IDLE) & (access_state != ACCESS_RELEASE)) | access_ack;
     end
   end
 

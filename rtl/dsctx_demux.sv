@@ -121,7 +121,9 @@ module dsctx_demux #(
     end
   end
 
-  assign idle = ~chunk_valid;
+  // Idle once no pair waits and the last frame's periods are all cut, so
+  // that the next frame's first pair is taken as soon as it comes.
+  assign idle = ~chunk_valid & ~in_frame;
 
   // cut one period when its bits are in
   assign lead        = (period < 7'(LEAD));

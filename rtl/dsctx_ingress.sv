@@ -296,8 +296,10 @@ module dsctx_ingress #(
   end
 
   // Between frames a start is taken only in a cycle with phase 0, once the
-  // slot has run out and the demux holds every pair of the last frame. A
-  // word known to lack in_sof is taken at once and discarded.
+  // slot has run out and the demux has taken every pair of the last frame
+  // and cut its last period, so that the new frame's pairs meet no wait in
+  // the demux while its read schedule runs. A word known to lack in_sof is
+  // taken at once and discarded.
   assign start_ready_next   = (phase == 2'd3) & (slot_count == 9'd0) & ~collecting
                             & (pair_fill == pair_pointer) & demux_idle;
   assign discard_ready_next = ~collecting & in_valid & ~transfer & ~in_sof;

@@ -16,6 +16,7 @@ module dsctx_lane #(
   input  logic        map_enable,
   input  logic [1:0]  map_index,
   input  logic [5:0]  map_offset,
+  input  logic [2:0]  map_bits,
   input  logic        point_enable,
 
   input  logic        table_request,
@@ -41,6 +42,7 @@ module dsctx_lane #(
 
   logic [6:0]  symbol;
   logic        symbol_good;
+  logic [5:0]  field_mask;
   logic [5:0]  entry;
 
   logic        access_take;
@@ -90,9 +92,13 @@ module dsctx_lane #(
     end
   end
 
-  // check the symbol and form the table entry
+  // Check the symbol and form the table entry from its low map_bits bits,
+  // the field that the period's profile gives this subcarrier. A period
+  // that underruns reads a symbol stored under an earlier profile, which
+  // can be wider; with no bits the entry is the offset itself.
   assign symbol_good = ~(^symbol);
-  assign entry       = map_offset + (symbol_good ? symbol[5:0] : 6'd0);
+  assign field_mask  = ~(6'h3F << map_bits);
+  assign entry       = map_offset + (symbol_good ? (symbol[5:0] & field_mask) : 6'd0);
 
   always_ff @(posedge clk) begin
     if (reset) begin

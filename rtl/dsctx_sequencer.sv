@@ -22,6 +22,7 @@ module dsctx_sequencer #(
   output logic         map_enable,
   output logic [1:0]   map_index,
   output logic [71:0]  map_offsets,
+  output logic [35:0]  map_bits,
   output logic         lane_valid,
   output logic         lane_first,
   output logic         lane_data,
@@ -140,6 +141,7 @@ module dsctx_sequencer #(
   assign map_index   = map_period[1:0];
   assign map_lead    = (map_period < 7'(LEAD));
   assign map_offsets = map_lead ? lead_offsets : data_offsets;
+  assign map_bits    = map_lead ? lead_bits : data_bits;
 
   // The profiles are loaded as period 0 reaches the mapping stage, after
   // the last table read of the frame before.

@@ -15,23 +15,22 @@ CHECK_RTL ?= rtl
 # netlist file that FOUR_STATE_NETLIST names
 FOUR_STATE_NETLIST ?= $(CHECK_ODB)
 
-# ECO 1's four-state runs, on its patched RTL and its final database
-ECO1_CHECK_ODB ?= $(ECO1_RESULTS)/6_final.odb
-
 # the restart count runs on the netlist of CHECK_ODB, or on RESTART_DESIGN=rtl
 RESTART_DESIGN ?= $(CHECK_ODB)
 
-# ECO 2's copy must hold the lock from a pulse of one hclk cycle. ECO 1's
-# copy, which needs six (design review B14), is the check's bad input: it
-# must fail there, at widths 1 and 2, and at 3 with late synchronizers.
+# The RTL must hold the lock from a pulse of one hclk cycle. Its bad input
+# is a copy in which a shadow write is not held while the quiet count runs
+# (tests/hresetn_width/bad_input.patch), which lets the write through at
+# widths 1 and 2, and at 3 with late synchronizers (design review B14).
 HRESETN_MIN_CYCLES ?= 1
+HRESETN_BAD := $(BUILD)/checks/hresetn_width/bad_input
 
 # RTL and netlist in lockstep under the bench's runs, on the netlist of
 # RTL_LOCKSTEP (a database or a netlist file); about 45 minutes on ten cores
 # for a routed netlist, so it is not one of the checks that make signoff runs
 RTL_LOCKSTEP ?= $(CHECK_ODB)
 
-.PHONY: clock-report transfer-table scan-shift four-state four-state-netlist eco1-four-state restart-count \
+.PHONY: clock-report transfer-table scan-shift four-state four-state-netlist restart-count \
   shift-hold-proof hresetn-width hresetn-width-bad-input rtl-lockstep checks
 
 clock-report:
@@ -51,24 +50,23 @@ four-state-netlist:
 	@test -n "$(FOUR_STATE_NETLIST)" || { echo "four-state: FAIL no database in $(CHECK_RESULTS), name one with CHECK_ODB"; exit 1; }
 	scripts/four_state $(FOUR_STATE_NETLIST)
 
-eco1-four-state: eco1-sources
-	scripts/four_state $(ECO1_SRC)/rtl
-	scripts/four_state $(ECO1_CHECK_ODB)
-
 restart-count:
 	scripts/restart_count $(RESTART_DESIGN)
 
 shift-hold-proof:
 	scripts/shift_hold_proof
 
-hresetn-width: eco2-sources
-	HRESETN_MIN_CYCLES=$(HRESETN_MIN_CYCLES) scripts/hresetn_width $(ECO2_SRC)/rtl
+hresetn-width:
+	HRESETN_MIN_CYCLES=$(HRESETN_MIN_CYCLES) scripts/hresetn_width $(CHECK_RTL)
 
-hresetn-width-bad-input: eco1-sources
-	@mkdir -p $(BUILD)/checks/hresetn_width
-	! HRESETN_MIN_CYCLES=1 scripts/hresetn_width $(ECO1_SRC)/rtl > $(BUILD)/checks/hresetn_width/bad_input.log 2>&1
-	grep -E -q 'widths 1 2( 3)? let a write through' $(BUILD)/checks/hresetn_width/bad_input.log
-	@echo "hresetn-width-bad-input: the check fails on ECO 1's copy at widths 1 and 2, as it must"
+hresetn-width-bad-input:
+	rm -rf $(HRESETN_BAD)
+	mkdir -p $(HRESETN_BAD)
+	cp -r $(CHECK_RTL) $(HRESETN_BAD)/rtl
+	patch -p1 --no-backup-if-mismatch -d $(HRESETN_BAD) < tests/hresetn_width/bad_input.patch
+	! HRESETN_MIN_CYCLES=1 scripts/hresetn_width $(HRESETN_BAD)/rtl > $(HRESETN_BAD).log 2>&1
+	grep -E -q 'widths 1 2( 3)? let a write through' $(HRESETN_BAD).log
+	@echo "hresetn-width-bad-input: the check fails on the copy without the held write at widths 1 and 2, as it must"
 
 rtl-lockstep:
 	scripts/rtl_lockstep $(RTL_LOCKSTEP)

@@ -59,7 +59,7 @@ reason = "rst_core_n is asserted asynchronously and released through the two-flo
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.access_req", "u_ahb.commit_req", "u_ahb.shadow_ctrl", "u_clocks.rst_core", "u_config.access_ack", "u_config.commit_ack", "u_config.core_busy"]
+from = ["u_ahb.access_req", "u_ahb.commit_req", "u_clocks.rst_core", "u_config.access_ack", "u_config.commit_ack", "u_config.core_busy", "u_config.access_busy"]
 reason = "single-bit request, acknowledge, busy and reset levels of the four-phase handshakes, each through a two-flop synchronizer"
 
 [[crossing]]
@@ -70,15 +70,15 @@ reason = "the AHB access is held in hclk registers while access_req is high, and
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.g_tap_store[*].stored_tap", "u_ahb.g_profile_store[*].stored_offset", "u_ahb.g_gain_store[*].stored_gain", "u_ahb.g_profile_store[*].stored_bits"]
-to = ["u_config.committed_taps", "u_config.committed_offsets", "u_config.selected_offsets", "u_config.committed_gains", "u_config.committed_bits", "u_config.selected_bits"]
+from = ["u_ahb.shadow_ctrl", "u_ahb.g_tap_store[*].stored_tap", "u_ahb.g_profile_store[*].stored_offset", "u_ahb.g_gain_store[*].stored_gain", "u_ahb.g_profile_store[*].stored_bits"]
+to = ["u_config.committed_ctrl", "u_config.committed_taps", "u_config.committed_offsets", "u_config.selected_offsets", "u_config.committed_gains", "u_config.committed_bits", "u_config.selected_bits"]
 reason = "the shadow registers are held while a commit or a table access is pending, and clk_core reads them only after the synchronized commit or access request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.access_error", "u_config.access_rdata"]
 to = ["u_ahb.ahb_rdata", "u_ahb.ahb_readyout", "u_ahb.ahb_resp"]
-reason = "clk_core holds the access result while access_ack is high, and hclk reads it once the synchronized acknowledge is seen"
+reason = "clk_core sets the access result before it raises access_ack and changes it only for the next access, which it takes after access_ack has fallen and hclk has dropped the request; a core reset leaves it as it is, and hclk reads it only while the synchronized acknowledge is high"
 
 [[crossing]]
 scheme = "static"
