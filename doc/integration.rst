@@ -177,8 +177,9 @@ from the clock pin. Your launch and capture flops should therefore see the
 clock edge when the block's registers do, which is the insertion delay above
 after the edge at the clock pin. Every input is driven in the constraints by
 a BUFx4_ASAP7_75t_L, and every output drives 4 fF. Every output except
-in_ready comes straight from a register. in_ready is a register ANDed with
-the asynchronously asserted core reset.
+in_ready comes straight from a register. in_ready is a register gated by the
+core reset, which forces it low from the assertion of rst_core_n until the
+internal core reset ends.
 
 .. list-table:: Mode func
    :header-rows: 1
@@ -260,42 +261,46 @@ reset.
      - After release
    * - rst_core_n (clk_core side and both divided clocks)
      - asynchronously, and released through a synchronizer on clk_core
-     - in_ready is low at once and the frame in progress ends. The divided
-       clocks stop after a whole period. Frame state, flags, the committed
-       copy and every working copy return to reset values. An outstanding
-       core access from the AHB side ends with ERROR. SRAM contents are
-       kept.
+     - in_ready is low at once, and stays low until the internal reset has
+       ended, whatever the width of the pulse. The frame in progress ends.
+       out_valid, out_sof and out_data are 0 from the fifth rising clk_core
+       edge after rst_core_n falls, and carry the frame's samples up to it.
+       The divided clocks stop after a whole period. Frame state, flags, the
+       committed copy and every working copy return to reset values. An
+       outstanding core access from the AHB side gets ERROR, unless the core
+       side finished it before the reset (interface, "Where requests
+       meet"). SRAM contents are kept.
      - The internal reset holds 16 more core cycles while the dividers start
-       from phase zero. in_ready rises 25 core cycles after release, the
-       same at every release offset (testbench, restart run). The slice
-       sends zero samples until software commits again.
+       from phase zero. Counting the first clk_core edge after release as
+       edge 1, a frame start offered at once is taken at edge 25 and a held
+       word with in_sof low at edge 24, the same at every release offset and
+       pulse width (specification, "First sample latency"). The slice sends
+       zero samples until software commits again.
    * - hresetn (hclk side)
      - synchronously, released in step with hclk as AHB-Lite requires
      - The AHB port, status and handshake flops are reset. Shadow registers
        and the core-access holding registers are not, so a commit or table
        write in flight is taken whole or not at all. Transmission goes on.
-       From release 1.1 on, hresetn also clears the shadow profiles'
-       written flags.
-     - Reads are answered in the first cycle. From release 1.3 on, shadow
-       writes and core accesses in the first six cycles are held with wait
-       states, and CORE_BUSY reads 1 there. The port sends no new commit or
-       core access until the core side has ended the one in flight, and
-       refuses shadow writes until then. From release 1.1 on, a table write
-       or a COMMIT gets ERROR until the profiles it needs have been written
-       again.
+       hresetn also clears the shadow profiles' written flags.
+     - Reads are answered in the first cycle. Shadow writes and core
+       accesses in the first six cycles are held with wait states, and
+       CORE_BUSY reads 1 there. The port then refuses shadow writes and
+       sends no new commit until the core side has ended any request that
+       the reset cut. A core access waits only for a core access that the
+       reset cut. A table write or a COMMIT gets ERROR until the profiles
+       it needs have been written again.
 
-After power-on, and from release 1.1 on after every hresetn, software must write
-every shadow profile before its first table write or commit. From release
-1.3 on, hresetn of any width from one hclk cycle is safe during a COMMIT
-(``make hresetn-width``: every width from 1 to 8 cycles at 40 phases between
-the clocks). Releases 1.0 to 1.2 need hresetn held for at least six hclk
-cycles, because a shorter pulse right after a COMMIT can let a shadow write
-through before CORE_BUSY is seen, and the commit then copies it (design
-review, B14).
+After power-on and after every hresetn, software must write every shadow
+profile before its first table write or commit. hresetn of any width from one
+hclk cycle is safe during a COMMIT, and the interface document gives each
+case ("hresetn during a COMMIT").
 
-A table read or CORE_STATUS after an hresetn that cut a COMMIT waits until
-a frame takes the cut commit, so send frames, or read STATUS until CORE_BUSY
-is low, before such an access (design review, F4).
+A table read or CORE_STATUS after hresetn is answered once the six-cycle
+count has run out and any core access that the reset cut has ended, also
+when the reset cut a COMMIT that still waits for its frame. You need not
+poll STATUS before it. The profiles, however, can be written again only once
+the cut commit has ended, which takes the next frame, so read STATUS until
+CORE_BUSY is low before you write them.
 
 Scan and test mode
 ------------------

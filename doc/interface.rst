@@ -158,7 +158,8 @@ Ports
      - chain outputs; 0 in the RTL, driven by the chains after scan insertion
 
 Every output except in_ready comes straight from a register. in_ready is a
-register ANDed with the asynchronously asserted core reset.
+register gated by the core reset, which forces it low from the assertion of
+rst_core_n until the internal core reset ends.
 
 AHB-Lite
 --------
@@ -196,7 +197,9 @@ Registers
      - CTRL
      - shadow
      - 0 SYMBOL_PARITY_INVERT: the demux writes every symbol with inverted
-       parity (a test of the parity check)
+       parity, 0-bit subcarriers included (a test of the parity check).
+       Every mapped symbol then sets SYMBOL_PARITY_ERROR and is taken as 0,
+       so every subcarrier sends the point at its offset.
    * - 0x008
      - COMMIT
      - write
@@ -259,7 +262,10 @@ Where requests meet
      - A request that has reached the core side before the acceptance cycle
        is taken by that frame. Otherwise the next frame takes it.
    * - Shadow write while COMMIT_PENDING, or right behind the COMMIT write
-     - ERROR, the register keeps its value.
+     - ERROR with no wait state, a PROFILE write included, and the register
+       keeps its value.
+   * - Core access while COMMIT_PENDING
+     - Served as usual.
    * - Second COMMIT while one is pending
      - OKAY, with no effect: the pending commit stays one commit.
    * - COMMIT written with bit 0 clear
@@ -275,15 +281,26 @@ Where requests meet
        subcarrier k have been written by a PROFILE write that got OKAY since
        hresetn was last asserted (power-on included)
      - ERROR at once, with no core access, and the entry keeps its value.
-       Release 1.0 sends the write to the core, which answers by the
-       profiles' power-up or earlier values.
    * - COMMIT write before all 48 shadow profiles have been written so
        since hresetn
-     - ERROR, with no effect, whatever the data. Release 1.0 takes it.
+     - ERROR, with no effect, whatever the data.
    * - Core access while CORE_RESET
      - ERROR.
    * - Core reset while a core access is outstanding
-     - ERROR. A table write whose SRAM write was already launched completes.
+     - ERROR, unless the core side finished the access before the reset.
+       Then the access gets its own answer, and a table write that gets
+       OKAY has been made. The answer is ERROR when rst_core_n is asserted
+       at least 8 ns before the hclk edge at which the port would otherwise
+       take the access's own answer (the edge after which ahb_readyout or
+       ahb_resp rises), and the access's own answer when it is asserted less
+       than 7 ns before that edge. In between it depends on the clk_core
+       phase, and on silicon a synchronizer that samples its input as it
+       changes can move either bound by one hclk cycle. The internal core reset rises at the third clk_core edge after
+       rst_core_n falls, 2 to 3 ns later, and the port sees it, like the
+       acknowledge, through a two-flop synchronizer, so it must have risen
+       before the hclk edge two cycles (5 ns) ahead of the answer. A table
+       write that gets ERROR but whose SRAM write was already launched
+       completes.
    * - Access in the first hclk cycle after hresetn is released
      - As the next section says: a read of a shadow register, ID or STATUS
        is served at once, a shadow write, a table read and CORE_STATUS are
@@ -293,7 +310,9 @@ Where requests meet
      - As the next section says, by the point that the commit has reached.
    * - hresetn while a core access is in flight
      - The access ends on the core side whole or is not made. Its response is
-       lost, and a new core access waits until CORE_BUSY is low.
+       lost, and a new core access waits until the core side shows no core
+       access under way, a few clk_core cycles. A commit that waits for a
+       frame does not hold it.
    * - Word with in_sof low between frames
      - Accepted, discarded, FRAMING_ERROR set.
    * - Word with in_sof high within a frame
@@ -310,9 +329,12 @@ hresetn during a COMMIT
 hresetn is sampled on rising hclk edges. Call the first edge at which it is
 sampled high after a reset R1, the next R2, and so on; the first hclk cycle
 after release is the one that ends at R1, so a transfer whose address phase
-is in it is sampled at R1. What follows holds for a reset of any width from
-one hclk cycle, at any phase of hclk against clk_core, with hclk at 400 MHz
-and clk_core at 1 GHz.
+is in it is sampled at R1. A transfer whose data phase ends at the edge that
+first samples hresetn low returns its data if it is a read. If it is a write
+to a shadow register or COMMIT it has no effect, while a table or CORE_STATUS
+write has already been made on the core side. What follows holds for a reset
+of any width from one hclk cycle, at any phase of hclk against clk_core, with
+hclk at 400 MHz and clk_core at 1 GHz.
 
 A COMMIT write whose address phase is sampled at edge A is pending from
 A + 1, and the port raises its request to the core side at A + 2, unless an
@@ -371,11 +393,12 @@ After release the port answers as follows, whatever the point.
    * - COMMIT write, or table write, from R1
      - ERROR at once, since no shadow profile has been written since hresetn.
    * - Table read or CORE_STATUS, from R1
-     - Held with wait states until the count has run out and the core side
-       has ended any request sent before the reset, then served as usual.
-       A commit cut by the reset ends only when a frame takes it, so the
-       access waits for the next frame, and without frames it is not
-       answered.
+     - ERROR at once while the core side is in reset (CORE_RESET), as for
+       any core access. Otherwise held with wait states until the count has
+       run out and the core side shows no core access under way, then
+       served as usual. With no core access cut by the reset, the request
+       goes to the core side at R8. A commit cut by the reset does not hold
+       the access.
 
 So writes are taken again from R7 when nothing was in flight, and otherwise
 from the first cycle after CORE_BUSY falls. No shadow write that gets OKAY is
@@ -398,7 +421,3 @@ Other resets during a COMMIT:
   shift mode is entered is lost. After shift mode, assert both resets
   before functional use.
 
-Release 1.2 and earlier answer a shadow write after release at once: after
-a pulse of one or two hclk cycles right after a COMMIT raised its request, a
-write in the first cycles got OKAY and the commit copied it (design review,
-B14). They need hresetn held for at least six hclk cycles.

@@ -164,11 +164,15 @@ a zero sum still has one word, which is ignored.
 Mapping
 ^^^^^^^
 
-Subcarrier k of period p with field value s (s = 0 when b = 0) reads table
-entry ``e = (o + s) mod 64`` of lane k. A table entry holds I in bits 9:0 and
-Q in bits 19:10, both two's complement, and an even parity bit in bit 20 (the
-XOR of bits 20:0 is 0). With b = 0 the fixed point at the offset is sent, a
-zero or a pilot.
+Subcarrier k of period p, with bit load b and offset o in the period's
+profile, reads table entry ``e = (o + (s mod 2^b)) mod 64`` of lane k, where s
+is the symbol read from the buffer. For a period that the frame has written, s
+is the b-bit field itself. A period sent from the old contents of the buffer
+(see "Underrun") reads a symbol stored under an earlier profile, which can be
+wider, and only its low b bits are used. With b = 0 the entry is o, so the
+fixed point at the offset is sent, a zero or a pilot. A table entry holds I in
+bits 9:0 and Q in bits 19:10, both two's complement, and an even parity bit in
+bit 20 (the XOR of bits 20:0 is 0).
 
 Datapath arithmetic
 -------------------
@@ -281,10 +285,10 @@ in_ready is low.
 Between frames, a word with in_sof high starts a frame. It is accepted only in
 a core cycle that starts a clk_div4 period (q = 0), and only when the frame
 slot is open: at least ``4 x (63 + TAPS)`` cycles after the previous frame
-start, with the previous frame's words all received and its symbol-buffer half
-no longer needed. in_profile and in_lead_profile are taken with it. Between
-frames, a word with in_sof low is accepted without waiting for a slot,
-discarded and counted as a framing error.
+start, with the previous frame's words all received and the demux done
+cutting that frame's last period. in_profile and in_lead_profile are taken
+with it. Between frames, a word with in_sof low is accepted without waiting
+for a slot, discarded and counted as a framing error.
 
 Within a frame, words are taken as data until the frame's W words are in.
 in_sof is data there, and a word with in_sof high sets the framing error flag.
@@ -292,16 +296,31 @@ in_ready can fall within a frame when the demux has no space. A framer that
 sends one word a cycle is never held back by more than the demux rate, and a
 frame of W words at full framer rate is in well before its slot ends.
 
+When a frame's words come late, the frame behind it waits for the demux.
+Its first word is then taken at most ``2 x (63 + TAPS) + 11`` clk_core cycles
+after the edge that took the late frame's last word (141 at TAPS = 2). The
+bound is reached by a frame of two words whose second word comes late, so
+that no period can be cut before it. After the edge that takes that word, the
+demux stages the last pair at the next clk_div2 edge and takes it at the one
+after (4 cycles at most), cuts period 0 at the second clk_div2 edge after that
+(4), and cuts each of the other 62 + TAPS periods one clk_div2 cycle after the
+one before (2 x (62 + TAPS)). in_ready then rises at the next clk_div4 edge
+(4), and the waiting word is taken at the edge after (1).
+
 First sample latency
 ^^^^^^^^^^^^^^^^^^^^
 
-The first valid sample of a frame leaves a fixed number of clk_core cycles
-after the cycle in which its first word was accepted, whatever the bit loads,
-the framer's wait before the first word and the reset timing. At TAPS = 2 it is 53 cycles. After rst_core_n is released,
-in_ready first rises for a word with in_sof high 25 clk_core cycles later,
-counted in rising edges of clk_core, and such a word that is offered at once
-is taken in that cycle. A word with in_sof low that is held through the reset
-is taken, and discarded, 24 cycles after the release.
+The first valid sample of a frame leaves ``53 + 4 x (TAPS - 2)`` clk_core
+cycles after its first word (53 at TAPS = 2, 61 at TAPS = 4), whatever the
+bit loads, the framer's wait before the first word and the reset timing. The
+count runs from the rising clk_core edge that samples the first word's
+transfer to the edge that first samples out_valid high.
+
+After rst_core_n rises, count the first rising clk_core edge as edge 1. A frame
+start that is offered at once is taken at edge 25, and a word with in_sof low
+that is held through the reset is taken, and discarded, at edge 24. These
+counts hold for a reset pulse of any width, also one that no clk_core edge
+samples (see "Resets").
 The restart run of the testbench measures these three counts over ten
 releases at different cycle and sub-cycle offsets, and they are equal every
 time.
@@ -348,10 +367,34 @@ Underrun
 ^^^^^^^^
 
 The mappers read each period at a fixed time after the frame start, set for a
-framer at full rate and the largest bit load. If the framer falls behind so
-that a period has not been written when its read comes, the period is sent
-from the old contents of the buffer, and the underrun flag is set and the
-underrun count is incremented once for each such period.
+framer at full rate and the largest bit load. Call the clk_core edge that
+takes the frame's first word edge 0. The clk_div2 edges are then the odd
+edges, the slot-1 (write) edges are edges 1 + 4m, and the buffer read of
+period p is at edge 23 + 4p. The period counts as written when its buffer
+word was written at edge 21 + 4p or earlier, the slot-1 edge before the read.
+Otherwise the framer has fallen behind, and the period is sent from the old
+contents of the buffer, mapped under the frame's own profile (see "Mapping").
+The underrun flag is set and the underrun count is incremented once for each
+such period.
+
+A buffer word holds four periods of all 12 lanes (periods 4w to 4w + 3, and
+the frame's remaining periods in its last word). It is written as follows:
+
+- The ingress passes the words to the demux in pairs, words 2i and 2i + 1,
+  and the frame's last word alone when it has no partner.
+- The demux takes the pairs in order, each at the second clk_div2 edge after
+  the edge that takes its last word, or later while more than 128 bits stay
+  held after that edge's cut.
+- It cuts the periods in order, one per clk_div2 edge at most, each at the
+  first clk_div2 edge after the pair that holds its last bit was taken, and
+  period 0 no earlier than the second clk_div2 edge after the frame's first
+  pair was taken. A period that ends a buffer word is not cut at a slot-0
+  edge while the buffer word before it still waits for its write.
+- A buffer word is written at the first slot-1 edge after its last period
+  is cut.
+
+At full framer rate and 72 bits a period, buffer word 0 is written at edge
+21, just in time for the read of period 0 at edge 23.
 
 Memories
 --------
@@ -502,12 +545,19 @@ one phase after every reset, and no divided-clock period is ever shortened.
 A core reset alone:
 
 - drops in_ready at once, through the asynchronously asserted synchronizer
-  output, and ends the frame in progress;
+  output, and holds it low until the internal core reset has ended, whatever
+  the width of the pulse;
+- ends the frame in progress;
+- sets out_valid, out_sof and out_data to 0 from the fifth rising clk_core
+  edge after rst_core_n falls. Up to that edge they carry the frame's samples
+  (unknown after power-up);
 - clears the frame state, the flags and the underrun count;
 - returns the committed copy and every working copy to reset values (every
   subcarrier at 0 bits and offset 0, gains and taps zero), so the slice sends
   zero samples until software commits again;
-- ends an outstanding core access with ERROR;
+- answers an outstanding core access with ERROR, unless the core side
+  finished it before the reset (the interface document gives the timing,
+  "Where requests meet");
 - leaves the SRAM contents as they are, except that an SRAM write launched
   before the reset completes at the first clk_div2 edge after release.
 
@@ -520,14 +570,17 @@ holding registers have no reset, so a commit or table write in flight is taken
 whole or not at all, and transmission goes on. A request cut by the reset
 shows in the core side's busy level only some cycles after release, so for
 six hclk cycles the port holds shadow writes and core accesses with wait
-states, and sends no new request. It then refuses shadow writes until the
-core side has ended the request in flight, so the core never copies a
-half-written shadow, whatever the width of the reset. The interface document
-gives each case ("hresetn during a COMMIT"). After power-on, software writes
-every shadow register before its first commit.
+states, and sends no new request. It then refuses shadow writes, and sends
+no new commit, until the core side has ended the request in flight, so the
+core never copies a half-written shadow, whatever the width of the reset. A
+core access waits only until the core side shows no core access under way,
+so a cut commit that waits for a frame does not hold it. The interface
+document gives each case ("hresetn during a COMMIT"). After power-on,
+software writes every shadow register before its first commit.
 
 No port accepts a transfer while the logic behind it is in reset: in_ready is
-low during a core reset, and core accesses get ERROR.
+low from the assertion of rst_core_n until the internal core reset ends, and
+core accesses get ERROR.
 
 Modes
 -----
@@ -555,10 +608,13 @@ synchronizer flops are left out of the chains.
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, long side east-west, sized so that standard
-cells fill 52% of the core less the macros and the keep-out. A 20 x 20 um
-keep-out sits on the horizontal midline, centred a third of the way in from the
-west edge. It holds the chip's process and thermal monitor, and no cell or
+The outline is a 2:1 rectangle, long side east-west. It is sized for the
+requirements' starting utilization of 52% of the core less the macros and the
+keep-out, and then shrunk to the specification's die-area limit of
+25,100 um2, because at 52% the die would exceed it. The built outline
+therefore has standard cells at 52.4% of that free core, against the
+required 52%. A 20 x 20 um keep-out sits on the horizontal midline, centred a
+third of the way in from the west edge. It holds the chip's process and thermal monitor, and no cell or
 wiring on M1 to M7. The 24 SRAMs stand in rows along the north and south
 edges from the west edge, lanes 0 to 5 on the north side and lanes 6 to 11 on
 the south side, flush with the core edge, with their pins (all on the west side
@@ -569,8 +625,9 @@ the IFFT follows, and the filter fills the east up to the egress registers on
 the east edge. The clock root and the register bank sit at the east end of
 the north rows, under the AHB and clock pins.
 
-The sizes are derived from the synthesis at TAPS = 2 with the delay-mapping
-ABC script (``flow/outline.tcl`` and ``flow/macros.tcl``, run r03):
+``flow/outline.tcl`` and ``flow/macros.tcl`` derive the sizes from the
+synthesis at TAPS = 2 (run r38, 96,178 cells) with the delay-mapping ABC
+script:
 
 .. list-table::
    :header-rows: 1
@@ -579,20 +636,28 @@ ABC script (``flow/outline.tcl`` and ``flow/macros.tcl``, run r03):
      - Derivation
      - Value
    * - Standard-cell area
-     - 94,676 synthesized cells
-     - 11,035 um2
+     - 96,178 synthesized cells
+     - 11,230 um2
    * - SRAM area
      - 12 x (14.63 x 6.00) + 12 x (5.51 x 11.20)
      - 1,794 um2
-   * - Core area
-     - 11,035 / 0.52 + 1,794 + 400 (keep-out)
-     - 23,414 um2
+   * - Core area at 52%
+     - 11,230 / 0.52 + 1,794 + 400 (keep-out)
+     - 23,790 um2
+   * - Die at 52%
+     - 2:1 core in whole 0.27 um rows and 0.108 um columns, plus a 2.16 um
+       margin on each side, a multiple of the rows and the M4 tracks
+     - 222.37 x 113.40 um (25,217 um2), over the limit
    * - Core
-     - 2:1 in whole 0.27 um rows
-     - 216.22 x 108.27 um
+     - the core area shrunk in steps of 0.2% until the die fits in
+       25,100 um2
+     - 217.30 x 108.81 um (23,644 um2)
    * - Die
-     - core plus a 2.16 um margin, a multiple of the rows and the M4 tracks
-     - 220.54 x 112.59 um
+     - core plus the 2.16 um margin
+     - 221.62 x 113.13 um (25,071 um2)
+   * - Utilization
+     - 11,230 / (23,644 - 1,794 - 400)
+     - 52.4%
    * - SRAM column
      - a 64x28 buffer flush with the edge and the 64x21 table inside it
      - 14.63 um wide, 17.2 um deep
