@@ -70,7 +70,9 @@
       "+test=core_reset",
       "+test=hclk_reset",
       "+test=restart",
-      "+test=status"
+      "+test=status",
+      "+test=profile_flags",
+      "+test=commit_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -281,6 +281,60 @@ def free_entries(profiles, lane):
     return [e for e in range(ENTRIES) if not reachable(profiles, lane, e)]
 
 
+# written flags of the shadow profiles
+
+def profile_register(address):
+    """(p, k) of a PROFILE address, or None for any other address."""
+    if address % 4 or not ADDRESS_PROFILE <= address < ADDRESS_PROFILE + 4 * PROFILES * SUBCARRIERS:
+        return None
+    return divmod((address - ADDRESS_PROFILE) // 4, SUBCARRIERS)
+
+
+class WrittenFlags:
+    """One flag per shadow profile, cleared by hresetn and set by a PROFILE write that gets OKAY."""
+
+    def __init__(self):
+        self.clear()
+
+    def clear(self):
+        self.flags = [[False] * SUBCARRIERS for _ in range(PROFILES)]
+
+    def profile_write(self, p, k, okay=True):
+        if okay:
+            self.flags[p][k] = True
+
+    def written(self, p, k):
+        return self.flags[p][k]
+
+    def subcarrier_written(self, k):
+        return all(self.flags[p][k] for p in range(PROFILES))
+
+    def all_written(self):
+        return all(self.subcarrier_written(k) for k in range(SUBCARRIERS))
+
+    def unwritten(self):
+        return [(p, k) for p in range(PROFILES) for k in range(SUBCARRIERS) if not self.flags[p][k]]
+
+
+def profile_write_error(data, pending=False, size_ok=True):
+    """Whether a PROFILE write gets ERROR: bit load 7, a wrong size, or a commit pending."""
+    return (data & 7) == 7 or not size_ok or pending
+
+
+def table_write_refused(flags, lane):
+    """A table write that the port refuses at once, before any core access."""
+    return not flags.subcarrier_written(lane)
+
+
+def table_write_error(flags, profiles, lane, entry):
+    return table_write_refused(flags, lane) or reachable(profiles, lane, entry)
+
+
+def commit_write_error(flags):
+    """A COMMIT write gets ERROR, whatever its data, until every profile is written."""
+    return not flags.all_written()
+
+
 # payload packing
 
 def word_count(cfg, profile, lead_profile):
@@ -445,27 +499,37 @@ def filter_period(taps, history):
 
 # frame processing
 
-def frame_trace(cfg, tables, profile, lead_profile, words, twiddles=None):
-    """Run one frame and return every stage along with the flags it raises."""
+def frame_trace(cfg, tables, profile, lead_profile, words, twiddles=None, stale=None):
+    """Run one frame and return every stage along with the flags it raises.
+
+    stale maps a period that underruns to the 12 symbols that an earlier
+    frame left in the buffer, as it stored them with good parity.
+    """
     symbols = unpack_frame(cfg, profile, lead_profile, words)
+    stale = stale or {}
 
     # replace symbols when the demux stores them with inverted parity
     symbol_parity_error = bool(cfg.ctrl & CTRL_SYMBOL_PARITY_INVERT)
     if symbol_parity_error:
         read_symbols = [[0] * SUBCARRIERS for _ in range(cfg.periods)]
     else:
-        read_symbols = symbols
+        read_symbols = [list(row) for row in symbols]
+    for period, stored in stale.items():
+        if not 0 <= period < cfg.periods or len(stored) != SUBCARRIERS:
+            raise ValueError("stale period %r needs %d symbols" % (period, SUBCARRIERS))
+        read_symbols[period] = list(stored)
 
-    # map every period, lead-in included
+    # map every period, lead-in included, with the symbol cut to the period's bit load
     table_parity_error = False
     entries = []
     points = []
     for period in range(cfg.periods):
         offsets = period_offsets(cfg, profile, lead_profile, period)
+        bits = period_bits(cfg, profile, lead_profile, period)
         row_entries = []
         row_points = []
         for k in range(SUBCARRIERS):
-            entry = (offsets[k] + read_symbols[period][k]) % ENTRIES
+            entry = (offsets[k] + field_value(read_symbols[period][k], bits[k])) % ENTRIES
             point, ok = table_point(tables[k][entry])
             table_parity_error = table_parity_error or not ok
             row_entries.append(entry)
@@ -500,8 +564,15 @@ def frame_trace(cfg, tables, profile, lead_profile, words, twiddles=None):
     }
 
 
-def frame_samples(cfg, tables, profile, lead_profile, words, twiddles=None):
-    return frame_trace(cfg, tables, profile, lead_profile, words, twiddles)["samples"]
+def field_value(symbol, bits):
+    """The low bits of a stored symbol, which is all that a period of that bit load maps."""
+    if not 0 <= symbol < 1 << MAX_BITS:
+        raise ValueError("stored symbol %r exceeds %d bits" % (symbol, MAX_BITS))
+    return symbol & ((1 << bits) - 1)
+
+
+def frame_samples(cfg, tables, profile, lead_profile, words, twiddles=None, stale=None):
+    return frame_trace(cfg, tables, profile, lead_profile, words, twiddles, stale)["samples"]
 
 
 def out_data_words(samples):

@@ -45,9 +45,12 @@ OP_WAIT_OUTPUT = 0x08
 OP_POLL = 0x09
 
 FLAG_ERROR = 1 << 0
+FLAG_AT_ONCE = 1 << 1
+FLAG_HALFWORD = 1 << 2
 
 ALL_FLAGS = (model.CORE_FRAMING_ERROR | model.CORE_UNDERRUN
              | model.CORE_TABLE_PARITY_ERROR | model.CORE_SYMBOL_PARITY_ERROR)
+PARITY_FLAGS = model.CORE_TABLE_PARITY_ERROR | model.CORE_SYMBOL_PARITY_ERROR
 UNDERRUN_COUNT_SHIFT = 16
 STATUS_MASK = 0xFFFF0000 | ALL_FLAGS
 
@@ -60,6 +63,83 @@ LAST_WORD_PERIOD = 64
 # underrun frames of the status run, and the framer's pause before their last words
 STATUS_POINTS = 20
 STATUS_STALL = 170
+
+# Underrun after a drop in bit load (bitload run): profiles of the frame
+# that underruns, the framer's pause after its first word, and the entry
+# that the bench writes in every lane while that frame is mapped
+UNDERRUN_DATA_BITS = (1, 1, 1, 0, 1, 1, 1, 1, 2, 3, 4, 5)
+UNDERRUN_DATA_OFFSETS = (0, 0, 0, 9, 0, 0, 0, 0, 62, 56, 0, 0)
+UNDERRUN_LEAD_BITS = (5, 4, 3, 2, 1, 0, 1, 1, 1, 1, 1, 1)
+UNDERRUN_LEAD_OFFSETS = (0, 0, 0, 0, 0, 20, 0, 0, 0, 0, 0, 0)
+UNDERRUN_STALL = 337
+UNDERRUN_ENTRY = 40
+
+# Short core resets (core_reset run): whether each holds a word with in_sof
+# low before its frame start, or the frame start alone. The bench sets
+# their phases and widths, and the last one must hold a word, so that
+# FRAMING_ERROR stands afterwards.
+SHORT_RESET_STRAYS = (False, True, False, True, False, True, False, True, False, True, False, True)
+
+# entry that the ahb and core_reset runs read after hresetn
+HELD_READ_LANE = 4
+HELD_READ_ENTRY = 21
+
+# A frame whose words come late, then a frame at full rate behind it
+# (ingress run): the late frame's first words, and the pause before the rest
+LATE_FIRST_WORDS = 12
+LATE_STALL = 240
+
+# points of a COMMIT at which commit_reset asserts hresetn, numbered as the bench numbers them
+POINT_NONE = 0
+POINT_LOST = 1
+POINT_WRITTEN = 2
+POINT_WAITING = 3
+POINT_RACING = 4
+POINT_COPYING = 5
+POINT_ACKNOWLEDGED = 6
+
+# value of the shadow write after the release: GAIN and TAP get a new one,
+# CTRL and PROFILE keep their own, except where a step inverts CTRL or
+# writes bit load 7
+WRITE_USUAL = 0
+WRITE_BAD_LOAD = 1
+WRITE_CTRL_INVERTED = 2
+
+# Steps of commit_reset: point, hresetn width in hclk cycles, edge Rk that
+# samples the shadow write after the release, the register written, and
+# the value written. GAIN 11 and TAP 0 0 carry each step's own change, so
+# these stay apart.
+COMMIT_RESET_STEPS = [
+    (POINT_NONE, 1, 1, model.gain_address(3), WRITE_USUAL),
+    (POINT_NONE, 3, 7, model.tap_address(1, 5), WRITE_USUAL),
+    (POINT_NONE, 2, 3, model.ADDRESS_CTRL, WRITE_USUAL),
+    (POINT_NONE, 2, 3, model.profile_address(2, 4), WRITE_BAD_LOAD),
+    (POINT_LOST, 2, 2, model.gain_address(7), WRITE_USUAL),
+    (POINT_LOST, 1, 1, model.gain_address(4), WRITE_USUAL),
+    (POINT_WRITTEN, 1, 1, model.gain_address(6), WRITE_USUAL),
+    (POINT_WRITTEN, 3, 3, model.tap_address(0, 3), WRITE_USUAL),
+    (POINT_WAITING, 1, 4, model.gain_address(5), WRITE_USUAL),
+    (POINT_WAITING, 2, 1, model.tap_address(0, 9), WRITE_USUAL),
+    (POINT_WAITING, 6, 6, model.profile_address(1, 8), WRITE_USUAL),
+    (POINT_WAITING, 1, 1, model.ADDRESS_CTRL, WRITE_CTRL_INVERTED),
+    (POINT_RACING, 1, 1, model.gain_address(2), WRITE_USUAL),
+    (POINT_RACING, 2, 1, model.gain_address(9), WRITE_USUAL),
+    (POINT_COPYING, 2, 1, model.gain_address(10), WRITE_USUAL),
+    (POINT_COPYING, 4, 5, model.tap_address(1, 12), WRITE_USUAL),
+    (POINT_ACKNOWLEDGED, 1, 1, model.gain_address(0), WRITE_USUAL),
+    (POINT_ACKNOWLEDGED, 9, 4, model.profile_address(3, 11), WRITE_USUAL),
+]
+
+# response of that shadow write: ERROR, OKAY, or either (None)
+COMMIT_RESET_ERROR = {
+    POINT_NONE: False,
+    POINT_LOST: False,
+    POINT_WRITTEN: False,
+    POINT_WAITING: True,
+    POINT_RACING: True,
+    POINT_COPYING: None,
+    POINT_ACKNOWLEDGED: False,
+}
 
 
 class CaseError(Exception):
@@ -113,6 +193,7 @@ class Case:
         self.expect = []
         self.records = []
         self.shadow = zero_config()
+        self.flags = model.WrittenFlags()
         self.frame_config = zero_config()
         self.frame_tables = None
         self.previous_config = None
@@ -130,8 +211,9 @@ class Case:
     def op(self, code, arg=0, data=0, mask=0, flags=0):
         self.program.append((code, flags, arg, data & 0xFFFFFFFF, mask & 0xFFFFFFFF))
 
-    def write(self, address, data, error=False):
-        self.op(OP_WRITE, address, data, 0, FLAG_ERROR if error else 0)
+    def write(self, address, data, error=False, at_once=False, halfword=False):
+        flags = (FLAG_ERROR if error else 0) | (FLAG_AT_ONCE if at_once else 0) | (FLAG_HALFWORD if halfword else 0)
+        self.op(OP_WRITE, address, data, 0, flags)
 
     def read(self, address, value=0, mask=0xFFFFFFFF, error=False):
         self.op(OP_READ, address, value, mask, FLAG_ERROR if error else 0)
@@ -181,18 +263,45 @@ class Case:
             error = self.pending
         if self.pending and not error:
             raise CaseError("shadow write while a commit is pending")
+        profile = model.profile_register(address)
+        if profile is not None and model.profile_write_error(data) and not error:
+            raise CaseError("PROFILE write with bit load 7 expected to pass")
         self.write(address, data, error)
         if not error:
             self.apply_register(self.shadow, address, data)
+            if profile is not None:
+                self.flags.profile_write(*profile)
 
-    def write_config(self, cfg, only_changes=False):
+    def refused_profile(self, p, k, data, halfword=False):
+        """A PROFILE write that gets ERROR and leaves the profile and its flag as they were."""
+        if not model.profile_write_error(data, self.pending, not halfword):
+            raise CaseError("PROFILE %d %d write would be taken" % (p, k))
+        self.write(model.profile_address(p, k), data, True, halfword=halfword)
+
+    def write_config(self, cfg, only_changes=False, skip=()):
+        """Write cfg into the shadow; a profile that hresetn left unwritten is written even if unchanged."""
         current = dict(model.register_writes(self.shadow))
         for address, data in model.register_writes(cfg):
-            if only_changes and current.get(address) == data:
+            profile = model.profile_register(address)
+            if profile in skip:
+                continue
+            unwritten = profile is not None and not self.flags.written(*profile)
+            if only_changes and current.get(address) == data and not unwritten:
                 continue
             self.write_shadow(address, data)
-        if self.shadow != cfg:
+        if self.shadow != cfg and not skip:
             raise CaseError("shadow tracking lost")
+
+    def write_profiles(self, skip_subcarrier=None):
+        """Write every profile that hresetn left unwritten again, with the value it holds."""
+        for p, k in self.flags.unwritten():
+            if k != skip_subcarrier:
+                data = model.profile_data(self.shadow.bits[p][k], self.shadow.offsets[p][k])
+                self.write_shadow(model.profile_address(p, k), data)
+
+    def hclk_reset(self):
+        """hresetn clears every written flag; the shadow and a commit in flight stay."""
+        self.flags.clear()
 
     def wait_commit(self, external=False):
         if not external:
@@ -204,6 +313,8 @@ class Case:
         """COMMIT after the last accepted frame; the next frame takes it."""
         if self.pending:
             raise CaseError("commit while one is pending")
+        if model.commit_write_error(self.flags):
+            raise CaseError("COMMIT with profiles unwritten since hresetn: %r" % self.flags.unwritten()[:4])
         if not external:
             if self.records:
                 self.wait_accept(len(self.records) - 1)
@@ -221,6 +332,8 @@ class Case:
         """A COMMIT cut by hresetn; the next frame runs under the shadow or the old copy."""
         if self.pending:
             raise CaseError("commit while one is pending")
+        if model.commit_write_error(self.flags):
+            raise CaseError("COMMIT with profiles unwritten since hresetn")
         if self.records:
             self.wait_accept(len(self.records) - 1)
         kept = self.frame_config
@@ -228,6 +341,36 @@ class Case:
         self.frame_tables = [list(lane) for lane in self.tables]
         self.gate_next = True
         return kept
+
+    def refused_commit(self, data=1):
+        """A COMMIT before every profile is written gets ERROR and leaves COMMIT_PENDING clear."""
+        if not model.commit_write_error(self.flags):
+            raise CaseError("COMMIT would be taken")
+        self.write(model.ADDRESS_COMMIT, data, True, at_once=True)
+        self.read(model.ADDRESS_STATUS, 0, model.STATUS_COMMIT_PENDING)
+
+    def cancelled_commit(self):
+        """A COMMIT that hresetn cuts or cancels before its request is raised; the frames keep the old copy."""
+        if self.pending:
+            raise CaseError("commit while one is pending")
+        if model.commit_write_error(self.flags):
+            raise CaseError("COMMIT with profiles unwritten since hresetn")
+
+    def taken_write(self, address, data):
+        """A shadow write that the bench makes and that gets OKAY."""
+        self.apply_register(self.shadow, address, data)
+        profile = model.profile_register(address)
+        if profile is not None:
+            self.flags.profile_write(*profile)
+
+    def check_visible(self, record, other):
+        """Fail unless the frame would send other samples under the configuration other."""
+        entry = self.records[record]
+        profile, lead = entry["profiles"]
+        words = model.pack_frame(entry["config"], profile, lead, entry["symbols"])
+        trace = model.frame_trace(other, self.readable(self.frame_tables, other), profile, lead, words)
+        if trace["samples"] == entry["trace"]["samples"]:
+            raise CaseError("frame %d sends the same samples under both configurations" % record)
 
     def core_reset(self):
         """The core returns to reset values; the shadow and the tables stay."""
@@ -240,14 +383,16 @@ class Case:
     # tables
 
     def table_write(self, lane, entry, point, invert=False, expect=None):
-        certain = model.reachable([self.shadow, self.frame_config], lane, entry)
+        """Write an entry; expect says whether the write must get ERROR."""
+        refused = model.table_write_refused(self.flags, lane)
+        certain = refused or model.reachable([self.shadow, self.frame_config], lane, entry)
         doubtful = self.pending and model.reachable([self.previous_config], lane, entry)
         if doubtful and not certain:
             raise CaseError("lane %d entry %d may still be in use" % (lane, entry))
         if expect is not None and expect != certain:
-            raise CaseError("lane %d entry %d: reachable is %s" % (lane, entry, certain))
+            raise CaseError("lane %d entry %d: ERROR is %s" % (lane, entry, certain))
         data = model.table_write_data(point[0], point[1], invert)
-        self.write(model.table_address(lane, entry), data, certain)
+        self.write(model.table_address(lane, entry), data, certain, at_once=refused)
         if not certain:
             self.tables[lane][entry] = model.table_word(point[0], point[1], invert)
 
@@ -315,13 +460,14 @@ class Case:
         return symbols
 
     def frame(self, profile, lead, gate=None, compare=True, early_sof=(), stalls=(), wait=0, alternate=None,
-              stale=None):
+              stale=None, stale_from=LAST_WORD_PERIOD):
         """Append one frame; stalls holds (word index, idle cycles) pairs.
 
         With alternate, the frame may run under that configuration instead,
         and the expected samples hold both outcomes, alternate second. With
-        stale, the periods of the last lane word underrun and are sent from
-        what that earlier frame, in the same buffer half, left there.
+        stale, the periods from stale_from on underrun and are sent from what
+        that earlier frame, in the same buffer half, left there, cut to this
+        frame's bit loads.
         """
         cfg = self.frame_config
         tables = self.frame_tables
@@ -333,13 +479,13 @@ class Case:
             for t in range(cfg.lead_periods):
                 symbols[t] = list(last[2][len(last[2]) - cfg.lead_periods + t])
         words = model.pack_frame(cfg, profile, lead, symbols)
-        sent = words
+        stored = None
         if stale is not None:
             old = self.records[stale]
-            if old["config"] is not cfg or old["profiles"] != (profile, lead) or (len(self.records) - stale) % 2:
-                raise CaseError("frame %d did not leave this buffer half under the same profiles" % stale)
-            sent = model.pack_frame(cfg, profile, lead, symbols[:LAST_WORD_PERIOD] + old["symbols"][LAST_WORD_PERIOD:])
-        trace = model.frame_trace(cfg, self.readable(tables, cfg), profile, lead, sent)
+            if (len(self.records) - stale) % 2 or old["config"].ctrl:
+                raise CaseError("frame %d did not leave this buffer half with good parity" % stale)
+            stored = {period: old["symbols"][period] for period in range(stale_from, cfg.periods)}
+        trace = model.frame_trace(cfg, self.readable(tables, cfg), profile, lead, words, stale=stored)
         self.last_frame = (cfg, profile, symbols)
 
         if gate is None:
@@ -491,6 +637,45 @@ def case_bitload():
     sequence = [(0, 0), (0, 0), (1, 0), (1, 1), (1, 1), (2, 1), (2, 2), (3, 2), (3, 3), (1, 3)]
     for profile, lead in sequence:
         case.frame(profile, lead)
+    case.wait_commit()
+
+    # fill both buffer halves with 6-bit symbols
+    wide = second.copy()
+    wide.bits = [[model.MAX_BITS] * model.SUBCARRIERS for _ in range(model.PROFILES)]
+    wide.offsets = [[0] * model.SUBCARRIERS for _ in range(model.PROFILES)]
+    case.write_config(wide, only_changes=True)
+    case.commit()
+    case.frame(0, 0)
+    case.frame(1, 0)
+    case.wait_commit()
+
+    # Drop to narrow loads with pilots. The frame behind the commit's frame
+    # underruns in every period, so it maps those 6-bit symbols cut to its
+    # own loads, while the bench's table writes land in entry 40, which no
+    # profile reaches.
+    narrow = wide.copy()
+    narrow.bits[0] = list(UNDERRUN_DATA_BITS)
+    narrow.offsets[0] = list(UNDERRUN_DATA_OFFSETS)
+    narrow.bits[1] = list(UNDERRUN_LEAD_BITS)
+    narrow.offsets[1] = list(UNDERRUN_LEAD_OFFSETS)
+    narrow.bits[2] = list(UNDERRUN_DATA_BITS)
+    narrow.offsets[2] = list(UNDERRUN_DATA_OFFSETS)
+    narrow.bits[3] = list(UNDERRUN_LEAD_BITS)
+    narrow.offsets[3] = list(UNDERRUN_LEAD_OFFSETS)
+    case.write_config(narrow, only_changes=True)
+    case.commit()
+    case.frame(0, 1)
+    late = case.frame(0, 1, stalls=((1, UNDERRUN_STALL),), stale=len(case.records) - 2, stale_from=0)
+    case.frame(2, 0)
+    case.frame(0, 2)
+    case.wait_commit()
+    case.wait_accept(late)
+    for lane in range(model.SUBCARRIERS):
+        case.table_write(lane, UNDERRUN_ENTRY, (rng.randrange(-480, 480), rng.randrange(-480, 480)), expect=False)
+    case.wait_output(late)
+    underrun = model.CORE_UNDERRUN | (narrow.periods << UNDERRUN_COUNT_SHIFT)
+    case.read(model.ADDRESS_CORE_STATUS, underrun, 0xFFFF0000 | model.CORE_UNDERRUN)
+    case.write(model.ADDRESS_CORE_STATUS, model.CORE_UNDERRUN)
     case.finish()
     return case
 
@@ -707,9 +892,11 @@ def case_ingress():
     case.wait_output(stalled)
     case.read(model.ADDRESS_CORE_STATUS, 0, STATUS_MASK)
 
-    # underrun: the framer stops after the first word for over two slots
+    # Underrun: the framer stops after the first word for over two slots.
+    # Every period is sent from what the frame two before left, which used
+    # other profiles.
     case.release()
-    case.frame(0, 0, compare=False, stalls=((1, 700),))
+    case.frame(0, 0, stalls=((1, 700),), stale=len(case.records) - 2, stale_from=0)
     case.frame(1, 0)
     last = case.frame(2, 1)
     case.wait_output(last)
@@ -717,6 +904,19 @@ def case_ingress():
     case.read(model.ADDRESS_CORE_STATUS, underrun, 0xFFFF0000 | model.CORE_UNDERRUN | model.CORE_FRAMING_ERROR)
     case.write(model.ADDRESS_CORE_STATUS, ALL_FLAGS)
     case.read(model.ADDRESS_CORE_STATUS, 0, STATUS_MASK)
+
+    # A frame at 12 bits a period whose last words come after its slot, then
+    # a frame offered at once and sent at full rate. The late frame
+    # underruns where its words are late and is not compared. The frame
+    # behind must have every period new, so it adds no underrun.
+    for behind in (2, 0):
+        case.release()
+        late = case.frame(3, 3, compare=False, stalls=((LATE_FIRST_WORDS, LATE_STALL),))
+        full = case.frame(behind, 3)
+        case.wait_output(late)
+        case.write(model.ADDRESS_CORE_STATUS, ALL_FLAGS)
+        case.wait_output(full)
+        case.read(model.ADDRESS_CORE_STATUS, 0, STATUS_MASK)
 
     # a word held through a core reset with in_sof low is discarded after it
     case.frame(0, 2)
@@ -752,6 +952,19 @@ def case_ahb():
         for profile, lead in sequence:
             case.frame(profile, lead)
         case.wait_commit(external=True)
+
+    # The bench writes COMMIT with no frame offered and asserts hresetn
+    # while the request waits, then reads a table entry and CORE_STATUS.
+    # The next frame takes the commit whole.
+    changed = case.shadow.copy()
+    changed.gains = [rng.randrange(2500, 4096) for _ in range(model.SUBCARRIERS)]
+    case.write_config(changed, only_changes=True)
+    case.commit(external=True)
+    case.wait_step(case.mark((HELD_READ_LANE << 8) | HELD_READ_ENTRY))
+    case.hclk_reset()
+    case.frame(2, 1)
+    case.frame(3, 2)
+    case.wait_commit()
     case.finish()
     return case
 
@@ -788,7 +1001,42 @@ def case_core_reset():
     case.frame(0, 0, gate=True)
     case.commit()
     case.frame(2, 0)
-    case.frame(0, 2)
+    last = case.frame(0, 2)
+    case.wait_commit()
+    case.table_write(lane, entry, initial_point(lane, entry), expect=False)
+    case.table_read(lane, entry)
+    case.wait_output(last)
+
+    # Short core resets. Each leaves the committed copy at reset values, so
+    # every frame has one word and sends zeros. The bench cuts each frame
+    # once its first sample is out.
+    for stray in SHORT_RESET_STRAYS:
+        case.core_reset()
+        if stray:
+            case.stray(0x5A5A5A5A, gate=True)
+        last = case.frame(0, 0, gate=True)
+    case.wait_step(case.mark(len(SHORT_RESET_STRAYS)))
+    case.wait_output(last)
+    case.read(model.ADDRESS_CORE_STATUS, model.CORE_FRAMING_ERROR, STATUS_MASK)
+
+    # every lane at 6 bits, so that the bench's table writes cut by core resets must get ERROR
+    wide = case.shadow.copy()
+    wide.bits = [[model.MAX_BITS] * model.SUBCARRIERS for _ in range(model.PROFILES)]
+    wide.offsets = [[0] * model.SUBCARRIERS for _ in range(model.PROFILES)]
+    case.write_config(wide, only_changes=True)
+    case.wait_step(case.mark())
+    case.core_reset()
+    case.read(model.ADDRESS_CORE_STATUS, 0, STATUS_MASK)
+
+    # a table read held after hresetn and cut by a core reset; the profiles are then written again
+    case.wait_step(case.mark((HELD_READ_LANE << 8) | HELD_READ_ENTRY))
+    case.hclk_reset()
+    case.core_reset()
+    case.table_read(HELD_READ_LANE, HELD_READ_ENTRY)
+    case.write_profiles()
+    case.commit()
+    case.frame(1, 0)
+    case.frame(0, 1)
     case.wait_commit()
     case.finish()
     return case
@@ -820,11 +1068,18 @@ def case_hclk_reset():
     frames(4)
     case.wait_commit()
     case.wait_step(case.mark())
+    case.hclk_reset()
 
-    # reset while the commit waits for its frame
+    # Reset while the commit waits for its frame. The next frame takes it
+    # whole, and the profiles can be written again only once it has ended.
     case.write_config(second, only_changes=True)
     case.commit(pause=True)
+    case.hclk_reset()
     frames(3)
+    case.wait_commit()
+    case.write_profiles()
+    case.commit()
+    frames(2)
     case.wait_commit()
 
     # reset between the shadow writes of the next commit
@@ -834,8 +1089,10 @@ def case_hclk_reset():
     for address, data in writes[:half]:
         case.write_shadow(address, data)
     case.wait_step(case.mark())
+    case.hclk_reset()
     for address, data in writes[half:]:
         case.write_shadow(address, data)
+    case.write_profiles()
     case.commit()
     frames(5)
     case.wait_commit()
@@ -843,6 +1100,7 @@ def case_hclk_reset():
     # reset during a table write and during a table read
     lane, entry = case.free_entry()
     case.wait_step(case.mark((lane << 8) | entry))
+    case.hclk_reset()
     case.forget_entry(lane, entry)
 
     # reset one and two edges after a COMMIT write, while its request crosses
@@ -852,10 +1110,12 @@ def case_hclk_reset():
         case.write_config(changed, only_changes=True)
         kept = case.commit_in_doubt()
         case.wait_step(case.mark(edge))
+        case.hclk_reset()
         case.frame(profile, lead, alternate=kept)
         lead = profile
         profile = next_profile(rng, profile)
         case.wait_commit()
+        case.write_profiles()
         case.commit()
         frames(2)
         case.wait_commit()
@@ -908,6 +1168,277 @@ def case_status():
     return case
 
 
+def case_profile_flags():
+    case = Case("profile_flags", 1111)
+    rng = case.rng
+    lane = 3
+    narrow = 11
+    free = 40
+    first_cycle_entry = 20
+    last = (model.PROFILES - 1, model.SUBCARRIERS - 1)
+    profile = 0
+    lead = 0
+
+    def frames(count):
+        nonlocal profile, lead
+        for _ in range(count):
+            case.frame(profile, lead)
+            lead = profile
+            profile = next_profile(rng, profile)
+
+    def point():
+        return (rng.randrange(-480, 480), rng.randrange(-480, 480))
+
+    # A table write and a COMMIT in the first cycle after hresetn, with no
+    # profile written since power-on, are made and checked by the bench.
+    case.wait_step(case.mark((lane << 16) | (first_cycle_entry << 8) | free))
+    case.hclk_reset()
+
+    # every other shadow register first, at zero
+    for address, data in model.register_writes(zero_config()):
+        if model.profile_register(address) is None:
+            case.write_shadow(address, data)
+
+    # three profiles of one subcarrier, then two refused writes of the fourth
+    for p in range(model.PROFILES - 1):
+        case.write_shadow(model.profile_address(p, lane), 0)
+    case.table_write(lane, free, point(), expect=True)
+    case.refused_profile(model.PROFILES - 1, lane, 0, halfword=True)
+    case.table_write(lane, free, point(), expect=True)
+    case.refused_profile(model.PROFILES - 1, lane, model.profile_data(7, 0))
+    case.table_write(lane, free, point(), expect=True)
+
+    # the fourth opens the lane; the bench reads both entries back first
+    case.write_shadow(model.profile_address(model.PROFILES - 1, lane), 0)
+    case.wait_step(case.mark())
+    case.table_write(lane, free, point(), expect=False)
+    case.table_read(lane, free)
+    case.table_write(lane, 0, point(), expect=True)
+    case.table_write(lane + 1, free, point(), expect=True)
+
+    # 47 profiles: a COMMIT gets ERROR and COMMIT_PENDING stays clear
+    case.write_config(zero_config(), only_changes=True, skip=(last,))
+    case.table_write(narrow, free, point(), expect=True)
+    case.refused_commit()
+
+    # The last profile lets the lane and the COMMIT through. The tables are
+    # loaded as in bring_up, so that no frame maps an entry never written.
+    case.write_shadow(model.profile_address(*last), 0)
+    case.table_write(narrow, free, initial_point(narrow, free), expect=False)
+    for lane_index in range(model.SUBCARRIERS):
+        for entry in range(1, model.ENTRIES):
+            case.table_write(lane_index, entry, initial_point(lane_index, entry))
+    interim = zero_config()
+    interim.offsets = [[1] * model.SUBCARRIERS for _ in range(model.PROFILES)]
+    case.write_config(interim, only_changes=True)
+    case.commit()
+    frames(1)
+    case.wait_commit()
+    for lane_index in range(model.SUBCARRIERS):
+        case.table_write(lane_index, 0, initial_point(lane_index, 0))
+
+    # traffic under a real configuration
+    cfg = random_config(rng, [60, 36, 24, 48])
+    moved = random_config(rng, [30, 66, 12, 42])
+    third = moved.copy()
+    third.gains = [rng.randrange(2500, 4096) for _ in range(model.SUBCARRIERS)]
+    for item in (cfg, moved, third):
+        narrow_lane(item)
+        narrow_lane(item, lane)
+    case.write_config(cfg, only_changes=True)
+    case.commit()
+    frames(3)
+    case.wait_commit()
+
+    # before the reset, a table write into a free entry and a COMMIT pass
+    case.table_write(narrow, free, point(), expect=False)
+    changed = cfg.copy()
+    changed.gains = [rng.randrange(2500, 4096) for _ in range(model.SUBCARRIERS)]
+    case.write_config(changed, only_changes=True)
+    case.commit()
+    frames(2)
+    case.wait_commit()
+
+    # hresetn while frames flow; the bench writes the entry and COMMIT at once
+    frames(4)
+    case.wait_accept(len(case.records) - 3)
+    case.wait_step(case.mark((narrow << 8) | free))
+    case.hclk_reset()
+    case.table_read(narrow, free)
+
+    # a new configuration less one profile, whose COMMIT the next frames must not take
+    case.write_config(moved, skip=(last,))
+    case.refused_commit()
+    case.release()
+    frames(2)
+
+    # with every profile written again the same accesses pass
+    case.write_config(moved, only_changes=True)
+    case.table_write(narrow, free, point(), expect=False)
+    case.commit()
+    frames(2)
+    case.wait_commit()
+    case.table_read(narrow, free)
+
+    # Reset while a commit waits for its frame. The bench's PROFILE writes
+    # in the recovery lock get ERROR, so they set no flag.
+    case.write_config(third, only_changes=True)
+    case.commit(pause=True, mark_data=narrow)
+    case.hclk_reset()
+    frames(2)
+    case.wait_commit()
+    case.write_profiles(skip_subcarrier=narrow)
+    case.table_write(narrow, free, point(), expect=True)
+    case.table_write(lane, free, point(), expect=False)
+    case.write_profiles()
+    case.table_write(narrow, free, point(), expect=False)
+    case.table_read(narrow, free)
+    case.table_read(lane, free)
+    case.commit()
+    frames(2)
+    case.wait_commit()
+    case.finish()
+    return case
+
+
+def free_lane_entry(case, lane):
+    """An entry of the lane that no live profile reaches."""
+    for entry in range(model.ENTRIES - 2, 0, -1):
+        if not model.reachable([case.shadow, case.frame_config], lane, entry):
+            return entry
+    raise CaseError("every entry of lane %d is in use" % lane)
+
+
+def commit_reset_value(address, data, value):
+    """What the bench writes after the release: GAIN and TAP change, and CTRL where the step inverts it."""
+    if value == WRITE_CTRL_INVERTED:
+        return data ^ model.CTRL_SYMBOL_PARITY_INVERT
+    return data ^ 0xA5A if address >= model.ADDRESS_GAIN else data
+
+
+def case_commit_reset():
+    case = Case("commit_reset", 1212)
+    rng = case.rng
+    cfg = random_config(rng, [60, 36, 24, 48])
+    case.bring_up(cfg)
+    profile = 0
+    lead = 0
+
+    def frames(count, gate=None):
+        nonlocal profile, lead
+        first = len(case.records)
+        for _ in range(count):
+            case.frame(profile, lead, gate=gate)
+            gate = None
+            lead = profile
+            profile = next_profile(rng, profile)
+        return first
+
+    def changed():
+        """The shadow with a new GAIN 11 and TAP 0 0, so that every commit shows."""
+        result = case.shadow.copy()
+        result.gains[11] = rng.choice([g for g in range(2500, 4096) if g != result.gains[11]])
+        result.taps[0][0] = rng.choice([t for t in range(-600, 600) if t != result.taps[0][0]])
+        return result
+
+    def check_carried(taker):
+        """Fail unless each write that got OKAY after a release shows in the next commit."""
+        for address, old in unseen:
+            lost = case.frame_config.copy()
+            case.apply_register(lost, address, old)
+            case.check_visible(taker, lost)
+        unseen.clear()
+
+    frames(2)
+    case.wait_commit()
+    unseen = []
+
+    for point, width, edge, address, value in COMMIT_RESET_STEPS:
+        old = dict(model.register_writes(case.shadow))[address]
+        written = commit_reset_value(address, old, value)
+        error = COMMIT_RESET_ERROR[point]
+        data = (address << 20) | (point << 16) | (width << 12) | (edge << 8) | value
+
+        # what a commit would copy if it took the bench's write as well
+        mixed = case.shadow.copy()
+        case.apply_register(mixed, address, written)
+
+        # The program releases each step's first frame, so that frames flow
+        # when the bench asserts hresetn.
+        if point == POINT_NONE:
+            case.release()
+            first = frames(2)
+            case.wait_accept(first)
+            case.wait_step(case.mark(data))
+            case.hclk_reset()
+        elif point in (POINT_LOST, POINT_WRITTEN):
+            # The bench's COMMIT is lost or cancelled before its request is
+            # raised, so the frames behind it keep the old copy.
+            new = changed()
+            case.write_config(new, only_changes=True)
+            case.cancelled_commit()
+            case.release()
+            first = frames(2)
+            case.check_visible(first + 1, new)
+            case.wait_accept(first)
+            case.wait_step(case.mark(data))
+            case.hclk_reset()
+        else:
+            case.write_config(changed(), only_changes=True)
+            case.release()
+            frames(1)
+            if point == POINT_RACING:
+                case.wait_accept(len(case.records) - 1)
+            case.commit(external=True)
+            case.wait_step(case.mark(data))
+            case.hclk_reset()
+
+            # The bench releases the frame that takes the commit, except
+            # the racing one, which is offered at full rate.
+            taker = frames(2, gate=False if point == POINT_RACING else None)
+            if written != old:
+                case.check_visible(taker, mixed)
+            check_carried(taker)
+            case.wait_commit()
+
+        # The refused bit load leaves the profile unwritten, so its lane
+        # takes a table write only once the profile is written again.
+        if value == WRITE_BAD_LOAD:
+            p, k = model.profile_register(address)
+            for other in range(model.PROFILES):
+                if other != p:
+                    other_address = model.profile_address(other, k)
+                    case.write_shadow(other_address, dict(model.register_writes(case.shadow))[other_address])
+            entry = free_lane_entry(case, k)
+            case.table_write(k, entry, (rng.randrange(-480, 480), rng.randrange(-480, 480)), expect=True)
+            case.write_shadow(address, old)
+            case.table_write(k, entry, (rng.randrange(-480, 480), rng.randrange(-480, 480)), expect=False)
+            case.table_read(k, entry)
+            continue
+
+        # The refused CTRL write must not show in the parity flags either.
+        # It is not made again, so that the later frames keep their parity.
+        if value == WRITE_CTRL_INVERTED:
+            case.wait_output(taker)
+            case.read(model.ADDRESS_CORE_STATUS, model.core_status_flags(case.records[taker]["trace"]), PARITY_FLAGS)
+            continue
+
+        # a write that may have got ERROR is made again
+        if error is False:
+            case.taken_write(address, written)
+            if written != old:
+                unseen.append((address, old))
+        else:
+            case.write_shadow(address, written)
+
+    case.write_config(changed(), only_changes=True)
+    case.commit()
+    check_carried(frames(2))
+    case.wait_commit()
+    case.finish()
+    return case
+
+
 RUNS = {
     "workload": case_workload,
     "bitload": case_bitload,
@@ -919,6 +1450,8 @@ RUNS = {
     "hclk_reset": case_hclk_reset,
     "restart": case_restart,
     "status": case_status,
+    "profile_flags": case_profile_flags,
+    "commit_reset": case_commit_reset,
 }
 
 

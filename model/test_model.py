@@ -292,6 +292,45 @@ def test_frame_against_float():
                 expect(error <= bound, "case %d period %d branch %d" % (case, d, n))
 
 
+def test_stale_periods():
+    # periods sent from old buffer contents keep only the low b bits of each stored symbol
+    rng = random.Random(RNG_SEED + 9)
+    cfg = model.Config.zero()
+    cfg.bits[0] = [0, 1, 2, 3, 4, 5, 1, 1, 0, 2, 1, 1]
+    cfg.offsets[0] = [9, 0, 60, 16, 0, 0, 33, 0, 0, 8, 62, 0]
+    cfg.bits[1] = [1, 0, 3, 3, 2, 5, 0, 2, 4, 1, 1, 1]
+    cfg.offsets[1] = [4, 7, 0, 16, 0, 0, 2, 0, 0, 8, 62, 0]
+    tables = [[(e * 8 - 256 + k, 255 - e * 8) for e in range(64)] for k in range(12)]
+    symbols = [[rng.randrange(1 << b) for b in model.period_bits(cfg, 0, 1, period)]
+               for period in range(model.PERIODS)]
+    words = model.pack_frame(cfg, 0, 1, symbols)
+    stored = {period: [rng.randrange(64) for _ in range(12)] for period in range(0, model.PERIODS, 3)}
+    stored[0] = [63] * 12
+    trace = model.frame_trace(cfg, tables, 0, 1, words, stale=stored)
+    for period in range(model.PERIODS):
+        bits = model.period_bits(cfg, 0, 1, period)
+        offsets = model.period_offsets(cfg, 0, 1, period)
+        for k in range(12):
+            s = stored[period][k] % (1 << bits[k]) if period in stored else symbols[period][k]
+            expect_equal(trace["entries"][period][k], (offsets[k] + s) % 64, "period %d lane %d" % (period, k))
+    expect_equal(trace["entries"][0][1], 7, "0-bit lead-in lane maps its offset")
+    expect_equal(trace["entries"][0][2], 7, "3-bit lead-in lane keeps 3 bits")
+    expect_equal(trace["entries"][3][0], 9, "0-bit data lane maps its offset")
+    expect_equal(trace["entries"][3][10], (62 + stored[3][10] % 2) % 64, "1-bit lane wraps")
+
+    # a frame that underruns nowhere is the frame without stale periods
+    plain = model.frame_trace(cfg, tables, 0, 1, words)
+    fresh = {period: symbols[period] for period in range(model.PERIODS)}
+    expect_equal(model.frame_trace(cfg, tables, 0, 1, words, stale=fresh)["samples"], plain["samples"],
+                 "stale copy of the frame itself")
+    try:
+        model.frame_trace(cfg, tables, 0, 1, words, stale={0: [64] * 12})
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a stored symbol of 7 bits taken")
+
+
 def test_word_counts():
     # counts worked by hand at the delivered TAPS = 2
     cases = [
@@ -448,6 +487,42 @@ def test_reachable():
         expect_equal(set(model.reachable_entries(profiles, lane)), covered, "brute force")
 
 
+def test_written_flags():
+    expect_equal(model.profile_register(0x100), (0, 0), "first PROFILE")
+    expect_equal(model.profile_register(0x1BC), (3, 11), "last PROFILE")
+    expect(model.profile_register(0x1C0) is None and model.profile_register(0x0FC) is None, "outside PROFILE")
+    expect(model.profile_register(0x102) is None, "unaligned PROFILE")
+
+    flags = model.WrittenFlags()
+    profiles = [model.Config.zero()]
+    expect(model.commit_write_error(flags), "COMMIT after hresetn")
+    expect(model.table_write_error(flags, profiles, 3, 40), "table write after hresetn")
+
+    # three of four profiles, then refused writes of the fourth
+    for p in range(3):
+        flags.profile_write(p, 3)
+    expect(model.table_write_refused(flags, 3), "three profiles of subcarrier 3")
+    expect(model.profile_write_error(model.profile_data(7, 0)), "bit load 7")
+    expect(model.profile_write_error(0, size_ok=False), "halfword PROFILE")
+    expect(model.profile_write_error(0, pending=True), "PROFILE while a commit is pending")
+    expect(not model.profile_write_error(model.profile_data(6, 63)), "legal PROFILE")
+    flags.profile_write(3, 3, okay=False)
+    expect(model.table_write_refused(flags, 3), "fourth profile refused")
+    flags.profile_write(3, 3)
+    expect(not model.table_write_error(flags, profiles, 3, 40), "free entry with four profiles")
+    expect(model.table_write_error(flags, profiles, 3, 0), "reachable entry with four profiles")
+    expect(model.table_write_refused(flags, 4), "other subcarrier")
+
+    # every profile but the last, then all 48
+    for p, k in flags.unwritten()[:-1]:
+        flags.profile_write(p, k)
+    expect_equal(flags.unwritten(), [(3, 11)], "one profile left")
+    expect(model.commit_write_error(flags), "COMMIT before the last profile")
+    flags.profile_write(3, 11)
+    expect(not model.commit_write_error(flags), "COMMIT after all 48")
+    flags.clear()
+    expect(model.commit_write_error(flags) and model.table_write_refused(flags, 0), "hresetn clears every flag")
+
 def test_register_writes():
     rng = random.Random(RNG_SEED + 7)
     cfg = random_config(rng)
@@ -507,12 +582,14 @@ TESTS = [
     test_output_rounding_and_saturation,
     test_filter_tap_order,
     test_frame_against_float,
+    test_stale_periods,
     test_word_counts,
     test_pack_layout,
     test_pack_round_trip,
     test_table_words,
     test_parity_in_frame,
     test_reachable,
+    test_written_flags,
     test_register_writes,
     test_out_data_words,
     test_width_checks,

@@ -7,10 +7,21 @@ module dsctx_tb;
   // frame size
   localparam int OUTPUT_CYCLES = 256;
 
-  // counts stated for the delivered TAPS
+  // Counts after a core reset, in clk_core edges: a frame start offered at
+  // once is taken at edge 25 after the release and a held word with in_sof
+  // low at edge 24, and the outputs carry samples up to the fifth edge
+  // after the assertion.
   localparam int DELIVERED_TAPS = 2;
   localparam int READY_CYCLES = 25;
+  localparam int HELD_WORD_CYCLES = 24;
+  localparam int RESET_OUTPUT_EDGES = 5;
+
+  // first sample after the first word, 53 cycles at TAPS = 2 and four more per tap
   localparam int FIRST_SAMPLE_CYCLES = 53;
+
+  // A frame behind a late frame is taken within this many cycles, plus two
+  // per period, of the late frame's last word.
+  localparam int LATE_WAIT_CYCLES = 11;
 
   // case file sizes
   localparam int STREAM_SIZE = 8192;
@@ -27,6 +38,90 @@ module dsctx_tb;
   // Status sweep: the UNDERRUN clear goes out this many cycles, plus four
   // per tap, after a frame's first word, to meet its last underrun event.
   localparam int STATUS_CLEAR_CYCLES = 265;
+
+  // The port counts six hclk cycles after hresetn, and holds a shadow write
+  // that it samples before the count has run out.
+  localparam int QUIET_EDGES = 6;
+
+  // points of a COMMIT at which commit_reset asserts hresetn
+  localparam int POINT_NONE = 0;
+  localparam int POINT_LOST = 1;
+  localparam int POINT_WRITTEN = 2;
+  localparam int POINT_WAITING = 3;
+  localparam int POINT_RACING = 4;
+  localparam int POINT_COPYING = 5;
+  localparam int POINT_ACKNOWLEDGED = 6;
+
+  // shadow writes after those resets that carry a value of their own
+  localparam int WRITE_BAD_LOAD = 1;
+  localparam int WRITE_CTRL_INVERTED = 2;
+
+  // The racing COMMIT goes out this many core cycles before the next slot
+  // opens, so that its frame is accepted between R3 and R5 of a reset of
+  // one or two cycles, after the request has reached the core side.
+  localparam int RACE_LEAD_CYCLES = 23;
+
+  // Short core resets: q of the cycle in which each is asserted, its start
+  // after that cycle's edge and its width, in ns. Pulses of 0.1 to 2.2 ns
+  // hold zero, one or two rising clk_core edges. The table is kept in
+  // functions of the step because Icarus takes no unpacked array parameters.
+  localparam int SHORT_RESETS = 12;
+
+  function automatic int short_phase(input int step);
+    case (step)
+      0, 1, 9: return 0;
+      2, 3, 8: return 1;
+      4, 5, 10: return 2;
+      default: return 3;
+    endcase
+  endfunction
+
+  function automatic real short_start(input int step);
+    case (step)
+      0: return 0.30;
+      1: return 0.85;
+      2: return 0.85;
+      3: return 0.30;
+      4: return 0.45;
+      5: return 0.60;
+      6: return 0.95;
+      7: return 0.20;
+      8: return 0.15;
+      9: return 0.55;
+      10: return 0.75;
+      default: return 0.90;
+    endcase
+  endfunction
+
+  function automatic real short_width(input int step);
+    case (step)
+      0: return 0.10;
+      1: return 0.50;
+      2: return 0.50;
+      3: return 0.10;
+      4: return 2.20;
+      5: return 1.60;
+      6: return 0.10;
+      7: return 0.70;
+      8: return 1.90;
+      9: return 1.00;
+      10: return 0.20;
+      default: return 2.05;
+    endcase
+  endfunction
+
+  // Table writes cut by a core reset: rst_core_n falls 0 to 20 ns after the
+  // address phase, in steps of 0.25 ns.
+  localparam int CUT_WRITES = 81;
+  localparam real CUT_WRITE_STEP = 0.25;
+
+  // A table read or CORE_STATUS after hresetn, with a commit waiting for
+  // its frame, must end within this many hclk cycles of R8 or of its own
+  // address phase, whichever is later. The first figure is the usual core
+  // access with margin, the second where the bench stops waiting.
+  localparam int CORE_ACCESS_EDGES = 12;
+  localparam int HELD_ACCESS_LIMIT = 100;
+  localparam int HELD_ACCESSES = 16;
 
   // watchdog
   localparam real PROGRESS_LIMIT_NS = 40000.0;
@@ -178,6 +273,7 @@ module dsctx_tb;
   longint core_cycle;
   int     since_release;
   bit     core_reset_event;
+  int     edges_since_fall;
   int     run_residue;
   int     epoch_first_ready;
   int     epoch_first_accept;
@@ -197,6 +293,7 @@ module dsctx_tb;
   bit     hold_on_reset;
   bit     holding_word;
   bit     held_accepted;
+  bit     offer_held;
 
   // output monitor
   int     accepted_queue [$];
@@ -234,7 +331,11 @@ module dsctx_tb;
   logic [31:0] sequence_rdata [SEQUENCE_SIZE];
   int          sequence_waits [SEQUENCE_SIZE];
   bit          sequence_lost [SEQUENCE_SIZE];
+  int          sequence_edge [SEQUENCE_SIZE];
+  int          sequence_end_edge [SEQUENCE_SIZE];
+  longint      sequence_cycle [SEQUENCE_SIZE];
   bit          ahb_in_data_phase;
+  int          release_edge;
 
   // bus monitor: read data hold and COMMIT_PENDING
   localparam int COMMIT_NONE = 0;
@@ -247,12 +348,12 @@ module dsctx_tb;
   bit          monitor_data_write;
   logic [11:0] monitor_data_address;
   realtime     monitor_address_time;
+  int          monitor_address_edge;
   int          commit_state;
-  int          commit_skip;
-  int          commit_skip_next;
   int          commit_taker;
   realtime     commit_taker_time;
   int          status_reads_checked;
+  int          quiet_reads_checked;
 
   // restart measurements
   int     restart_count;
@@ -303,11 +404,44 @@ module dsctx_tb;
     return 0;
   endfunction
 
-  // a PROFILE write waits one cycle for its bit load to be checked
+  function automatic bit is_core_access(input logic [11:0] address);
+    return address == ADDRESS_CORE_STATUS || address >= 12'h400;
+  endfunction
+
+  function automatic int first_sample_cycles();
+    return FIRST_SAMPLE_CYCLES + 4 * (taps - DELIVERED_TAPS);
+  endfunction
+
+  function automatic bit quiet_edge(input int release_index);
+    return release_index >= 1 && release_index <= QUIET_EDGES;
+  endfunction
+
+  function automatic int held_waits(input int release_index);
+    return quiet_edge(release_index) ? QUIET_EDGES + 1 - release_index : 0;
+  endfunction
+
+  // A PROFILE write waits one cycle for its bit load to be checked. A
+  // shadow write sampled at edge Rk, k up to six, is held until R7 first.
   function automatic int shadow_waits(input int index);
     logic [11:0] address;
+    int waits;
     address = sequence_address[index];
-    return (sequence_write[index] && address >= 12'h100 && address < 12'h1C0) ? 1 : 0;
+    waits = (sequence_write[index] && address >= 12'h100 && address < 12'h1C0) ? 1 : 0;
+    if (sequence_write[index]) waits += held_waits(sequence_edge[index]);
+    return waits;
+  endfunction
+
+  // A held shadow write refused for a request still in flight takes its
+  // ERROR cycles in the cycles that end at R8 and R9. A held PROFILE write
+  // with bit load 7 and nothing in flight is checked for its bit load first
+  // and ends at R10. This check takes either end for such a write, and
+  // commit_reset holds its own to R10.
+  function automatic bit held_error_end(input int index);
+    logic [11:0] address;
+    address = sequence_address[index];
+    if (sequence_end_edge[index] == QUIET_EDGES + 3) return 1;
+    return address >= 12'h100 && address < 12'h1C0 && sequence_wdata[index][2:0] == 3'd7
+           && sequence_end_edge[index] == QUIET_EDGES + 4;
   endfunction
 
   function automatic logic [20:0] table_read_value(input logic [31:0] written);
@@ -334,6 +468,11 @@ module dsctx_tb;
       #(HCLK_PERIOD / 2.0);
       hclk = ~hclk;
     end
+  end
+
+  // count hclk edges since hresetn was released, R1 = 1
+  always @(posedge hclk) begin
+    release_edge <= hresetn ? release_edge + 1 : 0;
   end
 
   // case files
@@ -407,6 +546,7 @@ module dsctx_tb;
 
   always @(negedge rst_core_n) begin
     core_reset_event = 1;
+    edges_since_fall = 0;
     #0.01;
     if (monitor_armed && in_ready !== 1'b0) fail("in_ready did not fall at once with rst_core_n");
   end
@@ -441,6 +581,8 @@ module dsctx_tb;
     out_record = -1;
     if (hold_on_reset && offering && framer_in_frame) begin
       holding_word = 1;
+    end else if (offering && !framer_in_frame) begin
+      offer_held = 1;
     end else if (framer_in_frame) begin
       stream_index = next_record_entry(framer_record);
       offering = 0;
@@ -465,6 +607,10 @@ module dsctx_tb;
     if (epoch_first_accept < 0) begin
       epoch_first_accept = since_release;
     end
+    if (offer_held && since_release != READY_CYCLES) begin
+      fail($sformatf("frame %0d, offered through the core reset, taken at edge %0d after the release, not %0d",
+                     record, since_release, READY_CYCLES));
+    end
 
     if (previous_start_cycle >= 0) begin
       open_cycle = previous_start_cycle + longint'(slot_cycles);
@@ -484,14 +630,18 @@ module dsctx_tb;
         if (open_cycle > latest) latest = open_cycle;
         allowance = 8;
 
-        // after a late last word the demux must also take the last pair
+        // after a late last word the demux must also cut the late frame's periods
         if (previous_last_word_cycle + 1 >= latest) begin
-          latest = previous_last_word_cycle + 1;
-          allowance = 12;
+          latest = previous_last_word_cycle;
+          allowance = 2 * (63 + taps) + LATE_WAIT_CYCLES;
         end
         if (core_cycle > latest + allowance) begin
           fail($sformatf("frame %0d held back %0d cycles after its slot opened and it was offered",
                          record, core_cycle - latest));
+        end
+        if (previous_last_word_cycle + 1 >= offer_cycle && previous_last_word_cycle + 1 >= open_cycle) begin
+          $display("[%0.3f ns] frame %0d taken %0d cycles after the last word of frame %0d, which came late",
+                   $realtime, record, core_cycle - previous_last_word_cycle, record - 1);
         end
       end
     end
@@ -509,9 +659,11 @@ module dsctx_tb;
     if (holding_word) begin
       holding_word = 0;
       held_accepted = 1;
-      $display("[%0.3f ns] held word taken %0d cycles after the core reset ended", $realtime,
-               since_release);
-      if (since_release > 64) fail("held word taken more than 64 cycles after the core reset ended");
+      $display("[%0.3f ns] held word taken at edge %0d after the core reset ended", $realtime, since_release);
+      if (since_release != HELD_WORD_CYCLES) begin
+        fail($sformatf("word held through the core reset taken at edge %0d after the release, not %0d",
+                       since_release, HELD_WORD_CYCLES));
+      end
       stream_index = next_record_entry(framer_record);
       offering = 0;
       progress();
@@ -520,10 +672,20 @@ module dsctx_tb;
 
     offering = 0;
     if (control[CONTROL_STRAY]) begin
-      if (core_cycle > offer_cycle + 8) begin
+      if (offer_held) begin
+        held_accepted = 1;
+        $display("[%0.3f ns] word between frames, held through the core reset, taken at edge %0d", $realtime,
+                 since_release);
+        if (since_release != HELD_WORD_CYCLES) begin
+          fail($sformatf("word between frames held through the core reset taken at edge %0d after the release, not %0d",
+                         since_release, HELD_WORD_CYCLES));
+        end
+      end else if (core_cycle > offer_cycle + 8) begin
         fail($sformatf("word between frames waited %0d cycles", core_cycle - offer_cycle));
+      end else begin
+        $display("[%0.3f ns] stray word taken", $realtime);
       end
-      $display("[%0.3f ns] stray word taken", $realtime);
+      offer_held = 0;
       stream_index++;
       return;
     end
@@ -531,6 +693,7 @@ module dsctx_tb;
     record = entry_record[stream_index];
     if (control[CONTROL_FIRST]) begin
       check_frame_start(record);
+      offer_held = 0;
       note_commit_taker(record);
       record_accepted[record] = 1;
       record_accept_cycle[record] = core_cycle;
@@ -551,25 +714,22 @@ module dsctx_tb;
   endfunction
 
   task automatic sample_ingress();
+    int first_ready;
+
     if (!rst_core_n) begin
       if (in_ready !== 1'b0) fail("in_ready high during the core reset");
-      if (core_reset_event) begin
-        core_reset_event = 0;
-        framer_reset();
-      end
       return;
     end
     if (in_ready === 1'bx) fail("in_ready unknown");
     if (in_ready === 1'b1 && epoch_first_ready < 0) begin
       epoch_first_ready = since_release;
 
-      // a word with in_sof low that waits through the reset is discarded as soon as the reset ends
-      if (holding_word) begin
-        $display("[%0.3f ns] in_ready rose %0d cycles after the release for a held word without in_sof", $realtime,
-                 since_release);
-      end else if (since_release != READY_CYCLES) begin
-        fail($sformatf("in_ready first rose %0d cycles after rst_core_n was released, not %0d", since_release,
-                       READY_CYCLES));
+      // a word with in_sof low that waits through the reset is taken an edge before a frame start
+      first_ready = ((holding_word || offer_held) && in_valid && !in_sof) ? HELD_WORD_CYCLES : READY_CYCLES;
+      if (since_release != first_ready) begin
+        fail($sformatf("in_ready first rose at edge %0d after rst_core_n was released, not %0d, with %0s offered",
+                       since_release, first_ready,
+                       !in_valid ? "no word" : in_sof ? "a frame start" : "a word with in_sof low"));
       end
     end
     if (in_valid && in_ready === 1'b1) word_accepted();
@@ -619,7 +779,17 @@ module dsctx_tb;
     int gap;
     string verdict;
 
-    if (!rst_core_n || !monitor_armed) return;
+    if (!monitor_armed) return;
+
+    // the outputs go on with the cut frame up to the fifth edge after the assertion, then hold 0
+    if (edges_since_fall <= RESET_OUTPUT_EDGES) return;
+    if (!rst_core_n) begin
+      if (out_valid !== 1'b0 || out_sof !== 1'b0 || out_data !== 64'h0) begin
+        fail($sformatf("out_valid %b, out_sof %b, out_data %016h during the core reset, %0d edges after it was asserted",
+                       out_valid, out_sof, out_data, edges_since_fall));
+      end
+      return;
+    end
     if (out_valid === 1'bx || out_sof === 1'bx) fail("out_valid or out_sof unknown");
 
     if (out_sof === 1'b1) begin
@@ -640,9 +810,9 @@ module dsctx_tb;
           fail($sformatf("frame %0d sent before STATUS showed which configuration it carries", record));
         end
         if (reference_latency < 0) reference_latency = int'(core_cycle - record_accept_cycle[record]);
-        if (taps == DELIVERED_TAPS && core_cycle - record_accept_cycle[record] != FIRST_SAMPLE_CYCLES) begin
+        if (core_cycle - record_accept_cycle[record] != first_sample_cycles()) begin
           fail($sformatf("frame %0d first sample %0d cycles after its first word, not %0d", record,
-                         core_cycle - record_accept_cycle[record], FIRST_SAMPLE_CYCLES));
+                         core_cycle - record_accept_cycle[record], first_sample_cycles()));
         end
         if (core_cycle - record_accept_cycle[record] != longint'(reference_latency)) begin
           fail($sformatf("frame %0d first sample %0d cycles after its first word, earlier frames %0d",
@@ -724,6 +894,13 @@ module dsctx_tb;
       @(posedge clk_core);
       core_cycle++;
       if (rst_core_n) since_release++;
+      if (edges_since_fall < RESET_OUTPUT_EDGES + 1) edges_since_fall++;
+
+      // end the frames at the first edge after rst_core_n falls, also for a pulse that no edge samples
+      if (core_reset_event) begin
+        core_reset_event = 0;
+        framer_reset();
+      end
       sample_ingress();
       sample_egress();
       #(CORE_DRIVE);
@@ -750,8 +927,9 @@ module dsctx_tb;
   endtask
 
   // Run count transfers back to back. With start_now set the first address
-  // phase goes out at once, for a transfer in the cycle after hresetn.
-  task automatic ahb_run(input int count, input bit start_now = 0);
+  // phase goes out at once, for a transfer in the cycle after hresetn. A
+  // transfer still unanswered after limit cycles is left to a later hresetn.
+  task automatic ahb_run(input int count, input bit start_now = 0, input int limit = ACCESS_LIMIT);
     int  address_index;
     int  data_index;
     int  waits;
@@ -785,8 +963,10 @@ module dsctx_tb;
         drive_address(count, count);
         return;
       end
-      if (guard > ACCESS_LIMIT) begin
-        fail($sformatf("AHB transfer to 0x%03h never finished", sequence_address[data_index < 0 ? 0 : data_index]));
+      if (guard > limit) begin
+        if (limit == ACCESS_LIMIT) begin
+          fail($sformatf("AHB transfer to 0x%03h never finished", sequence_address[data_index < 0 ? 0 : data_index]));
+        end
         #(AHB_DRIVE);
         drive_address(count, count);
         return;
@@ -803,6 +983,7 @@ module dsctx_tb;
           sequence_rdata[data_index] = rdata;
           sequence_waits[data_index] = waits;
           sequence_lost[data_index] = 0;
+          sequence_end_edge[data_index] = release_edge + 1;
           if (resp && !error_first) fail($sformatf("ERROR to 0x%03h without its first cycle", sequence_address[data_index]));
           if (!resp && error_first) fail($sformatf("ERROR to 0x%03h ended with OKAY", sequence_address[data_index]));
           if (!resp && waits != 0 && sequence_trans[data_index] != TRANS_NONSEQ) begin
@@ -812,6 +993,20 @@ module dsctx_tb;
             fail($sformatf("shadow access to 0x%03h took %0d wait states", sequence_address[data_index], waits));
           end
           if (resp && !sequence_trans[data_index][1]) fail("IDLE or BUSY transfer got ERROR");
+
+          // judge transfers held by the quiet count after hresetn
+          if (resp && sequence_write[data_index] && sequence_size[data_index] == 3'd2
+              && is_shadow(sequence_address[data_index]) && quiet_edge(sequence_edge[data_index])
+              && !held_error_end(data_index)) begin
+            fail($sformatf("ERROR to the shadow write %08h to 0x%03h held from R%0d ended at R%0d, not R%0d",
+                           sequence_wdata[data_index], sequence_address[data_index], sequence_edge[data_index],
+                           sequence_end_edge[data_index], QUIET_EDGES + 3));
+          end
+          if (!resp && is_core_access(sequence_address[data_index]) && quiet_edge(sequence_edge[data_index])
+              && sequence_end_edge[data_index] <= QUIET_EDGES + 1) begin
+            fail($sformatf("core access to 0x%03h at R%0d after hresetn answered at R%0d, before the quiet count ran out",
+                           sequence_address[data_index], sequence_edge[data_index], sequence_end_edge[data_index]));
+          end
           data_index = -1;
           ahb_in_data_phase = 0;
         end else begin
@@ -825,8 +1020,10 @@ module dsctx_tb;
         end
       end
 
-      // move the address phase on
+      // move the address phase on, noting its edge Rk
       if (ready && address_index < count) begin
+        sequence_edge[address_index] = release_edge + 1;
+        sequence_cycle[address_index] = core_cycle;
         data_index = address_index;
         address_index++;
         waits = 0;
@@ -851,8 +1048,9 @@ module dsctx_tb;
     sequence_wdata[index] = data;
   endfunction
 
-  task automatic ahb_write_word(input logic [11:0] address, input logic [31:0] data, output bit response);
-    sequence_set(0, 1, address, data);
+  task automatic ahb_write_word(input logic [11:0] address, input logic [31:0] data, output bit response,
+                                input logic [2:0] size = 3'd2);
+    sequence_set(0, 1, address, data, size);
     ahb_run(1);
     response = sequence_resp[0];
   endtask
@@ -864,14 +1062,19 @@ module dsctx_tb;
     response = sequence_resp[0];
   endtask
 
-  task automatic expect_write(input logic [11:0] address, input logic [31:0] data, input bit error);
+  // With at_once set, an ERROR must come without a core access, in the
+  // two ERROR cycles alone.
+  task automatic expect_write(input logic [11:0] address, input logic [31:0] data, input bit error,
+                              input bit at_once = 0, input logic [2:0] size = 3'd2);
     bit response;
-    ahb_write_word(address, data, response);
+    ahb_write_word(address, data, response, size);
     if (sequence_lost[0]) begin
       fail($sformatf("write to 0x%03h lost", address));
     end else if (response != error) begin
       fail($sformatf("write %08h to 0x%03h got %0s, expected %0s", data, address, response ? "ERROR" : "OKAY",
                      error ? "ERROR" : "OKAY"));
+    end else if (at_once && sequence_waits[0] != 1) begin
+      fail($sformatf("ERROR to 0x%03h held ahb_readyout low for %0d cycles, not 1", address, sequence_waits[0]));
     end
   endtask
 
@@ -904,14 +1107,11 @@ module dsctx_tb;
 
   // bus monitor
 
-  // The first frame accepted after a COMMIT write takes it, unless a
-  // scenario has said that an older request is still waiting on the core.
+  // The first frame accepted after a COMMIT write takes it. A COMMIT after
+  // hresetn needs every profile written again, which the port refuses
+  // until the core has ended any older request.
   function automatic void note_commit_taker(input int record);
     if (commit_state != COMMIT_OPEN || commit_taker >= 0) return;
-    if (commit_skip > 0) begin
-      commit_skip--;
-      return;
-    end
     commit_taker = record;
     commit_taker_time = $realtime;
   endfunction
@@ -944,16 +1144,21 @@ module dsctx_tb;
     if (!value[0]) commit_state = COMMIT_NONE;
   endfunction
 
+  // STATUS shows CORE_BUSY at R1 to R6 after hresetn, whatever the core side does
+  function automatic void check_quiet_status(input logic [31:0] value, input int edge_index);
+    if (!quiet_edge(edge_index)) return;
+    quiet_reads_checked++;
+    if (!value[2]) fail($sformatf("STATUS reads %08h at R%0d after hresetn, with CORE_BUSY clear", value, edge_index));
+  endfunction
+
   function automatic void note_commit_write();
     if (commit_state == COMMIT_OPEN && commit_taker >= 0) begin
       // the old commit may or may not have ended, so skip the rule once
       commit_state = COMMIT_UNKNOWN;
     end else if (commit_state == COMMIT_NONE) begin
       commit_state = COMMIT_OPEN;
-      commit_skip = commit_skip_next;
       commit_taker = -1;
     end
-    commit_skip_next = 0;
   endfunction
 
   // Check ahb_rdata in every hclk cycle: it may change only in the last
@@ -964,10 +1169,9 @@ module dsctx_tb;
     monitor_rdata_known = 0;
     monitor_data_phase = 0;
     commit_state = COMMIT_NONE;
-    commit_skip = 0;
-    commit_skip_next = 0;
     commit_taker = -1;
     status_reads_checked = 0;
+    quiet_reads_checked = 0;
     forever begin
       @(posedge hclk);
       completes = monitor_data_phase && ahb_readyout === 1'b1;
@@ -991,6 +1195,7 @@ module dsctx_tb;
         monitor_data_phase = 0;
         if (ahb_resp === 1'b0 && !monitor_data_write && monitor_data_address == ADDRESS_STATUS) begin
           check_status_read(ahb_rdata, monitor_address_time);
+          check_quiet_status(ahb_rdata, monitor_address_edge);
         end
         if (ahb_resp === 1'b0 && monitor_data_write && monitor_data_address == ADDRESS_COMMIT && ahb_wdata[0]) begin
           note_commit_write();
@@ -1009,6 +1214,7 @@ module dsctx_tb;
         monitor_data_write = ahb_write;
         monitor_data_address = ahb_addr;
         monitor_address_time = $realtime;
+        monitor_address_edge = release_edge + 1;
       end
     end
   end
@@ -1052,7 +1258,7 @@ module dsctx_tb;
           $display("[%0.3f ns] program done after %0d steps", $realtime, pc);
           break;
         end
-        OP_WRITE: expect_write(12'(argument), data, flags[0]);
+        OP_WRITE: expect_write(12'(argument), data, flags[0], flags[1], flags[2] ? 3'd1 : 3'd2);
         OP_READ: expect_read(12'(argument), data, mask, flags[0]);
         OP_POLL: poll_register(12'(argument), data, mask, 400);
         OP_WAIT_COMMIT: wait_commit_done(3000);
@@ -1295,6 +1501,75 @@ module dsctx_tb;
     release_waiting_frame();
     wait_commit_done(3000);
     scenario_step = 1;
+
+    // core accesses after hresetn while a cut commit waits for its frame
+    wait (program_mark >= 2);
+    held_core_accesses(int'(mark_data[15:8]), int'(mark_data[7:0]));
+    scenario_step = 2;
+  endtask
+
+  // With no frame offered, write COMMIT, so that its request waits on the
+  // core side. Then assert hresetn for 1 to 8 cycles and make a table read
+  // or a CORE_STATUS read 0 to 12 cycles after the release. The commit must
+  // not hold the read, which ends as any core access does after R8.
+  task automatic held_core_accesses(input int lane, input int entry);
+    int record;
+    int width;
+    int delay;
+    int latest;
+    bit status;
+    logic [31:0] table_value;
+    logic [31:0] status_value;
+    logic [31:0] expected;
+    logic [11:0] address;
+    bit response;
+
+    wait_for_gate(record);
+    ahb_read_word(table_address(lane, entry), table_value, response);
+    ahb_read_word(ADDRESS_CORE_STATUS, status_value, response);
+    expect_write(ADDRESS_COMMIT, 32'h1, 0);
+    poll_register(ADDRESS_STATUS, STATUS_COMMIT_PENDING | STATUS_CORE_BUSY, STATUS_COMMIT_PENDING | STATUS_CORE_BUSY,
+                  20);
+
+    for (int i = 0; i < HELD_ACCESSES; i++) begin
+      width = 1 + i % 8;
+      delay = (5 * i + 2) % 13;
+      status = ((i + i / 8) % 2) == 1;
+      address = status ? ADDRESS_CORE_STATUS : table_address(lane, entry);
+      expected = status ? status_value : table_value;
+      hclk_reset_assert();
+      hclk_reset_release(width);
+      sequence_set(0, 0, address, 32'h0);
+      if (delay == 0) begin
+        ahb_run(1, 1, HELD_ACCESS_LIMIT);
+      end else begin
+        repeat (delay - 1) @(posedge hclk);
+        ahb_run(1, 0, HELD_ACCESS_LIMIT);
+      end
+
+      // judge the answer and its time
+      latest = (sequence_edge[0] > QUIET_EDGES + 2) ? sequence_edge[0] : QUIET_EDGES + 2;
+      if (sequence_edge[0] != delay + 1) begin
+        fail($sformatf("read of 0x%03h meant for R%0d sampled at R%0d", address, delay + 1, sequence_edge[0]));
+      end
+      if (sequence_lost[0]) begin
+        fail($sformatf("read of 0x%03h at R%0d after hresetn of %0d cycles, with a commit waiting for its frame, not answered in %0d hclk cycles",
+                       address, sequence_edge[0], width, HELD_ACCESS_LIMIT));
+      end else if (sequence_resp[0] || sequence_rdata[0] !== expected) begin
+        fail($sformatf("read of 0x%03h at R%0d after hresetn of %0d cycles got %0s %08h, not OKAY %08h", address,
+                       sequence_edge[0], width, sequence_resp[0] ? "ERROR" : "OKAY", sequence_rdata[0], expected));
+      end else if (sequence_end_edge[0] > latest + CORE_ACCESS_EDGES) begin
+        fail($sformatf("read of 0x%03h at R%0d after hresetn of %0d cycles ended at R%0d, after R%0d", address,
+                       sequence_edge[0], width, sequence_end_edge[0], latest + CORE_ACCESS_EDGES));
+      end
+      $display("[%0.3f ns] hresetn for %0d cycles with a commit waiting, read of 0x%03h at R%0d: %0s at R%0d",
+               $realtime, width, address, sequence_edge[0],
+               sequence_lost[0] ? "unanswered" : sequence_resp[0] ? "ERROR" : "OKAY", sequence_end_edge[0]);
+    end
+
+    // the commit still waits, and the frame takes it
+    expect_read(ADDRESS_STATUS, STATUS_CORE_BUSY, STATUS_COMMIT_PENDING | STATUS_CORE_BUSY, 0);
+    release_waiting_frame();
   endtask
 
   // Write a table entry that only the frame still being mapped reaches. The
@@ -1472,6 +1747,152 @@ module dsctx_tb;
     @(posedge clk_core);
     release_waiting_frame();
     scenario_step = 2;
+
+    // short core resets, each over a held word between frames or a held frame start
+    wait (program_mark >= 3);
+    if (int'(mark_data) != SHORT_RESETS) fail($sformatf("case has %0d short core resets, bench %0d", mark_data,
+                                                        SHORT_RESETS));
+    while (accepted_queue.size() > 0 || out_record >= 0) @(posedge clk_core);
+    for (int i = 0; i < SHORT_RESETS; i++) short_core_reset(i);
+    scenario_step = 3;
+
+    // table writes into reachable entries, cut by core resets
+    wait (program_mark >= 4);
+    for (int i = 0; i < CUT_WRITES; i++) table_write_cut(i);
+    scenario_step = 4;
+
+    // a table read held after hresetn, cut by a core reset while it waits
+    wait (program_mark >= 5);
+    held_read_cut(int'(mark_data[15:8]), int'(mark_data[7:0]));
+    scenario_step = 5;
+  endtask
+
+  // Read a table entry at R1 after hresetn, which the port holds until R8,
+  // and assert rst_core_n two hclk cycles into the hold. The read must get
+  // ERROR, and once the core reset has ended the same read gets OKAY.
+  task automatic held_read_cut(input int lane, input int entry);
+    logic [31:0] value;
+    bit response;
+
+    ahb_read_word(table_address(lane, entry), value, response);
+    hclk_reset_assert();
+    hclk_reset_release(2);
+    fork
+      begin
+        sequence_set(0, 0, table_address(lane, entry), 32'h0);
+        ahb_run(1, 1);
+      end
+      begin
+        wait (ahb_in_data_phase);
+        #(2 * HCLK_PERIOD);
+        core_reset_assert();
+      end
+    join
+    $display("[%0.3f ns] table read held from R%0d after hresetn, core reset in its hold: %0s at R%0d", $realtime,
+             sequence_edge[0], sequence_lost[0] ? "unanswered" : sequence_resp[0] ? "ERROR" : "OKAY",
+             sequence_end_edge[0]);
+    if (sequence_lost[0] || !sequence_resp[0]) fail("table read held after hresetn and cut by a core reset got OKAY");
+    repeat (4) @(posedge clk_core);
+    core_reset_release(0.4);
+    repeat (READY_CYCLES) @(posedge clk_core);
+    poll_register(ADDRESS_STATUS, 32'h0, STATUS_CORE_RESET, 200);
+    expect_read(table_address(lane, entry), value, 32'hFFFFFFFF, 0);
+  endtask
+
+  function automatic bit framer_at_gate();
+    if (framer_end || offering || stream_memory[stream_index][47:44] != KIND_WORD) return 0;
+    if (stream_memory[stream_index][32 + CONTROL_GATE] !== 1'b1) return 0;
+    return !record_released[entry_record[stream_index]];
+  endfunction
+
+  // Let the framer offer the gated entry just after an edge of the step's
+  // q, and pulse rst_core_n before the next edge can take it. The entry is
+  // a frame start, or a word with in_sof low and the frame start behind it.
+  task automatic short_core_reset(input int step);
+    int record;
+    int guard;
+    bit stray;
+    longint assert_cycle;
+    int edges_inside;
+
+    for (guard = 0; guard < 4000 && !framer_at_gate(); guard++) @(posedge clk_core);
+    if (!framer_at_gate()) begin
+      fail($sformatf("short reset %0d: framer not waiting at a gated word", step));
+      return;
+    end
+    stray = stream_memory[stream_index][32 + CONTROL_STRAY];
+    record = entry_record[stream_index];
+    held_accepted = 0;
+
+    // offer the word, then pulse the reset
+    wait_in_phase(short_phase(step), 0.02);
+    record_released[record] = 1;
+    #(short_start(step) - 0.02);
+    assert_cycle = core_cycle;
+    rst_core_n = 1'b0;
+    #(short_width(step));
+    rst_core_n = 1'b1;
+    edges_inside = int'(core_cycle - assert_cycle);
+    $display("[%0.3f ns] short reset %0d: %0.2f ns in cycle q = %0d, %0d clk_core edges inside, over %0s", $realtime,
+             step, short_width(step), short_phase(step), edges_inside,
+             stray ? "a word with in_sof low" : "a frame start");
+
+    // the frame start must come at edge 25, and the first sample after it
+    for (guard = 0; guard < 200 && !record_accepted[record]; guard++) @(posedge clk_core);
+    if (!record_accepted[record]) begin
+      fail($sformatf("short reset %0d: frame %0d never taken", step, record));
+    end else if (epoch_first_accept != READY_CYCLES) begin
+      fail($sformatf("short reset %0d: frame %0d taken at edge %0d after the release, not %0d", step, record,
+                     epoch_first_accept, READY_CYCLES));
+    end
+    if (stray && !held_accepted) fail($sformatf("short reset %0d: held word with in_sof low never taken", step));
+    repeat (first_sample_cycles() + 4) @(posedge clk_core);
+  endtask
+
+  // Write a table entry that every profile reaches, and assert rst_core_n
+  // some time after the address phase. The write must get ERROR whenever
+  // the reset comes, and the entry keep its value.
+  task automatic table_write_cut(input int index);
+    int lane;
+    int entry;
+    real delay;
+    logic [31:0] value;
+    logic [31:0] later;
+    bit response;
+
+    lane = index % 12;
+    entry = (5 * index + 1) % 64;
+    delay = CUT_WRITE_STEP * index;
+    ahb_read_word(table_address(lane, entry), value, response);
+    if (response) fail($sformatf("table read of lane %0d entry %0d got ERROR", lane, entry));
+    fork
+      begin
+        sequence_set(0, 1, table_address(lane, entry), {12'h0, ~value[19:0]});
+        ahb_run(1);
+      end
+      begin
+        wait (ahb_in_data_phase);
+        #(delay);
+        rst_core_n = 1'b0;
+      end
+    join
+    if (sequence_lost[0] || !sequence_resp[0]) begin
+      fail($sformatf("table write to lane %0d entry %0d, which every profile reaches, got OKAY with rst_core_n asserted %0.2f ns after its address phase",
+                     lane, entry, delay));
+    end
+    $display("[%0.3f ns] table write to lane %0d entry %0d, core reset %0.2f ns after its address phase: %0s after %0d wait states",
+             $realtime, lane, entry, delay, sequence_resp[0] ? "ERROR" : "OKAY", sequence_waits[0]);
+
+    // release, and read back once STATUS has had time to show the reset and its end
+    repeat (4) @(posedge clk_core);
+    core_reset_release(0.4);
+    repeat (READY_CYCLES) @(posedge clk_core);
+    poll_register(ADDRESS_STATUS, 32'h0, STATUS_CORE_RESET, 200);
+    ahb_read_word(table_address(lane, entry), later, response);
+    if (response || later[20:0] !== value[20:0]) begin
+      fail($sformatf("lane %0d entry %0d reads %06h after a refused write, was %06h", lane, entry, later[20:0],
+                     value[20:0]));
+    end
   endtask
 
   task automatic scenario_hclk_reset();
@@ -1500,6 +1921,10 @@ module dsctx_tb;
     end
     if (sequence_resp[1] || sequence_resp[2] || sequence_rdata[2] !== gain) fail("GAIN 5 after hresetn");
     if (sequence_waits[0] != 0) fail("first transfer after hresetn waited");
+    if (sequence_resp[3] || (!quiet_edge(sequence_edge[3]) && sequence_rdata[3][2])) begin
+      fail($sformatf("STATUS reads %08h at R%0d after hresetn with no request in flight", sequence_rdata[3],
+                     sequence_edge[3]));
+    end
     scenario_step = 1;
 
     // reset while the commit waits for its frame
@@ -1507,22 +1932,22 @@ module dsctx_tb;
     repeat (8) @(posedge hclk);
     expect_read(ADDRESS_STATUS, STATUS_COMMIT_PENDING, STATUS_COMMIT_PENDING, 0);
     ahb_read_word(gain_address(5), gain, response);
+    ahb_read_word(profile_address(2, 7), value, response);
     hclk_reset_assert();
     hclk_reset_release(2);
     sequence_set(0, 0, ADDRESS_STATUS, 32'h0);
     sequence_set(1, 1, gain_address(5), gain);
-    ahb_run(2, 1);
+    sequence_set(2, 1, profile_address(2, 7), value);
+    ahb_run(3, 1);
     if (sequence_resp[0] || sequence_rdata[0][0]) fail("COMMIT_PENDING not 0 in the first cycle after hresetn");
     if (!sequence_resp[0] && !sequence_rdata[0][2]) fail("CORE_BUSY low while the commit waits for its frame");
     if (!sequence_resp[1]) fail("shadow write before the commit in flight ended got OKAY");
+    if (!sequence_resp[2]) fail("PROFILE write before the commit in flight ended got OKAY");
 
-    // A new COMMIT now must wait for the old request to end on the core
-    // side, so the next frame takes the old one and the frame after it the
-    // new one. The bus monitor holds COMMIT_PENDING to that.
-    commit_skip_next = 1;
-    expect_write(ADDRESS_COMMIT, 32'h1, 0);
-    expect_read(ADDRESS_STATUS, STATUS_COMMIT_PENDING | STATUS_CORE_BUSY,
-                STATUS_COMMIT_PENDING | STATUS_CORE_BUSY, 0);
+    // The reset cleared the written flags, so a new COMMIT gets ERROR until
+    // the old request has ended and the profiles are written again.
+    expect_write(ADDRESS_COMMIT, 32'h1, 1, 1);
+    expect_read(ADDRESS_STATUS, STATUS_CORE_BUSY, STATUS_COMMIT_PENDING | STATUS_CORE_BUSY, 0);
     scenario_step = 2;
 
     // reset between shadow writes
@@ -1585,9 +2010,10 @@ module dsctx_tb;
     poll_register(ADDRESS_STATUS, 32'h0, STATUS_CORE_BUSY | STATUS_COMMIT_PENDING, 200);
     scenario_step = 4;
 
-    // Reset one edge after a COMMIT write, before the request is raised,
-    // then two edges after, with the request up for one cycle. The commit
-    // is taken whole or not at all, and CORE_BUSY says which.
+    // Reset at the edge after a COMMIT's data phase, at which the request
+    // would rise, so the commit is cancelled and CORE_BUSY stays low. Then
+    // at the edge after that, with the request up for one cycle, so the
+    // next frame takes the commit whole and CORE_BUSY shows it.
     for (int delay = 1; delay <= 2; delay++) begin
       wait (program_mark >= 4 + delay);
       wait_for_gate(record);
@@ -1600,12 +2026,383 @@ module dsctx_tb;
       repeat (8) @(posedge hclk);
       ahb_read_word(ADDRESS_STATUS, value, response);
       if (response || value[0]) fail("STATUS after hresetn cut a COMMIT");
-      record_alternate[record] = !value[2];
+      if (!response && value[2] !== (delay == 2)) begin
+        fail($sformatf("CORE_BUSY reads %0d after hresetn first sampled low at A + %0d of a COMMIT sampled at A",
+                       value[2], delay + 1));
+      end
+      record_alternate[record] = (delay == 1);
       record_decided[record] = 1;
       $display("[%0.3f ns] commit cut %0d edges after its write was %0s", $realtime, delay,
                value[2] ? "taken by the core" : "lost");
       release_waiting_frame();
       scenario_step = 4 + delay;
+    end
+  endtask
+
+  // Written flags of the shadow profiles. The program writes the profiles
+  // and the tables. These steps make the accesses that must come in the
+  // first cycle after hresetn or in the recovery lock.
+  task automatic scenario_profile_flags();
+    int lane;
+    int entry;
+    int free;
+    int subcarrier;
+    logic [31:0] first_value;
+    logic [31:0] free_value;
+    logic [31:0] value;
+    logic [31:0] profiles [4];
+    int refused;
+    bit response;
+
+    // read two entries of a lane, then reset the port, as after power-on
+    wait (program_mark >= 1);
+    lane = int'(mark_data[23:16]);
+    entry = int'(mark_data[15:8]);
+    free = int'(mark_data[7:0]);
+    poll_register(ADDRESS_STATUS, 32'h0, STATUS_CORE_RESET, 200);
+    ahb_read_word(table_address(lane, entry), first_value, response);
+    if (response) fail("table read before any profile was written got ERROR");
+    ahb_read_word(table_address(lane, free), free_value, response);
+    if (response) fail("table read before any profile was written got ERROR");
+    hclk_reset_assert();
+    hclk_reset_release(3);
+
+    // table write and COMMIT in the first cycle, before any shadow write
+    sequence_set(0, 1, table_address(lane, entry), {12'h0, ~first_value[19:0]});
+    sequence_set(1, 1, ADDRESS_COMMIT, 32'hFFFF_FFFF);
+    sequence_set(2, 1, ADDRESS_COMMIT, 32'h0);
+    sequence_set(3, 0, ADDRESS_STATUS, 32'h0);
+    ahb_run(4, 1);
+    $display("[%0.3f ns] table write in the first cycle after hresetn %0s in %0d cycles", $realtime,
+             sequence_resp[0] ? "refused" : "served", sequence_waits[0] + 1);
+    if (sequence_lost[0] || !sequence_resp[0]) fail("table write before any profile was written got OKAY");
+    if (sequence_resp[0] && sequence_waits[0] != 1) begin
+      fail($sformatf("table write before any profile was written held ahb_readyout low for %0d cycles, not 1",
+                     sequence_waits[0]));
+    end
+    if (!sequence_resp[1] || sequence_waits[1] != 1) fail("COMMIT before any profile was written not refused at once");
+    if (!sequence_resp[2] || sequence_waits[2] != 1) fail("COMMIT of 0 before any profile was written not refused at once");
+    if (sequence_resp[3] || sequence_rdata[3][0]) fail("COMMIT_PENDING set by a refused COMMIT");
+    scenario_step = 1;
+
+    // once the lane is open, both entries still hold what they held
+    wait (program_mark >= 2);
+    ahb_read_word(table_address(lane, entry), value, response);
+    if (response || value !== first_value) begin
+      fail($sformatf("lane %0d entry %0d reads %08h after refused writes, was %08h", lane, entry, value, first_value));
+    end
+    ahb_read_word(table_address(lane, free), value, response);
+    if (response || value !== free_value) begin
+      fail($sformatf("lane %0d entry %0d reads %08h after refused writes, was %08h", lane, free, value, free_value));
+    end
+    scenario_step = 2;
+
+    // reset the port while frames flow, then the same two writes at once
+    wait (program_mark >= 3);
+    lane = int'(mark_data[15:8]);
+    free = int'(mark_data[7:0]);
+    ahb_read_word(table_address(lane, free), value, response);
+    wait (out_record >= 0 && out_count < 64);
+    repeat (37) @(posedge clk_core);
+    $display("[%0.3f ns] hresetn in frame %0d, %0d cycles out", $realtime, out_record, out_count);
+    hclk_reset_assert();
+    hclk_reset_release(3);
+    sequence_set(0, 1, table_address(lane, free), {12'h0, ~value[19:0]});
+    sequence_set(1, 1, ADDRESS_COMMIT, 32'h1);
+    sequence_set(2, 0, ADDRESS_STATUS, 32'h0);
+    ahb_run(3, 1);
+    if (sequence_lost[0] || !sequence_resp[0] || sequence_waits[0] != 1) begin
+      fail("table write in the first cycle after hresetn in mid-traffic was not refused at once");
+    end
+    if (!sequence_resp[1] || sequence_waits[1] != 1) fail("COMMIT right after hresetn in mid-traffic not refused at once");
+    if (sequence_resp[2] || sequence_rdata[2][0]) fail("COMMIT_PENDING set after hresetn");
+    $display("[%0.3f ns] table write and COMMIT in the first cycles after hresetn: %0s and %0s", $realtime,
+             sequence_resp[0] ? "refused" : "served", sequence_resp[1] ? "refused" : "served");
+    scenario_step = 3;
+
+    // reset while a commit waits, then PROFILE writes in the recovery lock
+    wait (program_mark >= 4);
+    subcarrier = int'(mark_data[7:0]);
+    repeat (8) @(posedge hclk);
+    expect_read(ADDRESS_STATUS, STATUS_COMMIT_PENDING, STATUS_COMMIT_PENDING, 0);
+    for (int p = 0; p < 4; p++) begin
+      ahb_read_word(profile_address(p, subcarrier), value, response);
+      profiles[p] = value;
+    end
+    hclk_reset_assert();
+    hclk_reset_release(6);
+    for (int p = 0; p < 4; p++) sequence_set(p, 1, profile_address(p, subcarrier), profiles[p]);
+    sequence_set(4, 1, ADDRESS_COMMIT, 32'h1);
+    sequence_set(5, 0, ADDRESS_STATUS, 32'h0);
+    ahb_run(6, 1);
+    refused = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (sequence_resp[p]) refused++;
+      else fail($sformatf("PROFILE %0d %0d write in the recovery lock got OKAY", p, subcarrier));
+    end
+    if (!sequence_resp[4]) fail("COMMIT in the recovery lock got OKAY");
+    if (sequence_resp[5] || sequence_rdata[5][0] || !sequence_rdata[5][2]) begin
+      fail($sformatf("STATUS reads %08h in the recovery lock", sequence_rdata[5]));
+    end
+    $display("[%0.3f ns] PROFILE writes of subcarrier %0d in the recovery lock: %0d of 4 refused", $realtime,
+             subcarrier, refused);
+    scenario_step = 4;
+  endtask
+
+  function automatic string point_name(input int point);
+    case (point)
+      POINT_NONE: return "no commit in flight";
+      POINT_LOST: return "a COMMIT write in its data phase";
+      POINT_WRITTEN: return "a COMMIT written, its request not yet raised";
+      POINT_WAITING: return "a commit waiting for its frame";
+      POINT_RACING: return "a commit racing its frame";
+      POINT_COPYING: return "a commit being copied";
+      default: return "a commit acknowledged";
+    endcase
+  endfunction
+
+  // CORE_BUSY that STATUS must show from R7 on: 0, 1, or 2 where either may
+  // come. A commit cut by the reset keeps the core side busy at least until
+  // 4 x (TAPS + 2) cycles after its frame's first word, and a shadow write
+  // taken from R7 on shows that the core side had ended it.
+  function automatic int busy_after_quiet(input int point, input int taker, input longint cycle,
+                                          input bit write_taken);
+    case (point)
+      POINT_WAITING: return 1;
+      POINT_RACING, POINT_COPYING: begin
+        if (write_taken) return 0;
+        if (!record_accepted[taker] || cycle < record_accept_cycle[taker] + longint'(4 * (taps + 2))) return 1;
+        return 2;
+      end
+      default: return 0;
+    endcase
+  endfunction
+
+  // Make the accesses of the first cycles after the release: reads from R1
+  // up to the edge before the shadow write, the write, STATUS and a
+  // read-back, and while the commit still waits for its frame, the write
+  // once more. refused is 0 for OKAY, 1 for ERROR and 2 where either may
+  // come, because the commit may end on the core side before R7.
+  task automatic commit_reset_accesses(input int point, input int write_edge, input int taker,
+                                       input logic [11:0] address, input logic [31:0] old_value,
+                                       input logic [31:0] written, input int refused, input bit bad_load);
+    int write_index;
+    int count;
+    int busy;
+    bit status;
+    logic [31:0] value;
+    logic [31:0] expected;
+
+    count = 0;
+    for (int j = 1; j < write_edge; j++) begin
+      sequence_set(count, 0, (j % 2 == 1) ? ADDRESS_STATUS : ADDRESS_ID, 32'h0);
+      count++;
+    end
+    write_index = count;
+    sequence_set(write_index, 1, address, written);
+    sequence_set(write_index + 1, 0, ADDRESS_STATUS, 32'h0);
+    sequence_set(write_index + 2, 0, address, 32'h0);
+    count = write_index + 3;
+    if (point == POINT_WAITING) begin
+      sequence_set(count, 1, address, written);
+      sequence_set(count + 1, 0, address, 32'h0);
+      count += 2;
+    end
+    ahb_run(count, 1);
+
+    // check the reads before the write
+    for (int j = 0; j < write_index; j++) begin
+      status = (sequence_address[j] == ADDRESS_STATUS);
+      if (sequence_lost[j] || sequence_resp[j] || sequence_waits[j] != 0 || sequence_edge[j] != j + 1) begin
+        fail($sformatf("read of 0x%03h at R%0d after hresetn was not a zero-wait OKAY", sequence_address[j], j + 1));
+      end else if (!status && sequence_rdata[j] !== id_value) begin
+        fail($sformatf("ID reads %08h at R%0d after hresetn", sequence_rdata[j], j + 1));
+      end else if (status && sequence_rdata[j][0]) begin
+        fail($sformatf("COMMIT_PENDING reads 1 at R%0d after hresetn", j + 1));
+      end
+    end
+
+    // check the write
+    if (sequence_lost[write_index] || sequence_edge[write_index] != write_edge) begin
+      fail($sformatf("shadow write to 0x%03h meant for R%0d was not sampled there", address, write_edge));
+    end else if (sequence_resp[write_index] && refused == 0) begin
+      fail($sformatf("shadow write to 0x%03h at R%0d after hresetn with %0s got ERROR", address, write_edge,
+                     point_name(point)));
+    end else if (!sequence_resp[write_index] && refused == 1) begin
+      fail($sformatf("shadow write to 0x%03h at R%0d after hresetn with %0s got OKAY", address, write_edge,
+                     point_name(point)));
+    end else if (bad_load && quiet_edge(write_edge) && sequence_end_edge[write_index] != QUIET_EDGES + 4) begin
+      fail($sformatf("PROFILE write with bit load 7 held from R%0d after hresetn with %0s ended at R%0d, not R%0d",
+                     write_edge, point_name(point), sequence_end_edge[write_index], QUIET_EDGES + 4));
+    end
+
+    // read back, and STATUS behind the write
+    value = sequence_rdata[write_index + 2];
+    expected = sequence_resp[write_index] ? old_value : written;
+    if (sequence_resp[write_index + 2] || value !== expected) begin
+      fail($sformatf("0x%03h reads %08h after its write at R%0d got %0s, not %08h", address, value, write_edge,
+                     sequence_resp[write_index] ? "ERROR" : "OKAY", expected));
+    end
+    value = sequence_rdata[write_index + 1];
+    busy = busy_after_quiet(point, taker, sequence_cycle[write_index + 1], !sequence_resp[write_index]);
+    if (sequence_resp[write_index + 1] || value[0]) begin
+      fail($sformatf("STATUS reads %08h after hresetn", value));
+    end else if (quiet_edge(sequence_edge[write_index + 1])) begin
+      fail($sformatf("STATUS behind the shadow write sampled at R%0d, before the write was judged",
+                     sequence_edge[write_index + 1]));
+    end else if (busy != 2 && value[2] !== busy[0]) begin
+      fail($sformatf("CORE_BUSY reads %0d at R%0d after hresetn with %0s, not %0d", value[2],
+                     sequence_edge[write_index + 1], point_name(point), busy));
+    end
+
+    // write again while the commit waits
+    if (point == POINT_WAITING) begin
+      if (!sequence_resp[write_index + 3] || sequence_waits[write_index + 3] != 1) begin
+        fail("shadow write while CORE_BUSY was not refused at once");
+      end
+      if (sequence_rdata[write_index + 4] !== old_value) begin
+        fail($sformatf("0x%03h reads %08h after a refused write, not %08h", address, sequence_rdata[write_index + 4],
+                       old_value));
+      end
+    end
+    $display("[%0.3f ns] shadow write at R%0d: %0s at R%0d after %0d wait states, STATUS %08h at R%0d", $realtime,
+             write_edge, sequence_resp[write_index] ? "ERROR" : "OKAY", sequence_end_edge[write_index],
+             sequence_waits[write_index], value, sequence_edge[write_index + 1]);
+  endtask
+
+  // Assert hresetn at each point of a COMMIT while frames flow, and write a
+  // shadow register at a set edge after the release. Each mark of the
+  // program gives the register, the point, the width, that edge and the
+  // value to write.
+  task automatic scenario_commit_reset();
+    int step;
+    int point;
+    int width;
+    int write_edge;
+    int write_value;
+    int refused;
+    int record;
+    longint open_cycle;
+    longint commit_cycle;
+    logic [11:0] address;
+    logic [31:0] old_value;
+    logic [31:0] written;
+    logic [31:0] value;
+    bit response;
+
+    step = 0;
+    forever begin
+      wait (program_mark > step || program_done);
+      if (program_mark <= step) break;
+      step = program_mark;
+      address = mark_data[31:20];
+      point = int'(mark_data[19:16]);
+      width = int'(mark_data[15:12]);
+      write_edge = int'(mark_data[11:8]);
+      write_value = int'(mark_data[7:0]);
+      record = -1;
+      ahb_read_word(address, old_value, response);
+      if (write_value == WRITE_BAD_LOAD) written = {old_value[31:3], 3'd7};
+      else if (write_value == WRITE_CTRL_INVERTED) written = old_value ^ 32'h1;
+      else if (address >= 12'h200) written = old_value ^ 32'h0000_0A5A;
+      else written = old_value;
+      $display("[%0.3f ns] step %0d: hresetn for %0d cycles with %0s, write %08h to 0x%03h at R%0d", $realtime, step,
+               width, point_name(point), written, address, write_edge);
+
+      case (point)
+        POINT_NONE: begin
+          wait (out_record >= 0 && out_count < 128);
+          hclk_reset_assert();
+          hclk_reset_release(width);
+        end
+        POINT_LOST: begin
+          // assert hresetn for the edge that ends the COMMIT's data phase
+          wait (out_record >= 0 && out_count < 128);
+          fork
+            begin
+              sequence_set(0, 1, ADDRESS_COMMIT, 32'h1);
+              ahb_run(1);
+            end
+            begin
+              wait (ahb_in_data_phase);
+              #(AHB_DRIVE);
+              hresetn = 1'b0;
+              $display("[%0.3f ns] hresetn asserted in the COMMIT's data phase", $realtime);
+            end
+          join
+          hclk_reset_release(width - 1);
+        end
+        POINT_WRITTEN: begin
+          // assert hresetn for the next edge, at which the request would rise
+          wait (out_record >= 0 && out_count < 128);
+          expect_write(ADDRESS_COMMIT, 32'h1, 0);
+          #(AHB_DRIVE);
+          hresetn = 1'b0;
+          $display("[%0.3f ns] hresetn asserted after the COMMIT's data phase", $realtime);
+          hclk_reset_release(width);
+        end
+        POINT_WAITING, POINT_RACING: begin
+          if (point == POINT_WAITING) begin
+            wait_for_gate(record);
+          end else begin
+            record = 0;
+            for (int r = 0; r < record_count; r++) begin
+              if (record_accepted[r]) record = r + 1;
+            end
+            open_cycle = record_accept_cycle[record - 1] + longint'(slot_cycles);
+            while (core_cycle < open_cycle - RACE_LEAD_CYCLES) @(posedge clk_core);
+          end
+
+          // hresetn is first low two edges after the data phase, with the request up
+          expect_write(ADDRESS_COMMIT, 32'h1, 0);
+          commit_cycle = core_cycle;
+          hclk_reset_assert();
+          hclk_reset_release(width);
+        end
+        default: begin
+          wait_for_gate(record);
+          expect_write(ADDRESS_COMMIT, 32'h1, 0);
+          repeat (8) @(posedge hclk);
+          release_waiting_frame();
+          if (point == POINT_COPYING) begin
+            while (!record_accepted[record]) @(posedge clk_core);
+            repeat (2) @(posedge clk_core);
+            hclk_reset_assert();
+            if (core_cycle + 3 >= record_accept_cycle[record] + 4 * (taps + 2)) fail("hresetn came after the taps loaded");
+          end else begin
+            value = 32'h1;
+            for (int guard = 0; guard < 400 && (response || value[0]); guard++) begin
+              ahb_read_word(ADDRESS_STATUS, value, response);
+            end
+            if (response || value[0]) fail("COMMIT_PENDING never fell");
+            #(AHB_DRIVE);
+            hresetn = 1'b0;
+            $display("[%0.3f ns] hresetn asserted as COMMIT_PENDING fell", $realtime);
+          end
+          hclk_reset_release(width);
+        end
+      endcase
+
+      if (write_value == WRITE_BAD_LOAD) refused = 1;
+      else if (point == POINT_WAITING || point == POINT_RACING) refused = 1;
+      else if (point == POINT_COPYING) refused = 2;
+      else refused = 0;
+      commit_reset_accesses(point, write_edge, record, address, old_value, written, refused,
+                            write_value == WRITE_BAD_LOAD);
+      if (point == POINT_WAITING) release_waiting_frame();
+
+      // The request reaches the core side within four edges of rising, so
+      // the racing frame must come later to take the commit.
+      if (point == POINT_RACING) begin
+        while (!record_accepted[record]) @(posedge clk_core);
+        if (record_accept_cycle[record] < commit_cycle + longint'(5.0 * HCLK_PERIOD / core_period)) begin
+          fail($sformatf("frame %0d accepted %0d cycles after the COMMIT, too early to take it", record,
+                         record_accept_cycle[record] - commit_cycle));
+        end
+        $display("[%0.3f ns] frame %0d accepted %0d cycles after the COMMIT", $realtime, record,
+                 record_accept_cycle[record] - commit_cycle);
+      end
+      scenario_step = step;
     end
   endtask
 
@@ -1700,9 +2497,9 @@ module dsctx_tb;
           fail($sformatf("restart %0d: in_ready after %0d and first word after %0d cycles, not %0d", i,
                          restart_ready[i], restart_accept[i], READY_CYCLES));
         end
-        if (taps == DELIVERED_TAPS && restart_latency[i] != FIRST_SAMPLE_CYCLES) begin
+        if (restart_latency[i] != first_sample_cycles()) begin
           fail($sformatf("restart %0d: first sample %0d cycles after the first word, not %0d", i,
-                         restart_latency[i], FIRST_SAMPLE_CYCLES));
+                         restart_latency[i], first_sample_cycles()));
         end
       end
       scenario_step = i + 1;
@@ -1727,6 +2524,8 @@ module dsctx_tb;
     else if (test_name == "hclk_reset") scenario_hclk_reset();
     else if (test_name == "ingress") scenario_ingress();
     else if (test_name == "restart") scenario_restart();
+    else if (test_name == "profile_flags") scenario_profile_flags();
+    else if (test_name == "commit_reset") scenario_commit_reset();
     scenario_done = 1;
   endtask
 
@@ -1788,6 +2587,7 @@ module dsctx_tb;
              full_rate);
     $display("first sample %0d cycles after the first word of every frame", reference_latency);
     $display("%0d STATUS reads held to the COMMIT_PENDING rule", status_reads_checked);
+    $display("%0d STATUS reads at R1 to R6 after hresetn held to the CORE_BUSY rule", quiet_reads_checked);
 
     if (test_name == "workload") begin
       if (sustained_pairs == 0) begin
@@ -1874,6 +2674,8 @@ module dsctx_tb;
     hold_on_reset = 0;
     holding_word = 0;
     held_accepted = 0;
+    offer_held = 0;
+    edges_since_fall = 1 << 20;
     out_record = -1;
     out_count = 0;
     monitor_armed = 0;
@@ -1885,6 +2687,7 @@ module dsctx_tb;
     program_done = 0;
     scenario_done = 0;
     ahb_in_data_phase = 0;
+    release_edge = 0;
     restart_count = 0;
     for (int r = 0; r < RECORD_SIZE; r++) begin
       record_released[r] = 0;
