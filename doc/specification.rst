@@ -337,28 +337,11 @@ counts and the first divided clock edges after each release:
      - Release to in_ready
      - First word to first sample
      - First clk_div2 and clk_div4 edge
-   * - RTL of 7935992
+   * - RTL of 32d6e21
      - 25 cycles, all ten
      - 53 cycles, all ten
      - 6 and 8 core edges, all ten
-   * - scan-inserted netlist of run r07's tree database
-     - 25 cycles, all ten
-     - 53 cycles, all ten
-     - 6 and 8 core edges, all ten
-   * - scan-inserted netlist of run r15's tree database
-     - 25 cycles, all ten
-     - 53 cycles, all ten
-     - 6 and 8 core edges, all ten
-   * - final netlist of run r16 (RTL of 9b6980f)
-     - 25 cycles, all ten
-     - 53 cycles, all ten
-     - 6 and 8 core edges, all ten
-   * - final netlist of run r19 (RTL of 9b6980f), inside its make signoff
-     - 25 cycles, all ten
-     - 53 cycles, all ten
-     - 6 and 8 core edges, all ten
-   * - final netlist of run r20, the release run (commit 6a80f32,
-       release 1.0), inside its make signoff
+   * - final netlist of run r38 (release 1.4)
      - 25 cycles, all ten
      - 53 cycles, all ten
      - 6 and 8 core edges, all ten
@@ -473,10 +456,6 @@ holds only reset values or profiles written since hresetn, and the response to
 a table write never depends on power-up state. Software writes every shadow
 profile after each hresetn before its first table write or commit. The flags
 change nothing that a commit copies, and reads are not affected.
-
-Release 1.0 (without ECO 1) has no written flag, so there a table write made
-after power-on before software has written the profiles gets OKAY or ERROR by
-their power-up values.
 
 Clocks
 ------
@@ -762,18 +741,6 @@ buffers led to those registers alone and 896 more to them and other flops.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 7935992, the last change that a run called
-for (the lane registers its table read data, after the first clock tree in
-run r04 missed setup on that path). The first full pass (run r06) was made
-on this RTL. A later RTL change needs a reason from a report, a review or a
-failing test, and is recorded with it in ``runs/``.
-
-One such change followed: commit 9b6980f packs the registered arrays of the
-demux (``lead_prefix``, ``data_prefix``, ``head``, ``assembly``) and the IFFT
-(``term_re``, ``term_im``, ``carry_re``, ``carry_im``). The sign-off RTL
-comparison could not pair their registers while they were unpacked and
-two-dimensional or one-based (run r15's tree netlist: 214 next states and
-63 SRAM inputs differed or were undecided), and the design review's B6
-records it. The behaviour is unchanged: the testbench passes all its runs
-on the new RTL, and the comparison now proves every SRAM input and 8,525 of
-8,551 next states (run r16). Run r16 is the first full pass on it.
+The RTL of release 1.4 is frozen at commit 32d6e21, and run r38 is the
+full pass on it. A later RTL change needs a reason from a report, a review
+or a failing test, and is recorded with it in ``runs/``.
