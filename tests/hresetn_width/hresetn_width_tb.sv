@@ -280,7 +280,7 @@ module hresetn_width_tb;
     new_gain = old_gain ^ 12'h800;
     wait_core_idle();
 
-    // write every profile, as release 1.1 asks after hresetn, and the gain
+    // write every profile, as the interface asks after hresetn, and the gain
     for (int index = 0; index < 48; index++) begin
       ahb_write_word(ADDRESS_PROFILE + 12'(4 * index), 32'h0, resp);
       if (resp) fail($sformatf("PROFILE write %0d got ERROR", index));
