@@ -7,20 +7,15 @@ of its own in the block's keep-out. The ports and registers are specified in
 the interface document, and the frame format, clocks and resets in the
 specification.
 
-These notes describe release 1.2 (commit 0223d3a): ECO 1, the AHB fix for a
-table write after power-on, made on release 1.0's routed database by
-``make eco1`` with its route limited to the ECO's own nets. Its database
-was built in run r28 (``runs/r28-eco1-held-release.rst``, ``make signoff``
-from an empty build folder) and signed off whole again in run r29. The
-block is not signed off: sign-off's verdict on ECO 1 is SIGNOFF OPEN with
-the RTL comparison open, and on release 1.0 (commit 6a80f32, run r20)
-SIGNOFF OPEN with the RTL comparison open. The ECO leaves the outline,
-pins, keep-out, grid and every placed cell of release 1.0 where they were
-(sign-off's frozen check). Release 1.1 (commit 752bac4) is the same ECO
-with the whole block routed again; its figures are in its run records
-(r25, r26). Every figure below is read from the ECO's final database
-(``build/eco1/flow/results/6_final.odb``) and the parasitics of r28's
-sign-off run, unless a section names another run.
+These notes describe release 1.4, one full run from the RTL (run r38,
+``make gds``). The block is not signed off: sign-off's verdict in run r40 is
+SIGNOFF OPEN, with only the RTL comparison's random runs open. Every figure
+below is read from r38's final database (``build/dsctx/results/6_final.odb``)
+with the parasitics of sign-off run r39 on that database, which r40
+extracted in the same way, unless a section names another run. The figures
+are from release 1.4's runs r38 to r40 ("Runs r38 to r40: release 1.4, one
+full run from the repaired RTL"), and the records of earlier releases are
+in "Runs".
 
 Outline
 -------
@@ -120,31 +115,31 @@ leave the block. hclk is asynchronous to clk_core.
      - Period
      - Uncertainty, setup / hold
      - Insertion delay, limit
-     - Arrival at registers, r28
+     - Arrival at registers
    * - clk_core
      - 169.452
      - 1.000 ns
      - 30 / 8 ps
      - 350 ps
-     - 228.2 to 282.8 ps
+     - 218.9 to 263.8 ps
    * - clk_div2
      - (clk_core)
      - 2.000 ns
      - 30 / 8 ps
      - 420 ps
-     - 250.8 to 310.7 ps
+     - 257.1 to 316.9 ps
    * - clk_div4
      - (clk_core)
      - 4.000 ns
      - 30 / 8 ps
      - 420 ps
-     - 257.6 to 278.6 ps
+     - 248.1 to 296.7 ps
    * - hclk
      - 169.644
      - 2.500 ns
      - 75 / 8 ps
      - none
-     - 204.9 to 239.9 ps
+     - 230.9 to 260.9 ps
    * - scan_clk
      - 170.220
      - 10.000 ns
@@ -153,21 +148,21 @@ leave the block. hclk is asynchronous to clk_core.
      - not reported
 
 The arrivals are the latest from the port to the register clock pins at SS
-in mode func, with the sign-off parasitics (``make clock-report`` inside
-r28's ``make signoff``). clk_div2's range counts its 24 SRAM clock pins,
+in mode func, with the sign-off parasitics (``make clock-report`` on r38's
+database with r39's SPEF). clk_div2's range counts its 24 SRAM clock pins,
 which the tree clocks early for their input hold. Every clock meets its
-insertion limit and the 80 ps skew limit: 54.6 ps (clk_core), 59.9
-(clk_div2), 20.9 (clk_div4) and 35.0 (hclk, 27.6 on release 1.0; the
-ECO's 48 new flops hang on hclk's existing leaf buffers and 6 new ones). clk_core reaches its entry mux
-1.8 ps after its pin and hclk 26.3 ps after its pin.
+insertion limit and the 80 ps skew limit, with a skew of 45.0 ps
+(clk_core), 59.8 ps (clk_div2), 48.6 ps (clk_div4) and 30.1 ps (hclk).
+clk_core reaches its entry mux 1.9 ps after its pin and hclk 47.9 ps after
+its pin.
 
 The timing views give no separate clock latency. Each arc counts from the
-edge at the block's clock pin with the tree inside it: in mode func at SS,
+edge at the block's clock pin with the tree inside it. In mode func at SS,
 in_ready's clock-to-output in the flat block with 4 fF outside the pin is
-544.1 ps at the latest and 354.2 ps at the earliest (table "Port budgets"),
-and the late and early views carry these figures. A top therefore balances its own flops to the
-clock pins, and times the block's ports from the views (section "Hand-off
-views").
+650.2 ps at the latest and 331.9 ps at the earliest (the port budget table
+in section "Hand-off views"), and the late and early views carry these
+figures. A top therefore balances its own flops to the clock pins, and
+times the block's ports from the views.
 
 Port budgets
 ------------
@@ -175,11 +170,33 @@ Port budgets
 Budgets count from the mean clock arrival at the block's port registers, not
 from the clock pin. Your launch and capture flops should therefore see the
 clock edge when the block's registers do, which is the insertion delay above
-after the edge at the clock pin. Every input is driven in the constraints by
-a BUFx4_ASAP7_75t_L, and every output drives 4 fF. Every output except
-in_ready comes straight from a register. in_ready is a register gated by the
-core reset, which forces it low from the assertion of rst_core_n until the
-internal core reset ends.
+after the edge at the clock pin. Sign-off measured the means at SS in run
+r40, in mode func for clk_core and hclk and in mode shift for scan_clk:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - Mean arrival at SS
+     - Port skew (furthest register from the mean)
+   * - clk_core
+     - 265
+     - 227.2 ps
+     - 13.2 ps
+   * - hclk
+     - 1,100
+     - 223.4 ps
+     - 17.4 ps
+   * - scan_clk (mode shift)
+     - 1,378
+     - 289.4 ps
+     - 69.2 ps
+
+Every input is driven in the constraints by a BUFx4_ASAP7_75t_L, and every
+output drives 4 fF. Every output except in_ready comes straight from a
+register. in_ready is a register gated by the core reset, which forces it
+low from the assertion of rst_core_n until the internal core reset ends.
 
 .. list-table:: Mode func
    :header-rows: 1
@@ -290,6 +307,16 @@ reset.
        reset cut. A table write or a COMMIT gets ERROR until the profiles
        it needs have been written again.
 
+The testbench's restart run asserts rst_core_n ten times in mid-traffic and
+requires the same counts after every release. In sign-off run r40 it passes
+on the RTL, with 53 cycles from a frame's first payload word to its first
+sample after every release, and on the synthesized and final netlists. ``make
+restart-count`` on r38's final netlist, which also probes the divider
+phases, passes ten restarts released in all four clk_div4 phases. In each,
+in_ready rises and the first word is taken 25 cycles after the release, the
+first sample follows 53 cycles after that word, and clk_div2 and clk_div4
+first rise 6 and 8 core edges after the release.
+
 After power-on and after every hresetn, software must write every shadow
 profile before its first table write or commit. hresetn of any width from one
 hclk cycle is safe during a COMMIT, and the interface document gives each
@@ -314,27 +341,33 @@ core trees, so no lockup latch is needed, and the reset synchronizer flops
 are not on any chain.
 
 Each chain runs from scan_in[k] to scan_out[k]. Every flop on a chain passes
-its inverted output (QN) to the next flop, and every chain has an odd length,
-so a bit comes out at scan_out[k] inverted. The lengths below are from the
-scan shift simulation (``make scan-shift``) on the ECO's final netlist in
-r28. ECO 1 spliced its 48 new flops into chain 7 (``runs/r25-scan-order.txt``
-lists their order; r28's ECO wrote the same list).
+its inverted output (QN) to the next flop, so a bit comes out at scan_out[k]
+inverted after a chain of odd length and true after one of even length. The
+lengths below are from the scan shift simulation (``make scan-shift``) on
+r38's final netlist.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Clock tree
-     - Flops each
-   * - 0 to 6
+     - Flops
+     - Bit at scan_out
+   * - 0
      - clk_core and its divided clocks
-     - 1,065
+     - 1,066
+     - true
+   * - 1 to 6
+     - clk_core and its divided clocks
+     - 1,065 each
+     - inverted
    * - 7
      - hclk
-     - 1,107 (1,059 in release 1.0)
+     - 1,110
+     - true
 
-The eight chains hold all 8,562 scan flops, so a full load takes 1,107
-scan_clk cycles (1,065 in release 1.0).
+The eight chains hold all 8,566 scan flops, so a full load takes 1,110
+scan_clk cycles.
 
 Power
 -----
@@ -349,11 +382,12 @@ M5 straps over each macro.
 The block takes 3% of the supply as static IR drop on each rail, the
 specification's limit, from its M9 pins to the cell rails with each SRAM
 taken at 0.3 mW. The drop in your grid up to those pins adds to it, so the
-chip's limit less 3% is what is left for your grid. On the ECO's final
-database r28's sign-off run read a static drop of 1.59% (11.1 mV) on VSS
-and 1.64% (11.5 mV) on VDD with ideal supplies at the M9 pins, and 62.34 mW
-on the workload run, 42.61 mW of it the SRAMs' Liberty figures; both are
-estimates, since the SRAM views are typical only.
+chip's limit less 3% is what is left for your grid. On r38's final
+database, sign-off run r40 read a static drop of 1.59% (11.1 mV) on VSS and
+1.64% (11.5 mV) on VDD with ideal supplies at the M9 pins, both worst at a
+symbol buffer SRAM. It read 62.21 mW on the workload run at TT, of which
+42.61 mW are the SRAMs' Liberty figures. Both figures are estimates, since
+the SRAM views are typical only.
 
 Transfers among the core-derived clocks
 ---------------------------------------
@@ -363,17 +397,15 @@ directions among clk_core, clk_div2 and clk_div4. Each is a plain
 synchronous path of one or two clk_core periods with no multicycle path,
 and the block's constraints set no exception among these clocks.
 
-The figures below are from the ECO's final database with r28's sign-off
-run's parasitics (``make transfer-table`` with ``SLOW_SPEF`` and
-``FAST_SPEF`` from that run's ``parasitics`` folder), in ps, each corner read
-in an OpenROAD session of its own, as sign-off does. Every direction is met;
-the least margins are setup from clk_core to clk_div4 at SS, 44.2 ps, and FF
-hold from clk_div4 to clk_core, 28.7 ps. The script reports setup at SS only.
-An earlier version read both corners in one session and gave 5.0 ps and
-23.0 ps on r19's database, whose figures r20 repeats: with both loaded, a
-divided clock's latency mixes the corners. The setup figure is now
-consistent with the sign-off run's worst setup slack in mode func at SS
-(+38.1 ps over all paths, from in_sof to the copy gate's enable).
+The figures below are from r38's final database with r39's sign-off
+parasitics (``make transfer-table`` with ``SLOW_SPEF`` and ``FAST_SPEF`` from
+that run's ``parasitics`` folder), in ps. Each corner is read in an OpenROAD
+session of its own, as sign-off does, because with both corners loaded a
+divided clock's latency mixes them. The script reports setup at SS only.
+Every direction is met. The least margins are setup from clk_core to
+clk_div4 at SS, 112.3 ps, and hold from clk_div4 to clk_core at FF,
+33.7 ps. Over all paths, sign-off run r40 gives a worst setup slack of
++70.8 ps in mode func at SS (from in_valid to the copy gate's enable).
 
 .. list-table::
    :header-rows: 1
@@ -387,39 +419,48 @@ consistent with the sign-off run's worst setup slack in mode func at SS
    * - clk_core
      - clk_div2
      - 531
-     - 75.7
-     - 168.7
-     - 92.9
+     - 150.8
+     - 174.9
+     - 82.6
    * - clk_core
      - clk_div4
      - 224
-     - 44.2
-     - 177.8
-     - 86.8
+     - 112.3
+     - 181.6
+     - 90.6
    * - clk_div2
      - clk_core
      - 42
-     - 313.7
-     - 118.2
-     - 49.7
+     - 294.2
+     - 118.3
+     - 57.8
    * - clk_div2
      - clk_div4
      - 241
-     - 1491.6
-     - 168.4
-     - 85.8
+     - 1,342.5
+     - 183.7
+     - 89.9
    * - clk_div4
      - clk_core
      - 120
-     - 426.5
-     - 84.9
-     - 28.7
+     - 424.7
+     - 86.5
+     - 33.7
    * - clk_div4
      - clk_div2
      - 516
-     - 513.1
-     - 194.4
-     - 85.6
+     - 454.5
+     - 211.5
+     - 85.1
+
+The launch and capture arrivals of these transfers must lie within the
+specification's 80 ps. Of the 5,484 flop pairs that the clock report
+compares, 61 exceed it, by at most 3.7 ps (83.7 ps apart). All 61 lie between
+u_config's table and read-data registers (table_lane, table_data,
+table_entry, access_rdata) and the access registers of lanes 5, 6, 7 and
+11, 58 of them from clk_core to clk_div2 and 3 back. Their paths meet setup
+and hold with the margins in the table. The miss stands as
+``clock-report.arrivals`` in ``signoff/pending``.
 
 Hand-off views
 --------------
@@ -458,19 +499,14 @@ it ``-cell_check``. If you derate checks, exempt the block's in the same
 way. The clock pins' insertion delays in the views (``min_clock_tree_path``
 and ``max_clock_tree_path``) are nominal, without derate.
 
-On the ECO's final database of r28, with its sign-off parasitics, the views
-read in this way give the flat block's port timing within 0.14 ps in every
-mode and corner, and its transitions within 0.43 ps (``make
-views-compare``; "Restharrow-DSCTX hand-off views", section "Results on
-r28, release 1.2"). Release 1.0 handed off the abstract from ``write_timing_model``
-alone. It carried only the latest clock-to-output, which left the earliest
-of in_ready 117.1 ps late, and no derate, which left its setup up to
-47.7 ps and its hold up to 28.4 ps optimistic on r22. A top on release 1.0
-therefore timed hold at the block's outputs from the port budgets. The
-port budgets below are the flat block's port timing in mode func on the
-ECO's final database of r28, with its derates, by bus and corner (``make
-port-budgets`` after ``make views-compare``), and they are the figures that
-the views carry.
+On r38's final database with r39's sign-off parasitics, the views read in
+this way give the flat block's setup and hold within 0.01 ps, its
+clock-to-output within 0.15 ps and its output transitions within 0.44 ps,
+in both modes at SS and FF (``make views-compare``; "Restharrow-DSCTX
+hand-off views", section "Results on r38"). The port budgets below are the
+flat block's port timing in mode func on the same database, with its
+derates, by bus and corner (``make port-budgets`` after ``make
+views-compare``), and they are the figures that the views carry.
 
 .. include:: port_budgets_func.rst
 

@@ -12,10 +12,11 @@ notes.
 For each mode and corner there is a late and an early Liberty view. Both
 carry the block's own derates, and the early one carries the earliest
 clock-to-output of each output, so your top can time setup and hold at the
-block's ports from the views alone. Release 1.0 (commit 6a80f32, run r20)
-handed off the late abstract without derates, with port budgets for hold
-at the outputs. The figures below are from r28, release 1.2's database, and from
-r22, release 1.0's rebuilt database.
+block's ports from the views alone. The figures below are from release
+1.4's runs r38 to r40 ("Runs r38 to r40: release 1.4, one full run from the
+repaired RTL"), and the records of earlier releases are in "Runs" (their
+views up to release 1.1 in "Hand-off views: builds and comparisons from r07
+to r25").
 
 Views
 -----
@@ -74,9 +75,10 @@ the block's own timing does.
 Building the views
 ------------------
 
-The views are those of release 1.2, ECO 1's final database. They need
+The views are those of release 1.4, run r38's final database. They need
 that database, its GDS and a sign-off run on them. ``make signoff`` leaves
-all three in the places that ``make views`` reads, so after it you run:
+all three in the places that ``make views`` reads (``build/dsctx/results``
+and ``build/signoff/dsctx``), so after it you run:
 
 .. code-block:: sh
 
@@ -84,16 +86,16 @@ all three in the places that ``make views`` reads, so after it you run:
    make views-compare
    make port-budgets
 
-Without ``make signoff``, run ``make eco1`` and then ``signoff run
-signoff/dsctx_eco1.toml --out build/signoff/dsctx_eco1`` first. For release
-1.0's views, add ``VIEWS_ODB=build/dsctx/results/6_final.odb
-VIEWS_GDS=build/dsctx/results/6_final.gds SIGNOFF_RUN=build/signoff/dsctx``.
+Without ``make signoff``, run ``make gds`` and then ``signoff run
+signoff/dsctx.toml --out build/signoff/dsctx`` first. Release 1.4's views
+were built with ``SIGNOFF_RUN=build/signoff/r39-layout``, the folder of
+sign-off run r39 on r38's database.
 
 ``make views`` stops with a message when the database, the GDS or either
 SPEF is missing, or when a SPEF is older than the database. It extracts no
 parasitics of its own, so the views time the block exactly as sign-off
 did. Every sign-off run empties its folder first, so build the views before
-another run writes into ``build/signoff/dsctx_eco1``. ``VIEWS_ODB``,
+another run writes into the folder that ``SIGNOFF_RUN`` names. ``VIEWS_ODB``,
 ``VIEWS_GDS`` and ``SIGNOFF_RUN`` name other inputs, and ``VIEWS_MODES``
 and ``VIEWS_CORNERS`` narrow the set.
 
@@ -176,11 +178,11 @@ Reading the views at the top
 
 Read each corner's late view as its library and its early view as its min
 library (``read_liberty -min``). A top that reads the late view alone times
-hold at the block's outputs from the latest clock-to-output, which on r28
-(release 1.2) is up to 194.93 ps later than the earliest (in_ready, falling
-edge, shift at SS; 189.97 ps in func at SS, 101.65 ps in func and 104.98 ps
-in shift at FF),
-read from the flat block's port tables that ``make views-compare`` wrote
+hold at the block's outputs from the latest clock-to-output, which on r38
+is up to 321.56 ps later than the earliest (in_ready, rising edge, shift at
+SS). The largest gap is at in_ready in every mode and corner, 316.47 ps in
+func at SS, 188.32 ps in func and 191.75 ps in shift at FF, read from the
+flat block's port tables that ``make views-compare`` wrote
 (``dsctx_ports_MODE_CORNER.tsv`` in the views folder).
 
 Both views already carry the block's derates. Your top's
@@ -248,153 +250,50 @@ corner. It fails when it can't run. Its tables and logs are kept in
 views. ``COMPARE_VIEWS`` names another folder of Liberty views to check,
 and ``COMPARE_DIR`` another folder for the tables.
 
-Results on r28, release 1.2
----------------------------
+Results on r38
+--------------
 
-``make views`` and ``make views-compare`` ran on ECO 1's final database of
-run r28 with the parasitics of r29's sign-off run (the same database;
-``build/views`` after r29). Each line gives the view's figure minus the
-flat block's, in ps, with the largest magnitude of each kind:
+``make views``, ``make views-compare`` and ``make port-budgets`` ran on
+r38's final database with the parasitics of sign-off run r39 on it
+(``SIGNOFF_RUN=build/signoff/r39-layout``), at 4 threads, in 33 minutes
+together. Each line gives the view's figure minus the flat block's, in ps,
+with the largest magnitude of each kind:
 
 .. code-block:: text
 
    func  SS setup               worst difference   +0.00 ps at ahb_ready (hclk, fall)
    func  SS hold                worst difference   +0.00 ps at ahb_ready (hclk, fall)
-   func  SS latest              worst difference   -0.14 ps at ahb_resp (hclk, fall)
-   func  SS earliest            worst difference   -0.13 ps at ahb_resp (hclk, fall)
-   func  SS latest_transition   worst difference   +0.43 ps at ahb_rdata[12] (hclk, fall)
-   func  SS earliest_transition worst difference   +0.39 ps at ahb_rdata[14] (hclk, fall)
+   func  SS latest              worst difference   -0.10 ps at ahb_rdata[10] (hclk, fall)
+   func  SS earliest            worst difference   -0.14 ps at ahb_rdata[4] (hclk, fall)
+   func  SS latest_transition   worst difference   -0.42 ps at ahb_rdata[11] (hclk, fall)
+   func  SS earliest_transition worst difference   -0.44 ps at ahb_rdata[11] (hclk, fall)
    PASS func SS, 1124 port figures within 5 ps
    func  FF setup               worst difference   +0.00 ps at ahb_ready (hclk, fall)
    func  FF hold                worst difference   +0.00 ps at ahb_ready (hclk, fall)
-   func  FF latest              worst difference   -0.11 ps at ahb_rdata[21] (hclk, fall)
-   func  FF earliest            worst difference   -0.09 ps at ahb_resp (hclk, rise)
-   func  FF latest_transition   worst difference   +0.23 ps at ahb_rdata[12] (hclk, fall)
-   func  FF earliest_transition worst difference   +0.22 ps at ahb_rdata[12] (hclk, fall)
+   func  FF latest              worst difference   +0.15 ps at ahb_readyout (hclk, rise)
+   func  FF earliest            worst difference   +0.12 ps at ahb_rdata[2] (hclk, fall)
+   func  FF latest_transition   worst difference   +0.23 ps at ahb_rdata[9] (hclk, fall)
+   func  FF earliest_transition worst difference   +0.23 ps at ahb_rdata[2] (hclk, fall)
    PASS func FF, 1124 port figures within 5 ps
    shift SS setup               worst difference   +0.00 ps at ahb_ready (scan_clk, fall)
    shift SS hold                worst difference   +0.00 ps at ahb_ready (scan_clk, fall)
-   shift SS latest              worst difference   -0.13 ps at ahb_resp (scan_clk, fall)
-   shift SS earliest            worst difference   -0.13 ps at ahb_resp (scan_clk, fall)
-   shift SS latest_transition   worst difference   +0.43 ps at ahb_rdata[12] (scan_clk, fall)
-   shift SS earliest_transition worst difference   +0.39 ps at ahb_rdata[14] (scan_clk, fall)
+   shift SS latest              worst difference   -0.11 ps at ahb_rdata[10] (scan_clk, fall)
+   shift SS earliest            worst difference   -0.14 ps at ahb_rdata[4] (scan_clk, fall)
+   shift SS latest_transition   worst difference   -0.42 ps at ahb_rdata[11] (scan_clk, fall)
+   shift SS earliest_transition worst difference   -0.44 ps at ahb_rdata[11] (scan_clk, fall)
    PASS shift SS, 1220 port figures within 5 ps
    shift FF setup               worst difference   +0.00 ps at ahb_ready (scan_clk, fall)
    shift FF hold                worst difference   +0.00 ps at ahb_ready (scan_clk, fall)
-   shift FF latest              worst difference   -0.11 ps at ahb_rdata[21] (scan_clk, fall)
-   shift FF earliest            worst difference   -0.10 ps at ahb_rdata[23] (scan_clk, fall)
-   shift FF latest_transition   worst difference   +0.23 ps at ahb_rdata[12] (scan_clk, fall)
-   shift FF earliest_transition worst difference   +0.22 ps at ahb_rdata[12] (scan_clk, fall)
+   shift FF latest              worst difference   +0.15 ps at ahb_readyout (scan_clk, rise)
+   shift FF earliest            worst difference   +0.13 ps at ahb_rdata[2] (scan_clk, fall)
+   shift FF latest_transition   worst difference   +0.23 ps at ahb_rdata[9] (scan_clk, fall)
+   shift FF earliest_transition worst difference   +0.23 ps at ahb_rdata[2] (scan_clk, fall)
    PASS shift FF, 1220 port figures within 5 ps
 
-Every port figure lies within 0.43 ps of the flat block's in every mode
-and corner, against the check's 5 ps. The views of release 1.1 (r25's
-database) are recorded in "Hand-off views: builds and comparisons from
-r07 to r25".
-
-The figures of release 1.0 follow.
-
-Results on r22, release 1.0
----------------------------
-
-``make views`` (commit 8e44673) and ``make views-compare`` (commit
-6420255, which adds the transitions to the check) ran on r22, release
-1.0's rebuilt database, with the parasitics of the sign-off run on it, at
-4 threads beside that sign-off run. ``make views`` took 19.5 minutes, of
-which 3.6 to 4.3 minutes a session went to timing the ports, and ``make
-views-compare`` 7.5 minutes. The differences are the view's figure minus
-the flat block's, in ps, with the largest magnitude of each kind:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode, corner
-     - Setup, hold
-     - Latest
-     - Earliest
-     - Transitions
-     - Figures over 5 ps
-   * - func, SS
-     - 0.00
-     - -0.11 (ahb_rdata[24])
-     - -0.10 (ahb_rdata[24])
-     - +0.39 (ahb_rdata[14])
-     - 0 of 1,124
-   * - func, FF
-     - 0.00
-     - +0.11 (ahb_rdata[18])
-     - +0.12 (ahb_rdata[18])
-     - +0.22 (ahb_rdata[14])
-     - 0 of 1,124
-   * - shift, SS
-     - 0.00
-     - -0.11 (out_data[49])
-     - -0.10 (out_data[49])
-     - +0.39 (ahb_rdata[14])
-     - 0 of 1,220
-   * - shift, FF
-     - 0.00
-     - -0.11 (ahb_rdata[21])
-     - +0.11 (ahb_rdata[12])
-     - +0.22 (ahb_rdata[14])
-     - 0 of 1,220
-
-Every mode and corner passes. On the same database, the abstracts as
-release 1.0 writes them compare as follows, first against the flat block
-without derates (the check as release 1.0 ran it), then against the flat
-block with its derates:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode, corner
-     - Latest, no derate
-     - Earliest, no derate
-     - Setup, derated
-     - Hold, derated
-     - Latest, derated
-     - Earliest, derated
-   * - func, SS
-     - -2.60
-     - +116.25
-     - -46.20
-     - -22.22
-     - -25.96
-     - +160.91
-   * - func, FF
-     - -3.17
-     - +66.40
-     - -27.45
-     - -13.66
-     - -15.68
-     - +84.60
-   * - shift, SS
-     - -2.59
-     - +117.07
-     - -47.65
-     - -28.41
-     - -29.21
-     - +163.74
-   * - shift, FF
-     - -3.18
-     - +66.74
-     - -28.38
-     - -17.26
-     - -17.93
-     - +86.41
-
-Without derates the worst latest figure is at ahb_resp and the worst
-earliest at in_ready, where 101 to 109 figures of each run failed. Against
-the derated flat block every figure of every run failed: the release 1.0
-abstract's setup was 9.6 to 47.7 ps smaller, its hold 7.6 to 28.4 ps
-smaller and its latest clock-to-output 11.0 to 29.2 ps earlier, all of it
-optimistic at the top. Its transitions were up to 38.36 ps fast
-(ahb_rdata[15], FF), since its load tables count the driver alone.
-
-The check was seen to fail on a copy of ``dsctx_func_SS_early.lib`` with
-in_ready's rise made 10 ps later at every load. The builds and the failing
-output are recorded in the run record "Hand-off views: builds and
-comparisons from r07 to r25".
+Every mode and corner passes. Every clock-to-output lies within 0.15 ps of
+the flat block's, every output transition within 0.44 ps and every setup
+and hold within 0.01 ps, against the check's 5 ps. The bounded ports
+(rst_core_n in both modes, and the scan chain ends in func) appear as notes.
 
 Limits
 ------
