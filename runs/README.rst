@@ -7,9 +7,9 @@ otherwise. A dash means the stage was not reached or the figure was not
 measured.
 
 ``signoff.csv`` is written by ``signoff run --record`` (generated, not
-edited). Its ``dsctx`` rows are those of r28's rebuild of release 1.0,
-equal to r20's and r25's, and its ``dsctx_eco1`` rows those of r28's ECO 1
-(release 1.2), which r29's sign-off repeated.
+edited). Its ``dsctx`` rows are r40's, release 1.4. Its ``dsctx_eco1``
+rows are r29's (release 1.2) and its ``dsctx_eco2`` rows r37's (ECO 2),
+written before those configurations left the build.
 
 .. list-table::
    :header-rows: 1
@@ -294,6 +294,29 @@ equal to r20's and r25's, and its ``dsctx_eco1`` rows those of r28's ECO 1
      - -
      - 0 on routed nets
      - -
+   * - r31 to r37 (in r31-eco2-release)
+     - 4d74622 to 99c67f9 (ECO 1 again, then ECO 2 on it)
+     - r31: ``make eco1`` 65 min 35 s, every net's wires identical to
+       r28's; r34: ``make eco2`` 45 min 16 s, 853 nets routed; r35 and r37:
+       sign-off FAIL (rtl, nets_rerouted 904 and 911 against 800, corner
+       spacing: 2 pairs in r35, 1 after r36's repair)
+     - +39.2 (sign-off, func SS)
+     - 0
+     - +6.3 (FF)
+     - -
+     - 2 corner-spacing pairs (r35), 1 (r37)
+     - -
+   * - r38 to r40 (in r38-release-1.4)
+     - 32d6e21 (release 1.4 RTL), bench of 91da274
+     - r38: ``make gds`` 104 min 9 s from an empty build folder; r39:
+       sign-off without the bench; r40: whole sign-off, SIGNOFF OPEN
+       (rtl random only)
+     - +70.8 (sign-off, func SS)
+     - 0
+     - +10.8 (FF)
+     - 0 (global route)
+     - 0 (router and sign-off)
+     - 12,566 (sign-off), 101,320 cells placed
 
 The hand-off views were built and compared beside several of these runs,
 from r07's tree database to r20's final database. Those builds have one

@@ -151,14 +151,33 @@ report, on r39's parasitics, fails one of its ten items:
 
 61 pairs exceed 80 ps, all between the table registers of u_config
 (table_lane, table_data, table_entry, access_rdata) and the access
-registers of lanes 5, 6, 7 and 11 at the west SRAM columns, whose clk_div2
-leaves arrive late. The pairs meet setup and hold. Release 1.2 was within
+registers of lanes 5, 6, 7 and 11, whose clk_div2 leaves are among the
+latest. The pairs meet setup and hold. Release 1.2 was within
 65.2 ps. The fix, a later clock on u_config's table registers in the tree
 stage, needs a new tree and route and was not run; the miss stands as
 ``clock-report.arrivals`` in ``signoff/pending``.
 
-The RTL lockstep, which stands in for the random runs, runs on r38's
-final netlist inside ``make signoff``; its result is in the runs table.
+The RTL lockstep, which stands in for the random runs, ran on r38's final
+netlist beside the RTL under all twelve bench runs (86 min 20 s at ten
+runs side by side, beside other jobs). It compares the 101 functional
+outputs and, at every clock edge, the 25 registers that the rtl check
+leaves to its random runs:
+
+.. code-block:: text
+
+   rtl-lockstep: test=commit_reset: 0 differences in 54123 samples, 6062979 bits compared (101 outputs, 25 registers); pass
+   rtl-lockstep: PASS 12 runs, 543447 samples, no difference
+
+In the four-state run on r38's final netlist, a CORE_STATUS read at
+2,139.1 ns returns ``0x0000000X`` where the RTL returns ``0x00000000``. The
+four-state check watches the control outputs only and passes. A probe of
+the flag registers in the same netlist run shows the unknown bit to be
+TABLE_PARITY_ERROR: from 1,233.5 ns the first frame after the run's COMMIT
+maps table entries that the run never wrote, so the lanes' point parity is
+unknown and each lane's ``table_parity_error`` with it. The RTL run keeps
+the flag at 0 only because an ``if`` on an unknown event takes its else
+branch. Unwritten table entries have power-up contents in silicon too, so
+the flag's state there is unknown; the netlist shows it correctly.
 
 Not run
 -------
