@@ -45,7 +45,7 @@ floorplan_inputs := $(STAMPS)/synth.done flow/config.mk constraints/flow.sdc flo
 place_inputs     := $(STAMPS)/floorplan.done flow/config.mk flow/scan_stitch.tcl \
                     flow/place.tcl flow/setup.tcl
 cts_inputs       := $(STAMPS)/place.done flow/backend.mk constraints/flow.sdc \
-                    flow/cts_prepare.tcl flow/cts.tcl
+                    flow/cts_prepare.tcl flow/cts.tcl flow/crossing_pairs.tcl
 route_inputs     := $(STAMPS)/cts.done flow/backend.mk flow/route.mk flow/route_layers.tcl \
                     flow/grt_repair.tcl constraints/flow.sdc flow/route_eco.tcl \
                     flow/eco_repair.tcl

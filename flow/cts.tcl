@@ -350,6 +350,145 @@ estimate_parasitics -placement
 # arrivals that the balance changed
 source $::env(DSCTX_SDC)
 
+# Delay the clk_core registers that exchange data with much later divided-
+# clock registers. The divided trunks need two repeaters to reach their
+# registers, which leaves those trees some 40 ps behind clk_core, and
+# u_config's table registers, early on clk_core, send to lanes late on
+# clk_div2 (run r38: 83.7 ps against the 80 ps rule once routed, 80.1 ps
+# here). Each group of such registers on one tree net moves behind a buffer
+# of its own, more in series where one is not enough. The 60 ps aim leaves
+# room for routing, which moved the worst pair by 3.6 ps in r38.
+source [file join [file dirname [info script]] crossing_pairs.tcl]
+
+proc register_arrivals {} {
+  set clock_of {}
+  set arrival {}
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      continue
+    }
+    set name [get_full_name $pin]
+    dict set clock_of $name [get_name [lindex $clocks 0]]
+    dict set arrival $name [get_property $pin arrival_max_rise]
+    dict set pins $name $pin
+  }
+  return [list $clock_of $arrival $pins]
+}
+
+# worst launch minus capture arrival over the pairs, and how many pass the aim
+proc crossing_spread {pairs arrival aim} {
+  set worst 0.0
+  set over 0
+  foreach pair $pairs {
+    lassign $pair launch capture start end
+    set difference [expr {abs([dict get $arrival $start] - [dict get $arrival $end])}]
+    set worst [expr {max($worst, $difference)}]
+    if {$difference > $aim} {
+      incr over
+    }
+  }
+  return [list $worst $over]
+}
+
+set crossing_aim 60.0
+set delay_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+lassign [register_arrivals] clock_of arrival register_pins
+set crossing [lindex [crossing_pairs {clk_core clk_div2 clk_div4} $clock_of] 0]
+lassign [crossing_spread $crossing $arrival $crossing_aim] worst over
+puts [format "cts: %d flop pairs across the core-derived clocks, worst %.1f ps, %d over %.0f ps" \
+  [llength $crossing] $worst $over $crossing_aim]
+
+# Move each group of registers short of its window behind a buffer of its
+# own, more in series where one is not enough. A second pass takes the
+# registers that the first made earlier by unloading their tree nets.
+set group_index 0
+foreach pass {1 2} {
+  if {$pass > 1} {
+    estimate_parasitics -placement
+    set arrival [lindex [register_arrivals] 1]
+  }
+  # each clk_core register's window, from its partners' arrivals
+  set partners {}
+  foreach pair $crossing {
+    lassign $pair launch capture start end
+    if {$launch eq "clk_core"} {
+      dict lappend partners $start [dict get $arrival $end]
+    }
+    if {$capture eq "clk_core"} {
+      dict lappend partners $end [dict get $arrival $start]
+    }
+  }
+  set groups {}
+  dict for {name times} $partners {
+    set low [expr {[tcl::mathfunc::max {*}$times] - $crossing_aim}]
+    set high [expr {[tcl::mathfunc::min {*}$times] + $crossing_aim}]
+    if {[dict get $arrival $name] >= $low} {
+      continue
+    }
+    set pin [dict get $register_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend groups [[$iterm getNet] getName] [list $iterm $pin $low $high]
+  }
+
+  # move each group behind its own buffers until every member reaches its window
+  dict for {net_name members} $groups {
+    set net [$block findNet $net_name]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign [[[lindex $member 0] getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name "crossing_delay_${group_index}"
+    set buffer [odb::dbInst_create $block $delay_buffer "${name}_0"]
+    set buffer_net [odb::dbNet_create $block "${name}_0"]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    set chain 1
+    while {1} {
+      estimate_parasitics -placement
+      set short -Inf
+      set past -Inf
+      foreach member $members {
+        lassign $member iterm pin low high
+        set time [get_property $pin arrival_max_rise]
+        set short [expr {max($short, $low - $time)}]
+        set past [expr {max($past, $time - $high)}]
+      }
+      puts [format "cts: %d clk_core registers from %s behind %d buffers, %.1f ps short of their windows, %.1f ps past" \
+        [llength $members] $net_name $chain $short $past]
+      if {$short <= 0.0 || $past > -10.0 || $chain >= 4} {
+        break
+      }
+      set buffer [insert_clock_buffer $block [$buffer findITerm Y] "${name}_${chain}" $delay_buffer]
+      set buffer_net [[$buffer findITerm Y] getNet]
+      incr chain
+    }
+    incr group_index
+  }
+}
+
+estimate_parasitics -placement
+set arrival [lindex [register_arrivals] 1]
+lassign [crossing_spread $crossing $arrival $crossing_aim] worst over
+puts [format "cts: %d groups of clk_core registers delayed, worst pair now %.1f ps, %d over %.0f ps" \
+  $group_index $worst $over $crossing_aim]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+
 # tree as built
 estimate_parasitics -placement
 report_clock_latency

@@ -26,8 +26,8 @@ HRESETN_MIN_CYCLES ?= 1
 HRESETN_BAD := $(BUILD)/checks/hresetn_width/bad_input
 
 # RTL and netlist in lockstep under the bench's runs, on the netlist of
-# RTL_LOCKSTEP (a database or a netlist file); about 45 minutes on ten cores
-# for a routed netlist, so it is not one of the checks that make signoff runs
+# RTL_LOCKSTEP (a database or a netlist file); make signoff runs it on the
+# final database, which took 86 minutes on ten cores in run r40
 RTL_LOCKSTEP ?= $(CHECK_ODB)
 
 .PHONY: clock-report transfer-table scan-shift four-state four-state-netlist restart-count \

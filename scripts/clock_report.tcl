@@ -113,39 +113,20 @@ foreach clock {clk_core clk_div2 clk_div4 hclk} {
 }
 
 # Compare arrivals at flop pairs that exchange data among the core-derived
-# clocks. Scan inputs carry no data in mode func, so their paths are left
-# out, and clock gate enables and SRAM pins are not flops.
+# clocks.
 puts "$tag: finding flop pairs across clk_core, clk_div2 and clk_div4"
+source $repo_root/flow/crossing_pairs.tcl
+lassign [crossing_pairs $core_clocks $clock_of] found skipped
 set pairs {}
-set skipped 0
-foreach launch $core_clocks {
-  foreach capture $core_clocks {
-    if {$launch eq $capture} {
-      continue
-    }
-    set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
-                -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
-    set count 0
-    foreach end $ends {
-      set data [get_property $end endpoint]
-      set cell [get_cells -of_objects $data]
-      set master [get_property $cell ref_name]
-      if {[get_property $data lib_pin_name] eq "SI" || ![regexp {^(DFF|SDF)} $master]} {
-        incr skipped
-        continue
-      }
-      set clock_pin [get_full_name [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]]
-      foreach start [get_fanin -to $data -startpoints_only -flat] {
-        set start_name [get_full_name $start]
-        if {[dict exists $clock_of $start_name] && [dict get $clock_of $start_name] eq $launch} {
-          set difference [expr {[dict get $arrival $start_name] - [dict get $arrival $clock_pin]}]
-          lappend pairs [list [expr {abs($difference)}] $difference $launch $capture $start_name $clock_pin]
-          incr count
-        }
-      }
-    }
-    puts "$tag: $launch to $capture, $count flop pairs"
-  }
+set counts {}
+foreach pair $found {
+  lassign $pair launch capture start_name clock_pin
+  set difference [expr {[dict get $arrival $start_name] - [dict get $arrival $clock_pin]}]
+  lappend pairs [list [expr {abs($difference)}] $difference $launch $capture $start_name $clock_pin]
+  dict incr counts "$launch to $capture"
+}
+dict for {direction count} $counts {
+  puts "$tag: $direction, $count flop pairs"
 }
 puts "$tag: $skipped endpoints on scan inputs, clock gates or SRAMs left out"
 set pairs [lsort -real -decreasing -index 0 $pairs]
