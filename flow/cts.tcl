@@ -360,17 +360,25 @@ source $::env(DSCTX_SDC)
 # room for routing, which moved the worst pair by 3.6 ps in r38.
 source [file join [file dirname [info script]] crossing_pairs.tcl]
 
+# The scan clocks behind the divider gates stay defined with test_mode at 0,
+# but carry no path from scan_clk, so each pin is taken on its one
+# functional clock.
 proc register_arrivals {} {
   set clock_of {}
   set arrival {}
   set pins {}
   foreach pin [all_registers -clock_pins] {
-    set clocks [get_property $pin clocks]
+    set clocks {}
+    foreach clock [get_property $pin clocks] {
+      if {![string match scan_* [get_name $clock]]} {
+        lappend clocks [get_name $clock]
+      }
+    }
     if {[llength $clocks] != 1} {
       continue
     }
     set name [get_full_name $pin]
-    dict set clock_of $name [get_name [lindex $clocks 0]]
+    dict set clock_of $name [lindex $clocks 0]
     dict set arrival $name [get_property $pin arrival_max_rise]
     dict set pins $name $pin
   }
