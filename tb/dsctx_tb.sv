@@ -269,6 +269,24 @@ module dsctx_tb;
   longint      record_last_word_cycle [RECORD_SIZE];
   longint      record_sof_cycle [RECORD_SIZE];
 
+  // bit loads and word times for the demux timing
+  logic [2:0]  shadow_load [48];
+  bit          shadow_load_known [48];
+  logic [2:0]  waiting_load [48];
+  bit          waiting_known;
+  bit          commit_waiting;
+  realtime     commit_written_time;
+  logic [2:0]  committed_load [48];
+  bit          committed_known;
+  bit          loads_lost;
+  int          record_lead_bits [RECORD_SIZE];
+  int          record_data_bits [RECORD_SIZE];
+  bit          record_bits_known [RECORD_SIZE];
+  longint      word_cycle [STREAM_SIZE];
+  longint      pair_ready [128];
+  int          previous_start_record;
+  int          demux_checks;
+
   // core side counters
   longint core_cycle;
   int     since_release;
@@ -279,6 +297,7 @@ module dsctx_tb;
   int     epoch_first_accept;
   longint previous_start_cycle;
   longint period_start_cycle;
+  realtime period_start_time;
   longint previous_last_word_cycle;
 
   // framer
@@ -546,6 +565,9 @@ module dsctx_tb;
 
   always @(negedge rst_core_n) begin
     core_reset_event = 1;
+    for (int i = 0; i < 48; i++) committed_load[i] = 3'd0;
+    committed_known = 1;
+    if (commit_waiting) loads_lost = 1;
     edges_since_fall = 0;
     #0.01;
     if (monitor_armed && in_ready !== 1'b0) fail("in_ready did not fall at once with rst_core_n");
@@ -553,6 +575,7 @@ module dsctx_tb;
 
   always @(posedge rst_core_n) begin
     since_release = 0;
+    previous_start_record = -1;
     epoch_first_ready = -1;
     epoch_first_accept = -1;
     previous_start_cycle = -1;
@@ -591,6 +614,115 @@ module dsctx_tb;
     framer_in_frame = 0;
   endfunction
 
+  // A COMMIT copies the shadow into the next frame accepted after it.
+  function automatic void note_commit_loads();
+    if (commit_waiting) return;
+    commit_waiting = 1;
+    commit_written_time = $realtime;
+    waiting_known = 1;
+    for (int i = 0; i < 48; i++) begin
+      waiting_load[i] = shadow_load[i];
+      if (!shadow_load_known[i]) waiting_known = 0;
+    end
+  endfunction
+
+  function automatic int load_sum(input int profile);
+    int sum;
+    sum = 0;
+    for (int k = 0; k < 12; k++) sum += int'(committed_load[12 * profile + k]);
+    return sum;
+  endfunction
+
+  // A frame accepted too soon after the COMMIT may or may not take it.
+  function automatic void note_frame_loads(input int record);
+    if (commit_waiting) begin
+      if ($realtime - commit_written_time < 8 * HCLK_PERIOD) loads_lost = 1;
+      for (int i = 0; i < 48; i++) committed_load[i] = waiting_load[i];
+      committed_known = waiting_known;
+      commit_waiting = 0;
+    end
+    record_bits_known[record] = committed_known && !loads_lost;
+    record_lead_bits[record] = load_sum(int'(in_lead_profile));
+    record_data_bits[record] = load_sum(int'(in_profile));
+  endfunction
+
+  // Cycle in which a frame start waiting behind this frame is taken, from
+  // the demux rules edge by edge. Counted from the frame's first word at
+  // edge 0, the clk_div2 edges are odd, slot 1 is at 1 + 4m and clk_div4 at
+  // 3 + 4m. Returns -1 when the bit loads are not known.
+  function automatic longint demux_release_cycle(input int record);
+    longint start;
+    longint edge_cycle;
+    longint last_cut;
+    longint first_pair;
+    int words;
+    int pairs;
+    int word;
+    int periods;
+    int period;
+    int size;
+    int next_pair;
+    int taken_bits;
+    int cut_bits;
+    bit pending;
+    bit word_end;
+    bit cut;
+
+    if (!record_bits_known[record] || !record_accepted[record]) return -1;
+    start = record_accept_cycle[record];
+    words = record_words[record];
+    pairs = (words + 1) / 2;
+    if (pairs > 128) return -1;
+
+    // the edge that takes the last word of each pair
+    word = 0;
+    for (int i = record_first_entry[record]; i < STREAM_SIZE && word < words; i++) begin
+      if (stream_memory[i][47:44] != KIND_WORD || stream_memory[i][32 + CONTROL_STRAY] || entry_record[i] != record) begin
+        continue;
+      end
+      pair_ready[word / 2] = word_cycle[i];
+      word++;
+    end
+    if (word != words) return -1;
+
+    periods = 63 + taps;
+    period = 0;
+    next_pair = 0;
+    taken_bits = 0;
+    cut_bits = 0;
+    pending = 0;
+    first_pair = -1;
+    last_cut = -1;
+    for (edge_cycle = start + 1; period < periods && edge_cycle < start + 4000; edge_cycle += 2) begin
+
+      // cut with the bits held before this edge
+      cut = 0;
+      word_end = 0;
+      if (first_pair >= 0 && edge_cycle >= first_pair + 4) begin
+        size = (period < taps - 1) ? record_lead_bits[record] : record_data_bits[record];
+        word_end = (period % 4 == 3) || (period == periods - 1);
+        if (cut_bits + size <= taken_bits && !(word_end && pending && (edge_cycle - start) % 4 == 3)) begin
+          cut = 1;
+          cut_bits += size;
+          last_cut = edge_cycle;
+          period++;
+        end
+      end
+      if (cut && word_end) pending = 1;
+      else if ((edge_cycle - start) % 4 == 1) pending = 0;
+
+      // take the next pair
+      if (next_pair < pairs && edge_cycle >= pair_ready[next_pair] + 3 + (pair_ready[next_pair] - start) % 2
+          && (next_pair == 0 || taken_bits - cut_bits <= 128)) begin
+        if (next_pair == 0) first_pair = edge_cycle;
+        taken_bits += 64;
+        next_pair++;
+      end
+    end
+    if (period < periods) return -1;
+    return last_cut + ((last_cut - start) % 4 == 3 ? 4 : 2) + 1;
+  endfunction
+
   function automatic void check_frame_start(input int record);
     longint open_cycle;
     longint latest;
@@ -614,6 +746,19 @@ module dsctx_tb;
 
     if (previous_start_cycle >= 0) begin
       open_cycle = previous_start_cycle + longint'(slot_cycles);
+
+      // a frame start that waits for the demux is taken as it lets it in
+      if (previous_start_record >= 0) begin
+        latest = demux_release_cycle(previous_start_record);
+        if (latest > open_cycle && offer_cycle < latest) begin
+          demux_checks++;
+          if (core_cycle != latest) begin
+            fail($sformatf("frame %0d taken %0d cycles after the first word of frame %0d, the demux lets it in after %0d",
+                           record, core_cycle - record_accept_cycle[previous_start_record], previous_start_record,
+                           latest - record_accept_cycle[previous_start_record]));
+          end
+        end
+      end
       if (core_cycle < open_cycle) begin
         fail($sformatf("frame %0d started %0d cycles after the previous one, slot is %0d",
                        record, core_cycle - previous_start_cycle, slot_cycles));
@@ -647,6 +792,7 @@ module dsctx_tb;
     end
     previous_start_cycle = core_cycle;
     period_start_cycle = core_cycle;
+    period_start_time = $realtime;
   endfunction
 
   function automatic void word_accepted();
@@ -691,8 +837,11 @@ module dsctx_tb;
     end
 
     record = entry_record[stream_index];
+    word_cycle[stream_index] = core_cycle;
     if (control[CONTROL_FIRST]) begin
       check_frame_start(record);
+      note_frame_loads(record);
+      previous_start_record = record;
       offer_held = 0;
       note_commit_taker(record);
       record_accepted[record] = 1;
@@ -1199,6 +1348,12 @@ module dsctx_tb;
         end
         if (ahb_resp === 1'b0 && monitor_data_write && monitor_data_address == ADDRESS_COMMIT && ahb_wdata[0]) begin
           note_commit_write();
+          note_commit_loads();
+        end
+        if (ahb_resp === 1'b0 && monitor_data_write && monitor_data_address >= 12'h100
+            && monitor_data_address < 12'h1C0) begin
+          shadow_load[(monitor_data_address - 12'h100) / 4] = ahb_wdata[2:0];
+          shadow_load_known[(monitor_data_address - 12'h100) / 4] = 1;
         end
       end
 
@@ -1209,6 +1364,9 @@ module dsctx_tb;
         monitor_after_reset = 1;
         monitor_data_phase = 0;
         commit_state = COMMIT_NONE;
+
+        // a commit or a profile write cut by hresetn may or may not land
+        if (bench_started) loads_lost = 1;
       end else if (ahb_readyout === 1'b1 && ahb_sel && ahb_trans[1]) begin
         monitor_data_phase = 1;
         monitor_data_write = ahb_write;
@@ -1599,6 +1757,157 @@ module dsctx_tb;
                      lane, entry, record - 1));
     end
     scenario_step = 1;
+
+    // the bench's own steps once the case has ended
+    wait (program_done);
+    while (accepted_queue.size() > 0 || out_record >= 0) @(posedge clk_core);
+    table_read_sweep();
+    table_parity_sweep();
+  endtask
+
+  // Place an hclk edge against the clk_div4 period of the last frame start:
+  // q of the clk_core cycle it falls in, times two, plus one in the second
+  // half of that cycle. hclk is 2.5 clk_core periods, so eight hclk edges
+  // meet all eight places.
+  function automatic int hclk_place(input realtime when);
+    longint offset;
+    longint period;
+    offset = longint'((when - period_start_time) * 1000.0);
+    period = longint'(core_period * 1000.0);
+    return int'(2 * ((offset / period) % 4) + ((2 * (offset % period) >= period) ? 1 : 0));
+  endfunction
+
+  // Lane 5 is at 6 bits in every profile, so a table write into it gets
+  // ERROR and changes nothing. The core side still loads its lane, entry
+  // and write flag, which the read right behind it replaces.
+  task automatic table_read_sweep();
+    localparam int REFUSED_LANE = 5;
+    localparam int REFUSED_ENTRY = 60;
+    int entry;
+    int reads;
+    logic [31:0] stored;
+    logic [31:0] value;
+    bit response;
+
+    $display("[%0.3f ns] table reads behind a refused write, at every hclk place in the period", $realtime);
+    reads = 0;
+    for (int lane = 0; lane < 12; lane++) begin
+      entry = (7 * lane + 3) % 64;
+
+      // read twice, so that the second read follows an access to the same entry
+      ahb_read_word(table_address(lane, entry), stored, response);
+      ahb_read_word(table_address(lane, entry), stored, response);
+      if (response) fail($sformatf("table read of lane %0d entry %0d got ERROR", lane, entry));
+
+      for (int place = 0; place < 8; place++) begin
+        expect_write(table_address(REFUSED_LANE, REFUSED_ENTRY), 32'h0, 1);
+
+        // put the read's address phase on the hclk edge at this place
+        @(posedge hclk);
+        #(AHB_DRIVE);
+        while (hclk_place($realtime - AHB_DRIVE + HCLK_PERIOD) != place) begin
+          @(posedge hclk);
+          #(AHB_DRIVE);
+        end
+        sequence_set(0, 0, table_address(lane, entry), 32'h0);
+        ahb_run(1, 1);
+        value = sequence_rdata[0];
+        if (sequence_lost[0] || sequence_resp[0] || value !== stored) begin
+          fail($sformatf("table read of lane %0d entry %0d at hclk place %0d behind a refused write gave %0s %08h, not %08h",
+                         lane, entry, place, sequence_resp[0] ? "ERROR" : "OKAY", value, stored));
+        end
+        reads++;
+      end
+      expect_read(table_address(lane, entry), stored, 32'hFFFFFFFF, 0);
+    end
+    $display("[%0.3f ns] %0d table reads behind a refused write checked", $realtime, reads);
+  endtask
+
+  // words of a frame whose lead-in and data profiles carry these bit sums
+  function automatic int frame_words(input int lead_bits, input int data_bits);
+    int total;
+    total = (taps - 1) * lead_bits + 64 * data_bits;
+    return total == 0 ? 1 : (total + 31) / 32;
+  endfunction
+
+  // Add a frame of zero words behind the end of the stream, not compared
+  // with the model, and wait until it has been sent.
+  task automatic send_bench_frame(input int profile, input int lead, input int words);
+    int first;
+    int record;
+    logic [11:0] control;
+
+    while (!framer_end) @(posedge clk_core);
+    first = stream_index;
+    record = record_count;
+    if (record >= RECORD_SIZE || first + words >= STREAM_SIZE) begin
+      fail("no room in the stream for a bench frame");
+      return;
+    end
+    control = 12'((1 << CONTROL_FIRST) | (1 << CONTROL_SOF) | (profile << 1) | (lead << 3));
+    for (int i = 0; i < words; i++) begin
+      stream_memory[first + i] = {KIND_WORD, i == 0 ? control : 12'h0, 32'h0};
+      entry_record[first + i] = record;
+    end
+    stream_memory[first + words] = {KIND_END, 44'h0};
+    record_first_entry[record] = first;
+    record_words[record] = words;
+    record_compare[record] = 0;
+    record_zero[record] = 0;
+    record_expect[record] = 0;
+    record_immediate[record] = 0;
+    record_either[record] = 0;
+    record_count++;
+    framer_end = 0;
+    for (int guard = 0; guard < 4000 && !record_output_done[record]; guard++) @(posedge clk_core);
+    if (!record_output_done[record]) fail($sformatf("bench frame %0d never sent", record));
+  endtask
+
+  // Commit the shadow and send one frame of profile 0 that takes it.
+  task automatic commit_bench_frame(input int bit_sum);
+    expect_write(ADDRESS_COMMIT, 32'h1, 0);
+    repeat (8) @(posedge hclk);
+    send_bench_frame(0, 0, frame_words(bit_sum, bit_sum));
+    wait_commit_done(3000);
+  endtask
+
+  // Give each lane in turn an entry with inverted parity that profile 0
+  // maps in every period, with every other lane on good entries, so that
+  // each lane's parity flag must reach TABLE_PARITY_ERROR alone.
+  task automatic table_parity_sweep();
+    localparam int BAD_ENTRY = 40;
+    logic [31:0] written;
+    logic [31:0] status;
+    bit response;
+
+    $display("[%0.3f ns] table parity of each lane alone", $realtime);
+
+    // every profile at 1 bit from entry 0 frees entry 40 of every lane
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 12; k++) expect_write(profile_address(p, k), 32'h1, 0);
+    end
+    commit_bench_frame(12);
+    for (int k = 0; k < 12; k++) begin
+      written = {1'b1, 11'h0, 10'(37 * k + 5), 10'(100 - 29 * k)};
+      expect_write(table_address(k, BAD_ENTRY), written, 0);
+      expect_read(table_address(k, BAD_ENTRY), {11'h0, table_read_value(written)}, 32'hFFFFFFFF, 0);
+    end
+    expect_read(ADDRESS_CORE_STATUS, 32'h0, 32'hF, 0);
+
+    // move one lane of profile 0 onto its bad entry at a time
+    for (int k = 0; k < 12; k++) begin
+      if (k > 0) expect_write(profile_address(0, k - 1), 32'h1, 0);
+      expect_write(profile_address(0, k), 32'(BAD_ENTRY << 8), 0);
+      commit_bench_frame(11);
+      ahb_read_word(ADDRESS_CORE_STATUS, status, response);
+      $display("[%0.3f ns] lane %0d on an entry with inverted parity, CORE_STATUS %08h", $realtime, k, status);
+      if (response || status[3:0] !== 4'h4) begin
+        fail($sformatf("lane %0d alone on an entry with inverted parity: CORE_STATUS flags %04b, not 0100", k,
+                       status[3:0]));
+      end
+      expect_write(ADDRESS_CORE_STATUS, 32'h4, 0);
+      expect_read(ADDRESS_CORE_STATUS, 32'h0, 32'hF, 0);
+    end
   endtask
 
   // Clear UNDERRUN at a different time against the last underrun event of
@@ -2588,6 +2897,7 @@ module dsctx_tb;
     $display("first sample %0d cycles after the first word of every frame", reference_latency);
     $display("%0d STATUS reads held to the COMMIT_PENDING rule", status_reads_checked);
     $display("%0d STATUS reads at R1 to R6 after hresetn held to the CORE_BUSY rule", quiet_reads_checked);
+    $display("%0d frame starts held to the demux timing", demux_checks);
 
     if (test_name == "workload") begin
       if (sustained_pairs == 0) begin
@@ -2654,6 +2964,19 @@ module dsctx_tb;
     reference_latency = -1;
     previous_start_cycle = -1;
     period_start_cycle = -1;
+    period_start_time = 0.0;
+    previous_start_record = -1;
+    demux_checks = 0;
+    commit_waiting = 0;
+    waiting_known = 0;
+    loads_lost = 0;
+    committed_known = 1;
+    for (int i = 0; i < 48; i++) begin
+      shadow_load[i] = 3'd0;
+      shadow_load_known[i] = 0;
+      waiting_load[i] = 3'd0;
+      committed_load[i] = 3'd0;
+    end
     previous_last_word_cycle = -1;
     previous_sof_cycle = -1;
     previous_sof_record = -2;
@@ -2700,6 +3023,9 @@ module dsctx_tb;
       record_sof_cycle[r] = 0;
       record_decided[r] = 0;
       record_alternate[r] = 0;
+      record_bits_known[r] = 0;
+      record_lead_bits[r] = 0;
+      record_data_bits[r] = 0;
     end
 
     // hold the inputs quiet in functional mode
