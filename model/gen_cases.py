@@ -203,6 +203,10 @@ class Case:
         self.last_frame = None
         self.marks = 0
 
+        # profile and lead of the next random frame
+        self.profile = 0
+        self.lead = 0
+
         # the bench reads TAPS from ID, so the case states the TAPS it was made for
         self.read(model.ADDRESS_ID, model.id_value(TAPS))
 
@@ -239,6 +243,20 @@ class Case:
 
     def wait_step(self, step):
         self.op(OP_WAIT_STEP, step)
+
+    def bench_step(self, data=0):
+        """Mark a step and wait while the bench takes it."""
+        self.wait_step(self.mark(data))
+
+    def expect_status(self, value, mask=STATUS_MASK):
+        self.read(model.ADDRESS_CORE_STATUS, value, mask)
+
+    def clear_status(self, flags):
+        self.write(model.ADDRESS_CORE_STATUS, flags)
+
+    def expect_and_clear(self, flags):
+        self.expect_status(flags)
+        self.clear_status(flags)
 
     # shadow registers
 
@@ -309,38 +327,46 @@ class Case:
         self.pending = False
         self.previous_config = None
 
-    def commit(self, external=False, pause=False, mark_data=0):
-        """COMMIT after the last accepted frame; the next frame takes it."""
+    def check_commit(self):
         if self.pending:
             raise CaseError("commit while one is pending")
         if model.commit_write_error(self.flags):
             raise CaseError("COMMIT with profiles unwritten since hresetn: %r" % self.flags.unwritten()[:4])
-        if not external:
-            if self.records:
-                self.wait_accept(len(self.records) - 1)
-            self.write(model.ADDRESS_COMMIT, 1)
-            if pause:
-                self.wait_step(self.mark(mark_data))
-            self.op(OP_RELEASE, len(self.records))
-        self.previous_config = self.frame_config
-        self.frame_config = self.shadow.copy()
-        self.frame_tables = [list(lane) for lane in self.tables]
-        self.pending = True
-        self.gate_next = True
 
-    def commit_in_doubt(self):
-        """A COMMIT cut by hresetn; the next frame runs under the shadow or the old copy."""
-        if self.pending:
-            raise CaseError("commit while one is pending")
-        if model.commit_write_error(self.flags):
-            raise CaseError("COMMIT with profiles unwritten since hresetn")
+    def wait_last_accepted(self):
         if self.records:
             self.wait_accept(len(self.records) - 1)
+
+    def take_shadow(self):
+        """The next frame runs under the shadow and the tables as they are now."""
         kept = self.frame_config
         self.frame_config = self.shadow.copy()
         self.frame_tables = [list(lane) for lane in self.tables]
         self.gate_next = True
         return kept
+
+    def commit(self, external=False, pause=False, mark_data=0):
+        """COMMIT after the last accepted frame; the next frame takes it."""
+        self.check_commit()
+        if not external:
+            self.wait_last_accepted()
+            self.write(model.ADDRESS_COMMIT, 1)
+            if pause:
+                self.bench_step(mark_data)
+            self.op(OP_RELEASE, len(self.records))
+        self.previous_config = self.take_shadow()
+        self.pending = True
+
+    def commit_config(self, cfg, **options):
+        """Write what differs from cfg into the shadow and commit it."""
+        self.write_config(cfg, only_changes=True)
+        self.commit(**options)
+
+    def commit_in_doubt(self):
+        """A COMMIT cut by hresetn; the next frame runs under the shadow or the old copy."""
+        self.check_commit()
+        self.wait_last_accepted()
+        return self.take_shadow()
 
     def refused_commit(self, data=1):
         """A COMMIT before every profile is written gets ERROR and leaves COMMIT_PENDING clear."""
@@ -351,10 +377,10 @@ class Case:
 
     def cancelled_commit(self):
         """A COMMIT that hresetn cuts or cancels before its request is raised; the frames keep the old copy."""
-        if self.pending:
-            raise CaseError("commit while one is pending")
-        if model.commit_write_error(self.flags):
-            raise CaseError("COMMIT with profiles unwritten since hresetn")
+        self.check_commit()
+
+    def shadow_value(self, address):
+        return dict(model.register_writes(self.shadow))[address]
 
     def taken_write(self, address, data):
         """A shadow write that the bench makes and that gets OKAY."""
@@ -380,6 +406,23 @@ class Case:
         self.frame_tables = [list(lane) for lane in self.tables]
         self.last_frame = None
 
+    def core_reset_after(self, record, data=0):
+        """The bench asserts the core reset once the frame is accepted."""
+        self.wait_accept(record)
+        self.bench_step(data)
+        self.core_reset()
+
+    def hclk_reset_after(self, record, data=0):
+        """The bench asserts hresetn once the frame is accepted."""
+        self.wait_accept(record)
+        self.bench_step(data)
+        self.hclk_reset()
+
+    def write_new_gains(self):
+        changed = self.shadow.copy()
+        changed.gains = random_gains(self.rng)
+        self.write_config(changed, only_changes=True)
+
     # tables
 
     def table_write(self, lane, entry, point, invert=False, expect=None):
@@ -396,13 +439,13 @@ class Case:
         if not certain:
             self.tables[lane][entry] = model.table_word(point[0], point[1], invert)
 
-    def free_entry(self):
+    def free_entry(self, lanes=range(model.SUBCARRIERS)):
         """A lane and an entry that no live profile reaches."""
-        for lane in range(model.SUBCARRIERS):
+        for lane in lanes:
             for entry in range(model.ENTRIES - 2, 0, -1):
                 if not model.reachable([self.shadow, self.frame_config], lane, entry):
                     return lane, entry
-        raise CaseError("every entry is in use")
+        raise CaseError("every entry of lanes %s is in use" % list(lanes))
 
     def forget_entry(self, lane, entry):
         """The bench leaves this entry holding one of two values."""
@@ -414,30 +457,30 @@ class Case:
             raise CaseError("read of unwritten lane %d entry %d" % (lane, entry))
         self.read(model.table_address(lane, entry), model.table_read_data(word))
 
-    def bring_up(self, cfg):
-        """Load the tables and commit cfg; entry 0 needs a commit in between."""
-        lanes_entries = [(k, e) for k in range(model.SUBCARRIERS) for e in range(model.ENTRIES)]
-
-        # every shadow register first, as after power-on
-        self.write_config(zero_config())
-        for lane, entry in lanes_entries:
-            if entry != 0:
+    def load_upper_entries(self):
+        """Write entries 1 to 63 of every lane, then commit every offset at entry 1 so that entry 0 frees up."""
+        for lane in range(model.SUBCARRIERS):
+            for entry in range(1, model.ENTRIES):
                 self.table_write(lane, entry, initial_point(lane, entry))
-
-        # move every offset to entry 1 so that entry 0 frees up
         interim = zero_config()
         interim.offsets = [[1] * model.SUBCARRIERS for _ in range(model.PROFILES)]
-        self.write_config(interim, only_changes=True)
-        self.commit()
+        self.commit_config(interim)
+
+    def load_entry_zero(self):
+        for lane in range(model.SUBCARRIERS):
+            self.table_write(lane, 0, initial_point(lane, 0))
+
+    def bring_up(self, cfg):
+        """Load the tables and commit cfg; entry 0 needs a commit in between."""
+        # every shadow register first, as after power-on
+        self.write_config(zero_config())
+        self.load_upper_entries()
         self.frame(0, 0)
         self.wait_commit()
-        for lane, entry in lanes_entries:
-            if entry == 0:
-                self.table_write(lane, entry, initial_point(lane, entry))
+        self.load_entry_zero()
 
         # the real configuration
-        self.write_config(cfg, only_changes=True)
-        self.commit()
+        self.commit_config(cfg)
 
     # framer stream
 
@@ -525,6 +568,25 @@ class Case:
                              "profiles": (profile, lead)})
         return record
 
+    def frames(self, pairs, **options):
+        """One frame for each (profile, lead) pair; returns the last record."""
+        for profile, lead in pairs:
+            record = self.frame(profile, lead, **options)
+        return record
+
+    def random_frames(self, count, **options):
+        """Frames that each lead into a different random profile; options apply to the first.
+
+        Returns the first record.
+        """
+        first = len(self.records)
+        for _ in range(count):
+            self.frame(self.profile, self.lead, **options)
+            options = {}
+            self.lead = self.profile
+            self.profile = next_profile(self.rng, self.profile)
+        return first
+
     def readable(self, tables, cfg):
         """Tables for the model; an unwritten entry may only be read at zero gain."""
         result = []
@@ -575,13 +637,36 @@ def random_profile(rng, total):
     return spread_bits(rng, total), [rng.randrange(64) for _ in range(model.SUBCARRIERS)]
 
 
+def random_gains(rng):
+    return [rng.randrange(2500, 4096) for _ in range(model.SUBCARRIERS)]
+
+
+def random_point(rng):
+    return (rng.randrange(-480, 480), rng.randrange(-480, 480))
+
+
 def random_config(rng, sums, gains=None, taps=None):
     cfg = zero_config()
     for p, total in enumerate(sums):
         cfg.bits[p], cfg.offsets[p] = random_profile(rng, total)
-    cfg.gains = gains if gains else [rng.randrange(2500, 4096) for _ in range(model.SUBCARRIERS)]
+    cfg.gains = gains if gains else random_gains(rng)
     cfg.taps = taps if taps else window_taps(rng)
     return cfg
+
+
+def set_lane(cfg, lane, bits=None, offset=None):
+    """Give one lane the same bit load or offset in every profile."""
+    for p in range(model.PROFILES):
+        if bits is not None:
+            cfg.bits[p][lane] = bits
+        if offset is not None:
+            cfg.offsets[p][lane] = offset
+
+
+def widen(cfg):
+    """Every lane at 6 bits from entry 0."""
+    cfg.bits = [[model.MAX_BITS] * model.SUBCARRIERS for _ in range(model.PROFILES)]
+    cfg.offsets = [[0] * model.SUBCARRIERS for _ in range(model.PROFILES)]
 
 
 def narrow_lane(cfg, lane=11, bits=2):
@@ -601,20 +686,19 @@ def next_profile(rng, previous, choices=(0, 1, 2, 3)):
     return rng.choice([p for p in choices if p != previous])
 
 
+def started_case(name, seed, sums):
+    """A run whose tables are loaded and whose random configuration is committed."""
+    case = Case(name, seed)
+    cfg = random_config(case.rng, sums)
+    case.bring_up(cfg)
+    return case, cfg
+
+
 # runs
 
 def case_workload():
-    case = Case("workload", 101)
-    rng = case.rng
-    cfg = random_config(rng, [72, 48, 24, 36])
-    case.bring_up(cfg)
-    profile = 0
-    lead = 0
-    for _ in range(28):
-        case.frame(profile, lead)
-        lead = profile
-        profile = next_profile(rng, profile)
-    case.finish()
+    case, _ = started_case("workload", 101, [72, 48, 24, 36])
+    case.random_frames(28)
     return case
 
 
@@ -628,25 +712,17 @@ def case_bitload():
     second.bits[0] = [2] * model.SUBCARRIERS
 
     case.bring_up(first)
-    sequence = [(0, 0), (0, 0), (1, 0), (1, 1), (2, 1), (2, 2), (3, 2), (3, 3), (0, 3), (2, 0)]
-    for profile, lead in sequence:
-        case.frame(profile, lead)
+    case.frames([(0, 0), (0, 0), (1, 0), (1, 1), (2, 1), (2, 2), (3, 2), (3, 3), (0, 3), (2, 0)])
     case.wait_commit()
-    case.write_config(second, only_changes=True)
-    case.commit()
-    sequence = [(0, 0), (0, 0), (1, 0), (1, 1), (1, 1), (2, 1), (2, 2), (3, 2), (3, 3), (1, 3)]
-    for profile, lead in sequence:
-        case.frame(profile, lead)
+    case.commit_config(second)
+    case.frames([(0, 0), (0, 0), (1, 0), (1, 1), (1, 1), (2, 1), (2, 2), (3, 2), (3, 3), (1, 3)])
     case.wait_commit()
 
     # fill both buffer halves with 6-bit symbols
     wide = second.copy()
-    wide.bits = [[model.MAX_BITS] * model.SUBCARRIERS for _ in range(model.PROFILES)]
-    wide.offsets = [[0] * model.SUBCARRIERS for _ in range(model.PROFILES)]
-    case.write_config(wide, only_changes=True)
-    case.commit()
-    case.frame(0, 0)
-    case.frame(1, 0)
+    widen(wide)
+    case.commit_config(wide)
+    case.frames([(0, 0), (1, 0)])
     case.wait_commit()
 
     # Drop to narrow loads with pilots. The frame behind the commit's frame
@@ -654,29 +730,22 @@ def case_bitload():
     # own loads, while the bench's table writes land in entry 40, which no
     # profile reaches.
     narrow = wide.copy()
-    narrow.bits[0] = list(UNDERRUN_DATA_BITS)
-    narrow.offsets[0] = list(UNDERRUN_DATA_OFFSETS)
-    narrow.bits[1] = list(UNDERRUN_LEAD_BITS)
-    narrow.offsets[1] = list(UNDERRUN_LEAD_OFFSETS)
-    narrow.bits[2] = list(UNDERRUN_DATA_BITS)
-    narrow.offsets[2] = list(UNDERRUN_DATA_OFFSETS)
-    narrow.bits[3] = list(UNDERRUN_LEAD_BITS)
-    narrow.offsets[3] = list(UNDERRUN_LEAD_OFFSETS)
-    case.write_config(narrow, only_changes=True)
-    case.commit()
+    for p in range(model.PROFILES):
+        data_profile = p % 2 == 0
+        narrow.bits[p] = list(UNDERRUN_DATA_BITS if data_profile else UNDERRUN_LEAD_BITS)
+        narrow.offsets[p] = list(UNDERRUN_DATA_OFFSETS if data_profile else UNDERRUN_LEAD_OFFSETS)
+    case.commit_config(narrow)
     case.frame(0, 1)
     late = case.frame(0, 1, stalls=((1, UNDERRUN_STALL),), stale=len(case.records) - 2, stale_from=0)
-    case.frame(2, 0)
-    case.frame(0, 2)
+    case.frames([(2, 0), (0, 2)])
     case.wait_commit()
     case.wait_accept(late)
     for lane in range(model.SUBCARRIERS):
-        case.table_write(lane, UNDERRUN_ENTRY, (rng.randrange(-480, 480), rng.randrange(-480, 480)), expect=False)
+        case.table_write(lane, UNDERRUN_ENTRY, random_point(rng), expect=False)
     case.wait_output(late)
     underrun = model.CORE_UNDERRUN | (narrow.periods << UNDERRUN_COUNT_SHIFT)
-    case.read(model.ADDRESS_CORE_STATUS, underrun, 0xFFFF0000 | model.CORE_UNDERRUN)
-    case.write(model.ADDRESS_CORE_STATUS, model.CORE_UNDERRUN)
-    case.finish()
+    case.expect_status(underrun, 0xFFFF0000 | model.CORE_UNDERRUN)
+    case.clear_status(model.CORE_UNDERRUN)
     return case
 
 
@@ -689,7 +758,7 @@ def case_commit():
     # the profile in use drops from 72 to 24 bits, and gains and taps change
     second = random_config(rng, [24, 72, 40, 12])
     third = second.copy()
-    third.gains = [rng.randrange(2500, 4096) for _ in range(model.SUBCARRIERS)]
+    third.gains = random_gains(rng)
     fourth = third.copy()
     fourth.taps = window_taps(rng, 1700)
     fifth = random_config(rng, [60, 6, 66, 30], gains=fourth.gains, taps=fourth.taps)
@@ -702,19 +771,16 @@ def case_commit():
     fifth.offsets[3] = [55] * model.SUBCARRIERS
 
     case.bring_up(first)
-    for profile, lead in [(0, 0), (1, 0), (0, 1), (1, 0), (0, 1)]:
-        case.frame(profile, lead)
+    case.frames([(0, 0), (1, 0), (0, 1), (1, 0), (0, 1)])
     case.wait_commit()
     lead = 0
     for cfg, sequence in [(second, [0, 1, 0, 2, 3]), (third, [1, 0, 3, 0]),
                           (fourth, [2, 1, 0, 1]), (fifth, [0, 1, 2, 1, 3, 0])]:
-        case.write_config(cfg, only_changes=True)
-        case.commit()
+        case.commit_config(cfg)
         for profile in sequence:
             case.frame(profile, lead)
             lead = profile
         case.wait_commit()
-    case.finish()
     return case
 
 
@@ -725,33 +791,27 @@ def case_tables():
     lane_moved = 2
     lane_parity = 7
     base = random_config(rng, [48, 40, 30, 20])
+    set_lane(base, lane_wide, 6, 0)
+    set_lane(base, lane_moved, 2, 10)
     for p in range(model.PROFILES):
-        base.bits[p][lane_wide] = 6
-        base.offsets[p][lane_wide] = 0
-        base.bits[p][lane_moved] = 2
-        base.offsets[p][lane_moved] = 10
         base.bits[p][lane_parity] = 3
         base.offsets[p][lane_parity] = 8 * p
     case.bring_up(base)
 
-    profile = 0
-    lead = 0
-
-    def frames(count):
-        nonlocal profile, lead
-        for _ in range(count):
-            case.frame(profile, lead)
-            lead = profile
-            profile = next_profile(rng, profile)
+    def switch(cfg):
+        """Commit cfg and keep frames flowing while the freed entries are written."""
+        case.commit_config(cfg)
+        case.random_frames(2)
+        case.wait_commit()
+        case.random_frames(3)
 
     # writes into reachable entries get ERROR and change nothing
-    frames(2)
+    case.random_frames(2)
     case.wait_commit()
     case.table_write(lane_wide, 17, (100, -100), expect=True)
     case.table_read(lane_wide, 17)
     moved = base.copy()
-    for p in range(model.PROFILES):
-        moved.offsets[p][lane_moved] = 40
+    set_lane(moved, lane_moved, offset=40)
     case.write_config(moved, only_changes=True)
     case.table_write(lane_moved, 11, (1, 2), expect=True)
     case.table_write(lane_moved, 41, (3, 4), expect=True)
@@ -760,44 +820,33 @@ def case_tables():
     case.table_read(lane_moved, 20)
 
     # interim profile at 5 bits frees the upper half of the 6-bit lane
-    new_points = [(rng.randrange(-480, 480), rng.randrange(-480, 480)) for _ in range(model.ENTRIES)]
+    new_points = [random_point(rng) for _ in range(model.ENTRIES)]
     interim = moved.copy()
-    for p in range(model.PROFILES):
-        interim.bits[p][lane_wide] = 5
-    case.write_config(interim, only_changes=True)
-    case.commit()
-    frames(2)
-    case.wait_commit()
-    frames(3)
+    set_lane(interim, lane_wide, bits=5)
+    switch(interim)
     for entry in range(32, 64):
         case.table_write(lane_wide, entry, new_points[entry], expect=False)
         if entry % 4 == 0:
             case.table_read(lane_wide, entry - 16)
+
+    # rewrite the lower half with the lane moved up
     upper = interim.copy()
-    for p in range(model.PROFILES):
-        upper.offsets[p][lane_wide] = 32
-    case.write_config(upper, only_changes=True)
-    case.commit()
-    frames(2)
-    case.wait_commit()
-    frames(3)
+    set_lane(upper, lane_wide, offset=32)
+    switch(upper)
     for entry in range(0, 32):
         case.table_write(lane_wide, entry, new_points[entry], expect=False)
         case.table_read(lane_wide, (entry + 40) % 64)
     final = upper.copy()
-    for p in range(model.PROFILES):
-        final.bits[p][lane_wide] = 6
-        final.offsets[p][lane_wide] = 0
-    case.write_config(final, only_changes=True)
-    case.commit()
-    frames(3)
+    set_lane(final, lane_wide, 6, 0)
+    case.commit_config(final)
+    case.random_frames(3)
     case.wait_commit()
 
     # read back a spread of entries
     for lane in range(model.SUBCARRIERS):
         for entry in (0, 1, 31, 62, 63):
             case.table_read(lane, entry)
-    frames(2)
+    case.random_frames(2)
 
     # inverted table parity in an entry that profile 2 then reads at 0 bits
     bad_entry = 50
@@ -806,31 +855,25 @@ def case_tables():
     parity_table = final.copy()
     parity_table.bits[2][lane_parity] = 0
     parity_table.offsets[2][lane_parity] = bad_entry
-    case.write_config(parity_table, only_changes=True)
-    case.commit()
-    for profile_now, lead_now in [(2, 1), (2, 2), (0, 2)]:
-        case.frame(profile_now, lead_now)
+    case.commit_config(parity_table)
+    case.frames([(2, 1), (2, 2), (0, 2)])
     case.wait_commit()
     case.poll(model.ADDRESS_CORE_STATUS, model.CORE_TABLE_PARITY_ERROR, model.CORE_TABLE_PARITY_ERROR)
 
     # inverted symbol parity from CTRL, with the bad entry out of reach
     symbol_parity = final.copy()
     symbol_parity.ctrl = 1
-    case.write_config(symbol_parity, only_changes=True)
-    case.commit()
-    for profile_now, lead_now in [(1, 0), (3, 1)]:
-        case.frame(profile_now, lead_now)
+    case.commit_config(symbol_parity)
+    case.frames([(1, 0), (3, 1)])
     case.wait_commit()
-    case.write(model.ADDRESS_CORE_STATUS, model.CORE_TABLE_PARITY_ERROR)
+    case.clear_status(model.CORE_TABLE_PARITY_ERROR)
     case.poll(model.ADDRESS_CORE_STATUS, model.CORE_SYMBOL_PARITY_ERROR, ALL_FLAGS)
     clean = final.copy()
-    case.write_config(clean, only_changes=True)
-    case.commit()
-    for profile_now, lead_now in [(0, 3), (1, 0)]:
-        case.frame(profile_now, lead_now)
+    case.commit_config(clean)
+    case.frames([(0, 3), (1, 0)])
     case.wait_commit()
-    case.write(model.ADDRESS_CORE_STATUS, model.CORE_SYMBOL_PARITY_ERROR)
-    case.read(model.ADDRESS_CORE_STATUS, 0, ALL_FLAGS)
+    case.clear_status(model.CORE_SYMBOL_PARITY_ERROR)
+    case.expect_status(0, ALL_FLAGS)
     case.frame(2, 1)
 
     # A commit moves the 2-bit lane off entries 40 to 43 while the frame
@@ -838,42 +881,31 @@ def case_tables():
     # accepted and expects ERROR; once the commit is done the write is taken.
     target = 41
     away = clean.copy()
-    for p in range(model.PROFILES):
-        away.offsets[p][lane_moved] = 48
-    case.write_config(away, only_changes=True)
-    case.commit(pause=True, mark_data=(lane_moved << 8) | target)
-    case.frame(0, 2)
-    case.frame(1, 0)
+    set_lane(away, lane_moved, offset=48)
+    case.commit_config(away, pause=True, mark_data=(lane_moved << 8) | target)
+    case.frames([(0, 2), (1, 0)])
     case.wait_commit()
     case.table_write(lane_moved, target, (-333, 277), expect=False)
     case.table_read(lane_moved, target)
 
     # send the new point
-    case.write_config(clean, only_changes=True)
-    case.commit()
-    case.frame(2, 1)
-    case.frame(3, 2)
+    case.commit_config(clean)
+    case.frames([(2, 1), (3, 2)])
     case.wait_commit()
-    case.finish()
     return case
 
 
 def case_ingress():
-    case = Case("ingress", 505)
-    rng = case.rng
-    cfg = random_config(rng, [72, 36, 24, 12])
-    case.bring_up(cfg)
-    case.frame(0, 0)
-    case.frame(1, 0)
+    case, cfg = started_case("ingress", 505, [72, 36, 24, 12])
+    case.frames([(0, 0), (1, 0)])
     case.wait_commit()
 
     # in_sof inside a frame is data
     early = case.frame(2, 1, early_sof=(5, 17))
     case.frame(1, 2)
     case.wait_output(early)
-    case.read(model.ADDRESS_CORE_STATUS, model.CORE_FRAMING_ERROR, STATUS_MASK)
-    case.write(model.ADDRESS_CORE_STATUS, model.CORE_FRAMING_ERROR)
-    case.read(model.ADDRESS_CORE_STATUS, 0, STATUS_MASK)
+    case.expect_and_clear(model.CORE_FRAMING_ERROR)
+    case.expect_status(0)
 
     # a word between frames without in_sof is discarded
     case.release()
@@ -881,8 +913,7 @@ def case_ingress():
     after_stray = case.frame(3, 2)
     case.frame(0, 3)
     case.wait_output(after_stray)
-    case.read(model.ADDRESS_CORE_STATUS, model.CORE_FRAMING_ERROR, STATUS_MASK)
-    case.write(model.ADDRESS_CORE_STATUS, model.CORE_FRAMING_ERROR)
+    case.expect_and_clear(model.CORE_FRAMING_ERROR)
 
     # framer waits before the first word, and short gaps while it is ahead
     case.frame(3, 0, wait=37)
@@ -890,20 +921,19 @@ def case_ingress():
     case.frame(3, 1, wait=5, stalls=((20, 2), (23, 1)))
     stalled = case.frame(0, 3, wait=131)
     case.wait_output(stalled)
-    case.read(model.ADDRESS_CORE_STATUS, 0, STATUS_MASK)
+    case.expect_status(0)
 
     # Underrun: the framer stops after the first word for over two slots.
     # Every period is sent from what the frame two before left, which used
     # other profiles.
     case.release()
     case.frame(0, 0, stalls=((1, 700),), stale=len(case.records) - 2, stale_from=0)
-    case.frame(1, 0)
-    last = case.frame(2, 1)
+    last = case.frames([(1, 0), (2, 1)])
     case.wait_output(last)
     underrun = model.CORE_UNDERRUN | (cfg.periods << UNDERRUN_COUNT_SHIFT)
-    case.read(model.ADDRESS_CORE_STATUS, underrun, 0xFFFF0000 | model.CORE_UNDERRUN | model.CORE_FRAMING_ERROR)
-    case.write(model.ADDRESS_CORE_STATUS, ALL_FLAGS)
-    case.read(model.ADDRESS_CORE_STATUS, 0, STATUS_MASK)
+    case.expect_status(underrun, 0xFFFF0000 | model.CORE_UNDERRUN | model.CORE_FRAMING_ERROR)
+    case.clear_status(ALL_FLAGS)
+    case.expect_status(0)
 
     # A frame at 12 bits a period whose last words come after its slot, then
     # a frame offered at once and sent at full rate. The late frame
@@ -914,58 +944,43 @@ def case_ingress():
         late = case.frame(3, 3, compare=False, stalls=((LATE_FIRST_WORDS, LATE_STALL),))
         full = case.frame(behind, 3)
         case.wait_output(late)
-        case.write(model.ADDRESS_CORE_STATUS, ALL_FLAGS)
+        case.clear_status(ALL_FLAGS)
         case.wait_output(full)
-        case.read(model.ADDRESS_CORE_STATUS, 0, STATUS_MASK)
+        case.expect_status(0)
 
     # a word held through a core reset with in_sof low is discarded after it
-    case.frame(0, 2)
-    held = case.frame(0, 0)
-    case.wait_accept(held)
-    case.wait_step(case.mark())
-    case.core_reset()
+    held = case.frames([(0, 2), (0, 0)])
+    case.core_reset_after(held)
     zero = case.frame(0, 0, gate=True)
     case.wait_output(zero)
-    case.read(model.ADDRESS_CORE_STATUS, model.CORE_FRAMING_ERROR, STATUS_MASK)
-    case.write(model.ADDRESS_CORE_STATUS, model.CORE_FRAMING_ERROR)
+    case.expect_and_clear(model.CORE_FRAMING_ERROR)
     case.commit()
-    case.frame(1, 0)
-    case.frame(2, 1)
+    case.frames([(1, 0), (2, 1)])
     case.wait_commit()
-    case.finish()
     return case
 
 
 def case_ahb():
-    case = Case("ahb", 606)
-    rng = case.rng
-    cfg = random_config(rng, [30, 20, 10, 40])
-    case.bring_up(cfg)
-    case.frame(0, 0)
-    case.frame(1, 0)
+    case, _ = started_case("ahb", 606, [30, 20, 10, 40])
+    case.frames([(0, 0), (1, 0)])
     case.wait_commit()
 
     # the protocol checks restore every shadow register and commit twice
-    case.wait_step(case.mark())
+    case.bench_step()
     for sequence in ([(2, 1), (3, 2)], [(0, 3), (1, 0)]):
         case.commit(external=True)
-        for profile, lead in sequence:
-            case.frame(profile, lead)
+        case.frames(sequence)
         case.wait_commit(external=True)
 
     # The bench writes COMMIT with no frame offered and asserts hresetn
     # while the request waits, then reads a table entry and CORE_STATUS.
     # The next frame takes the commit whole.
-    changed = case.shadow.copy()
-    changed.gains = [rng.randrange(2500, 4096) for _ in range(model.SUBCARRIERS)]
-    case.write_config(changed, only_changes=True)
+    case.write_new_gains()
     case.commit(external=True)
-    case.wait_step(case.mark((HELD_READ_LANE << 8) | HELD_READ_ENTRY))
+    case.bench_step((HELD_READ_LANE << 8) | HELD_READ_ENTRY)
     case.hclk_reset()
-    case.frame(2, 1)
-    case.frame(3, 2)
+    case.frames([(2, 1), (3, 2)])
     case.wait_commit()
-    case.finish()
     return case
 
 
@@ -975,33 +990,27 @@ def case_core_reset():
     cfg = random_config(rng, [72, 40, 24, 60])
     narrow_lane(cfg)
     case.bring_up(cfg)
-    for profile, lead in [(1, 0), (2, 1), (3, 2)]:
-        case.frame(profile, lead)
+    case.frames([(1, 0), (2, 1), (3, 2)])
     case.wait_commit()
 
     # reset in mid-frame; zero samples follow until the next commit
-    case.frame(0, 3)
-    busy = case.frame(0, 0)
-    case.wait_accept(busy)
+    busy = case.frames([(0, 3), (0, 0)])
     lane, entry = case.free_entry()
-    case.wait_step(case.mark((lane << 8) | entry))
-    case.core_reset()
+    case.core_reset_after(busy, (lane << 8) | entry)
     case.frame(2, 0, gate=True)
     case.frame(1, 2)
     case.commit()
-    for profile, lead in [(0, 1), (3, 0), (1, 3)]:
-        last = case.frame(profile, lead)
+    last = case.frames([(0, 1), (3, 0), (1, 3)])
     case.wait_commit()
     case.wait_output(last)
 
     # reset during core accesses, with the framer idle
-    case.wait_step(case.mark((lane << 8) | entry))
+    case.bench_step((lane << 8) | entry)
     case.forget_entry(lane, entry)
     case.core_reset()
     case.frame(0, 0, gate=True)
     case.commit()
-    case.frame(2, 0)
-    last = case.frame(0, 2)
+    last = case.frames([(2, 0), (0, 2)])
     case.wait_commit()
     case.table_write(lane, entry, initial_point(lane, entry), expect=False)
     case.table_read(lane, entry)
@@ -1015,30 +1024,27 @@ def case_core_reset():
         if stray:
             case.stray(0x5A5A5A5A, gate=True)
         last = case.frame(0, 0, gate=True)
-    case.wait_step(case.mark(len(SHORT_RESET_STRAYS)))
+    case.bench_step(len(SHORT_RESET_STRAYS))
     case.wait_output(last)
-    case.read(model.ADDRESS_CORE_STATUS, model.CORE_FRAMING_ERROR, STATUS_MASK)
+    case.expect_status(model.CORE_FRAMING_ERROR)
 
     # every lane at 6 bits, so that the bench's table writes cut by core resets must get ERROR
     wide = case.shadow.copy()
-    wide.bits = [[model.MAX_BITS] * model.SUBCARRIERS for _ in range(model.PROFILES)]
-    wide.offsets = [[0] * model.SUBCARRIERS for _ in range(model.PROFILES)]
+    widen(wide)
     case.write_config(wide, only_changes=True)
-    case.wait_step(case.mark())
+    case.bench_step()
     case.core_reset()
-    case.read(model.ADDRESS_CORE_STATUS, 0, STATUS_MASK)
+    case.expect_status(0)
 
     # a table read held after hresetn and cut by a core reset; the profiles are then written again
-    case.wait_step(case.mark((HELD_READ_LANE << 8) | HELD_READ_ENTRY))
+    case.bench_step((HELD_READ_LANE << 8) | HELD_READ_ENTRY)
     case.hclk_reset()
     case.core_reset()
     case.table_read(HELD_READ_LANE, HELD_READ_ENTRY)
     case.write_profiles()
     case.commit()
-    case.frame(1, 0)
-    case.frame(0, 1)
+    case.frames([(1, 0), (0, 1)])
     case.wait_commit()
-    case.finish()
     return case
 
 
@@ -1047,40 +1053,34 @@ def case_hclk_reset():
     rng = case.rng
     first = random_config(rng, [72, 36, 24, 48])
     second = first.copy()
-    second.gains = [rng.randrange(2500, 4096) for _ in range(model.SUBCARRIERS)]
+    second.gains = random_gains(rng)
     third = second.copy()
     third.taps = window_taps(rng, 1800)
     third.gains[4] = 1000
     for cfg in (first, second, third):
         narrow_lane(cfg)
     case.bring_up(first)
-    profile = 0
-    lead = 0
 
-    def frames(count):
-        nonlocal profile, lead
-        for _ in range(count):
-            case.frame(profile, lead)
-            lead = profile
-            profile = next_profile(rng, profile)
+    def recommit(count):
+        """Write the profiles again after hresetn and commit them."""
+        case.write_profiles()
+        case.commit()
+        case.random_frames(count)
+        case.wait_commit()
 
     # reset with the port idle while frames flow
-    frames(4)
+    case.random_frames(4)
     case.wait_commit()
-    case.wait_step(case.mark())
+    case.bench_step()
     case.hclk_reset()
 
     # Reset while the commit waits for its frame. The next frame takes it
     # whole, and the profiles can be written again only once it has ended.
-    case.write_config(second, only_changes=True)
-    case.commit(pause=True)
+    case.commit_config(second, pause=True)
     case.hclk_reset()
-    frames(3)
+    case.random_frames(3)
     case.wait_commit()
-    case.write_profiles()
-    case.commit()
-    frames(2)
-    case.wait_commit()
+    recommit(2)
 
     # reset between the shadow writes of the next commit
     current = dict(model.register_writes(case.shadow))
@@ -1088,83 +1088,60 @@ def case_hclk_reset():
     half = len(writes) // 2
     for address, data in writes[:half]:
         case.write_shadow(address, data)
-    case.wait_step(case.mark())
+    case.bench_step()
     case.hclk_reset()
     for address, data in writes[half:]:
         case.write_shadow(address, data)
-    case.write_profiles()
-    case.commit()
-    frames(5)
-    case.wait_commit()
+    recommit(5)
 
     # reset during a table write and during a table read
     lane, entry = case.free_entry()
-    case.wait_step(case.mark((lane << 8) | entry))
+    case.bench_step((lane << 8) | entry)
     case.hclk_reset()
     case.forget_entry(lane, entry)
 
     # reset one and two edges after a COMMIT write, while its request crosses
     for edge in (1, 2):
-        changed = case.shadow.copy()
-        changed.gains = [rng.randrange(2500, 4096) for _ in range(model.SUBCARRIERS)]
-        case.write_config(changed, only_changes=True)
+        case.write_new_gains()
         kept = case.commit_in_doubt()
-        case.wait_step(case.mark(edge))
+        case.bench_step(edge)
         case.hclk_reset()
-        case.frame(profile, lead, alternate=kept)
-        lead = profile
-        profile = next_profile(rng, profile)
+        case.random_frames(1, alternate=kept)
         case.wait_commit()
-        case.write_profiles()
-        case.commit()
-        frames(2)
-        case.wait_commit()
-    case.finish()
+        recommit(2)
     return case
 
 
 def case_restart():
-    case = Case("restart", 909)
+    case, _ = started_case("restart", 909, [72, 24, 48, 12])
     rng = case.rng
-    cfg = random_config(rng, [72, 24, 48, 12])
-    case.bring_up(cfg)
-    case.frame(0, 0)
-    case.frame(1, 0)
+    case.frames([(0, 0), (1, 0)])
     case.wait_commit()
     for _ in range(10):
         interrupted = case.frame(0, 1)
-        case.wait_accept(interrupted)
-        case.wait_step(case.mark())
-        case.core_reset()
+        case.core_reset_after(interrupted)
         case.frame(rng.randrange(4), rng.randrange(4), gate=True)
         case.commit()
-        case.frame(1, 0)
-        case.frame(2, 1)
+        case.frames([(1, 0), (2, 1)])
         case.wait_commit()
-    case.finish()
     return case
 
 
 def case_status():
-    case = Case("status", 1010)
-    rng = case.rng
-    cfg = random_config(rng, [72, 48, 24, 36])
-    case.bring_up(cfg)
-    case.frame(0, 0)
-    case.frame(0, 0)
+    case, cfg = started_case("status", 1010, [72, 48, 24, 36])
+    case.frames([(0, 0), (0, 0)])
     case.wait_commit()
-    case.read(model.ADDRESS_CORE_STATUS, 0, STATUS_MASK)
+    case.expect_status(0)
 
     # Hold back the words of the last buffer word of each frame, so that
     # only its periods underrun. The bench clears UNDERRUN at a different
     # time against the last underrun event of each frame.
     cut = (cfg.lead_periods * cfg.bit_sum(0) + (LAST_WORD_PERIOD - cfg.lead_periods) * cfg.bit_sum(0)) // 32
     first = len(case.records)
-    case.wait_step(case.mark((STATUS_POINTS << 8) | first))
+    case.bench_step((STATUS_POINTS << 8) | first)
     for point in range(STATUS_POINTS):
         case.frame(0, 0, stalls=((cut, STATUS_STALL + 4 * (point % 3)),), stale=len(case.records) - 2)
     case.frame(0, 0)
-    case.finish()
     return case
 
 
@@ -1176,22 +1153,10 @@ def case_profile_flags():
     free = 40
     first_cycle_entry = 20
     last = (model.PROFILES - 1, model.SUBCARRIERS - 1)
-    profile = 0
-    lead = 0
-
-    def frames(count):
-        nonlocal profile, lead
-        for _ in range(count):
-            case.frame(profile, lead)
-            lead = profile
-            profile = next_profile(rng, profile)
-
-    def point():
-        return (rng.randrange(-480, 480), rng.randrange(-480, 480))
 
     # A table write and a COMMIT in the first cycle after hresetn, with no
     # profile written since power-on, are made and checked by the bench.
-    case.wait_step(case.mark((lane << 16) | (first_cycle_entry << 8) | free))
+    case.bench_step((lane << 16) | (first_cycle_entry << 8) | free)
     case.hclk_reset()
 
     # every other shadow register first, at zero
@@ -1202,111 +1167,89 @@ def case_profile_flags():
     # three profiles of one subcarrier, then two refused writes of the fourth
     for p in range(model.PROFILES - 1):
         case.write_shadow(model.profile_address(p, lane), 0)
-    case.table_write(lane, free, point(), expect=True)
+    case.table_write(lane, free, random_point(rng), expect=True)
     case.refused_profile(model.PROFILES - 1, lane, 0, halfword=True)
-    case.table_write(lane, free, point(), expect=True)
+    case.table_write(lane, free, random_point(rng), expect=True)
     case.refused_profile(model.PROFILES - 1, lane, model.profile_data(7, 0))
-    case.table_write(lane, free, point(), expect=True)
+    case.table_write(lane, free, random_point(rng), expect=True)
 
     # the fourth opens the lane; the bench reads both entries back first
     case.write_shadow(model.profile_address(model.PROFILES - 1, lane), 0)
-    case.wait_step(case.mark())
-    case.table_write(lane, free, point(), expect=False)
+    case.bench_step()
+    case.table_write(lane, free, random_point(rng), expect=False)
     case.table_read(lane, free)
-    case.table_write(lane, 0, point(), expect=True)
-    case.table_write(lane + 1, free, point(), expect=True)
+    case.table_write(lane, 0, random_point(rng), expect=True)
+    case.table_write(lane + 1, free, random_point(rng), expect=True)
 
     # 47 profiles: a COMMIT gets ERROR and COMMIT_PENDING stays clear
     case.write_config(zero_config(), only_changes=True, skip=(last,))
-    case.table_write(narrow, free, point(), expect=True)
+    case.table_write(narrow, free, random_point(rng), expect=True)
     case.refused_commit()
 
     # The last profile lets the lane and the COMMIT through. The tables are
     # loaded as in bring_up, so that no frame maps an entry never written.
     case.write_shadow(model.profile_address(*last), 0)
     case.table_write(narrow, free, initial_point(narrow, free), expect=False)
-    for lane_index in range(model.SUBCARRIERS):
-        for entry in range(1, model.ENTRIES):
-            case.table_write(lane_index, entry, initial_point(lane_index, entry))
-    interim = zero_config()
-    interim.offsets = [[1] * model.SUBCARRIERS for _ in range(model.PROFILES)]
-    case.write_config(interim, only_changes=True)
-    case.commit()
-    frames(1)
+    case.load_upper_entries()
+    case.random_frames(1)
     case.wait_commit()
-    for lane_index in range(model.SUBCARRIERS):
-        case.table_write(lane_index, 0, initial_point(lane_index, 0))
+    case.load_entry_zero()
 
     # traffic under a real configuration
     cfg = random_config(rng, [60, 36, 24, 48])
     moved = random_config(rng, [30, 66, 12, 42])
     third = moved.copy()
-    third.gains = [rng.randrange(2500, 4096) for _ in range(model.SUBCARRIERS)]
+    third.gains = random_gains(rng)
     for item in (cfg, moved, third):
         narrow_lane(item)
         narrow_lane(item, lane)
-    case.write_config(cfg, only_changes=True)
-    case.commit()
-    frames(3)
+    case.commit_config(cfg)
+    case.random_frames(3)
     case.wait_commit()
 
     # before the reset, a table write into a free entry and a COMMIT pass
-    case.table_write(narrow, free, point(), expect=False)
-    changed = cfg.copy()
-    changed.gains = [rng.randrange(2500, 4096) for _ in range(model.SUBCARRIERS)]
-    case.write_config(changed, only_changes=True)
+    case.table_write(narrow, free, random_point(rng), expect=False)
+    case.write_new_gains()
     case.commit()
-    frames(2)
+    case.random_frames(2)
     case.wait_commit()
 
     # hresetn while frames flow; the bench writes the entry and COMMIT at once
-    frames(4)
-    case.wait_accept(len(case.records) - 3)
-    case.wait_step(case.mark((narrow << 8) | free))
-    case.hclk_reset()
+    case.random_frames(4)
+    case.hclk_reset_after(len(case.records) - 3, (narrow << 8) | free)
     case.table_read(narrow, free)
 
     # a new configuration less one profile, whose COMMIT the next frames must not take
     case.write_config(moved, skip=(last,))
     case.refused_commit()
     case.release()
-    frames(2)
+    case.random_frames(2)
 
     # with every profile written again the same accesses pass
     case.write_config(moved, only_changes=True)
-    case.table_write(narrow, free, point(), expect=False)
+    case.table_write(narrow, free, random_point(rng), expect=False)
     case.commit()
-    frames(2)
+    case.random_frames(2)
     case.wait_commit()
     case.table_read(narrow, free)
 
     # Reset while a commit waits for its frame. The bench's PROFILE writes
     # in the recovery lock get ERROR, so they set no flag.
-    case.write_config(third, only_changes=True)
-    case.commit(pause=True, mark_data=narrow)
+    case.commit_config(third, pause=True, mark_data=narrow)
     case.hclk_reset()
-    frames(2)
+    case.random_frames(2)
     case.wait_commit()
     case.write_profiles(skip_subcarrier=narrow)
-    case.table_write(narrow, free, point(), expect=True)
-    case.table_write(lane, free, point(), expect=False)
+    case.table_write(narrow, free, random_point(rng), expect=True)
+    case.table_write(lane, free, random_point(rng), expect=False)
     case.write_profiles()
-    case.table_write(narrow, free, point(), expect=False)
+    case.table_write(narrow, free, random_point(rng), expect=False)
     case.table_read(narrow, free)
     case.table_read(lane, free)
     case.commit()
-    frames(2)
+    case.random_frames(2)
     case.wait_commit()
-    case.finish()
     return case
-
-
-def free_lane_entry(case, lane):
-    """An entry of the lane that no live profile reaches."""
-    for entry in range(model.ENTRIES - 2, 0, -1):
-        if not model.reachable([case.shadow, case.frame_config], lane, entry):
-            return entry
-    raise CaseError("every entry of lane %d is in use" % lane)
 
 
 def commit_reset_value(address, data, value):
@@ -1317,22 +1260,8 @@ def commit_reset_value(address, data, value):
 
 
 def case_commit_reset():
-    case = Case("commit_reset", 1212)
+    case, _ = started_case("commit_reset", 1212, [60, 36, 24, 48])
     rng = case.rng
-    cfg = random_config(rng, [60, 36, 24, 48])
-    case.bring_up(cfg)
-    profile = 0
-    lead = 0
-
-    def frames(count, gate=None):
-        nonlocal profile, lead
-        first = len(case.records)
-        for _ in range(count):
-            case.frame(profile, lead, gate=gate)
-            gate = None
-            lead = profile
-            profile = next_profile(rng, profile)
-        return first
 
     def changed():
         """The shadow with a new GAIN 11 and TAP 0 0, so that every commit shows."""
@@ -1349,12 +1278,12 @@ def case_commit_reset():
             case.check_visible(taker, lost)
         unseen.clear()
 
-    frames(2)
+    case.random_frames(2)
     case.wait_commit()
     unseen = []
 
     for point, width, edge, address, value in COMMIT_RESET_STEPS:
-        old = dict(model.register_writes(case.shadow))[address]
+        old = case.shadow_value(address)
         written = commit_reset_value(address, old, value)
         error = COMMIT_RESET_ERROR[point]
         data = (address << 20) | (point << 16) | (width << 12) | (edge << 8) | value
@@ -1367,10 +1296,8 @@ def case_commit_reset():
         # when the bench asserts hresetn.
         if point == POINT_NONE:
             case.release()
-            first = frames(2)
-            case.wait_accept(first)
-            case.wait_step(case.mark(data))
-            case.hclk_reset()
+            first = case.random_frames(2)
+            case.hclk_reset_after(first, data)
         elif point in (POINT_LOST, POINT_WRITTEN):
             # The bench's COMMIT is lost or cancelled before its request is
             # raised, so the frames behind it keep the old copy.
@@ -1378,24 +1305,22 @@ def case_commit_reset():
             case.write_config(new, only_changes=True)
             case.cancelled_commit()
             case.release()
-            first = frames(2)
+            first = case.random_frames(2)
             case.check_visible(first + 1, new)
-            case.wait_accept(first)
-            case.wait_step(case.mark(data))
-            case.hclk_reset()
+            case.hclk_reset_after(first, data)
         else:
             case.write_config(changed(), only_changes=True)
             case.release()
-            frames(1)
+            case.random_frames(1)
             if point == POINT_RACING:
                 case.wait_accept(len(case.records) - 1)
             case.commit(external=True)
-            case.wait_step(case.mark(data))
+            case.bench_step(data)
             case.hclk_reset()
 
             # The bench releases the frame that takes the commit, except
             # the racing one, which is offered at full rate.
-            taker = frames(2, gate=False if point == POINT_RACING else None)
+            taker = case.random_frames(2, gate=False if point == POINT_RACING else None)
             if written != old:
                 case.check_visible(taker, mixed)
             check_carried(taker)
@@ -1408,11 +1333,11 @@ def case_commit_reset():
             for other in range(model.PROFILES):
                 if other != p:
                     other_address = model.profile_address(other, k)
-                    case.write_shadow(other_address, dict(model.register_writes(case.shadow))[other_address])
-            entry = free_lane_entry(case, k)
-            case.table_write(k, entry, (rng.randrange(-480, 480), rng.randrange(-480, 480)), expect=True)
+                    case.write_shadow(other_address, case.shadow_value(other_address))
+            _, entry = case.free_entry([k])
+            case.table_write(k, entry, random_point(rng), expect=True)
             case.write_shadow(address, old)
-            case.table_write(k, entry, (rng.randrange(-480, 480), rng.randrange(-480, 480)), expect=False)
+            case.table_write(k, entry, random_point(rng), expect=False)
             case.table_read(k, entry)
             continue
 
@@ -1420,7 +1345,7 @@ def case_commit_reset():
         # It is not made again, so that the later frames keep their parity.
         if value == WRITE_CTRL_INVERTED:
             case.wait_output(taker)
-            case.read(model.ADDRESS_CORE_STATUS, model.core_status_flags(case.records[taker]["trace"]), PARITY_FLAGS)
+            case.expect_status(model.core_status_flags(case.records[taker]["trace"]), PARITY_FLAGS)
             continue
 
         # a write that may have got ERROR is made again
@@ -1431,11 +1356,9 @@ def case_commit_reset():
         else:
             case.write_shadow(address, written)
 
-    case.write_config(changed(), only_changes=True)
-    case.commit()
-    check_carried(frames(2))
+    case.commit_config(changed())
+    check_carried(case.random_frames(2))
     case.wait_commit()
-    case.finish()
     return case
 
 
@@ -1470,8 +1393,11 @@ def main():
     TAPS = args.taps
     CASES = os.path.abspath(args.out)
     print("cases for TAPS = %d in %s" % (TAPS, CASES))
+    # close every run with the wait for its last frame and a clean CORE_STATUS
     for name in names:
-        RUNS[name]().save()
+        case = RUNS[name]()
+        case.finish()
+        case.save()
 
 
 if __name__ == "__main__":
