@@ -341,7 +341,7 @@ counts and the first divided clock edges after each release:
      - 25 cycles, all ten
      - 53 cycles, all ten
      - 6 and 8 core edges, all ten
-   * - final netlist of run r38 (release 1.4)
+   * - final netlist of run r41 (release 1.5)
      - 25 cycles, all ten
      - 53 cycles, all ten
      - 6 and 8 core edges, all ten
@@ -605,8 +605,8 @@ the east edge. The clock root and the register bank sit at the east end of
 the north rows, under the AHB and clock pins.
 
 ``flow/outline.tcl`` and ``flow/macros.tcl`` derive the sizes from the
-synthesis at TAPS = 2 (run r38, 96,178 cells) with the delay-mapping ABC
-script:
+synthesis at TAPS = 2 (runs r38 and r41, 96,178 cells) with the
+delay-mapping ABC script:
 
 .. list-table::
    :header-rows: 1
@@ -741,6 +741,6 @@ buffers led to those registers alone and 896 more to them and other flops.
 RTL freeze
 ----------
 
-The RTL of release 1.4 is frozen at commit 32d6e21, and run r38 is the
-full pass on it. A later RTL change needs a reason from a report, a review
+The RTL of releases 1.4 and 1.5 is frozen at commit 32d6e21, and run r41
+is the latest full pass on it. A later RTL change needs a reason from a report, a review
 or a failing test, and is recorded with it in ``runs/``.

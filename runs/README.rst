@@ -317,6 +317,17 @@ written before those configurations left the build.
      - 0 (global route)
      - 0 (router and sign-off)
      - 12,566 (sign-off), 101,320 cells placed
+   * - r41 and r42 (in r41-release-1.5)
+     - 32d6e21 (RTL), 18b8eb8 (tree stage), final stage of 0eaaba5
+     - r41: ``make gds`` from synthesis, second start from the tree stage
+       96 min 22 s, final stage again after the net renaming; r42:
+       ``make signoff``, SIGNOFF OPEN (rtl random only)
+     - +64.9 (sign-off, func SS)
+     - 0
+     - +10.5 (FF)
+     - 0 (global route)
+     - 0 (router and sign-off)
+     - 12,575 (sign-off), 101,402 cells placed
 
 The hand-off views were built and compared beside several of these runs,
 from r07's tree database to r20's final database. Those builds have one

@@ -3,21 +3,21 @@ dsctx,bench_first_sample_latency_cycles,53
 dsctx,bench_frame_cycles,260
 dsctx,bench_lead_in_periods,1
 dsctx,bench_restart_latency_spread_cycles,0
-dsctx,cell_area_um2,12566.5
+dsctx,cell_area_um2,12575.5
 dsctx,core_area_um2,23644
 dsctx,die_area_um2,25071.4
 dsctx,die_aspect_ratio,1.95895
 dsctx,excepted_endpoints,3253
 dsctx,exceptions,18
 dsctx,frame_schedule_excess_cycles,0
-dsctx,hold_slack_ns,0.010777
+dsctx,hold_slack_ns,0.010461
 dsctx,max_delays_ns,1
 dsctx,period_ns,1
-dsctx,power_mw,62.2108
-dsctx,setup_slack_ns,0.070758
+dsctx,power_mw,62.233
+dsctx,setup_slack_ns,0.064852
 dsctx,synth_cells,96178
 dsctx,timed_endpoints,36320
-dsctx,wire_length_um,411468
+dsctx,wire_length_um,411525
 dsctx_eco1,bench_first_sample_latency_cycles,53
 dsctx_eco1,bench_frame_cycles,260
 dsctx_eco1,bench_lead_in_periods,1
