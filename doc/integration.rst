@@ -7,15 +7,14 @@ of its own in the block's keep-out. The ports and registers are specified in
 the interface document, and the frame format, clocks and resets in the
 specification.
 
-These notes describe release 1.4, one full run from the RTL (run r38,
-``make gds``). The block is not signed off: sign-off's verdict in run r40 is
-SIGNOFF OPEN, with only the RTL comparison's random runs open. Every figure
-below is read from r38's final database (``build/dsctx/results/6_final.odb``)
-with the parasitics of sign-off run r39 on that database, which r40
-extracted in the same way, unless a section names another run. The figures
-are from release 1.4's runs r38 to r40 ("Runs r38 to r40: release 1.4, one
-full run from the repaired RTL"), and the records of earlier releases are
-in "Runs".
+These notes describe release 1.5, one full run from the RTL (run r41,
+``make gds``) judged by ``make signoff`` in run r42. The block is not
+signed off, because r42's verdict is SIGNOFF OPEN with the RTL comparison's
+random runs open. Every figure below is read from r41's final database
+(``build/dsctx/results/6_final.odb``) with r42's sign-off parasitics
+(``build/signoff/dsctx/parasitics/``), unless a section names another run.
+The two runs are recorded in "Runs r41 and r42: release 1.5, crossing
+arrivals within 80 ps", and earlier releases in "Runs".
 
 Outline
 -------
@@ -121,25 +120,25 @@ leave the block. hclk is asynchronous to clk_core.
      - 1.000 ns
      - 30 / 8 ps
      - 350 ps
-     - 218.9 to 263.8 ps
+     - 218.5 to 276.7 ps
    * - clk_div2
      - (clk_core)
      - 2.000 ns
      - 30 / 8 ps
      - 420 ps
-     - 257.1 to 316.9 ps
+     - 255.6 to 314.8 ps
    * - clk_div4
      - (clk_core)
      - 4.000 ns
      - 30 / 8 ps
      - 420 ps
-     - 248.1 to 296.7 ps
+     - 249.5 to 295.7 ps
    * - hclk
      - 169.644
      - 2.500 ns
      - 75 / 8 ps
      - none
-     - 230.9 to 260.9 ps
+     - 232.8 to 259.7 ps
    * - scan_clk
      - 170.220
      - 10.000 ns
@@ -148,18 +147,18 @@ leave the block. hclk is asynchronous to clk_core.
      - not reported
 
 The arrivals are the latest from the port to the register clock pins at SS
-in mode func, with the sign-off parasitics (``make clock-report`` on r38's
-database with r39's SPEF). clk_div2's range counts its 24 SRAM clock pins,
+in mode func, with the sign-off parasitics (``make clock-report`` on r41's
+database with r42's SPEF). clk_div2's range counts its 24 SRAM clock pins,
 which the tree clocks early for their input hold. Every clock meets its
-insertion limit and the 80 ps skew limit, with a skew of 45.0 ps
-(clk_core), 59.8 ps (clk_div2), 48.6 ps (clk_div4) and 30.1 ps (hclk).
-clk_core reaches its entry mux 1.9 ps after its pin and hclk 47.9 ps after
+insertion limit and the 80 ps skew limit, with a skew of 58.1 ps
+(clk_core), 59.1 ps (clk_div2), 46.2 ps (clk_div4) and 26.9 ps (hclk).
+clk_core reaches its entry mux 1.8 ps after its pin and hclk 48.6 ps after
 its pin.
 
 The timing views give no separate clock latency. Each arc counts from the
 edge at the block's clock pin with the tree inside it. In mode func at SS,
 in_ready's clock-to-output in the flat block with 4 fF outside the pin is
-650.2 ps at the latest and 331.9 ps at the earliest (the port budget table
+664.6 ps at the latest and 332.6 ps at the earliest (the port budget table
 in section "Hand-off views"), and the late and early views carry these
 figures. A top therefore balances its own flops to the clock pins, and
 times the block's ports from the views.
@@ -171,7 +170,7 @@ Budgets count from the mean clock arrival at the block's port registers, not
 from the clock pin. Your launch and capture flops should therefore see the
 clock edge when the block's registers do, which is the insertion delay above
 after the edge at the clock pin. Sign-off measured the means at SS in run
-r40, in mode func for clk_core and hclk and in mode shift for scan_clk:
+r42, in mode func for clk_core and hclk and in mode shift for scan_clk:
 
 .. list-table::
    :header-rows: 1
@@ -182,16 +181,16 @@ r40, in mode func for clk_core and hclk and in mode shift for scan_clk:
      - Port skew (furthest register from the mean)
    * - clk_core
      - 265
-     - 227.2 ps
-     - 13.2 ps
+     - 228.3 ps
+     - 21.6 ps
    * - hclk
      - 1,100
-     - 223.4 ps
-     - 17.4 ps
+     - 224.7 ps
+     - 15.1 ps
    * - scan_clk (mode shift)
      - 1,378
-     - 289.4 ps
-     - 69.2 ps
+     - 289.6 ps
+     - 71.2 ps
 
 Every input is driven in the constraints by a BUFx4_ASAP7_75t_L, and every
 output drives 4 fF. Every output except in_ready comes straight from a
@@ -308,10 +307,10 @@ reset.
        it needs have been written again.
 
 The testbench's restart run asserts rst_core_n ten times in mid-traffic and
-requires the same counts after every release. In sign-off run r40 it passes
+requires the same counts after every release. In sign-off run r42 it passes
 on the RTL, with 53 cycles from a frame's first payload word to its first
 sample after every release, and on the synthesized and final netlists. ``make
-restart-count`` on r38's final netlist, which also probes the divider
+restart-count`` on r41's final netlist, which also probes the divider
 phases, passes ten restarts released in all four clk_div4 phases. In each,
 in_ready rises and the first word is taken 25 cycles after the release, the
 first sample follows 53 cycles after that word, and clk_div2 and clk_div4
@@ -344,7 +343,7 @@ Each chain runs from scan_in[k] to scan_out[k]. Every flop on a chain passes
 its inverted output (QN) to the next flop, so a bit comes out at scan_out[k]
 inverted after a chain of odd length and true after one of even length. The
 lengths below are from the scan shift simulation (``make scan-shift``) on
-r38's final netlist.
+r41's final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -382,10 +381,10 @@ M5 straps over each macro.
 The block takes 3% of the supply as static IR drop on each rail, the
 specification's limit, from its M9 pins to the cell rails with each SRAM
 taken at 0.3 mW. The drop in your grid up to those pins adds to it, so the
-chip's limit less 3% is what is left for your grid. On r38's final
-database, sign-off run r40 read a static drop of 1.59% (11.1 mV) on VSS and
+chip's limit less 3% is what is left for your grid. On r41's final
+database, sign-off run r42 read a static drop of 1.59% (11.1 mV) on VSS and
 1.64% (11.5 mV) on VDD with ideal supplies at the M9 pins, both worst at a
-symbol buffer SRAM. It read 62.21 mW on the workload run at TT, of which
+symbol buffer SRAM. It read 62.23 mW on the workload run at TT, of which
 42.61 mW are the SRAMs' Liberty figures. Both figures are estimates, since
 the SRAM views are typical only.
 
@@ -397,15 +396,15 @@ directions among clk_core, clk_div2 and clk_div4. Each is a plain
 synchronous path of one or two clk_core periods with no multicycle path,
 and the block's constraints set no exception among these clocks.
 
-The figures below are from r38's final database with r39's sign-off
+The figures below are from r41's final database with r42's sign-off
 parasitics (``make transfer-table`` with ``SLOW_SPEF`` and ``FAST_SPEF`` from
 that run's ``parasitics`` folder), in ps. Each corner is read in an OpenROAD
 session of its own, as sign-off does, because with both corners loaded a
 divided clock's latency mixes them. The script reports setup at SS only.
 Every direction is met. The least margins are setup from clk_core to
-clk_div4 at SS, 112.3 ps, and hold from clk_div4 to clk_core at FF,
-33.7 ps. Over all paths, sign-off run r40 gives a worst setup slack of
-+70.8 ps in mode func at SS (from in_valid to the copy gate's enable).
+clk_div4 at SS, 125.4 ps, and hold from clk_div4 to clk_core at FF,
+37.3 ps. Over all paths, sign-off run r42 gives a worst setup slack of
++64.9 ps in mode func at SS (from in_valid to the copy gate's enable).
 
 .. list-table::
    :header-rows: 1
@@ -419,48 +418,49 @@ clk_div4 at SS, 112.3 ps, and hold from clk_div4 to clk_core at FF,
    * - clk_core
      - clk_div2
      - 531
-     - 150.8
-     - 174.9
-     - 82.6
+     - 149.4
+     - 168.3
+     - 82.9
    * - clk_core
      - clk_div4
      - 224
-     - 112.3
-     - 181.6
-     - 90.6
+     - 125.4
+     - 157.5
+     - 90.9
    * - clk_div2
      - clk_core
      - 42
-     - 294.2
-     - 118.3
-     - 57.8
+     - 304.1
+     - 94.2
+     - 48.2
    * - clk_div2
      - clk_div4
      - 241
-     - 1,342.5
-     - 183.7
-     - 89.9
+     - 1,341.1
+     - 194.0
+     - 95.4
    * - clk_div4
      - clk_core
      - 120
-     - 424.7
-     - 86.5
-     - 33.7
+     - 451.1
+     - 89.0
+     - 37.3
    * - clk_div4
      - clk_div2
      - 516
-     - 454.5
-     - 211.5
-     - 85.1
+     - 454.0
+     - 215.2
+     - 94.2
 
 The launch and capture arrivals of these transfers must lie within the
-specification's 80 ps. Of the 5,484 flop pairs that the clock report
-compares, 61 exceed it, by at most 3.7 ps (83.7 ps apart). All 61 lie between
-u_config's table and read-data registers (table_lane, table_data,
-table_entry, access_rdata) and the access registers of lanes 5, 6, 7 and
-11, 58 of them from clk_core to clk_div2 and 3 back. Their paths meet setup
-and hold with the margins in the table. The miss stands as
-``clock-report.arrivals`` in ``signoff/pending``.
+specification's 80 ps. The clock tree therefore clocks the clk_core
+registers that exchange data with the latest divided-clock registers
+(u_config's table access registers and the stored words of the two ingress
+pairs) through delay buffers of their own. Over the 5,484 flop pairs that
+the clock report compares, the widest gap between launch and capture
+arrivals is 63.4 ps. The report's ten worst pairs, 63.0 to 63.4 ps apart,
+lie between u_ingress registers on clk_core (pair_fill, frame_sequence and
+start_ready) and u_demux registers on clk_div2.
 
 Hand-off views
 --------------
@@ -499,14 +499,14 @@ it ``-cell_check``. If you derate checks, exempt the block's in the same
 way. The clock pins' insertion delays in the views (``min_clock_tree_path``
 and ``max_clock_tree_path``) are nominal, without derate.
 
-On r38's final database with r39's sign-off parasitics, the views read in
+On r41's final database with r42's sign-off parasitics, the views read in
 this way give the flat block's setup and hold within 0.01 ps, its
-clock-to-output within 0.15 ps and its output transitions within 0.44 ps,
-in both modes at SS and FF (``make views-compare``; "Restharrow-DSCTX
-hand-off views", section "Results on r38"). The port budgets below are the
-flat block's port timing in mode func on the same database, with its
-derates, by bus and corner (``make port-budgets`` after ``make
-views-compare``), and they are the figures that the views carry.
+clock-to-output within 0.14 ps and its output transitions within 0.46 ps,
+in both modes at SS and FF (``make views-compare``, with the details in
+"Restharrow-DSCTX hand-off views", section "Results on r41"). The port
+budgets below are the flat block's port timing in mode func on the same
+database, with its derates, by bus and corner (``make port-budgets`` after
+``make views-compare``), and they are the figures that the views carry.
 
 .. include:: port_budgets_func.rst
 

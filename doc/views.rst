@@ -13,8 +13,8 @@ For each mode and corner there is a late and an early Liberty view. Both
 carry the block's own derates, and the early one carries the earliest
 clock-to-output of each output, so your top can time setup and hold at the
 block's ports from the views alone. The figures below are from release
-1.4's runs r38 to r40 ("Runs r38 to r40: release 1.4, one full run from the
-repaired RTL"), and the records of earlier releases are in "Runs" (their
+1.5's runs r41 and r42 ("Runs r41 and r42: release 1.5, crossing arrivals
+within 80 ps"), and the records of earlier releases are in "Runs" (their
 views up to release 1.1 in "Hand-off views: builds and comparisons from r07
 to r25").
 
@@ -75,7 +75,7 @@ the block's own timing does.
 Building the views
 ------------------
 
-The views are those of release 1.4, run r38's final database. They need
+The views are those of release 1.5, run r41's final database. They need
 that database, its GDS and a sign-off run on them. ``make signoff`` leaves
 all three in the places that ``make views`` reads (``build/dsctx/results``
 and ``build/signoff/dsctx``), so after it you run:
@@ -87,9 +87,9 @@ and ``build/signoff/dsctx``), so after it you run:
    make port-budgets
 
 Without ``make signoff``, run ``make gds`` and then ``signoff run
-signoff/dsctx.toml --out build/signoff/dsctx`` first. Release 1.4's views
-were built with ``SIGNOFF_RUN=build/signoff/r39-layout``, the folder of
-sign-off run r39 on r38's database.
+signoff/dsctx.toml --out build/signoff/dsctx`` first. Release 1.5's views
+were built with the default ``SIGNOFF_RUN=build/signoff/dsctx``, the folder
+of sign-off run r42 on r41's database.
 
 ``make views`` stops with a message when the database, the GDS or either
 SPEF is missing, or when a SPEF is older than the database. It extracts no
@@ -178,10 +178,10 @@ Reading the views at the top
 
 Read each corner's late view as its library and its early view as its min
 library (``read_liberty -min``). A top that reads the late view alone times
-hold at the block's outputs from the latest clock-to-output, which on r38
-is up to 321.56 ps later than the earliest (in_ready, rising edge, shift at
-SS). The largest gap is at in_ready in every mode and corner, 316.47 ps in
-func at SS, 188.32 ps in func and 191.75 ps in shift at FF, read from the
+hold at the block's outputs from the latest clock-to-output, which on r41
+is up to 337.11 ps later than the earliest (in_ready, falling edge, shift at
+SS). The largest gap is at in_ready in every mode and corner, 332.02 ps in
+func at SS, 198.65 ps in func and 202.10 ps in shift at FF, read from the
 flat block's port tables that ``make views-compare`` wrote
 (``dsctx_ports_MODE_CORNER.tsv`` in the views folder).
 
@@ -250,48 +250,48 @@ corner. It fails when it can't run. Its tables and logs are kept in
 views. ``COMPARE_VIEWS`` names another folder of Liberty views to check,
 and ``COMPARE_DIR`` another folder for the tables.
 
-Results on r38
+Results on r41
 --------------
 
 ``make views``, ``make views-compare`` and ``make port-budgets`` ran on
-r38's final database with the parasitics of sign-off run r39 on it
-(``SIGNOFF_RUN=build/signoff/r39-layout``), at 4 threads, in 33 minutes
-together. Each line gives the view's figure minus the flat block's, in ps,
-with the largest magnitude of each kind:
+r41's final database with the parasitics of sign-off run r42 on it
+(``SIGNOFF_RUN=build/signoff/dsctx``), at 4 threads beside other jobs, in
+37 minutes together. Each line gives the view's figure minus the flat
+block's, in ps, with the largest magnitude of each kind:
 
 .. code-block:: text
 
    func  SS setup               worst difference   +0.00 ps at ahb_ready (hclk, fall)
    func  SS hold                worst difference   +0.00 ps at ahb_ready (hclk, fall)
-   func  SS latest              worst difference   -0.10 ps at ahb_rdata[10] (hclk, fall)
-   func  SS earliest            worst difference   -0.14 ps at ahb_rdata[4] (hclk, fall)
-   func  SS latest_transition   worst difference   -0.42 ps at ahb_rdata[11] (hclk, fall)
+   func  SS latest              worst difference   -0.12 ps at ahb_rdata[15] (hclk, fall)
+   func  SS earliest            worst difference   -0.10 ps at ahb_rdata[15] (hclk, fall)
+   func  SS latest_transition   worst difference   -0.46 ps at ahb_rdata[11] (hclk, fall)
    func  SS earliest_transition worst difference   -0.44 ps at ahb_rdata[11] (hclk, fall)
    PASS func SS, 1124 port figures within 5 ps
    func  FF setup               worst difference   +0.00 ps at ahb_ready (hclk, fall)
    func  FF hold                worst difference   +0.00 ps at ahb_ready (hclk, fall)
-   func  FF latest              worst difference   +0.15 ps at ahb_readyout (hclk, rise)
-   func  FF earliest            worst difference   +0.12 ps at ahb_rdata[2] (hclk, fall)
-   func  FF latest_transition   worst difference   +0.23 ps at ahb_rdata[9] (hclk, fall)
-   func  FF earliest_transition worst difference   +0.23 ps at ahb_rdata[2] (hclk, fall)
+   func  FF latest              worst difference   +0.14 ps at ahb_rdata[2] (hclk, fall)
+   func  FF earliest            worst difference   -0.12 ps at ahb_readyout (hclk, rise)
+   func  FF latest_transition   worst difference   +0.29 ps at ahb_rdata[9] (hclk, fall)
+   func  FF earliest_transition worst difference   +0.24 ps at ahb_rdata[2] (hclk, fall)
    PASS func FF, 1124 port figures within 5 ps
    shift SS setup               worst difference   +0.00 ps at ahb_ready (scan_clk, fall)
    shift SS hold                worst difference   +0.00 ps at ahb_ready (scan_clk, fall)
-   shift SS latest              worst difference   -0.11 ps at ahb_rdata[10] (scan_clk, fall)
-   shift SS earliest            worst difference   -0.14 ps at ahb_rdata[4] (scan_clk, fall)
-   shift SS latest_transition   worst difference   -0.42 ps at ahb_rdata[11] (scan_clk, fall)
+   shift SS latest              worst difference   -0.12 ps at ahb_rdata[15] (scan_clk, fall)
+   shift SS earliest            worst difference   -0.10 ps at ahb_rdata[15] (scan_clk, fall)
+   shift SS latest_transition   worst difference   -0.46 ps at ahb_rdata[11] (scan_clk, fall)
    shift SS earliest_transition worst difference   -0.44 ps at ahb_rdata[11] (scan_clk, fall)
    PASS shift SS, 1220 port figures within 5 ps
    shift FF setup               worst difference   +0.00 ps at ahb_ready (scan_clk, fall)
    shift FF hold                worst difference   +0.00 ps at ahb_ready (scan_clk, fall)
-   shift FF latest              worst difference   +0.15 ps at ahb_readyout (scan_clk, rise)
+   shift FF latest              worst difference   +0.14 ps at ahb_rdata[2] (scan_clk, fall)
    shift FF earliest            worst difference   +0.13 ps at ahb_rdata[2] (scan_clk, fall)
-   shift FF latest_transition   worst difference   +0.23 ps at ahb_rdata[9] (scan_clk, fall)
-   shift FF earliest_transition worst difference   +0.23 ps at ahb_rdata[2] (scan_clk, fall)
+   shift FF latest_transition   worst difference   +0.29 ps at ahb_rdata[9] (scan_clk, fall)
+   shift FF earliest_transition worst difference   +0.24 ps at ahb_rdata[2] (scan_clk, fall)
    PASS shift FF, 1220 port figures within 5 ps
 
-Every mode and corner passes. Every clock-to-output lies within 0.15 ps of
-the flat block's, every output transition within 0.44 ps and every setup
+Every mode and corner passes. Every clock-to-output lies within 0.14 ps of
+the flat block's, every output transition within 0.46 ps and every setup
 and hold within 0.01 ps, against the check's 5 ps. The bounded ports
 (rst_core_n in both modes, and the scan chain ends in func) appear as notes.
 
