@@ -169,3 +169,19 @@ The transfer table gives the least setup margin from clk_core to clk_div4
 to clk_core (37.3 ps at FF, 33.7 ps in r38). From clk_div2 to clk_core,
 where u_config's read-data registers now take their clock later, hold at
 FF fell from 57.8 to 48.2 ps.
+
+Hand-off views
+--------------
+
+``make views``, ``make views-compare`` and ``make port-budgets`` at 4
+threads, beside the own checks, took 37 minutes on r41's final database
+with r42's parasitics. Every mode and corner passes the comparison with the
+flat block: clock-to-output within 0.14 ps, output transitions within
+0.46 ps, setup and hold within 0.01 ps, against 5 ps.
+
+.. code-block:: text
+
+   compare-views: PASS func SS, 1124 port figures within 5 ps
+   compare-views: PASS func FF, 1124 port figures within 5 ps
+   compare-views: PASS shift SS, 1220 port figures within 5 ps
+   compare-views: PASS shift FF, 1220 port figures within 5 ps
