@@ -185,3 +185,26 @@ flat block: clock-to-output within 0.14 ps, output transitions within
    compare-views: PASS func FF, 1124 port figures within 5 ps
    compare-views: PASS shift SS, 1220 port figures within 5 ps
    compare-views: PASS shift FF, 1220 port figures within 5 ps
+
+The RTL lockstep, which stands in for the random runs, ran last in
+``make signoff`` on r41's final netlist beside the RTL under all twelve
+bench runs, with the bench's new table and demux steps. Its simulations
+took 4,600 s at ten runs side by side:
+
+.. code-block:: text
+
+   rtl-lockstep: test=tables: 0 differences in 64000 samples, 7307481 bits compared (101 outputs, 25 registers); pass
+   rtl-lockstep: PASS 12 runs, 561444 samples, no difference
+   checks: 0 failed; signoff exit 0
+
+``make signoff`` took 121 min 36 s with the flow stages up to date. With
+r41's 104.7 min of stage time, a clean ``make signoff`` comes to about
+3 h 46 min. That sum is an estimate from the parts, because r41 ran in two
+starts and its final stage twice.
+
+Not run
+-------
+
+``make signoff`` as one run from a clean checkout. The 25 compare points
+that rest on the rtl check's random runs were not traced on r41's netlist.
+The lockstep compares each of them at every clock edge.

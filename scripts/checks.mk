@@ -27,7 +27,8 @@ HRESETN_BAD := $(BUILD)/checks/hresetn_width/bad_input
 
 # RTL and netlist in lockstep under the bench's runs, on the netlist of
 # RTL_LOCKSTEP (a database or a netlist file); make signoff runs it on the
-# final database, which took 86 minutes on ten cores in run r40
+# final database, where its simulations took 77 minutes at ten runs side
+# by side in run r42
 RTL_LOCKSTEP ?= $(CHECK_ODB)
 
 .PHONY: clock-report transfer-table scan-shift four-state four-state-netlist restart-count \
